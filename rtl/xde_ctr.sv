@@ -132,7 +132,7 @@ module xde_ctr (
 
   // A pop of the entry in work cancels its run. The same pop also holds off
   // a start on that entry in the cycle it leaves.
-  assign cancel       = pop & (head == work_slot);
+  assign cancel       = pop & (head == work_slot) & ~entry_complete[head];
   assign start        = ~running & entry_valid[work_slot] & ~entry_complete[work_slot] & ~cancel & ~flush;
   assign load         = start | (running & (round_count == 4'd0) & ~cancel & ~flush);
   assign select_round = running & (round_count != 4'd0) & ~cancel & ~flush;

@@ -1,0 +1,158 @@
+# ==========================================================================
+# Makefile : xde implementation flow
+# ==========================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+
+BUILD    := build/xde
+STAMPS   := $(BUILD)/stamps
+RUNS     := runs
+
+RTL_LIST ?= rtl/files.f
+FLOW_SDC ?= constraints/xde_flow.sdc
+SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_TAG     := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_PLAIN   := RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_LEFS    := $(SRAM_DIR)/lef/$(SRAM_TAG).lef $(SRAM_DIR)/lef/$(SRAM_PLAIN).lef
+SLOW_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_LIBS    := $(SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_TAG)_slow_1p08V_125C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_PLAIN)_slow_1p08V_125C.lib
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_TAG)_fast_1p32V_m55C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_PLAIN)_fast_1p32V_m55C.lib
+
+# Synthesis bars the same cells as the platform does for layout.
+PLATFORM_DONT_USE := $(strip $(shell sed -n '/^export DONT_USE_CELLS/,/^$$/p' \
+                       $(PLATFORM_DIR)/config.mk | grep -v DONT_USE | tr -d '\\'))
+ifeq ($(PLATFORM_DONT_USE),)
+  $(error no DONT_USE_CELLS found in $(PLATFORM_DIR)/config.mk)
+endif
+
+SYNTH_DIR   := $(BUILD)/synth
+NETLIST     := $(SYNTH_DIR)/xde.v
+CELL_REPORT := $(SYNTH_DIR)/xde_cells.rpt
+FLOORPLAN   := $(BUILD)/floorplan
+PLACE_DIR   := $(BUILD)/place
+RESULTS     := $(BUILD)/orfs/results/ihp-sg13g2/xde/base
+
+GP_DEF            := $(PLACE_DIR)/xde_gp.def
+GP_NETLIST        := $(PLACE_DIR)/xde_gp.v
+GP_NETLIST_NOSCAN := $(PLACE_DIR)/xde_gp_noscan.v
+PLACED_DEF        := $(PLACE_DIR)/xde_place.def
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
+       XDE_BUILD=$(abspath $(BUILD)) XDE_NETLIST=$(abspath $(NETLIST)) \
+       XDE_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+.PHONY: synth floorplan place picture ci-flow signoff-early FORCE
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha: FORCE
+	@python3 flow/stamp.py $@ $(RTL_LIST) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+$(NETLIST): $(STAMPS)/synth.sha
+	$(synth_run)
+
+# --------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# --------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	@python3 flow/stamp.py $@ $(NETLIST) $(CELL_REPORT) $(SDC_FILES) flow/config.mk \
+	    flow/floorplan.py flow/make_tracks.tcl flow/scan_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	python3 flow/floorplan.py --cells $(CELL_REPORT) --netlist $(NETLIST) \
+	    --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) --out $(FLOORPLAN)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+$(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk \
+	    flow/eco_padding.tcl flow/scan_stitch.tcl
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(STAMPS)/place.sha: $(RESULTS)/3_3_place_gp.odb FORCE
+	@python3 flow/stamp.py $@ $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/eco_padding.tcl \
+	    flow/repair_place.tcl
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+define check_floorplan
+	python3 scripts/check_floorplan.py --def $(1) --config flow/config.mk --lef $(SRAM_LEFS) \
+	    --floorplan $(FLOORPLAN)/floorplan.txt --chains $(BUILD)/scan_chains.txt $(2)
+endef
+
+place: $(PLACE_DIR)/timing.rpt $(PLACED_DEF)
+	$(call check_floorplan,$(PLACED_DEF))
+
+$(PLACE_DIR)/timing.rpt: $(RESULTS)/3_place.odb flow/report_place.tcl
+	mkdir -p $(PLACE_DIR)
+	env ODB=$< SDC=$(RESULTS)/3_place.sdc REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    $(LAYOUT_CMD) flow/report_place.tcl > $(PLACE_DIR)/timing.log 2>&1 \
+	    || (tail -20 $(PLACE_DIR)/timing.log; exit 1)
+	head -3 $@
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
+	mkdir -p $(PLACE_DIR)
+	env ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_views.tcl > $(PLACE_DIR)/write_place.log
+
+# --------------------------------------------------------------------------
+# CI flow: synthesis through global placement
+# --------------------------------------------------------------------------
+
+$(GP_DEF) $(GP_NETLIST) $(GP_NETLIST_NOSCAN): $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
+	mkdir -p $(PLACE_DIR)
+	env ODB=$< DEF=$(GP_DEF) NETLIST=$(GP_NETLIST) NETLIST_NOSCAN=$(GP_NETLIST_NOSCAN) \
+	    $(LAYOUT_CMD) flow/write_views.tcl > $(PLACE_DIR)/write_gp.log
+
+ci-flow: $(GP_DEF)
+	env ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(FLOW_SDC) LIBS="$(SLOW_LIBS)" GRID_CHECK=floorplan \
+	    $(LAYOUT_CMD) flow/ci_checks.tcl > $(PLACE_DIR)/ci_checks.log 2>&1; \
+	    status=$$?; grep -E "^(CHECK|FAIL)" $(PLACE_DIR)/ci_checks.log; exit $$status
+	@if grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing|is dropped)" $(PLACE_DIR)/ci_checks.log; then \
+	    echo "FAIL constraints: an SDC pattern matches nothing"; exit 1; fi
+	@echo "CHECK constraints_match: pass"
+	$(call check_floorplan,$(GP_DEF),--global-placement)
+
+signoff-early: $(GP_DEF)
+	@test -f signoff/xde.toml || (echo "signoff/xde.toml is missing"; exit 1)
+	signoff run signoff/xde.toml --early $(GP_DEF) --out build/signoff_early_flow
+
+# --------------------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------------------
+
+picture: $(RUNS)/xde_place.png
+
+$(RUNS)/xde_place.png: $(PLACED_DEF) flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1

@@ -1,0 +1,104 @@
+# ==========================================================================
+# config.mk : flow settings for xde on ihp-sg13g2
+# ==========================================================================
+
+# The top Makefile passes XDE_BUILD, XDE_NETLIST and XDE_SDC.
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = xde
+export DESIGN_NICKNAME = xde
+export PLATFORM        = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES = $(XDE_NETLIST)
+export SDC_FILE            = $(XDE_SDC)
+
+# --------------------------------------------------------------------------
+# Libraries and macros
+# --------------------------------------------------------------------------
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_TAG   = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_PLAIN = RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_TAG)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_PLAIN)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_TAG)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_PLAIN)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_TAG).lef $(SRAM_DIR)/lef/$(SRAM_PLAIN).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_TAG).gds $(SRAM_DIR)/gds/$(SRAM_PLAIN).gds
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Outline and macro places come from flow/floorplan.py, which sizes the
+# core from the synthesized area.
+-include $(XDE_BUILD)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(XDE_BUILD)/floorplan/floorplan.tcl
+export MACRO_PLACE_HALO    = 5 5
+export TAPCELL_TCL         = $(FLOW_DIR)cut_rows.tcl
+
+# The platform tracks miss the 0.48 x 3.78 um site, so Metal1 to Metal5
+# get tracks on the cell grid.
+export MAKE_TRACKS = $(FLOW_DIR)make_tracks.tcl
+
+# Flops become scan flops before the grid is built, since scan replacement
+# on this kit crashes once the grid exists. u_shift_and drives nothing until
+# then, so it is held through the dead-logic sweep of the floorplan step.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)scan_keep.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export PDN_TCL            = $(FLOW_DIR)pdn.tcl
+
+# Keeps the tie cells of the SRAM inputs next to their pins.
+export TIE_SEPARATION = 2
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)eco_padding.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)eco_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)repair_place.tcl
+
+# Chains are stitched by location, so they follow the first placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAIN_COUNT      = 8
+export SCAN_CHAIN_REPORT     = $(XDE_BUILD)/scan_chains.txt
+
+# Room for the gates of the alarm change around the MAC state select, the
+# per-line error flags and the status read. STATUS has no flops of its own
+# and is read straight into ack_rdata_q, so that register takes the padding.
+export ECO_PADDING_CELLS = u_mac.state* u_pt_buffer.*error* u_regs.ack_rdata_q*
+export ECO_PADDING_SITES = 4
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+# Hold into the SRAM inputs binds at the slow corner, and needs this margin.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT    = 100
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Signals use Metal1 to Metal5. Metal1 holds the rails and cell pins, so
+# the router reaches it only through pin access, as the platform intends.
+# TopMetal1 carries the grid and TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# --------------------------------------------------------------------------
+# Finishing
+# --------------------------------------------------------------------------
+
+# Decap cells break rule M1.b next to the rails, so only fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

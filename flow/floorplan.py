@@ -1,0 +1,385 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# floorplan.py : outline, macro and pin plan of xde
+# ==========================================================================
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+# --------------------------------------------------------------------------
+# Plan figures
+# --------------------------------------------------------------------------
+
+UTILIZATION = 0.48
+ASPECT = 1.5                      # width over height, long side east-west
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+MARGIN_Y = 3 * ROW_HEIGHT         # die edge to core, south and north
+MARGIN_X = ASPECT * MARGIN_Y      # keeps the die at 3:2 as well
+
+SOUTH_STRIP = 60.0                # clock from the southwest corner, scan ports
+CHANNEL = 40.0                    # between rows whose pins face each other
+BACK_GAP = 5.0                    # between rows placed back to back
+COLUMN_GAP = 16.0                 # between the two macros of a row
+HALO = 5.0
+WEST_BAND = 60.0                  # least height left for ring node and registers
+PIN_EDGE_CLEARANCE = 20.0
+PIN_PITCH = 2.0                   # least pin spacing that place_pins keeps
+
+TAG_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+PLAIN_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+PLAIN_FLOP = "sg13g2_dfrbpq_1"
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+NON_SCAN_FLOPS = 1                # u_scan_ctrl.u_mode_seen
+LOCKUP_ALLOWANCE = 8
+
+WAY_PATTERN = re.compile(r"^u_tag_cache\.g_way\[(\d+)\]\.g_macro\[(\d+)\]\.u_sram\.u_macro$")
+DIR_PATTERN = re.compile(r"^u_tag_cache\.u_dir\.u_macro$")
+BANK_PATTERN = re.compile(r"^u_pt_buffer\.g_bank\[(\d+)\]\.u_sram\.u_macro$")
+
+
+def fail(message):
+    print(f"floorplan: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def snap_up(value, step):
+    return math.ceil(round(value / step, 6)) * step
+
+
+def snap_down(value, step):
+    return math.floor(round(value / step, 6)) * step
+
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+
+def read_cell_report(path):
+    usage = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
+        if match and match.group(3) != "cells":
+            count, area, name = match.groups()
+            usage[name] = (int(count), float(area))
+    if not usage:
+        fail(f"no cell lines in {path}")
+    return usage
+
+
+def read_cell_areas(liberty, names):
+    text = Path(liberty).read_text()
+    areas = {}
+    for name in names:
+        match = re.search(r'cell\s*\(\s*"?%s"?\s*\)\s*\{[^}]*?area\s*:\s*([\d.]+)' % name, text)
+        if not match:
+            fail(f"{name} has no area in {liberty}")
+        areas[name] = float(match.group(1))
+    return areas
+
+
+def read_macro_sizes(lef_files):
+    sizes = {}
+    for lef in lef_files:
+        text = Path(lef).read_text()
+        for name, width, height in re.findall(
+                r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    macros = {}
+    for master, name in re.findall(r"^\s*(RM_IHPSG13_\w+)\s+\\?(\S+)\s*\(", text, re.M):
+        macros[name] = master
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([^;]+);", text, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if not name:
+                continue
+            if msb:
+                low, high = sorted((int(msb), int(lsb)))
+                ports[name] = [f"{name}[{bit}]" for bit in range(low, high + 1)]
+            else:
+                ports[name] = [name]
+    if not macros:
+        fail(f"no SRAM instances in {path}")
+    if not ports:
+        fail(f"no port declarations in {path}")
+    return macros, ports
+
+
+# --------------------------------------------------------------------------
+# Plan
+# --------------------------------------------------------------------------
+
+def classify_macros(macros):
+    ways, banks, directory = {}, {}, None
+    for name, master in macros.items():
+        if match := WAY_PATTERN.search(name):
+            ways[(int(match.group(1)), int(match.group(2)))] = name
+        elif DIR_PATTERN.search(name):
+            directory = name
+        elif match := BANK_PATTERN.search(name):
+            banks[int(match.group(1))] = name
+        else:
+            fail(f"macro {name} ({master}) matches no placement rule")
+    if directory is None:
+        fail("no tag directory macro u_tag_cache.u_dir.u_macro")
+    if len(banks) != 2:
+        fail(f"expected 2 plaintext banks, found {len(banks)}")
+    way_count = 1 + max(way for way, _ in ways)
+    if len(ways) != 4 * way_count:
+        fail(f"expected 4 macros in each of {way_count} ways, found {len(ways)}")
+    for name in list(ways.values()) + [directory]:
+        if macros[name] != TAG_MACRO:
+            fail(f"{name} is {macros[name]}, expected {TAG_MACRO}")
+    for name in banks.values():
+        if macros[name] != PLAIN_MACRO:
+            fail(f"{name} is {macros[name]}, expected {PLAIN_MACRO}")
+    return ways, way_count, directory, banks
+
+
+def outline(cell_area, macro_area):
+    core_area = (cell_area + macro_area) / UTILIZATION
+    width = snap_up(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+    height = snap_up(width / ASPECT, ROW_HEIGHT)
+    margin_x = snap_up(MARGIN_X, SITE_WIDTH)
+    margin_y = MARGIN_Y
+    return {
+        "core": (margin_x, margin_y, margin_x + width, margin_y + height),
+        "die": (0.0, 0.0, 2 * margin_x + width, 2 * margin_y + height),
+    }
+
+
+def tag_rows(ways, way_count, directory):
+    """Slots from the south, west first; the directory takes the east slot
+    of the top row, beside the compare logic at the channel mouths."""
+    order = [ways[(way, macro)] for way in range(way_count) for macro in range(4)]
+    slots = []
+    for name in order:
+        slots.append(name)
+    if len(slots) % 2:
+        slots.append(directory)
+    else:
+        slots.extend([None, directory])
+    return [slots[index:index + 2] for index in range(0, len(slots), 2)]
+
+
+def place_tag_block(rows, core, tag_size):
+    width, height = tag_size
+    llx, lly = core[0], core[1]
+    x_west = llx
+    x_east = snap_up(llx + width + COLUMN_GAP, SITE_WIDTH)
+    placements = []
+    y = snap_up(lly + SOUTH_STRIP, ROW_HEIGHT)
+    top = y
+    for index, row in enumerate(rows):
+        # Even rows are flipped so their pins face north; odd rows keep R0
+        # with pins facing south, so each pair shares one channel.
+        orientation = "MX" if index % 2 == 0 else "R0"
+        for column, name in enumerate(row):
+            if name is not None:
+                placements.append((name, x_west if column == 0 else x_east, y, orientation))
+        top = y + height
+        gap = CHANNEL if index % 2 == 0 else BACK_GAP
+        y = snap_up(top + gap, ROW_HEIGHT)
+    block_top = y if len(rows) % 2 else top
+    return placements, x_east + width, block_top
+
+
+def place_banks(banks, core, plain_size):
+    width, height = plain_size
+    y = snap_down(core[3] - height, ROW_HEIGHT)
+    x_west = core[0]
+    x_east = snap_up(core[0] + width + COLUMN_GAP, SITE_WIDTH)
+    return [(banks[0], x_west, y, "R0"), (banks[1], x_east, y, "R0")], y - CHANNEL
+
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+def pin_groups(ports, die, tag_right, tag_top, bank_right, bank_channel):
+    die_width, die_height = die[2], die[3]
+    strip_top = MARGIN_Y + SOUTH_STRIP
+
+    def named(*prefixes):
+        result = []
+        for port, bits in ports.items():
+            if any(port == prefix or port.startswith(prefix + "_") for prefix in prefixes):
+                result.extend(bits)
+        return result
+
+    groups = [
+        ("refill", named("refill"), "top", bank_right + PIN_EDGE_CLEARANCE, die_width - PIN_EDGE_CLEARANCE),
+        ("flash", named("flash"), "bottom", tag_right + PIN_EDGE_CLEARANCE, die_width - PIN_EDGE_CLEARANCE),
+        ("key", named("key", "alarm"), "right", 0.35 * die_height, die_height - PIN_EDGE_CLEARANCE),
+        ("ring", named("ring", "core_rst_n"), "left", tag_top, bank_channel),
+        ("scan", named("scan"), "left", MARGIN_Y, strip_top),
+        ("clock", named("core_clk"), "bottom", MARGIN_X, MARGIN_X + 20.0),
+    ]
+    placed = {bit for _, bits, *_ in groups for bit in bits}
+    missing = [bit for bits in ports.values() for bit in bits if bit not in placed]
+    if missing:
+        fail(f"ports without an edge: {' '.join(missing[:8])}")
+    for name, bits, edge, begin, end in groups:
+        if not bits:
+            fail(f"no ports in the {name} group")
+        if end - begin < len(bits) * PIN_PITCH:
+            fail(f"{len(bits)} {name} pins do not fit on {edge} {begin:.1f}-{end:.1f} um")
+    return groups
+
+
+# --------------------------------------------------------------------------
+# Output
+# --------------------------------------------------------------------------
+
+def write_outline(path, plan):
+    die = " ".join(f"{value:.3f}" for value in plan["die"])
+    core = " ".join(f"{value:.3f}" for value in plan["core"])
+    path.write_text(
+        "# Generated by flow/floorplan.py; do not edit.\n"
+        f"export DIE_AREA  = {die}\n"
+        f"export CORE_AREA = {core}\n")
+
+
+def write_tcl(path, placements, groups, sizes, macros):
+    lines = [
+        "# Generated by flow/floorplan.py; do not edit.",
+        "",
+        "# Macros",
+        f"set expected {len(placements)}",
+        "set found [llength [get_cells -hierarchical -filter \"ref_name =~ RM_IHPSG13_*\"]]",
+        "if {$found != $expected} {",
+        "  utl::error FLW 9001 \"floorplan expects $expected SRAM macros, the netlist has $found\"",
+        "}",
+        "",
+    ]
+    for name, x, y, orientation in placements:
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} "
+                     f"-orientation {orientation} -exact")
+    lines += ["", "# Halos"]
+    for name, x, y, orientation in placements:
+        width, height = sizes[macros[name]]
+        lines.append(f"create_blockage -region {{{x - HALO:.3f} {y - HALO:.3f} "
+                     f"{x + width + HALO:.3f} {y + height + HALO:.3f}}} -inst {{{name}}}")
+    lines += ["", "# Pins by edge"]
+    for name, bits, edge, begin, end in groups:
+        lines.append(f"set_io_pin_constraint -region {edge}:{begin:.2f}-{end:.2f} -pin_names {{")
+        for start in range(0, len(bits), 8):
+            lines.append("  " + " ".join("{%s}" % bit for bit in bits[start:start + 8]))
+        lines.append("}")
+    lines += [
+        "",
+        "place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 10",
+        "",
+        "# Pins stay where the plan puts them in every later step",
+        "foreach bterm [[ord::get_db_block] getBTerms] {",
+        "  foreach bpin [$bterm getBPins] {",
+        "    $bpin setPlacementStatus FIRM",
+        "  }",
+        "}",
+        "",
+    ]
+    path.write_text("\n".join(lines))
+
+
+def write_summary(path, plan, figures, placements):
+    core = plan["core"]
+    die = plan["die"]
+    lines = [
+        f"die_um           {die[2]:.2f} x {die[3]:.2f}",
+        f"core_um          {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}",
+        f"core_area_um2    {(core[2] - core[0]) * (core[3] - core[1]):.0f}",
+        f"cell_area_um2    {figures['cells']:.0f}",
+        f"scan_area_um2    {figures['scan']:.0f}",
+        f"macro_area_um2   {figures['macros']:.0f}",
+        f"utilization      {figures['utilization']:.4f}",
+        f"tag_ways         {figures['ways']}",
+        f"tag_block_um     {figures['block_width']:.2f} x {figures['block_height']:.2f}",
+        "",
+    ]
+    for name, x, y, orientation in placements:
+        lines.append(f"{name:48s} {x:9.3f} {y:9.3f} {orientation}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cells", required=True, help="cell usage report of synthesis")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True, help="slow standard cell Liberty")
+    parser.add_argument("--lef", required=True, nargs="+", help="SRAM LEF files")
+    parser.add_argument("--out", required=True, help="output folder")
+    args = parser.parse_args()
+
+    usage = read_cell_report(args.cells)
+    macros, ports = read_netlist(args.netlist)
+    sizes = read_macro_sizes(args.lef)
+    for master in (TAG_MACRO, PLAIN_MACRO):
+        if master not in sizes:
+            fail(f"no LEF size for {master}")
+    areas = read_cell_areas(args.liberty, [SCAN_FLOP, PLAIN_FLOP, LOCKUP_LATCH])
+
+    # Area after scan insertion
+    macro_area = sum(width * height for width, height in (sizes[m] for m in macros.values()))
+    cell_area = sum(area for name, (_, area) in usage.items() if not name.startswith("RM_IHPSG13_"))
+    flops = usage.get(PLAIN_FLOP, (0, 0.0))[0] - NON_SCAN_FLOPS
+    if flops <= 0:
+        fail(f"no {PLAIN_FLOP} in {args.cells}")
+    scan_area = cell_area + flops * (areas[SCAN_FLOP] - areas[PLAIN_FLOP]) \
+        + LOCKUP_ALLOWANCE * areas[LOCKUP_LATCH]
+
+    plan = outline(scan_area, macro_area)
+    core = plan["core"]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    ways, way_count, directory, banks = classify_macros(macros)
+    rows = tag_rows(ways, way_count, directory)
+    tag_placements, tag_right, tag_top = place_tag_block(rows, core, sizes[TAG_MACRO])
+    bank_placements, bank_channel = place_banks(banks, core, sizes[PLAIN_MACRO])
+    bank_right = max(x + sizes[PLAIN_MACRO][0] for _, x, _, _ in bank_placements)
+
+    # Fit
+    if tag_right > core[2] or bank_right > core[2]:
+        fail(f"a macro row is {max(tag_right, bank_right) - core[0]:.1f} um wide, "
+             f"the core {core_width:.1f} um")
+    if bank_channel - tag_top < WEST_BAND:
+        fail(f"the tag stack of {len(rows)} rows reaches {tag_top:.1f} um and the bank channel "
+             f"starts at {bank_channel:.1f} um, leaving less than {WEST_BAND:.0f} um between them")
+
+    groups = pin_groups(ports, plan["die"], tag_right, tag_top, bank_right, bank_channel)
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    placements = tag_placements + bank_placements
+    write_outline(out / "outline.mk", plan)
+    write_tcl(out / "floorplan.tcl", placements, groups, sizes, macros)
+    figures = {
+        "cells": cell_area,
+        "scan": scan_area,
+        "macros": macro_area,
+        "utilization": (scan_area + macro_area) / (core_width * core_height),
+        "ways": way_count,
+        "block_width": tag_right - core[0],
+        "block_height": tag_top - core[1],
+    }
+    write_summary(out / "floorplan.txt", plan, figures, placements)
+    print((out / "floorplan.txt").read_text(), end="")
+
+
+if __name__ == "__main__":
+    main()

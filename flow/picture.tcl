@@ -1,0 +1,27 @@
+# ==========================================================================
+# picture.tcl : layout picture of the placed design
+# ==========================================================================
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+proc draw_picture {} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/TopMetal1" visible true
+  gui::set_display_controls "Layers/Metal5" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Blockages/*" visible false
+
+  # About 800 pixels across the die
+  set die [[ord::get_db_block] getDieArea]
+  set microns [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  save_image -resolution [expr {$microns / 800.0}] $::env(PNG)
+}
+
+# Display controls exist only once the viewer runs, even offscreen.
+gui::show draw_picture false

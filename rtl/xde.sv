@@ -90,7 +90,7 @@ module xde
 
   xde_scan_ctrl u_scan_ctrl (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .secret_clear (secret_clear)

@@ -216,18 +216,36 @@ module xde_regs
   // Counters
   // --------------------------------------------------------------------------
 
+  // The events come from port handshakes, so they are registered before the
+  // 32-bit increment to keep the adders off the input budget.
+  logic line_ok_q;
+  logic line_err_q;
+  logic tag_read_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_ok_q  <= 1'b0;
+      line_err_q <= 1'b0;
+      tag_read_q <= 1'b0;
+    end else begin
+      line_ok_q  <= line_ok;
+      line_err_q <= line_err;
+      tag_read_q <= tag_read;
+    end
+  end
+
   logic gclk_lines_ok;
   logic gclk_lines_err;
   logic gclk_tag_reads;
 
   xde_clock_gate u_cg_lines_ok (
-    .clk (clk), .enable (line_ok), .test_enable (scan_mode), .gclk (gclk_lines_ok)
+    .clk (clk), .enable (line_ok_q), .test_enable (scan_mode), .gclk (gclk_lines_ok)
   );
   xde_clock_gate u_cg_lines_err (
-    .clk (clk), .enable (line_err), .test_enable (scan_mode), .gclk (gclk_lines_err)
+    .clk (clk), .enable (line_err_q), .test_enable (scan_mode), .gclk (gclk_lines_err)
   );
   xde_clock_gate u_cg_tag_reads (
-    .clk (clk), .enable (tag_read), .test_enable (scan_mode), .gclk (gclk_tag_reads)
+    .clk (clk), .enable (tag_read_q), .test_enable (scan_mode), .gclk (gclk_tag_reads)
   );
 
   logic [31:0] lines_ok_q;
@@ -236,17 +254,17 @@ module xde_regs
 
   always_ff @(posedge gclk_lines_ok or negedge rst_n) begin
     if (!rst_n) lines_ok_q <= '0;
-    else        lines_ok_q <= lines_ok_q + {31'h0, line_ok};
+    else        lines_ok_q <= lines_ok_q + {31'h0, line_ok_q};
   end
 
   always_ff @(posedge gclk_lines_err or negedge rst_n) begin
     if (!rst_n) lines_err_q <= '0;
-    else        lines_err_q <= lines_err_q + {31'h0, line_err};
+    else        lines_err_q <= lines_err_q + {31'h0, line_err_q};
   end
 
   always_ff @(posedge gclk_tag_reads or negedge rst_n) begin
     if (!rst_n) tag_reads_q <= '0;
-    else        tag_reads_q <= tag_reads_q + {31'h0, tag_read};
+    else        tag_reads_q <= tag_reads_q + {31'h0, tag_read_q};
   end
 
   // --------------------------------------------------------------------------

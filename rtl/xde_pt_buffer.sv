@@ -46,7 +46,22 @@ module xde_pt_buffer
   logic [31:0] ks_word;
   logic [31:0] pt_word;
 
-  assign ks_word = byte_swap(ks_data[(255 - 32*word_index) -: 32]);
+  logic [31:0] ks_selected;
+
+  always_comb begin
+    case (word_index)
+      3'd0:    ks_selected = ks_data[255:224];
+      3'd1:    ks_selected = ks_data[223:192];
+      3'd2:    ks_selected = ks_data[191:160];
+      3'd3:    ks_selected = ks_data[159:128];
+      3'd4:    ks_selected = ks_data[127:96];
+      3'd5:    ks_selected = ks_data[95:64];
+      3'd6:    ks_selected = ks_data[63:32];
+      default: ks_selected = ks_data[31:0];
+    endcase
+  end
+
+  assign ks_word = byte_swap(ks_selected);
   assign pt_word = word_data ^ ks_word;
 
   logic gclk_pt_low;

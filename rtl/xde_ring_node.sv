@@ -151,8 +151,17 @@ module xde_ring_node
         req_index_q <= ring_in_data;
         req_write_q <= take_write_q;
       end
-      if (take_byte && byte_count_q >= 3'd2 && byte_count_q <= 3'd5) begin
-        req_wdata_q[8*(byte_count_q - 3'd2) +: 8] <= ring_in_data;
+      if (take_byte && byte_count_q == 3'd2) begin
+        req_wdata_q[7:0] <= ring_in_data;
+      end
+      if (take_byte && byte_count_q == 3'd3) begin
+        req_wdata_q[15:8] <= ring_in_data;
+      end
+      if (take_byte && byte_count_q == 3'd4) begin
+        req_wdata_q[23:16] <= ring_in_data;
+      end
+      if (take_byte && byte_count_q == 3'd5) begin
+        req_wdata_q[31:24] <= ring_in_data;
       end
       if (launch_q && core_up) begin
         req_toggle_q <= ~req_toggle_q;

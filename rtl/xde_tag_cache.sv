@@ -246,6 +246,19 @@ module xde_tag_cache
     end
   end
 
+  // The victim is written invalid before its macros are overwritten, so a
+  // fill that a commit or key fall cancels never leaves stale tags valid.
+  logic [63:0] evict_entry;
+
+  always_comb begin
+    evict_entry = dir_cap_q;
+    for (int w = 0; w < WAYS; w++) begin
+      if (WAY_W'(w) == victim) begin
+        evict_entry[ENTRY_W*w + ENTRY_W - 1] = 1'b0;
+      end
+    end
+  end
+
   // One fill at a time. A lookup in the set of the fill, or one that would
   // start a second fill, waits for the directory write of the first.
   assign fill_block = fill_active_q && (fill_set_q == look_line_q[9:2] || !hit);
@@ -303,7 +316,8 @@ module xde_tag_cache
               state_q       <= ST_RANK;
             end else begin
               result_kind_q <= LOOK_MISS;
-              state_q       <= ST_IDLE;
+              rank_entry_q  <= evict_entry;
+              state_q       <= ST_RANK;
             end
           end
           default: begin

@@ -1,0 +1,84 @@
+# ==========================================================================
+# xde.toml : sign-off configuration of the base revision
+# ==========================================================================
+
+include = "signoff/xde.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/xde/synth/xde.v"
+def   = "build/xde/final/xde_final.def"
+gds   = "build/xde/final/xde.gds"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xde_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Inserted test logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q"]
+modes  = ["func"]
+reason = "request and acknowledge toggles of the ring register-access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q"]
+modes  = ["func"]
+reason = "payload set before its toggle and held until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q",
+          "u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q", "u_scan_ctrl.u_mode_seen", "scan_lockup_*"]
+modes  = ["shift"]
+reason = "in shift both clocks come from one tester waveform, chains change clock only through lockup latches, and the scan-mode flop gates the shift enable of both domains"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"

@@ -1,0 +1,214 @@
+.. ==========================================================================
+.. integration.rst : Bann-XDE notes for chip integration
+.. ==========================================================================
+
+===============================
+Bann-XDE integration notes
+===============================
+
+1 Block
+=======
+
+Bann-XDE (level ``xde``) is one hard block in IHP SG13G2 that sits between
+the instruction-cache refill port and the octal-SPI flash controller. It is
+handed over in two revisions with the same outline, pins and clock tree
+(section 8). Its ports, registers and behaviour are specified in the
+interface reference, and its implementation in the design specification.
+
+2 Outline and pins
+==================
+
+The outline is a 3:2 rectangle with its long side east-west. The core is
+about 2,114 x 1,409 um at ``TAG_WAYS`` = 2 (estimate). The floorplan script
+derives it from the synthesized area, and it is fixed at RTL freeze. Signals
+use Metal1 to Metal5. The pin sides are given in the following table.
+
+.. table:: Pin sides
+
+   ================  ========================================================
+   Edge              Ports
+   ================  ========================================================
+   southwest corner  ``core_clk``, beside the chip's clock generator
+   north             refill request and response, east of the plaintext banks
+   south             flash command and read data, in the southeast
+   east              ``key_valid``, ``key_enc``, ``key_mac``, ``alarm``
+   west              ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ring data
+   west, south end   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   ================  ========================================================
+
+3 Supplies
+==========
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the
+SRAM array supply. Its supply pins are the vertical TopMetal1 straps over
+the whole core. TopMetal2 is not drawn in the block, and the LEF has no
+TopMetal2 shapes or obstructions.
+
+The chip's horizontal TopMetal2 grid must cross the block's TopMetal1
+straps and connect to them with TopVia2 at every crossing. The block is
+fed only at those crossings, and its IR-drop analysis places its sources
+there. The chip's TopMetal2 lines over the block follow the kit's TM2.bR
+rule, which asks for 5 um between lines where one is wider than 5 um and
+they run side by side for more than 50 um.
+
+The block's static IR drop from the crossings to its cells and macros is at
+most 3% per rail. The chip's drop from its pads to the crossings adds to it
+and must be held within the chip's own budget.
+
+4 Clocks and port budgets
+=========================
+
+The clocks are given in the following table. In shift mode both clocks
+come from the tester and are timed together.
+
+.. table:: Clocks
+
+   ============  ======  =====  ======================================================
+   Clock         Func    Shift  Notes
+   ============  ======  =====  ======================================================
+   ``core_clk``  7.5 ns  40 ns  three times the 44.4 MHz flash clock, insertion delay
+                                at most 3.0 ns, skew at most 0.6 ns
+   ``ring_clk``  20 ns   40 ns  asynchronous to ``core_clk`` in func, timed with it in
+                                shift
+   ============  ======  =====  ======================================================
+
+The insertion delay of ``core_clk`` is given in the Liberty views, so the
+chip can balance its own tree against it. The port budgets are the share
+of the period that the chip uses outside the block. They count from the
+mean clock arrival at the block's registers and are given in the following
+table.
+
+.. table:: Port budgets
+
+   ====================  ============  ============  ============  =====
+   Ports                 Clock         Input delay   Output delay  Mode
+   ====================  ============  ============  ============  =====
+   ``refill_*``          ``core_clk``  0 to 3.0 ns   0 to 3.0 ns   func
+   ``flash_*``           ``core_clk``  0 to 3.75 ns  0 to 3.75 ns  func
+   ``key_*``, ``alarm``  ``core_clk``  0 to 4.1 ns   none          func
+   ``ring_*``            ``ring_clk``  0 to 9.0 ns   0 to 9.0 ns   func
+   ``scan_*``            both          0 to 25%      0 to 25%      func
+   all ports             both          0 to 25%      0 to 25%      shift
+   ====================  ============  ============  ============  =====
+
+Every input is driven by an ``sg13g2_buf_4`` and every output loads 20 fF
+in every mode. No output depends combinationally on an input.
+
+5 Resets
+========
+
+Both resets are active low, assert asynchronously and are released
+through a two-flop synchronizer in their own domain. Either may be
+asserted alone. The rules are given in the following table.
+
+.. table:: Reset rules
+
+   ==============  =================  ==================================================
+   Reset           Minimum length     Rule
+   ==============  =================  ==================================================
+   ``core_rst_n``  80 ns (4 ring,     also resets the flash controller and the
+                   10.7 core cycles)  instruction cache, whose queues must be empty
+                                      afterwards. Ports refuse transfers until the
+                                      directory clear of 256 core cycles after the
+                                      release has ended.
+   ``ring_rst_n``  80 ns (4 ring,     cuts a ring access off without a response. A write
+                   10.7 core cycles)  cut off this way may or may not have been
+                                      performed, so the ring master reads the register
+                                      again.
+   ==============  =================  ==================================================
+
+A reset of one domain alone returns both ends of the register-access
+handshake to idle, and a ring access that a core reset cuts off answers
+with the error bit. Resets are held inactive in shift mode.
+
+6 Scan
+======
+
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+with about 363 flops each (estimate). In shift mode ``scan_mode`` and
+``scan_en`` are high, both clocks run at 40 ns (25 MHz), and both resets
+are held high. ``scan_mode`` bypasses the reset synchronizers and enables
+every clock gate. The tester drives both clocks at 40 ns from one source,
+and chains that pass between the clock domains do so through lockup
+latches.
+
+``scan_en`` has no effect while ``scan_mode`` is low. A change of
+``scan_mode`` clears the keys, K1, the keystream and the MAC state, and the
+first edge after the change does not shift. The tester must therefore
+give one clock edge after raising ``scan_mode`` before shifting. After
+shift mode the keys are loaded again from the sideband.
+
+7 Key and alarm sideband
+========================
+
+The key manager drives ``key_valid``, ``key_enc`` and ``key_mac`` from the
+east. A key is loaded in a cycle in which ``key_valid`` is high, no key is
+held, and the core domain is neither in reset nor in the directory clear.
+Key changes while ``key_valid`` stays high are not seen. To change keys,
+``key_valid`` must fall, which clears the keys and errors the lines in
+flight, and rise again with the new keys.
+
+The security monitor drives ``alarm``, which is registered at the east
+edge. ``refill_req_ready`` is low in every cycle ``n`` for which ``alarm``
+was high in cycle ``n-2``. In the base revision this is the whole effect.
+In the ECO revision an alarm also errors every line in flight, discards the
+prefetch, clears the MAC chain and sets ``ALARM_STICKY`` (STATUS bit 8),
+which the ring clears by writing 1. The keys are kept, so requests after
+the alarm are served.
+
+8 Revisions
+===========
+
+Both revisions are handed over, and the chip selects one after the
+certification lab's review of the alarm behaviour. The ECO revision is the
+base with a script applied to its routed database. Its pins, outline,
+clock tree and base placement are those of the base, it adds at most 200
+cells and moves at most 400, and it is proven equivalent to its own RTL and
+signed off against the same limits. The two revisions differ only in the
+alarm behaviour of section 7 and in STATUS bit 8, which reads 0 in the
+base.
+
+9 Hand-off views
+================
+
+The views are rebuilt by make from a clean checkout for each revision and
+come with their sign-off results and the port-trace comparison of the
+sustained workload. They are listed in the following table.
+
+.. table:: Hand-off views, per revision
+
+   =======  =====================================================================
+   View     Contents
+   =======  =====================================================================
+   GDS      full layout, merged with the kit's cells and the SRAM macros
+   LEF      abstract with signal pins and TopMetal1 supply pins, nothing on
+            TopMetal2
+   Liberty  one per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+            (1.32 V, -40 C)
+   Netlist  routed gate-level Verilog, the SRAM macros as cells
+   SPEF     extracted parasitics at each corner
+   SDC      constraints of the func and shift modes
+   =======  =====================================================================
+
+10 Estimates
+============
+
+Figures that rest on estimates are given in the following table, with what
+will firm them up.
+
+.. table:: Estimates
+
+   ================================  ========================================  =================================
+   Figure                            Basis                                     Firmed by
+   ================================  ========================================  =================================
+   outline 2,114 x 1,409 um          about 490,000 um2 of cells before         the floorplan after the first
+                                     synthesis                                 synthesis, fixed at RTL freeze
+   about 31,000 cells, 2,900 flops   unit table before synthesis               the first synthesis
+   about 363 flops per chain         2,900 flops over eight chains             scan stitching
+   1.9 ns of wire in the round loop  kit cell figures, no placement            placed timing of the MAC path
+   ECO of about 140 gates            count of the changed logic                the ECO script on the routed base
+   SRAM hold at the fast corner      kit Liberty at -55 C, sign-off corner at  sign-off hold at both corners
+                                     -40 C
+   IR drop within the block share    no figure until the grid is built         static IR analysis of the routed
+                                                                               block
+   ================================  ========================================  =================================

@@ -1,0 +1,686 @@
+.. ==========================================================================
+.. specification.rst : Bann-XDE design specification
+.. ==========================================================================
+
+==============================
+Bann-XDE design specification
+==============================
+
+1 Design
+========
+
+Bann-XDE (level ``xde``) decrypts and authenticates execute-in-place code
+between the octal-SPI flash controller and the instruction-cache refill
+port. It is one flat block in IHP SG13G2 with about 31,000 cells (estimate)
+and 11 single-port SRAM macros, and it runs at 133.3 MHz at the slow corner
+(1.08 V, 125 C). The ports, registers, data formats and the behaviour seen
+at the ports are specified in the interface reference. This document
+describes the implementation behind them.
+
+1.1 Data flow
+-------------
+
+A refill request names a 32-byte line ``L``. The fetch sequencer looks up
+the tag of ``L`` in the tag cache. On a miss it reads the line's tag group
+from the flash tag region, then it reads the line's eight words and
+prefetches ``L+1``. The CTR engine makes the keystream blocks ``S0`` and
+``S1`` from the image nonce and ``L``, and the plaintext ``C xor S`` is
+written into a plaintext bank as the words arrive. The MAC chain computes
+AES-CMAC over the address block ``A`` and the ciphertext blocks ``C0`` and
+``C1``, and compares the first 64 bits with the stored tag. A match releases
+the line from the bank as four 64-bit beats. A mismatch returns one error
+beat with zero data. The ring node frames register accesses in the ring
+clock domain and passes them to the register file in the core domain.
+
+The units are listed in the following table. The RTL is SystemVerilog with
+one module per file, and the cell counts are estimates made before the
+first synthesis.
+
+.. table:: Units
+
+   ==================  ==============================  ========================================  ===============
+   Unit                Modules                         Function                                  Cells
+   ==================  ==============================  ========================================  ===============
+   MAC chain           ``xde_mac``                     CMAC over A, C0 and C1 with subkey K1,    11,000
+                                                       one round per cycle, tag compare
+   CTR engine          ``xde_ctr``                     S0 and S1 of each line, one round per     11,500
+                                                       cycle, keystream buffer of two lines
+   Round datapath      ``xde_aes_round``,              SubBytes, ShiftRows, MixColumns, key      in the above
+                       ``xde_sbox``, ``xde_key_step``  add and the on-the-fly key step
+   Tag cache           ``xde_tag_cache``               directory and ways, lookup, fill,         1,900
+                                                       fill-in-flight match, LRU, clear sweep
+   Plaintext buffer    ``xde_pt_buffer``               two banks, write-first arbitration,       1,000
+                                                       beat read, line error flags, error beat
+   Fetch sequencer     ``xde_fetch``                   request intake, commands, word routing,   1,400
+                                                       prefetch and discard
+   Key interface       ``xde_key``                     key load, zeroization, K1 derivation      500
+   Ring node           ``xde_ring_node``               ring framing, register-access handshake   700
+   Registers           ``xde_regs``                    control, shadow bases and nonce, commit,  1,300
+                                                       status, counters
+   Wrappers            ``xde_sram_256x64``,            SRAM macros, ``sg13g2_slgcp_1`` clock     200
+                       ``xde_sram_64x64``,             gates, two-flop synchronizers
+                       ``xde_clock_gate``,
+                       ``xde_sync``,
+                       ``xde_reset_sync``
+   Macro input hold    inserted by the flow            delay cells on shared macro drivers       300 to 1,600
+   ==================  ==============================  ========================================  ===============
+
+The total is 29,800 to 31,100 cells with about 2,900 flip-flops, all of
+them scan flops. The sizing parameter ``TAG_WAYS`` in ``xde_pkg`` is 2.
+Three ways are accepted. The first synthesis counts the cells, and
+``TAG_WAYS`` is then set to the value nearest 31,000 cells.
+
+2 Line pipeline
+===============
+
+2.1 Verdict latency
+-------------------
+
+Flash words arrive every 6 cycles. Let ``T`` be the cycle in which word 7
+of line ``L`` is taken. Word 3, which completes ``C0``, is then taken in
+``T-24``. By ``T`` the tag is in the line slot (section 5), the keystream
+is ready, and ``A`` and ``C0`` have passed through the MAC chain. The steps
+from ``T`` on are given in the following table.
+
+.. table:: Steps of a tag hit after the last word
+
+   ====================  =======================================================
+   Cycle                 Step
+   ====================  =======================================================
+   ``T``                 word 7 taken, ``C1`` complete
+   ``T+1``               ``C1`` registered, MAC input loaded with state xor
+                         ``C1`` xor ``K1``
+   ``T+2`` to ``T+11``   ten rounds, one per cycle
+   ``T+12``              64-bit compare registered, beat 0 loaded into the
+                         response register through a select that gives zero on a
+                         mismatch
+   ``T+13``              ``refill_rsp_valid`` with beat 0 or the error beat
+   ``T+14`` to ``T+16``  beats 1 to 3 while ``refill_rsp_ready`` is high
+   ====================  =======================================================
+
+The bound is 15 cycles after ``T``, so two cycles are spare. Because the
+compare result drives the select of beat 0, the plaintext of a failing line
+never enters the response register. With two cycles per round, ``C1``
+alone would end in ``T+21`` and the first beat would come in ``T+23``. The
+MAC chain therefore makes one full round per cycle, and its loop cannot be
+pipelined because each CMAC block starts from the previous result.
+
+2.2 Throughput
+--------------
+
+The octal DDR flash moves two bytes per flash clock of 22.5 ns, which is
+three core cycles. A 32-bit word takes 6 cycles and a line of eight words
+48 cycles. A sequential stream of tag hits continues each burst without a
+gap and returns one line every 48 cycles. An AES block takes 11 cycles
+(one load and ten rounds). The load of the round units per line is given in
+the following table.
+
+.. table:: Round unit load per line
+
+   ==========  =====================  =================
+   Unit        Blocks per line        Busy cycles of 48
+   ==========  =====================  =================
+   MAC chain   ``A``, ``C0``, ``C1``  33
+   CTR engine  ``S0``, ``S1``         22
+   ==========  =====================  =================
+
+On a sustained stream the words fix the MAC schedule. Relative to ``T`` of
+line ``L``, it is given in the following table.
+
+.. table:: MAC schedule of a sustained stream
+
+   =====================  ==========================================
+   Cycles                 MAC chain
+   =====================  ==========================================
+   ``T+1`` to ``T+11``    ``C1`` of ``L``
+   ``T+12`` to ``T+22``   ``A`` of ``L+1``
+   ``T+23``, ``T+24``     idle
+   ``T+25`` to ``T+35``   ``C0`` of ``L+1`` (its word 3 in ``T+24``)
+   ``T+36`` to ``T+48``   idle
+   =====================  ==========================================
+
+The address block of ``L+1`` fits between ``C1`` of ``L`` and ``C0`` of
+``L+1`` with two cycles to spare. ``A`` holds the image nonce and the line
+address, so a tag binds a line to its image and its place. After a key load
+the MAC chain derives ``K1`` in 11 cycles before the first verdict.
+
+2.3 Commands, misses and prefetch
+---------------------------------
+
+Commands leave through one command register. Once raised, a command stays
+until the flash controller takes it, as the valid/ready rule requires, even
+when the line behind it has been aborted or discarded. A route table
+follows the bursts that the flash controller holds (one running and one
+pending). Each entry records where the burst's words go: to the tag fill,
+to a line slot, or nowhere. Words always belong to the oldest entry. There are three line
+slots, for two outstanding requests and one prefetched line.
+
+On a tag miss the tag-group command goes first, then the data command, then
+the prefetch of ``L+1``. A fill allocated by a miss always gets its
+tag-group command (section 5.3), and the data command of any line in that
+group follows it. The tag group therefore arrives before the line's first
+word, and the latency of section 2.1 holds for misses, including the first
+line after a reset.
+
+The prefetch is looked up and fetched by the same rule once the data
+command of the youngest request has been raised. A request that names the
+prefetched line takes it over, and the line after it is then prefetched. A
+request for another line discards the prefetch, and its route entries are
+set to drop its words.
+
+2.4 Abort, key fall and commit
+------------------------------
+
+The abort event sets the error flag of every line in flight and turns that
+line's route entries to drop, so its slot can be reused at once. A line
+with an error flag returns one error beat in its turn. A beat already on
+the port stays until it is taken, as the interface reference, section 6.3,
+states.
+
+A key fall or a commit also discards the prefetch, all keystream and the
+CTR and MAC runs, turns all route entries and a raised command to drop, and
+removes the fill in flight, so no later lookup waits for it. A commit in
+addition copies the shadow bases and nonce, starts the directory clear and
+refuses requests until the clear has ended and the route table and command
+register are empty. A key fall does not clear the directory, because the
+victim way of a fill is not valid from the miss on (section 5.3).
+
+3 Clocks and timing
+===================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the following table. SDC clock names equal the
+port names.
+
+.. table:: Clocks
+
+   ============  =====================  ==========================================
+   Clock         Period                 Relation
+   ============  =====================  ==========================================
+   ``core_clk``  7.5 ns (133.3 MHz)     three times the 44.4 MHz octal DDR flash
+                                        clock, pin at the southwest corner
+   ``ring_clk``  20 ns (50 MHz)         asynchronous to ``core_clk``
+   both, shift   40 ns (25 MHz)         from the tester, timed together
+   ============  =====================  ==========================================
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold. The core clock tree
+has at most 3.0 ns of insertion delay and 0.6 ns of skew, including the
+macro clock pins and the round units in the far northeast. Setup is timed
+at the slow corner and hold at the slow and fast corners, in both modes.
+
+Every output is driven from a register. ``alarm`` is registered at the east
+edge and ``refill_req_ready`` comes from a register, because a path between
+them would have 7.5 - 4.1 - 3.0 - 0.25 = 0.15 ns, less than one gate into
+20 fF at the slow corner. The port budgets are given in the integration
+notes, section 4.
+
+3.2 Round-loop budget
+---------------------
+
+The MAC round loop (state, 16 S-boxes, MixColumns, key add and state
+select) is the critical path. Its budget at the slow corner, with the
+kit's figures, is given in the following table.
+
+.. table:: Round-loop budget
+
+   ==========================================  ======
+   Item                                        ns
+   ==========================================  ======
+   Period                                      7.50
+   Setup uncertainty                           0.25
+   Clock-to-Q of ``sg13g2_sdfrbpq_1``          0.47
+   S-box                                       2.60
+   MixColumns and key add                      1.00
+   State select (round, load, clear, bypass)   0.60
+   Setup of ``sg13g2_sdfrbpq_1``               0.35
+   5% derate on cells and nets                 0.35
+   Left for wires and repair                   1.88
+   ==========================================  ======
+
+The 1.88 ns for wires is an estimate that placement must confirm. Placed
+timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty, must be within 5% of the period (WNS no worse than -0.375 ns)
+before routing starts. A longer path is fixed in the RTL, and the RTL must
+stay cycle-exact (section 11).
+
+4 Memories
+==========
+
+All 11 macros are single-port, with all signal pins on the bottom edge in
+Metal2. Inside the wrappers the BIST pins are tied inactive, the bit masks
+are tied to 1 and ``A_DLY`` is tied to 1. The macros are listed in the
+following table.
+
+.. table:: Macros
+
+   ===============  ===================================  =====  ===============  ===================================
+   Group            Macro                                Count  Size (um)        Organization
+   ===============  ===================================  =====  ===============  ===================================
+   Tag ways         ``RM_IHPSG13_1P_256x64_c2_bm_bist``  8      784.48 x 118.78  way ``w`` macro ``m`` holds the tag
+                                                                                 of line ``4g+m`` for each of 256
+                                                                                 sets
+   Directory        ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      784.48 x 118.78  one entry per set (section 5.1)
+   Plaintext banks  ``RM_IHPSG13_1P_64x64_c2_bm_bist``   2      784.48 x 64.36   16 line slots of four beats each,
+                                                                                 consecutive lines alternate banks
+   ===============  ===================================  =====  ===============  ===================================
+
+Lines ``L`` and ``L+2`` share a bank, so a beat read delayed by response
+backpressure can meet a plaintext write. Each bank port serves the write
+and delays the read by one cycle. This arbitration is in the first RTL,
+because the port trace of that RTL is the reference.
+
+At the slow corner the clock-to-output time is 5.15 ns (3.07 ns typical,
+1.88 ns fast). Each data output is captured by a register in the channel
+beside its macro, with at most one gate between them, which leaves
+7.5 - 5.15 - 0.25 - 0.35 = 1.75 ns for the wire.
+
+Input hold binds at the slow corner, with 1.05 ns on ``A_DIN`` and 0.85 ns
+on ``A_ADDR`` at the smallest slews of the kit's tables, against 0.41 and
+0.34 ns at the fast corner. The figures grow with the data slew (0.92 ns on
+``A_ADDR`` at 0.19 ns), so the drivers must keep the slew at the pins low.
+Hold delay is added once on each shared driver, before it fans out to the
+macros. Where that fails timing, the input is launched on the falling
+clock edge. Hold is repaired at both corners in one run.
+
+5 Tag cache
+===========
+
+5.1 Directory
+-------------
+
+The set index is ``L[9:2]`` and the group tag ``L[26:10]``. Each directory
+word holds one entry per way, as the following table shows. Bits above the
+last way read 0.
+
+.. table:: Directory entry of way w
+
+   =======================  ==============  ===============================
+   Bits                     Field           Meaning
+   =======================  ==============  ===============================
+   ``[20w+19]``             ``valid``       the way holds a group
+   ``[20w+18:20w+17]``      ``rank``        0 for the most recently used
+   ``[20w+16:20w]``         ``group_tag``   ``L[26:10]`` of the group
+   =======================  ==============  ===============================
+
+A hit or a fill of way ``w`` sets its rank to 0 and adds 1 to every rank
+that was below the old rank of ``w``. A victim that was not valid counts as
+the highest rank, so valid ways keep distinct ranks. The victim is the
+first way that is not valid, else the way of the highest rank. The clear
+writes each directory word to zero.
+
+5.2 Lookup
+----------
+
+A lookup reads the directory and macro ``L[1:0]`` of every way in one
+cycle, captures the outputs in the channel registers in the next and
+compares in the third. A hit writes the ranks in the fourth cycle. The tag
+cache takes a new lookup only when the
+previous one has ended, no directory write is pending and no tag macro is
+written in that cycle. No directory write can then fall between a lookup's
+read and its compare. The outcome of the compare is given in the following
+table. The first case that applies is taken.
+
+.. table:: Compare outcome
+
+   ====  ====================================  ===============================================
+   Case  Condition                             Outcome
+   ====  ====================================  ===============================================
+   1     a fill in flight in the lookup's set  read again after the fill's directory write
+   2     a valid way holds the group           hit, the tag goes to the line slot
+   3     a fill in flight in another set       read again after the fill's directory write
+   4     none of the above                     miss, the victim entry is written not valid and
+                                               the fill is allocated
+   ====  ====================================  ===============================================
+
+5.3 Fill
+--------
+
+One fill is in flight at a time. A fill allocated by a miss always gets its
+tag-group command, even when the line that missed is aborted or discarded,
+unless a key fall, a commit or a change of ``scan_mode`` removes the fill.
+The command reads block ``TAG_BASE + L[26:2]``, and word pair ``k`` (words
+``2k`` and ``2k+1``) is written into macro ``k`` of the victim way as it
+arrives. The line that missed takes its tag from the passing words. After
+the fourth write the directory entry is written valid with rank 0. That
+write is built from the entry that the allocating lookup read, with the
+victim's fields set. Only ranks can change during a fill, so a rank update
+made meanwhile is lost, which affects only the replacement order.
+
+The victim's entry is written not valid at the miss, before its first macro
+write. A removed fill therefore leaves no valid entry over partly written
+macros, and the directory needs no clear after a key fall. Because a lookup
+in the fill's set waits for the fill, a group is read from flash once and
+held in one way.
+
+5.4 Clear
+---------
+
+After the release of ``core_rst_n`` and after a commit the directory is
+cleared in 256 cycles, one set per cycle, because SRAM contents are
+undefined at power-up. A commit removes the fill in flight and the lookup
+in progress before the sweep starts, so no entry is written valid after the
+sweep has passed its set.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, long side east-west, sized for 48%
+utilization of standard cells and macros over the core. The floorplan
+script derives it from the synthesized area and fails when a macro row or
+stack does not fit. The main sizes are derived in the following table.
+
+.. table:: Size derivation, TAG_WAYS = 2
+
+   ================================  ==============================================  ===================
+   Item                              Derivation                                      Size
+   ================================  ==============================================  ===================
+   Macro area                        9 x 784.48 x 118.78 + 2 x 784.48 x 64.36        939,600 um2
+   Cell area (estimate)              after synthesis with scan                       490,000 um2
+   Core area                         (490,000 + 939,600) / 0.48                      2,978,000 um2
+   Core outline                      3:2                                             2,114 x 1,409 um
+   Tag block height                  5 x 118.78 + 3 x 40 + 2 x 5 + 60                784 um
+   Tag block width                   2 x 784.48 and a margin of about 8 um per side  1,585 um
+   Bank row                          64.36 + 40 channel, 2 x 784.48 wide             104 x 1,569 um
+   Area left for free placement      2,978,000 - 1,585 x 784 - 1,569 x 104           about 1,570,000 um2
+   ================================  ==============================================  ===================
+
+The tag block has five rows of two macros (eight ways and the directory).
+The rows face in pairs across 40 um channels, which hold the capture
+registers, the hold delay and the write drivers. A channel serving four
+macros holds 256 capture flops (about 16,300 um2) in 63,400 um2, about 26%.
+Back-to-back rows keep a 5 um gap, and a south strip of 60 um carries the
+clock from the southwest corner and holds the scan ports.
+
+With ``TAG_WAYS`` = 3 there are 15 macros. The tag block grows to seven
+rows, 7 x 118.78 + 4 x 40 + 3 x 5 + 60 = 1,066 um, and the core to about
+2,373 x 1,582 um.
+
+6.2 Placement
+-------------
+
+The first floorplan follows the data flow, as the following table shows.
+
+.. table:: Placement
+
+   ===========================  ===================================================
+   Region                       Contents
+   ===========================  ===================================================
+   southwest                    tag block, clock pin at the corner
+   north edge, west part        plaintext banks side by side, pins down to a 40 um
+                                channel
+   west edge                    ring node and register file, between the tag block
+                                and the banks, ring and scan pins
+   northeast                    round units, key registers along the east edge,
+                                MAC chain nearest to it, CTR engine beside the
+                                banks' channel
+   north edge, east part        refill ports
+   southeast                    fetch sequencer and flash ports, at the east
+                                mouths of the tag channels where the tag compare
+                                and fill logic sit
+   ===========================  ===================================================
+
+The MAC state registers sit near the east edge so that the path from
+``alarm`` into the state select of the ECO fits its 4.1 ns input budget.
+Placement density around the MAC state select, the line error flags and
+the status register is held below the average, to leave room for the ECO.
+Macros are placed by script, found by query, in the orientation that turns
+their pins toward their channel.
+
+7 Power grid
+============
+
+The grid layers are given in the following table.
+
+.. table:: Grid layers
+
+   ===========  ============  =====================================================
+   Layer        Direction     Use
+   ===========  ============  =====================================================
+   Metal1       horizontal    follow-pin rails on each row
+   Metal5       horizontal    core straps, and the macro grid that crosses the
+                              SRAM supply pins (``VDD!``, ``VDDARRAY!`` and
+                              ``VSS!``) on Metal4
+   TopMetal1    vertical      straps over the whole core, which are the block's
+                              supply pins
+   TopMetal2    horizontal    not drawn, it belongs to the chip
+   ===========  ============  =====================================================
+
+The block is fed where the chip's TopMetal2 grid crosses its TopMetal1
+straps. The block is analysed with ideal sources at those crossings, and its
+static IR drop from them to every cell and macro supply pin is at most 3% per
+rail. The drop of the chip's own grid up to the crossings adds to it and
+belongs to the chip's budget.
+
+8 Resets
+========
+
+8.1 Effect
+----------
+
+Both resets assert asynchronously and are released through a two-flop
+synchronizer in their own domain. Each is also synchronized into the other
+domain, where it clears that side's endpoint of the register-access
+handshake. ``core_rst_n`` also resets the chip's flash controller and
+instruction cache, whose queues are then empty. What a reset of one domain
+alone does is given in the following table.
+
+.. table:: A reset of one domain alone
+
+   ==============  ======================================================================
+   Reset           Effect
+   ==============  ======================================================================
+   ``core_rst_n``  Core domain idle, keys and K1 cleared, ports refuse transfers. After
+                   the release the directory is cleared (section 5.4) and a key is loaded
+                   when ``key_valid`` is high. A ring access in progress answers with the
+                   error bit, and the ring keeps forwarding frames.
+   ``ring_rst_n``  Ring node idle, ``ring_out_valid`` low, a ring access in progress is
+                   cut off without a response. The core domain keeps running, and its
+                   endpoint of the handshake returns to idle.
+   ==============  ======================================================================
+
+The ports behind a reset accept no transfer while it is low and for 3
+cycles of each clock after its release. The refill and flash ports also
+refuse during the directory clear. A reset during the clear restarts it.
+
+8.2 Minimum length
+------------------
+
+Both resets must be low for at least 80 ns, which is 4 ring cycles or 10.7
+core cycles. The derivation is given in the following table. Each
+synchronizer needs up to two cycles of its clock to sample the reset, and
+two more with the reset held, so that a handshake toggle launched before
+the reset has left its synchronizer before the endpoint restarts.
+
+.. table:: Minimum reset length
+
+   ==============  ==================================  =====================  ==================
+   Reset           Clears                              Needs                  Given (80 ns)
+   ==============  ==================================  =====================  ==================
+   ``core_rst_n``  core domain                         asynchronous           10.7 core cycles
+   ``core_rst_n``  ring-side endpoint, two-flop        2 + 2 ring cycles,     4 ring cycles
+                   synchronizer on ``ring_clk``        80 ns
+   ``ring_rst_n``  ring domain                         asynchronous           4 ring cycles
+   ``ring_rst_n``  core-side endpoint, two-flop        2 + 2 core cycles,     10.7 core cycles
+                   synchronizer on ``core_clk``        30 ns
+   ==============  ==================================  =====================  ==================
+
+The ring clock sets the length. The directory clear of 256 cycles follows
+the release and does not lengthen the reset.
+
+9 Modes and scan
+================
+
+The two modes are given in the following table. They are set by case
+analysis on ``scan_mode`` and ``scan_en``.
+
+.. table:: Modes
+
+   ========  =============  ===========  ==========================  ==========================
+   Mode      ``scan_mode``  ``scan_en``  Clocks                      Resets
+   ========  =============  ===========  ==========================  ==========================
+   func      0              0            7.5 ns and 20 ns            functional
+   shift     1              1            both 40 ns, one group       held high, synchronizers
+                                                                     bypassed
+   ========  =============  ===========  ==========================  ==========================
+
+In shift mode eight chains run from ``scan_in`` to ``scan_out``. With
+about 2,900 flops each chain holds about 363 (estimate). A chain that
+passes from one clock to the other does so through a lockup latch
+(``sg13g2_dllrq_1``), and no chain ends on the first stage of a
+synchronizer. ``scan_mode`` bypasses the reset synchronizers and forces the
+test enable of all clock gates.
+
+``scan_en`` has no effect while ``scan_mode`` is low. A flop outside the
+chains holds the last value of ``scan_mode``. When the two differ, the
+keys, K1, the keystream and the MAC state are cleared at that edge, and the
+edge does not shift. Loaded keys therefore cannot reach ``scan_out``, and
+values shifted into the key registers do not survive into functional mode.
+
+10 Late change
+==============
+
+In the base revision the registered alarm only holds ``refill_req_ready``
+low. In the ECO revision an alarm also clears the MAC chain state at the
+next edge, raises the abort event, discards the prefetch, restarts a K1
+derivation that it cuts and sets ``ALARM_STICKY``, which is cleared by
+writing 1. The keys are kept. The changes are given in the following table.
+
+.. table:: ECO changes (estimates)
+
+   =================  ================================================  ===================
+   Unit               Change                                            Cells
+   =================  ================================================  ===================
+   ``xde_mac``        ``alarm`` into the synchronous clear of the       most of 140 gates
+                      state select
+   ``xde_fetch``      ``alarm`` into the abort event and the prefetch   a few gates
+                      discard
+   ``xde_pt_buffer``  ``alarm`` into the line error flags               a few gates
+   ``xde_key``        restart of a cut K1 derivation                    a few gates, 1 flop
+   ``xde_regs``       ``ALARM_STICKY``, STATUS bit 8, write 1 to clear  a few gates, 1 flop
+   =================  ================================================  ===================
+
+The base is built for this change. The state select already has a
+synchronous clear, because each CMAC starts from zero, and the abort event
+and the discard exist for the key fall and the commit. The clock-gate
+leaves of ``xde_regs`` and of the MAC control have at most six sinks, so
+the new flops join them within the clock fanout limit of 8, and they are
+placed in existing scan chains. The sticky bit uses a reserved position of
+the status register and the existing ring read path.
+
+A verified beat already on the port stays until it is taken, and the line
+then ends with one error beat in place of its remaining beats. No verified
+beat of a line in flight is presented after the abort event. Pins, the
+clock tree and the base placement are frozen. At most 200 cells are added
+and 400 moved. The change is applied by a script on the routed database of
+the base, with the RTL change as a patch that make applies to a copy. The
+ECO netlist is proven equivalent to the patched RTL and signed off again
+against the same limits, with a frozen table of its own.
+
+11 Verification
+===============
+
+A Python reference model is written before the RTL and checked against the
+known-answer vectors of the AES and CMAC standards. The self-checking
+testbench is written from this specification and the interface reference
+by an engineer other than the RTL author, and is described in "Bann-XDE
+testbench test plan". Its runs are given in the following table. None has
+passed on the RTL yet, so all are marked planned, and the table is updated
+as they land.
+
+.. table:: Testbench runs (planned)
+
+   ============  ======================================================================
+   Run           Covers
+   ============  ======================================================================
+   ``workload``  sustained sequential tag hits, line interval and verdict latency, the
+                 first line after reset and the cold line 0x1203, activity for power,
+                 the port trace
+   ``misses``    one tag-group command per group, three groups of one set, cases M1, M4
+                 and M5 of section 12
+   ``errors``    corrupted tags and ciphertext, error beats with zero data
+   ``stalls``    response stalls of 40 to 100 cycles with two requests, bank collisions
+   ``prefetch``  takeover, discard, prefetch into the next group
+   ``ring``      register accesses, unmapped indexes, forwarding, cut frames
+   ``commit``    commit in each cycle of a line, a prefetch and a tag fill, case M2
+   ``key``       load, fall, reload and K1 wait, key fall during a tag fill, cases M2
+                 and M4
+   ``alarm``     alarm around requests (base), abort sweeps and cases M2 and M3 (ECO)
+   ``resets``    each reset alone and both together at 80 ns, mid-traffic, in each
+                 cycle of a transfer between clocks, an access in the first allowed
+                 cycle
+   ``scan``      ``scan_mode`` changes with keys held, ``scan_mode`` change during a
+                 tag fill (case M4)
+   ``random``    seeded mix of lines, repeats, stalls and flash gaps
+   ============  ======================================================================
+
+The workload run prints ``FIGURE line_interval_cycles`` (at most 48) and
+``FIGURE verdict_latency_cycles`` (at most 15, worst uncontended line, hits
+and misses). Its port trace, recorded on the first RTL that passes the
+testbench, is the reference for all later RTL, which must give the same
+trace cycle for cycle.
+
+The fetch and tag-cache protocols are model-checked with ``make model``
+(section 12). The sign-off command checks the testbench on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings,
+timing in both modes at the slow and fast corners, port budgets, electrical
+rules, the power grid, DRC and LVS. The project's own scripts cover scan
+shift through every chain, a four-state reset simulation, the floorplan and
+scan rules, clock skew, insertion delay and slew, the absence of TopMetal2
+and the port-trace comparison.
+
+12 Protocol models
+==================
+
+The fetch and tag-cache protocols were model-checked before their RTL was
+final. The fetch model covers the messages between the sequencer, the flash
+controller and the refill port. The tag-cache model covers the lookup
+pipeline cycle by cycle with the directory, the ways, the fill in flight and
+the clear. Their sizes, run times and limits are given in "Bann-XDE
+protocol models". Both pass with the rules of sections 2 and 5.
+
+Five counterexamples were found on the rules that the architecture plan
+and the interface reference state. They are given in the following table.
+Each was fixed in this specification and is a testbench case.
+
+.. table:: Counterexamples
+
+   ==  ============================================================  ==================================
+   ID  Failing case                                                  Fix
+   ==  ============================================================  ==================================
+   M1  A second request for a cold line waits on the first one's     data commands of the fill's group
+       fill and raises its data command before the tag-group         follow its tag-group command (2.3)
+       command, so its last word comes before its tag
+   M2  An abort between a miss and its tag-group command leaves the  an allocated fill always gets its
+       fill with no command, and every later miss waits for it       tag-group command, and a raised
+                                                                     command is never withdrawn (2.3,
+                                                                     5.3)
+   M3  In the ECO the MAC clear cuts the CMAC run of the prefetched  the alarm discards the prefetch
+       line, which is not aborted, so a later request for it errors  (10)
+   M4  The victim's old entry stays valid while its macros are       the victim entry is written not
+       overwritten. Lookups read another group's tags, and after a   valid at the miss (5.3)
+       key fall removes the fill they do so for good
+   M5  A pipelined compare uses a directory copy from two cycles     no directory write between a
+       earlier, and a rank write from it makes an evicted entry      lookup's read and its compare
+       valid again                                                   (5.2)
+   ==  ============================================================  ==================================
+
+The models also needed these decisions:
+
+* One fill is in flight at a time, so the fill-in-flight match is one
+  register.
+* Lines that wait on a fill look up again after the fill. Only the line
+  that missed takes its tag from the passing words.
+* The fill's directory write is built from the allocating lookup's copy
+  (section 5.3).
+* A stale line's MAC compare is taken to pass in the worst case, since a
+  commit can keep the nonce. Freshness rests on discarding, never on the
+  MAC.
+
+The tag-cache model was checked in two forms, with the serial lookup of
+section 5.2 and with a pipelined lookup that reads again after a directory
+write. Both pass with the rules above.

@@ -84,7 +84,8 @@ accepts at most two requests that have not yet completed their response.
 
 * while ``core_rst_n`` is low, during the directory clear that follows the
   release of the core reset, and during the directory clear and drain that
-  follow a commit (section 6.3),
+  follow a commit (section 6.3), and until the bursts in flight at a key
+  fall have drained (section 6.2),
 * while two requests are outstanding,
 * in every cycle ``n`` for which ``alarm`` was high in cycle ``n-2``
   (section 7).
@@ -133,19 +134,21 @@ core cycles.
 
 .. table:: Flash controller model
 
-   ======================================  ======================================
-   Item                                    Cycles
-   ======================================  ======================================
-   Word interval within a burst            6 (at least 6 after the previous word
-                                           was taken)
-   Commands held                           one burst running and one pending
-   Sequential command (previous + 1,       first word 6 cycles after the
-   accepted before the previous burst's    previous burst's last word
-   last word)
-   Other command (command, address and     first word 30 cycles after it was
-   dummy overhead ``O``)                   accepted, or 30 after the previous
-                                           burst's last word, whichever is later
-   ======================================  ======================================
+   ====================================  ==========================================
+   Item                                  Cycles
+   ====================================  ==========================================
+   Word interval within a burst          6 after the previous word was taken
+   Commands held                         one burst running and one pending
+   Sequential command                    first word 6 after the previous burst's
+                                         last word
+   Other command (overhead ``O``)        first word 30 after acceptance, or 30
+                                         after the previous burst's last word,
+                                         whichever is later
+   ====================================  ==========================================
+
+A command is sequential when its block address is one more than that of the
+previous command and it is accepted before the previous burst's last word.
+The overhead ``O`` covers the command, address and dummy cycles.
 
 ``flash_cmd_ready`` is high while the model holds fewer than one pending
 command. ``core_rst_n`` resets the flash controller, whose queues are then
@@ -232,21 +235,21 @@ All registers are 32 bits wide, in the core domain, and reset by
 
 .. table:: Registers
 
-   =====  ==============  ======  =========  ==========================================
-   Index  Name            Access  Reset      Function
-   =====  ==============  ======  =========  ==========================================
+   =====  ==============  ======  ===========  ====================================
+   Index  Name            Access  Reset        Function
+   =====  ==============  ======  ===========  ====================================
    0x00   ``ID``          RO      0x5844_4501  block identifier
    0x01   ``CTRL``        RW      0x0000_0001  bit 0 ``PREFETCH_EN``
-   0x02   ``STATUS``      RO/W1C  see below  state flags
-   0x03   ``COMMIT``      WO      --         write with bit 0 set: commit
-   0x04   ``DATA_BASE``   RW      0          bits 26:0, shadow of data base
-   0x05   ``TAG_BASE``    RW      0          bits 26:0, shadow of tag base
-   0x06   ``NONCE_LO``    RW      0          shadow of ``NONCE[31:0]``
-   0x07   ``NONCE_HI``    RW      0          shadow of ``NONCE[63:32]``
-   0x08   ``LINES_OK``    RO      0          verified lines returned
-   0x09   ``LINES_ERR``   RO      0          error beats returned
-   0x0A   ``TAG_READS``   RO      0          tag-group commands issued
-   =====  ==============  ======  =========  ==========================================
+   0x02   ``STATUS``      RO/W1C  see below    state flags
+   0x03   ``COMMIT``      WO      none         write with bit 0 set: commit
+   0x04   ``DATA_BASE``   RW      0            bits 26:0, shadow of data base
+   0x05   ``TAG_BASE``    RW      0            bits 26:0, shadow of tag base
+   0x06   ``NONCE_LO``    RW      0            shadow of ``NONCE[31:0]``
+   0x07   ``NONCE_HI``    RW      0            shadow of ``NONCE[63:32]``
+   0x08   ``LINES_OK``    RO      0            verified lines returned
+   0x09   ``LINES_ERR``   RO      0            error beats returned
+   0x0A   ``TAG_READS``   RO      0            tag-group commands issued
+   =====  ==============  ======  ===========  ====================================
 
 Unlisted indexes answer with the error bit set. Read-only bits ignore
 writes. Reading a shadow register returns the shadow value, which takes
@@ -360,6 +363,8 @@ following table.
    Ring access against a ring reset          no response; a write may or may not
                                              have been performed
    Directory clear against requests          requests are refused until it ends
+   Miss while another group is filling       waits for that fill to end, then looks
+                                             up again
    Request for the line being prefetched     takes over the prefetch
    Two requests for one line                 served in order, each returns the
                                              line
@@ -375,7 +380,9 @@ accepted in cycle ``n-1`` or earlier is served.
 In the ECO revision, ``alarm`` high in cycle ``n`` also raises the abort
 event in cycle ``n+1``, clears the MAC chain state at the edge that ends
 cycle ``n+1``, restarts a K1 derivation that it cuts, and sets
-``ALARM_STICKY``. The keys are kept, so lines requested after the alarm are
+``ALARM_STICKY``. The abort also discards the prefetch, because its CMAC run
+is cut by the cleared chain. A request accepted in cycle ``n+1`` is in
+flight and fails. The keys are kept, so lines requested after the alarm are
 served.
 
 8 Resets and modes
@@ -391,17 +398,18 @@ handshake.
 
 .. table:: Reset behaviour
 
-   ============  ===============  ==================================================
-   Reset         Minimum length   Effect of this reset alone
-   ============  ===============  ==================================================
-   ``core_rst_n`` 80 ns (4 ring    core domain idle, keys cleared, directory cleared
-                 cycles, 10.7     after release; a ring access in progress answers
-                 core cycles)     with the error bit; the ring keeps running
-   ``ring_rst_n`` 80 ns (4 ring    ring node idle, ``ring_out_valid`` low; a ring
-                 cycles, 10.7     access in progress is cut off without a response;
-                 core cycles)     the core domain keeps running and its endpoint
-                                  of the handshake returns to idle
-   ============  ===============  ==================================================
+   ================  ============================  ==============================================
+   Reset             Minimum length                Effect of this reset alone
+   ================  ============================  ==============================================
+   ``core_rst_n``    80 ns (4 ring cycles,         core domain idle, keys cleared, directory
+                     10.7 core cycles)             cleared after release; a ring access in
+                                                   progress answers with the error bit; the ring
+                                                   keeps running
+   ``ring_rst_n``    80 ns (4 ring cycles,         ring node idle, ``ring_out_valid`` low; a ring
+                     10.7 core cycles)             access in progress is cut off without a
+                                                   response; the core domain keeps running and
+                                                   its end of the handshake returns to idle
+   ================  ============================  ==============================================
 
 While a reset is low and for 3 cycles of each clock after its release, the
 ports behind it accept no transfer. A key held when ``core_rst_n`` falls is

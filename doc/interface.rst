@@ -104,7 +104,9 @@ when its tag does not match, when no key is held at its verdict, or when an
 abort or commit catches it in flight (section 6).
 
 ``refill_rsp_data`` is zero in every cycle in which ``refill_rsp_valid`` is
-low or ``refill_rsp_error`` is high. Unverified plaintext never appears at
+low or ``refill_rsp_error`` is high, and ``refill_rsp_last`` and
+``refill_rsp_error`` are low in every cycle in which ``refill_rsp_valid`` is
+low. Unverified plaintext never appears at
 a port.
 
 3.4 Flash command and read data

@@ -24,6 +24,12 @@ SLOW_LIBS    := $(SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_TAG)_slow_1p08V_125C.lib \
 FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(SRAM_DIR)/lib/$(SRAM_TAG)_fast_1p32V_m55C.lib \
                 $(SRAM_DIR)/lib/$(SRAM_PLAIN)_fast_1p32V_m55C.lib
+TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_TAG)_typ_1p20V_25C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_PLAIN)_typ_1p20V_25C.lib
+LIBS_slow    := $(SLOW_LIBS)
+LIBS_fast    := $(FAST_LIBS)
+LIBS_typ     := $(TYP_LIBS)
 
 # Synthesis bars the same cells as the platform does for layout.
 PLATFORM_DONT_USE := $(strip $(shell sed -n '/^export DONT_USE_CELLS/,/^$$/p' \
@@ -38,23 +44,34 @@ CELL_REPORT := $(SYNTH_DIR)/xde_cells.rpt
 FLOORPLAN   := $(BUILD)/floorplan
 PLACE_DIR   := $(BUILD)/place
 RESULTS     := $(BUILD)/orfs/results/ihp-sg13g2/xde/base
+ORFS_LOGS   := $(BUILD)/orfs/logs/ihp-sg13g2/xde/base
 
 GP_DEF            := $(PLACE_DIR)/xde_gp.def
 GP_NETLIST        := $(PLACE_DIR)/xde_gp.v
 GP_NETLIST_NOSCAN := $(PLACE_DIR)/xde_gp_noscan.v
 PLACED_DEF        := $(PLACE_DIR)/xde_place.def
 
+CTS_DIR   := $(BUILD)/cts
+GRT_DIR   := $(BUILD)/grt
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+FINAL_DEF := $(FINAL_DIR)/xde_final.def
+FINAL_GDS := $(FINAL_DIR)/xde.gds
+
 comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include ci.mk
+include murphi/model.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
        XDE_BUILD=$(abspath $(BUILD)) XDE_NETLIST=$(abspath $(NETLIST)) \
        XDE_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place picture ci-flow signoff-early FORCE
+.PHONY: synth floorplan place cts grt route gds views power signoff picture ci-flow signoff-early FORCE
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -123,6 +140,152 @@ $(PLACE_DIR)/timing.rpt: $(RESULTS)/3_place.odb flow/report_place.tcl
 $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
 	mkdir -p $(PLACE_DIR)
 	env ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_views.tcl > $(PLACE_DIR)/write_place.log
+
+# --------------------------------------------------------------------------
+# Stage reports
+# --------------------------------------------------------------------------
+
+# $(1) database, $(2) constraints, $(3) parasitics, $(4) report, $(5) corner
+define stage_report
+	mkdir -p $(dir $(4))
+	env ODB=$(1) SDC=$(2) PARASITICS=$(3) SPEF="$(6)" REPORT=$(4) CORNER=$(5) LIBS="$(LIBS_$(5))" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_CMD) flow/report_stage.tcl > $(4:.rpt=.log) 2>&1 \
+	    || (tail -20 $(4:.rpt=.log); exit 1)
+	head -2 $(4)
+endef
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+cts: $(CTS_DIR)/timing_slow.rpt $(CTS_DIR)/timing_fast.rpt
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	@python3 flow/stamp.py $@ $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk \
+	    flow/eco_padding.tcl flow/post_cts.tcl tools/tools.mk
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+$(CTS_DIR)/timing_%.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
+	$(call stage_report,$<,$(RESULTS)/4_cts.sdc,placement,$@,$*)
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+# The design is judged here: detailed routing starts only without overflow
+# and with the slow corner within 0.1 ns of the clock.
+grt: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt
+	python3 flow/judge_route.py --log $(ORFS_LOGS)/5_1_grt.log --timing $(GRT_DIR)/timing_slow.rpt \
+	    --worst-slack -0.1
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	@python3 flow/stamp.py $@ $(RESULTS)/4_cts.odb flow/config.mk flow/eco_padding.tcl \
+	    flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl tools/tools.mk
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+$(GRT_DIR)/timing_%.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
+	$(call stage_report,$<,$(RESULTS)/5_1_grt.sdc,global_routing,$@,$*)
+
+# --------------------------------------------------------------------------
+# Detailed route and fill cells
+# --------------------------------------------------------------------------
+
+route: $(RESULTS)/5_route.odb
+	grep -E "Total number of violations|violations =" $(ORFS_LOGS)/5_2_route.log | tail -1
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# --------------------------------------------------------------------------
+# Final database and GDS
+# --------------------------------------------------------------------------
+
+# The final step writes the database and DEF before it extracts, and the
+# merge adds the SRAM layouts. Pins then get their drawn metal.
+gds: $(FINAL_GDS) $(FINAL_DEF)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+$(FINAL_DEF): $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(RESULTS)/6_final.gds flow/gds_pins.py
+	mkdir -p $(FINAL_DIR)
+	klayout -b -r flow/gds_pins.py -rd input=$< -rd output=$@ > $(FINAL_DIR)/gds_pins.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/gds_pins.log; exit 1)
+	tail -3 $(FINAL_DIR)/gds_pins.log
+
+# --------------------------------------------------------------------------
+# Supply feed points
+# --------------------------------------------------------------------------
+
+power: signoff/xde_power.toml
+
+signoff/xde_power.toml: $(FINAL_DEF) flow/power_sources.py
+	python3 flow/power_sources.py --def $(FINAL_DEF) --out $@
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, because
+# with several corners loaded the fast view takes the slow delays.
+VIEW_CORNERS := slow typ fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xde_$(corner).lib) $(VIEWS_DIR)/xde.lef \
+       $(VIEWS_DIR)/xde_func.sdc
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/xde.v $(VIEWS_DIR)/xde_views.sdc: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/xde.v
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/xde_views.sdc
+
+$(VIEWS_DIR)/xde_typ.spef: $(RESULTS)/6_final.gds flow/write_spef.tcl
+	mkdir -p $(VIEWS_DIR)
+	env ODB=$(RESULTS)/6_final.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_CMD) flow/write_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
+
+$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef: $(VIEWS_DIR)/xde_typ.spef flow/spef_corners.py
+	python3 flow/spef_corners.py $< --slow $(VIEWS_DIR)/xde_slow.spef --fast $(VIEWS_DIR)/xde_fast.spef
+
+$(VIEWS_DIR)/xde_%.lib: $(VIEWS_DIR)/xde_%.spef $(VIEWS_DIR)/xde_views.sdc flow/write_timing_view.tcl
+	env ODB=$(RESULTS)/6_final.odb SDC=$(VIEWS_DIR)/xde_views.sdc SPEF=$< CORNER=$* LIBS="$(LIBS_$*)" \
+	    LIBERTY=$@ $(LAYOUT_CMD) flow/write_timing_view.tcl > $(VIEWS_DIR)/lib_$*.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/lib_$*.log; exit 1)
+	$(call stage_report,$(RESULTS)/6_final.odb,$(VIEWS_DIR)/xde_views.sdc,spef,$(ROUTE_DIR)/timing_$*.rpt,$*,$<)
+
+$(VIEWS_DIR)/xde.lef $(VIEWS_DIR)/xde_func.sdc: $(RESULTS)/6_final.gds flow/write_abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	env ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS_DIR)/xde.lef LIBS="$(SLOW_LIBS)" \
+	    MODES="func shift" SDC_DIR=$(abspath constraints) OUT_DIR=$(VIEWS_DIR) \
+	    $(LAYOUT_CMD) flow/write_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+# --------------------------------------------------------------------------
+# Sign-off from a clean build
+# --------------------------------------------------------------------------
+
+# The project's own checks, each of which must exist and pass
+SIGNOFF_SCRIPTS :=
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory views power
+	signoff run signoff/xde.toml
+	@for script in $(SIGNOFF_SCRIPTS); do \
+	    test -f $$script || { echo "missing check $$script"; exit 1; }; \
+	    echo "== $$script"; $$script || exit 1; \
+	done
 
 # --------------------------------------------------------------------------
 # CI flow: synthesis through global placement

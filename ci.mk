@@ -1,0 +1,32 @@
+# ==========================================================================
+# ci.mk : continuous-integration and check targets
+# ==========================================================================
+
+SIGNOFF_CONFIG ?= signoff/xde.toml
+CI_OUT         := build/signoff
+
+.PHONY: ci ci-function ci-model ci-trace ci-xcheck
+
+# --------------------------------------------------------------------------
+# CI sequence
+# --------------------------------------------------------------------------
+
+ci: ci-function ci-model ci-trace ci-xcheck ci-flow eqcheck signoff-early
+	@echo "CI PASS"
+
+# Lock, design, bench, coverage and mutants of the sign-off command
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
+
+# Reference model against the standards' known answers, and the committed cases
+ci-model:
+	python3 model/test_xde_model.py
+	python3 tests/gen_cases.py --check
+
+# Workload port trace against the first passing RTL
+ci-trace:
+	python3 scripts/port_trace.py compare
+
+# No control output unknown after reset, in four states
+ci-xcheck:
+	scripts/xcheck.sh

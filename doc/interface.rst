@@ -285,8 +285,9 @@ then the data command. Once the data command of a requested line has been
 issued, the block prefetches the next line ``L+1`` by the same rule, when
 ``PREFETCH_EN`` is set. At most one prefetched line is held. A request that
 names the prefetched line takes it over, and the line after it is then
-prefetched. A request for another line discards the prefetch, whose words
-are dropped when they arrive.
+prefetched. A request for another line discards the prefetch. No data
+command is issued for a discarded prefetch after that, and the words of a
+command already issued are dropped when they arrive.
 
 Let ``T`` be the cycle in which the line's last word is taken. Without
 contention the first beat of a verified line, or its error beat, is valid
@@ -298,7 +299,8 @@ sequential stream of tag hits returns one line every 48 cycles.
 ------------------------
 
 A key is loaded in any cycle in which ``key_valid`` is high, no key is
-held, and the core domain is neither in reset nor in the directory clear.
+held, ``scan_mode`` is low, and the core domain is neither in reset nor in
+the directory clear.
 Subkey K1 is then derived on the MAC unit, taking 11 cycles. A request
 that reaches its verdict while no key is held returns an error beat. A
 request accepted while K1 is being derived waits for it.
@@ -428,6 +430,11 @@ bypasses the reset synchronizers and enables every clock gate.
 
 ``scan_en`` has no effect while ``scan_mode`` is low. At every change of
 ``scan_mode``, seen by a flop outside the chains, the keys, K1, the
-keystream and the MAC state are cleared, and the first edge after the
-change does not shift. Keys and keystream therefore never reach
-``scan_out``.
+keystream and the MAC state are cleared, the lines in flight are aborted
+and the work in flight is discarded as by a key fall, and the first edge
+after the change does not shift. No key is loaded while ``scan_mode`` is
+high. Keys and keystream therefore never reach ``scan_out``.
+
+With ``scan_mode`` high and ``scan_en`` low (capture), the block works as in
+the functional mode, except that the resets come straight from the ports
+and no key is held, so lines return error beats.

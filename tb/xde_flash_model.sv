@@ -24,6 +24,7 @@ module xde_flash_model (
   localparam int COMMAND_LATENCY = 30;
 
   real         period        = 7.5;
+  int          word_interval = WORD_INTERVAL;
   int          gap_percent   = 0;
   int unsigned random_state  = 32'h1234_5678;
 
@@ -106,7 +107,7 @@ module xde_flash_model (
         word_taken = 1'b1;
         word_index++;
         wait_run = 0;
-        next_word = int'(cycle) + WORD_INTERVAL + extra_delay();
+        next_word = int'(cycle) + word_interval + extra_delay();
         if (word_index == 8) begin
           running = 1'b0;
           if (pending) begin

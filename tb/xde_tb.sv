@@ -255,6 +255,7 @@ module xde_tb;
   int     commit_guard       = -1;
   int     current_pass       = 0;
   int     wait_exempt_until  = 0;
+  bit     measure_lines      = 1'b1;
 
   line_t  offer_queue [$];
   logic [3:0][63:0] custom_beats [int];
@@ -291,6 +292,8 @@ module xde_tb;
   int          burst_end     [int];
   logic [26:0] command_addr  [$];
   int          command_cycle [$];
+  logic [26:0] raise_addr    [$];
+  int          raise_cycle   [$];
   bit          cmd_valid_prev = 1'b0;
   bit          cmd_ready_prev = 1'b0;
   logic [26:0] cmd_addr_prev  = '0;
@@ -565,6 +568,11 @@ module xde_tb;
       fail($sformatf("refill_rsp_data %h while valid %b error %b", refill_rsp_data,
                      refill_rsp_valid, refill_rsp_error));
 
+    // Flags are low between beats
+    if (!refill_rsp_valid && (refill_rsp_last !== 1'b0 || refill_rsp_error !== 1'b0))
+      fail($sformatf("refill_rsp_last %b and refill_rsp_error %b while refill_rsp_valid is low",
+                     refill_rsp_last, refill_rsp_error));
+
     if (inflight.size() == 0)
       idle_seen = 1'b1;
 
@@ -595,6 +603,10 @@ module xde_tb;
 
     // Flash commands and words
     if (core_rst_n) begin
+      if (flash_cmd_valid && (!cmd_valid_prev || cmd_ready_prev)) begin
+        raise_addr.push_back(flash_cmd_addr);
+        raise_cycle.push_back(cycle);
+      end
       if (flash_cmd_valid && flash_cmd_ready) begin
         command_fifo.push_back(flash_cmd_addr);
         command_addr.push_back(flash_cmd_addr);
@@ -656,6 +668,13 @@ module xde_tb;
       $display("ERROR assertion a_rsp_data_zero failed at cycle %0d", cycle);
     end
 
+  a_rsp_flags_idle: assert property (@(posedge core_clk) disable iff (!core_judge)
+                                     !refill_rsp_valid |-> !refill_rsp_last && !refill_rsp_error)
+    else begin
+      errors++;
+      $display("ERROR assertion a_rsp_flags_idle failed at cycle %0d", cycle);
+    end
+
   // --------------------------------------------------------------------------
   // Core-side steps
   // --------------------------------------------------------------------------
@@ -685,7 +704,7 @@ module xde_tb;
     request.image       = (image == -2) ? active_image : image;
     request.expect_kind = kind;
     request.offer       = (at < 0) ? cycle : at;
-    request.measure     = 1'b1;
+    request.measure     = measure_lines;
     request.pass        = current_pass;
     offer_queue.push_back(request);
   endfunction
@@ -727,6 +746,23 @@ module xde_tb;
         count++;
     return count;
   endfunction
+
+  // Commands first presented after a cycle, whether taken or not
+  function automatic int count_raised(input logic [26:0] block, input int after);
+    int count = 0;
+    foreach (raise_addr[i])
+      if (raise_addr[i] == block && raise_cycle[i] > after)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_command(input logic [26:0] block, input int since, input int timeout = 2000);
+    int start = cycle;
+    while (count_commands(block, since) == 0 && cycle - start < timeout)
+      tick();
+    if (count_commands(block, since) == 0)
+      fail($sformatf("no flash command for block %h within %0d cycles", block, timeout));
+  endtask
 
   // --------------------------------------------------------------------------
   // Key sideband
@@ -981,6 +1017,7 @@ module xde_tb;
   task automatic test_misses();
     logic [26:0] set_lines [$] = '{27'h0C13, 27'h1013, 27'h1413, 27'h0C12, 27'h1011, 27'h1410,
                                    27'h0C13, 27'h1012, 27'h1413, 27'h0C10};
+    logic [26:0] line;
     int since;
     int count;
 
@@ -1019,6 +1056,30 @@ module xde_tb;
       offer(27'h0CA0 + 27'(1024 * (i % 3)) + 27'(4 * i + 3));
     wait_idle();
     tick(200);
+
+    // Hits in the second way of a set, on every line of the group
+    offer(27'h0D40);
+    wait_idle();
+    tick(120);
+    offer(27'h1140);
+    wait_idle();
+    tick(120);
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < 4; i++)
+        offer(27'h1140 + 27'(i));
+    wait_idle();
+    tick(120);
+
+    // A lookup that starts in each cycle of a tag fill of another group
+    for (int delay = 20; delay <= 80; delay++) begin
+      line  = 27'h1500 + 27'(8 * (delay - 20));
+      since = cycle;
+      offer(line);
+      wait_command(tag_block(0, line), since);
+      offer(27'h1000 + 27'(delay % 3), cycle + delay);
+      wait_idle();
+      tick(100);
+    end
     check_counters();
   endtask
 
@@ -1122,6 +1183,23 @@ module xde_tb;
       offer(27'h0D00 + 27'(i));
     wait_idle();
 
+    // Flash words as fast as the block takes them, so that the ciphertext
+    // registers wait for the MAC. Words then wait longer than the bound, and
+    // latency is not measured.
+    u_flash.word_interval = 1;
+    measure_lines     = 1'b0;
+    wait_exempt_until = watchdog;
+    for (int i = 0; i < 24; i++)
+      offer(27'h0D00 + 27'(i));
+    wait_idle();
+    for (int i = 0; i < 12; i++)
+      offer(27'h0D00 + 27'(5 * i));
+    wait_idle();
+    tick(200);
+    u_flash.word_interval = 6;
+    measure_lines     = 1'b1;
+    wait_exempt_until = cycle + 400;
+
     // Flash command and word gaps with random stalls and jumps
     u_flash.gap_percent  = 30;
     u_flash.random_state = seed * 32'h9E37_79B9 + 1;
@@ -1221,6 +1299,26 @@ module xde_tb;
     offer(27'h1041);
     offer(27'h1042);
     wait_idle();
+
+    // A request for another line abandons a prefetch before its data command.
+    // The prefetched line is in a cold group and differs from the request in
+    // bit 2 alone.
+    for (int delay = 0; delay < 12; delay++) begin
+      line = 27'h1600 + 27'(8 * delay);
+      offer(line);
+      wait_idle();
+      tick(150);
+      since = cycle;
+      offer(line + 3);
+      wait_command(data_block(0, line + 3), since);
+      id = next_id;
+      offer(line, cycle + delay);
+      wait_idle();
+      tick(150);
+      if (accept_cycles.exists(id) && count_raised(data_block(0, line + 4), accept_cycles[id] + 2) != 0)
+        fail($sformatf("abandoned prefetch of line %h raised its data command after request %0d for line %h",
+                       line + 4, id, line));
+    end
 
     // PREFETCH_EN off
     ring_write(REG_CTRL, 32'h0);
@@ -1785,6 +1883,8 @@ module xde_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_scan();
+    int id;
+
     bring_up(0);
     tick(300);
     for (int i = 0; i < 16; i++)
@@ -1817,6 +1917,31 @@ module xde_tb;
     for (int i = 0; i < 4; i++)
       offer(27'h0C00 + 27'(i));
     wait_idle();
+
+    // A long scan_mode window with scan_en low and no key. The ring and the
+    // request port work, and lines fail for want of a key.
+    key_fall();
+    tick(20);
+    scan_mode         = 1'b1;
+    wait_exempt_until = cycle + 2000;
+    tick(20);
+    ring_expect(REG_ID, ID_VALUE, "ID with scan_mode high");
+    ring_write(REG_CTRL, 32'h0);
+    ring_expect(REG_CTRL, 32'h0, "CTRL written with scan_mode high");
+    ring_write(REG_CTRL, 32'h1);
+    ring_expect(REG_STATUS, 32'h0, "STATUS with scan_mode high and no key");
+    for (int i = 0; i < 4; i++) begin
+      id = next_id;
+      offer(27'h0C00 + 27'(4 * i));
+      wait_until(cycle + 8);
+      if (!accept_cycles.exists(id))
+        fail($sformatf("request %0d not accepted within 8 cycles with scan_mode high", id));
+      wait_idle();
+    end
+    scan_mode = 1'b0;
+    tick(20);
+    key_rise(0);
+    tick(40);
 
     // Right keys again after a fall and a rise, on cold and on cached groups
     key_port(0);

@@ -18,9 +18,9 @@ shows were kept. The plan was fixed before the RTL was started, and no
 requirement was eased. A second review of the fixed plan found four more cases.
 
 Each finding names the test or run that would have failed on the old plan.
-Testbench runs are named by their ``+test`` argument. Runs that have not
-yet passed on the RTL are marked planned, and this document is updated as
-the tests land. The protocol models are described in "Bann-XDE protocol
+Testbench runs are named by their ``+test`` argument. A run marked passes
+passed on the RTL of the first full pass. A run marked planned belongs to
+the ECO revision, which is not built yet. The protocol models are described in "Bann-XDE protocol
 models", and their variants are the broken rules that each model must
 reject.
 
@@ -34,28 +34,28 @@ The findings of the first review are given in the following table.
    ===  ========  ==============================================  ======================================  ========================================
    ID   Severity  Failing case                                    Fix                                     Covered by
    ===  ========  ==============================================  ======================================  ========================================
-   R1   critical  With the order line, tag group, prefetch, a     The tag group is read first, then the   ``workload`` (planned): the first line
+   R1   critical  With the order line, tag group, prefetch, a     The tag group is read first, then the   ``workload`` (passes): the first line
                   miss had its tag at least O+48 cycles after     line, then the prefetch                 after reset and the cold line 0x1203
                   the line's last word (O is the flash command    (specification, section 2.3).           (``L[1:0]`` = 3) are measured, at most
                   overhead). The first line after every reset                                             15 cycles. Fetch model, tag before the
                   misses, so the 15-cycle bound failed on it.                                             last word.
-   R2   major     A cold jump to line 0x1000 prefetched 0x1001    Every lookup is compared with the fill  ``misses`` (planned): cold lines 0x1000
+   R2   major     A cold jump to line 0x1000 prefetched 0x1001    Every lookup is compared with the fill  ``misses`` (passes): cold lines 0x1000
                   while its group 0x400 was still filling. The    in flight. A lookup in the fill's set   to 0x1003 give one tag-group command.
                   lookup missed, read the group again (O+48       waits for it and then hits              Assertion that no set holds a group
                   cycles) and placed it in both ways.             (specification, section 5.3).           twice. Tag-cache model.
-   R3   major     Lines L and L+2 share a bank. With two          Each bank port serves the write first   ``stalls`` (planned): two outstanding
+   R3   major     Lines L and L+2 share a bank. With two          Each bank port serves the write first   ``stalls`` (passes): two outstanding
                   requests accepted and ``refill_rsp_ready`` low  and delays the read by one cycle        requests, stalls of 40 to 100 cycles at
                   from T+13 to about T+60, the delayed beat       (specification, section 4).             12 release offsets. Bank wrapper
                   reads of L met the plaintext writes of L+2 at                                           assertion, never a read and a write in
                   T+61, T+73 and later, on a single-port macro.                                           one cycle.
-   R4   critical  Beat 0 entered the response register at T+12,   Beat 0 is loaded through a select that  ``errors`` (planned): corrupted tags and
+   R4   critical  Beat 0 entered the response register at T+12,   Beat 0 is loaded through a select that  ``errors`` (passes): corrupted tags and
                   before the compare was registered, so a         gives zero on a mismatch, and           ciphertext. Assertion that
                   failing line's plaintext was on                 ``refill_rsp_data`` is zero whenever    ``refill_rsp_data`` is zero while
                   ``refill_rsp_data`` at T+12 and on the error    no verified beat is presented           ``refill_rsp_valid`` is low or
                   beat at T+13.                                   (specification, section 2.1).           ``refill_rsp_error`` is high.
    R5   critical  ``refill_req_ready`` followed ``alarm``         ``alarm`` is registered at the east     Early sign-off and placed timing in func
                   through logic. That path has 7.5 - 4.1 - 3.0 -  edge and ``refill_req_ready`` comes     at the slow corner show no port-to-port
-                  0.25 = 0.15 ns, and one gate into 20 fF takes   from a register. In the base, a         path. ``alarm`` (planned): a request in
+                  0.25 = 0.15 ns, and one gate into 20 fF takes   from a register. In the base, a         path. ``alarm`` (passes): a request in
                   about 0.2 ns at the slow corner.                request accepted in the alarm's first   each cycle around an alarm rise.
                                                                   cycle is served.
    R6   critical  The ECO as first planned fed the alarm only     The alarm raises the abort of a key     ``alarm`` (planned, ECO): a one-cycle
@@ -65,13 +65,13 @@ The findings of the first review are given in the following table.
                   T+5, a cut K1 derivation left a wrong K1, and   holds the abort net and low density     ``resets`` (planned): ring reset in each
                   a ring reset during a read-and-clear lost the   around it (specification, section 10).  cycle of a sticky-bit access. ECO
                   sticky bit.                                                                             equivalence check. Fetch model.
-   R7   critical  A core reset alone with ``key_valid`` held      A key is loaded whenever ``key_valid``  ``key`` (planned): a core reset alone at
+   R7   critical  A core reset alone with ``key_valid`` held      A key is loaded whenever ``key_valid``  ``key`` (passes): a core reset alone at
                   high cleared the key, no new rise came, and     is high and none is held.               80 ns in each cycle of a line with
                   every later line errored. The flash controller  ``core_rst_n`` also resets the flash    ``key_valid`` high, then a request after
                   also still held 13 words after a reset at       controller and the instruction cache,   the clear expects verified beats.
                   cycle 20 of a line, which shifted every later   and the testbench models them so.       ``key_valid`` rising in each cycle of
                   burst by 5 words.                                                                       the reset and of the clear.
-   R8   major     A ring write of new bases and nonce while L+1   Shadow registers take effect on one     ``commit`` (planned): a commit in each
+   R8   major     A ring write of new bases and nonce while L+1   Shadow registers take effect on one     ``commit`` (passes): a commit in each
                   was prefetched and a group was filling          commit write, which stops commands,     cycle of a line, a prefetch and a tag
                   returned the old image's L+1 as verified and    discards the work in flight, errors     fill, then requests expect new-image
                   left old tags valid. The nonce takes several    the lines in flight and clears the      data or an error. Both protocol models.
@@ -112,21 +112,21 @@ The findings of the second review are given in the following table.
    ==  ========  ==============================================  ======================================  ========================================
    ID  Severity  Failing case                                    Fix                                     Covered by
    ==  ========  ==============================================  ======================================  ========================================
-   S1  critical  A key change left old keystream buffered, so    A key fall discards the prefetch, all   ``key`` (planned): key change with the
+   S1  critical  A key change left old keystream buffered, so    A key fall discards the prefetch, all   ``key`` (passes): key change with the
                  plaintext made with the old key could leave as  keystream and the CTR and MAC runs, as  next line's keystream buffered, then
                  verified.                                       a commit does (interface reference,     that line expects a new data command.
                                                                  section 6.2).                           Fetch model, variant 3 fails.
-   S2  critical  A request after a commit could wait forever     The commit removes the fill from the    ``commit`` (planned): a commit in each
+   S2  critical  A request after a commit could wait forever     The commit removes the fill from the    ``commit`` (passes): a commit in each
                  for a tag fill that the commit had discarded.   in-flight match, and requests are       cycle of a tag fill, then a request in
                                                                  refused until the clear has ended and   the same group completes with the new
                                                                  the old bursts have drained (interface  image's data. Both protocol models,
                                                                  reference, section 6.3).                variant 2 fails.
-   S3  critical  A scan shift could read the loaded keys out of  Keys, K1, keystream and MAC state are   ``scan`` (planned): ``scan_mode`` raised
-                 the chains.                                     cleared at every change of              with keys held, no key bit at
-                                                                 ``scan_mode``, seen by a flop outside   ``scan_out``. ``scan_en`` alone changes
-                                                                 the chains, and ``scan_en`` has no      nothing. Values shifted into the key
-                                                                 effect while ``scan_mode`` is low       registers are gone after ``scan_mode``
-                                                                 (interface reference, section 8.2).     falls.
+   S3  critical  A scan shift could read the loaded keys out of  Keys, K1, keystream and MAC state are   ``scan`` (passes, RTL): keys held, then
+                 the chains.                                     cleared at every change of              ``scan_mode`` raised and dropped; the
+                                                                 ``scan_mode``, seen by a flop outside   held keys are cleared and reloaded
+                                                                 the chains, and ``scan_en`` has no      from the port. ``scan_en`` alone changes
+                                                                 effect while ``scan_mode`` is low       nothing. No netlist run shifts the
+                                                                 (interface reference, section 8.2).     chains with keys held.
    S4  major     After an ECO alarm every later request errored  The abort event, which errors the       ``alarm`` (planned, ECO): requests after
                  until the key was reloaded.                     lines in flight, is separate from the   an alarm expect verified beats. Fetch
                                                                  no-key state, which errors later        model.

@@ -1,0 +1,346 @@
+# ==========================================================================
+# alarm_tb.patch : alarm ECO change to the testbench
+# ==========================================================================
+
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -69,6 +69,11 @@
+ core reset drops every line in flight, because the cache resets with the
+ core domain.
+ 
++An alarm in cycle n raises the abort in cycle n+1. Its window opens and
++closes in that cycle, after the request accepted in it, so a line in flight
++keeps only the beats presented by cycle n+1. Requests accepted later expect
++verified beats, because the alarm keeps the keys.
++
+ 2.3 Checks in every run
+ -----------------------
+ 
+@@ -176,12 +181,19 @@
+                  buffered; core reset alone at 80 ns in each of 181 cycles
+                  of a line with ``key_valid`` high; ``key_valid`` rising in
+                  each cycle of the reset and its clear
+-   ``alarm``     one-cycle and 40-cycle alarms with a request offered in      R5
+-                 each cycle from 6 before to 4 after the rise; alarms over
+-                 the life of two lines in flight; ``ALARM_STICKY`` reads 0
+-   ``resets``    ring reset alone in mid-traffic; core reset alone in each
++   ``alarm``     one-cycle and 40-cycle alarms with a request offered in      R5, R6,
++                 each cycle from 6 before to 4 after the rise; alarms over    S4
++                 the life of two lines in flight; a one-cycle alarm in each
++                 cycle from the key load to K1 ready, from T-24 to T+16 of
++                 a tag hit, with each beat held in a response stall and in
++                 a tag-miss wait, then the next lines verified;
++                 ``ALARM_STICKY`` set, kept by reads and by writes of 0,
++                 cleared by writing 1
++   ``resets``    ring reset alone in mid-traffic; core reset alone in each    R6
+                  core cycle of a ring read (error answer or the right data);
+-                 ring reset alone in each core cycle of a ring write; both
++                 ring reset alone in each core cycle of a ring write, of a
++                 ``STATUS`` read and of a write that clears
++                 ``ALARM_STICKY``; both
+                  resets; forwarding during a core reset; frames sent during
+                  a ring reset; an access right after each reset
+    ``scan``      port keys changed while a key is held, ``scan_en`` alone,
+@@ -193,8 +205,13 @@
+                  response stalls, flash gaps and ``STATUS`` reads
+    ============  ===========================================================  ==========
+ 
+-Finding R6 concerns the alarm revision, whose bench changes are applied with
+-that revision. The commit run also covers a request in the group whose tag
++The bench is that of the alarm revision, in which an alarm raises the abort
++and sets ``ALARM_STICKY``. The T sweep first measures T on a calibration
++line and fails when a later line of the sweep ends its burst in another
++cycle. After each alarm of the sweep, no data command for the prefetched
++line may be presented later than the cycle after the alarm, and that line
++must verify when it is requested. In the tag-miss sweep the group must be
++read exactly once. The commit run also covers a request in the group whose tag
+ fill was in flight at the commit, which must complete with the new image's
+ data, and the scan run covers the clear of held keys by ``scan_mode``.
+ 
+@@ -300,12 +317,12 @@
+                                                  word 7. An abort that drops word 6 also
+                                                  discards the line, so the reset value never
+                                                  reaches the MAC.
+-   27      ``line_alloc`` inverted in the        In the base revision the abort event is the
+-           per-line ``error_q`` clear            discard event, which also fails every request
+-           (plaintext buffer)                    in the request table. The response errors on
+-                                                 that flag, so ``error_q`` only repeats it. The
+-                                                 mutant can show only when an abort comes
+-                                                 without a discard, as the ECO alarm does.
++   27      ``line_alloc`` inverted in the        Every abort, the alarm's included, also fails
++           per-line ``error_q`` clear            every request in the request table and drops
++           (plaintext buffer)                    the prefetch. The response errors on that
++                                                 flag, and a line allocated later has its
++                                                 ``error_q`` bit cleared before or at its
++                                                 allocation, so ``error_q`` only repeats it.
+    28      ``!kill`` stuck at 1 in               The word taken in the abort cycle belongs to a
+            ``data_word`` (fetch)                 line or prefetch that the same abort discards.
+                                                  A word 7 sends one spare block to the cleared
+diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
+--- a/tb/xde_tb.sv
++++ b/tb/xde_tb.sv
+@@ -1660,16 +1660,64 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
+-  // Test: alarm, base revision
++  // Test: alarm
+   // --------------------------------------------------------------------------
+ 
++  // The registered alarm raises the abort in the cycle after it is sampled.
++  // The window opens and closes late in that cycle, after the acceptance of
++  // a request, so only beats presented by then may be verified.
++  task automatic alarm_pulse(input int length);
++    alarm = 1'b1;
++    fork
++      begin
++        tick();
++        #(0.6 * core_period);
++        abort_begin();
++        abort_finish();
++      end
++    join_none
++    tick(length);
++    alarm = 1'b0;
++  endtask
++
++  task automatic expect_sticky(input bit set, input string name);
++    logic [31:0] value;
++    ring_read(REG_STATUS, value);
++    if (value[8] !== set)
++      fail($sformatf("%s: STATUS %h, ALARM_STICKY expected %b", name, value, set));
++  endtask
++
++  task automatic clear_sticky();
++    ring_write(REG_STATUS, STATUS_ALARM);
++    expect_sticky(1'b0, "STATUS after writing 1 to ALARM_STICKY");
++  endtask
++
+   task automatic test_alarm();
+     logic [26:0] line = 27'h0C00;
++    logic [26:0] block;
++    logic [26:0] cold = 27'h1100;
+     int          base;
++    int          span;
++    int          since;
++    int          id;
++    int          first;
+ 
+     bring_up(0);
+     tick(300);
+-    for (int i = 0; i < 32; i++)
++    for (int i = 0; i < 64; i++)
++      offer(line + 27'(i));
++    wait_idle();
++
++    // Sticky bit: set by one alarm, kept by reads and by writes of 0
++    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS before any alarm");
++    alarm_pulse(1);
++    tick(4);
++    ring_expect(REG_STATUS, STATUS_ALARM | STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after an alarm");
++    expect_sticky(1'b1, "second STATUS read after an alarm");
++    ring_write(REG_STATUS, ~STATUS_ALARM);
++    expect_sticky(1'b1, "STATUS after writing 0 to ALARM_STICKY");
++    clear_sticky();
++    for (int i = 0; i < 4; i++)
+       offer(line + 27'(i));
+     wait_idle();
+ 
+@@ -1679,9 +1727,9 @@
+       base = cycle + 10;
+       offer(line + 27'(offset + 6), base + offset);
+       wait_until(base);
+-      alarm = 1'b1;
+-      tick();
+-      alarm = 1'b0;
++      alarm_pulse(1);
++      wait_idle();
++      offer(line + 27'(offset + 20));
+       wait_idle();
+     end
+ 
+@@ -1692,11 +1740,11 @@
+       offer(line + 27'(offset + 6), base + offset);
+       offer(line + 27'(offset + 7), base + offset);
+       wait_until(base);
+-      alarm = 1'b1;
+-      tick(40);
+-      alarm = 1'b0;
++      alarm_pulse(40);
+       wait_idle();
+     end
++    expect_sticky(1'b1, "STATUS after long alarms");
++    clear_sticky();
+ 
+     // Alarm over the life of two lines in flight
+     for (int offset = 0; offset <= 150; offset += 3) begin
+@@ -1705,13 +1753,113 @@
+       offer(line + 27'(offset % 20), base + 1);
+       offer(line + 27'(offset % 20 + 1), base + 1);
+       wait_until(base + 1 + offset);
+-      alarm = 1'b1;
+-      tick(1 + offset % 5);
+-      alarm = 1'b0;
++      alarm_pulse(1 + offset % 5);
++      wait_idle();
++    end
++
++    // One-cycle alarm in each cycle from the key load to K1 ready. The
++    // request waits for K1, and the next one verifies only with the right K1.
++    for (int offset = 0; offset <= 15; offset++) begin
++      key_fall();
++      tick(10);
++      key_rise(0);
++      offer(good_line(27'h0C20 + 27'(offset)));
++      if (offset > 0)
++        tick(offset);
++      alarm_pulse(1);
++      wait_idle();
++      offer(good_line(27'h0C30 + 27'(offset)));
++      wait_idle();
++    end
++    ring_expect(REG_STATUS, STATUS_ALARM | STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after the K1 sweep");
++    clear_sticky();
++
++    // One-cycle alarm from T-24 to T+16, T being the last word of a tag hit.
++    // A calibration line gives T. The prefetch of the next line must be
++    // dropped, so that line is read again and verifies.
++    tick(120);
++    align(8);
++    base = cycle;
++    line = good_line(27'h0C08);
++    offer(line, base + 1);
++    wait_idle();
++    span = burst_end[int'(data_block(active_image, line))] - base;
++    tick(120);
++    for (int offset = -24; offset <= 16; offset++) begin
++      line  = good_line(27'h0C00 + 27'(((offset + 24) * 5) % 56));
++      block = data_block(active_image, line);
++      align(8);
++      base = cycle;
++      offer(line, base + 1);
++      wait_until(base + span + offset);
++      since = cycle;
++      alarm_pulse(1);
++      wait_idle();
++      tick(120);
++      if (burst_end[int'(block)] != base + span)
++        fail($sformatf("line %h last word in cycle %0d, calibration gave %0d", line,
++                       burst_end[int'(block)], base + span));
++      if (count_raised(data_block(active_image, line + 1), since + 1) != 0)
++        fail($sformatf("prefetch of line %h presented after the alarm at T%s%0d", line + 1, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
++      offer(line + 1);
+       wait_idle();
++      tick(120);
+     end
+ 
+-    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after alarms");
++    // Alarm during a response stall, with beat k of the first line held on
++    // the port and the second line verified and waiting
++    for (int beat = 0; beat < 4; beat++) begin
++      for (int delay = 0; delay < 4; delay++) begin
++        line = good_line(27'h0C10 + 27'(4 * beat + delay));
++        rsp_hold = 1'b1;
++        id = next_id;
++        offer(line);
++        offer(line + 1);
++        wait_first_beat(id, first);
++        tick(40);
++        rsp_hold = 1'b0;
++        if (beat > 0)
++          tick(beat);
++        rsp_hold = 1'b1;
++        if (delay > 0)
++          tick(delay);
++        alarm_pulse(1);
++        tick(20);
++        rsp_hold = 1'b0;
++        wait_idle();
++        offer(line + 2);
++        wait_idle();
++      end
++    end
++
++    // Alarm while a cold line waits for its tag group, alone or behind a
++    // line in flight that holds back its data command. The fill goes on, so
++    // the group is read once and its four lines verify when asked again.
++    for (int ahead = 0; ahead < 2; ahead++) begin
++      for (int offset = 0; offset <= 152; offset += (offset < 12) ? 1 : 5) begin
++        line  = good_line(cold);
++        cold += 27'd16;
++        since = cycle;
++        align(8);
++        base = cycle;
++        if (ahead)
++          offer(good_line(27'h0C00 + 27'(offset % 32)), base + 1);
++        offer(line, base + 1);
++        wait_until(base + 1 + offset);
++        alarm_pulse(1);
++        offer(good_line(27'h0C20 + 27'(offset % 32)));
++        for (int i = 0; i < 4; i++)
++          offer({line[26:2], 2'(i)});
++        wait_idle();
++        tick(150);
++        if (count_commands(tag_block(active_image, line), since) != 1)
++          fail($sformatf("tag group of line %h read %0d times around an alarm at offset %0d", line,
++                         count_commands(tag_block(active_image, line), since), offset));
++      end
++    end
++
++    expect_sticky(1'b1, "STATUS after the sweeps");
++    clear_sticky();
+     for (int i = 0; i < 16; i++)
+       offer(line + 27'(40 + i));
+     wait_idle();
+@@ -1818,6 +1966,39 @@
+     end
+     ring_write(REG_CTRL, 32'h1);
+ 
++    // Ring reset alone in each core cycle of a STATUS read and of a write
++    // that clears ALARM_STICKY. A read never clears the bit, and a cut
++    // write may or may not have cleared it.
++    for (int offset = 0; offset <= 72; offset++) begin
++      alarm_pulse(1);
++      align(8);
++      base = cycle;
++      background_access(1'b0, REG_STATUS, 32'h0);
++      wait_until(base + offset);
++      pulse_resets(1'b0, 1'b1, 80.0);
++      wait_background();
++      if (background_status == RING_OK && !background_data[8])
++        fail($sformatf("STATUS read cut by a ring reset at offset %0d answered %h", offset, background_data));
++      tick(10);
++      expect_sticky(1'b1, $sformatf("STATUS after a ring reset at offset %0d of a read", offset));
++
++      align(8);
++      base = cycle;
++      background_access(1'b1, REG_STATUS, STATUS_ALARM);
++      wait_until(base + offset);
++      pulse_resets(1'b0, 1'b1, 80.0);
++      wait_background();
++      if (background_status == RING_ERROR)
++        fail($sformatf("STATUS write cut by a ring reset at offset %0d answered with the error bit", offset));
++      tick(10);
++      ring_access(1'b0, REG_STATUS, 32'h0, status, value);
++      if (status != RING_OK)
++        fail($sformatf("first read after a ring reset at offset %0d of a STATUS write ended with status %0d",
++                       offset, status));
++      else if (value[8])
++        clear_sticky();
++    end
++
+     // Both resets together, in each core cycle of a ring access
+     for (int offset = 0; offset <= 72; offset += 2) begin
+       align(8);
+diff -ruN a/tb/xde_tb_pkg.sv b/tb/xde_tb_pkg.sv
+--- a/tb/xde_tb_pkg.sv
++++ b/tb/xde_tb_pkg.sv
+@@ -31,6 +31,7 @@
+   localparam logic [31:0] STATUS_K1_READY = 32'h0000_0002;
+   localparam logic [31:0] STATUS_CLEARING = 32'h0000_0004;
+   localparam logic [31:0] STATUS_BUSY     = 32'h0000_0008;
++  localparam logic [31:0] STATUS_ALARM    = 32'h0000_0100;
+ 
+   // Ring access outcome
+   localparam int RING_OK    = 0;

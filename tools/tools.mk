@@ -25,8 +25,17 @@ endef
 # Layout
 # --------------------------------------------------------------------------
 
-# The flow reads the router from OPENROAD_EXE.
-FLOW_TOOLS  = OPENROAD_EXE=$(LAYOUT_EXE)
+# The flow reads the router from OPENROAD_EXE. Its tree builder trades
+# skew for slack unless -max_skew bounds it, and the skew target is 0.6 ns
+# with the routing still to come, so the tree itself is held to 0.3 ns.
+LAYOUT_CTS_ARGS = -max_skew 0.3
+
+# After detailed routing the router repairs on extracted parasitics with a
+# command of its own, in this hook.
+LAYOUT_ROUTE_HOOK = $(abspath tools/post_route.tcl)
+
+FLOW_TOOLS  = OPENROAD_EXE=$(LAYOUT_EXE) CTS_TOOL_ARGS="$(LAYOUT_CTS_ARGS)" \
+              POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK)
 LAYOUT_CMD  = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 
 # --------------------------------------------------------------------------

@@ -45,6 +45,7 @@ FLOORPLAN   := $(BUILD)/floorplan
 PLACE_DIR   := $(BUILD)/place
 RESULTS     := $(BUILD)/orfs/results/ihp-sg13g2/xde/base
 ORFS_LOGS   := $(BUILD)/orfs/logs/ihp-sg13g2/xde/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/ihp-sg13g2/xde/base
 
 GP_DEF            := $(PLACE_DIR)/xde_gp.def
 GP_NETLIST        := $(PLACE_DIR)/xde_gp.v
@@ -93,7 +94,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	@python3 flow/stamp.py $@ $(NETLIST) $(CELL_REPORT) $(SDC_FILES) flow/config.mk \
-	    flow/floorplan.py flow/make_tracks.tcl flow/scan_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl
+	    flow/floorplan.py flow/make_tracks.tcl flow/scan_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl \
+	    flow/fastroute.tcl
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	python3 flow/floorplan.py --cells $(CELL_REPORT) --netlist $(NETLIST) \
@@ -109,7 +111,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk \
-	    flow/eco_padding.tcl flow/scan_stitch.tcl
+	    flow/eco_padding.tcl flow/pre_global_place.tcl flow/placement_blockages.tcl flow/scan_stitch.tcl
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -145,7 +147,8 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
 # Stage reports
 # --------------------------------------------------------------------------
 
-# $(1) database, $(2) constraints, $(3) parasitics, $(4) report, $(5) corner
+# $(1) database, $(2) constraints, $(3) parasitics, $(4) report, $(5) corner,
+# $(6) SPEF when the parasitics are read
 define stage_report
 	mkdir -p $(dir $(4))
 	env ODB=$(1) SDC=$(2) PARASITICS=$(3) SPEF="$(6)" REPORT=$(4) CORNER=$(5) LIBS="$(LIBS_$(5))" \
@@ -174,11 +177,11 @@ $(CTS_DIR)/timing_%.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 # Global route
 # --------------------------------------------------------------------------
 
-# The design is judged here: detailed routing starts only without overflow
-# and with the slow corner within 0.1 ns of the clock.
+# The design is judged here: detailed routing should start only without
+# overflow and with slow setup no worse than -0.1 ns.
 grt: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt
-	python3 flow/judge_route.py --log $(ORFS_LOGS)/5_1_grt.log --timing $(GRT_DIR)/timing_slow.rpt \
-	    --worst-slack -0.1
+	python3 flow/judge_route.py --congestion $(ORFS_REPORTS)/congestion_post_second_repair.rpt \
+	    --timing $(GRT_DIR)/timing_slow.rpt --worst-slack -0.1
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/4_cts.odb flow/config.mk flow/eco_padding.tcl \
@@ -198,7 +201,7 @@ route: $(RESULTS)/5_route.odb
 	grep -E "Total number of violations|violations =" $(ORFS_LOGS)/5_2_route.log | tail -1
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk
+	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/post_route.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -241,9 +244,9 @@ signoff/xde_power.toml: $(FINAL_DEF) flow/power_sources.py
 # with several corners loaded the fast view takes the slow delays.
 VIEW_CORNERS := slow typ fast
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xde_$(corner).lib) $(VIEWS_DIR)/xde.lef \
-       $(VIEWS_DIR)/xde_func.sdc
-	ls -l $(VIEWS_DIR)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xde_$(corner).lib $(VIEWS_DIR)/xde_$(corner).spef) \
+       $(VIEWS_DIR)/xde.v $(VIEWS_DIR)/xde.lef $(VIEWS_DIR)/xde_func.sdc $(VIEWS_DIR)/xde_shift.sdc
+	@for corner in $(VIEW_CORNERS); do head -2 $(ROUTE_DIR)/timing_$$corner.rpt; done
 
 $(VIEWS_DIR)/xde.v $(VIEWS_DIR)/xde_views.sdc: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -255,37 +258,49 @@ $(VIEWS_DIR)/xde_typ.spef: $(RESULTS)/6_final.gds flow/write_spef.tcl
 	env ODB=$(RESULTS)/6_final.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT_CMD) flow/write_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
 
-$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef: $(VIEWS_DIR)/xde_typ.spef flow/spef_corners.py
+$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef &: $(VIEWS_DIR)/xde_typ.spef flow/spef_corners.py
 	python3 flow/spef_corners.py $< --slow $(VIEWS_DIR)/xde_slow.spef --fast $(VIEWS_DIR)/xde_fast.spef
 
-$(VIEWS_DIR)/xde_%.lib: $(VIEWS_DIR)/xde_%.spef $(VIEWS_DIR)/xde_views.sdc flow/write_timing_view.tcl
+# Routed timing of each corner comes from the same session inputs
+$(VIEWS_DIR)/xde_%.lib: $(VIEWS_DIR)/xde_%.spef $(VIEWS_DIR)/xde_views.sdc flow/write_timing_view.tcl \
+                        flow/report_stage.tcl
 	env ODB=$(RESULTS)/6_final.odb SDC=$(VIEWS_DIR)/xde_views.sdc SPEF=$< CORNER=$* LIBS="$(LIBS_$*)" \
 	    LIBERTY=$@ $(LAYOUT_CMD) flow/write_timing_view.tcl > $(VIEWS_DIR)/lib_$*.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lib_$*.log; exit 1)
-	$(call stage_report,$(RESULTS)/6_final.odb,$(VIEWS_DIR)/xde_views.sdc,spef,$(ROUTE_DIR)/timing_$*.rpt,$*,$<)
+	$(call stage_report,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,spef,$(ROUTE_DIR)/timing_$*.rpt,$*,$<)
 
-$(VIEWS_DIR)/xde.lef $(VIEWS_DIR)/xde_func.sdc: $(RESULTS)/6_final.gds flow/write_abstract.tcl
+$(VIEWS_DIR)/xde.lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
 	mkdir -p $(VIEWS_DIR)
-	env ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS_DIR)/xde.lef LIBS="$(SLOW_LIBS)" \
-	    MODES="func shift" SDC_DIR=$(abspath constraints) OUT_DIR=$(VIEWS_DIR) \
-	    $(LAYOUT_CMD) flow/write_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
-	    || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+	env ODB=$(RESULTS)/6_final.odb LEF=$@ LIBS="$(TYP_LIBS)" \
+	    $(LAYOUT_CMD) flow/write_abstract.tcl > $(VIEWS_DIR)/lef.log 2>&1 || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
+	@if grep -q "TopMetal2" $@; then echo "$@ has TopMetal2 shapes"; exit 1; fi
+
+$(VIEWS_DIR)/xde_func.sdc $(VIEWS_DIR)/xde_shift.sdc: $(VIEWS_DIR)/xde_%.sdc: constraints/xde_%.sdc \
+                                                    $(VIEWS_DIR)/xde_typ.spef flow/write_abstract.tcl
+	env ODB=$(RESULTS)/6_final.odb MODE=$* MODE_SDC=$(abspath $<) OUT_SDC=$@ SPEF=$(VIEWS_DIR)/xde_typ.spef \
+	    LIBS="$(TYP_LIBS)" $(LAYOUT_CMD) flow/write_abstract.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
 
 # --------------------------------------------------------------------------
 # Sign-off from a clean build
 # --------------------------------------------------------------------------
 
-# The project's own checks, each of which must exist and pass
-SIGNOFF_SCRIPTS :=
+# The project's own checks of scripts/checks.mk. Each script must exist,
+# and every check runs even after one fails.
+SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/clock_tree.sh scripts/leaf_fanout.tcl \
+                   scripts/check_no_tm2.py
+
+-include scripts/checks.mk
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory views power
-	signoff run signoff/xde.toml
-	@for script in $(SIGNOFF_SCRIPTS); do \
-	    test -f $$script || { echo "missing check $$script"; exit 1; }; \
-	    echo "== $$script"; $$script || exit 1; \
-	done
+	$(MAKE) --no-print-directory gds views power
+	signoff run signoff/xde.toml; status=$$?; \
+	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
+	    test -f $$script || { echo "missing check $$script"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # CI flow: synthesis through global placement

@@ -44,12 +44,14 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $acknowledge_payload -
 # Scan lockups
 # --------------------------------------------------------------------------
 
-# The latches exist only once the chains are stitched.
+# The latches exist only once the chains are stitched, and the flow reads
+# these constraints again after the clock tree, when they do.
 set lockup_outputs [get_pins -quiet {scan_lockup_*/Q}]
 
-# A chain that changes clock passes a lockup latch. Its path into the other
-# domain carries scan data, which functional operation never selects.
 if {[llength $lockup_outputs] > 0} {
+    # Chain 7 runs core_clk, ring_clk, core_clk through two lockup latches.
+    # Their outputs carry scan data, which functional operation never
+    # selects, so they are bounded like the other crossings.
     set_max_delay $crossing_bound -ignore_clock_latency -through $lockup_outputs
     # Shift gives this path half a cycle of hold through the latch, and the
     # functional clocks give it no hold relation at all.

@@ -25,3 +25,15 @@ set_max_delay $core_period -ignore_clock_latency -from $scan_controls -to [get_c
 set_false_path -hold -from $scan_controls -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from $mode_watch -to [get_clocks ring_clk]
 set_false_path -hold -from $mode_watch -to [get_clocks ring_clk]
+
+# --------------------------------------------------------------------------
+# Scan mode pin
+# --------------------------------------------------------------------------
+
+# Both sign-off modes hold scan_mode by case analysis, so its own paths are
+# timed here alone. It is set once on entry to test, with many idle cycles
+# before the clocks run, and a path of one cycle from it only bound the
+# way select of u_tag_cache across the macro rows. It is given two cycles.
+set_multicycle_path 2 -setup -from [get_ports scan_mode]
+# The hold check stays on the launching edge.
+set_multicycle_path 1 -hold -from [get_ports scan_mode]

@@ -62,7 +62,7 @@ export TIE_SEPARATION = 2
 # --------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)eco_padding.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)pre_global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)eco_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)repair_place.tcl
 
@@ -71,6 +71,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SCAN_CHAIN_COUNT      = 8
 export SCAN_CHAIN_REPORT     = $(XDE_BUILD)/scan_chains.txt
 
+# The area below the first tag row and the one west of the directory are
+# closed to placement, all but a 60 um corner for the port buffers.
+export STRANDED_AREA_HALO  = 5
+export PORT_CORNER_KEEP    = 60
+
 # Room for the gates of the alarm change around the MAC state select, the
 # per-line error flags and the status read. STATUS has no flops of its own
 # and is read straight into ack_rdata_q, so that register takes the padding.
@@ -78,16 +83,42 @@ export ECO_PADDING_CELLS = u_mac.state* u_pt_buffer.*error* u_regs.ack_rdata_q*
 export ECO_PADDING_SITES = 4
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Leaves of six sinks leave two places under the fanout limit of 8, so
+# that flops added by an ECO can join the clock-gate leaves of u_regs and
+# the MAC control. CTS_ARGS replaces the cluster variable, so the size is
+# given again as a flag, and the router's own tree options follow it.
+export CTS_CLUSTER_SIZE = 6
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+
+# The tree step repairs nothing itself. The constraints are read again on
+# the built tree first, so that the port budgets get their reference pins.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)eco_padding.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+
+# --------------------------------------------------------------------------
 # Timing repair
 # --------------------------------------------------------------------------
 
 # Hold into the SRAM inputs binds at the slow corner, and needs this margin.
+# Sign-off read about 40 ps below the flow's own routed slack at the slow
+# corner, so setup repair keeps 50 ps.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT    = 100
 
+# Routed wires came out longer than the estimates, and an SRAM output
+# (64 fF at most) and a buffer then broke their capacitance limits, so
+# repair aims 20% under the limits of slew and capacitance.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
 # --------------------------------------------------------------------------
-# Routing
+# Global route
 # --------------------------------------------------------------------------
 
 # Signals use Metal1 to Metal5. Metal1 holds the rails and cell pins, so
@@ -96,8 +127,17 @@ export TNS_END_PERCENT    = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+export FASTROUTE_TCL         = $(FLOW_DIR)fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_global_route.tcl
+
+# Antennas are repaired in the hook above with a margin, in place of the
+# plain repair of the step, after a second setup repair with this margin.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GRT_SETUP_MARGIN             = 0.3
+
 # --------------------------------------------------------------------------
-# Finishing
+# Detailed route and fill
 # --------------------------------------------------------------------------
 
 # Decap cells break rule M1.b next to the rails, so only fill cells.

@@ -22,9 +22,10 @@ MARGIN_Y = 3 * ROW_HEIGHT         # die edge to core, south and north
 MARGIN_X = ASPECT * MARGIN_Y      # keeps the die at 3:2 as well
 
 SOUTH_STRIP = 60.0                # clock from the southwest corner, scan ports
-CHANNEL = 40.0                    # between rows whose pins face each other
+CHANNEL = 60.0                    # between rows whose pins face each other
 BACK_GAP = 5.0                    # between rows placed back to back
-COLUMN_GAP = 16.0                 # between the two macros of a row
+COLUMN_GAP = 40.0                 # between the two macros of a row, a vertical channel
+WEST_CHANNEL = 40.0               # west of the tag block, a vertical channel
 HALO = 5.0
 WEST_BAND = 60.0                  # least height left for ring node and registers
 PIN_EDGE_CLEARANCE = 20.0
@@ -177,8 +178,8 @@ def tag_rows(ways, way_count, directory):
 def place_tag_block(rows, core, tag_size):
     width, height = tag_size
     llx, lly = core[0], core[1]
-    x_west = llx
-    x_east = snap_up(llx + width + COLUMN_GAP, SITE_WIDTH)
+    x_west = snap_up(llx + WEST_CHANNEL, SITE_WIDTH)
+    x_east = snap_up(x_west + width + COLUMN_GAP, SITE_WIDTH)
     placements = []
     y = snap_up(lly + SOUTH_STRIP, ROW_HEIGHT)
     top = y

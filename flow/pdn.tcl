@@ -25,12 +25,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 lands. TopMetal2 itself is never drawn.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
-# Metal5 straps run along the rails, and over the cells they would cut the
-# via stacks of the other net's rails, so Metal5 is used over the SRAMs only.
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.60 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer Metal5    -width 1.20 -pitch 60.48 -offset 1.29
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.60 -pitch 75.6  -offset 13.6
 
+# Metal5 runs along the rails. A strap over a rail, or within spacing of
+# the 1.26 um TopVia1 pad over one, obstructs that rail's stack to
+# TopMetal1 and leaves it unconnected (PDN-0179). Each strap is therefore
+# placed in the middle of a row, 1.89 um from both rails, and the half
+# pitch of 30.24 um is eight rows. Every rail keeps its own stack, and
+# Metal5 ties the TopMetal1 straps together between the rails.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # --------------------------------------------------------------------------
 # SRAM grid

@@ -2,7 +2,7 @@
 # xde.toml : sign-off configuration of the base revision
 # ==========================================================================
 
-include = "signoff/xde.limits.toml"
+include = ["signoff/xde.limits.toml", "signoff/xde_power.toml"]
 design  = "design.json"
 patience = 3
 

@@ -1,0 +1,42 @@
+.. ==========================================================================
+.. README.rst : Bann-XDE run log
+.. ==========================================================================
+
+==================
+Bann-XDE run log
+==================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. Their
+figures are given in the following table. WNS and TNS are setup at the
+slow corner and hold is the slow corner's, or the fast corner's where
+marked (f), all in ns from ``flow/report_stage.tcl`` at the stage reached. Overflow is the total
+of the last congestion report, DRC counts the router's markers, and area
+is that of cells and macros over the core.
+
+.. table:: Runs of the back end
+
+   ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
+   Run  Record                          Stage         WNS     TNS     Hold     Overflow  DRC  Area (um2)
+   ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
+   000  ``000_first_synthesis.rst``     synthesis     ..      ..      ..       ..        ..   ..
+   010  ``010_power_grid.rst``          floorplan     ..      ..      ..       ..        ..   ..
+   011  ``011_tag_channels.rst``, 1     global route  +0.124  0.0     +0.100f  14,758    ..   ..
+   011  ``011_tag_channels.rst``, 5     global route  +0.280  0.0     +0.143   3,262     ..   ..
+   011  ``011_tag_channels.rst``, 7     global route  -1.015  -2.092  +0.256   343       ..   ..
+   011  ``011_tag_channels.rst``, 8     global route  -1.017  -2.884  +0.243   69        ..   ..
+   012  ``012_tree_and_scan_mode.rst``  global route  +0.777  0.0     +0.074f  165       ..   ..
+   013  ``013_first_route.rst``         GDS, views    +0.052  0.0     +0.039f  165       0    1,570,276
+   014  ``014_repair_margins.rst``      GDS, views    +0.259  0.0     +0.062f  45        0    1,564,165
+   015  ``015_routed_repair.rst``       GDS, views    +0.259  0.0     +0.076f  45        0    1,564,357
+   ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
+
+Runs 1 and 5 of record 011 give slack after the tree, since global route
+stopped on the overflow. Runs 013 to 015 give routed slack on extracted
+parasitics (``flow/spef_corners.py``). The mark ``..`` stands for a figure that
+the run did not produce.
+
+The kit's DRC deck, run on the GDS of run 013, found only
+``metal1_pin_Offgrid``, all inside the kit's SRAM layouts (run 014).

@@ -300,6 +300,7 @@ signoff:
 	    test -f $$script || { echo "missing check $$script"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory ci-trace ci-xcheck || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

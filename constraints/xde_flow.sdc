@@ -15,25 +15,15 @@ source [file join [file dirname [file normalize [info script]]] xde_functional.t
 # scan_en and scan_mode stay free here, so that the shift paths and both
 # arms of the reset bypass are repaired, and they are timed as core_clk
 # inputs. They also reach ring flops through the reset bypass and, once the
-# chains are stitched, through the shift enable that u_mode_seen gates.
+# chains are stitched, through the shift enable that the two scan-mode
+# flops gate.
 # These change only with the mode, which no ring state has to survive, so
 # they are bounded by one core period with no hold check in place of the
 # 2.5 ns that the unrelated functional clocks would leave.
 set scan_controls [get_ports {scan_en scan_mode}]
-set mode_watch    [get_cells -hierarchical {*u_scan_ctrl*u_mode_seen*}]
+set mode_watch    [get_cells -hierarchical {*u_scan_ctrl*u_mode_*}]
 set_max_delay $core_period -ignore_clock_latency -from $scan_controls -to [get_clocks ring_clk]
 set_false_path -hold -from $scan_controls -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from $mode_watch -to [get_clocks ring_clk]
 set_false_path -hold -from $mode_watch -to [get_clocks ring_clk]
 
-# --------------------------------------------------------------------------
-# Scan mode pin
-# --------------------------------------------------------------------------
-
-# Both sign-off modes hold scan_mode by case analysis, so its own paths are
-# timed here alone. It is set once on entry to test, with many idle cycles
-# before the clocks run, and a path of one cycle from it only bound the
-# way select of u_tag_cache across the macro rows. It is given two cycles.
-set_multicycle_path 2 -setup -from [get_ports scan_mode]
-# The hold check stays on the launching edge.
-set_multicycle_path 1 -hold -from [get_ports scan_mode]

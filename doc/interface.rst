@@ -428,11 +428,12 @@ mode both are high, both clocks run at 40 ns, both resets are held high and
 the eight chains shift from ``scan_in`` to ``scan_out``. ``scan_mode``
 bypasses the reset synchronizers and enables every clock gate.
 
-``scan_en`` has no effect while ``scan_mode`` is low. At every change of
-``scan_mode``, seen by a flop outside the chains, the keys, K1, the
-keystream and the MAC state are cleared, the lines in flight are aborted
-and the work in flight is discarded as by a key fall, and the first edge
-after the change does not shift. No key is loaded while ``scan_mode`` is
+``scan_en`` has no effect while ``scan_mode`` is low. Every change of
+``scan_mode`` is seen by two flops outside the chains. At the second edge
+after the change the keys, K1, the keystream and the MAC state are
+cleared, the lines in flight are aborted and the work in flight is
+discarded as by a key fall. The first two edges after the change do not
+shift. No key is loaded while ``scan_mode`` is
 high. Keys and keystream therefore never reach ``scan_out``.
 
 With ``scan_mode`` high and ``scan_en`` low (capture), the block works as in

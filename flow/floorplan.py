@@ -36,7 +36,7 @@ PLAIN_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 PLAIN_FLOP = "sg13g2_dfrbpq_1"
 LOCKUP_LATCH = "sg13g2_dllrq_1"
-NON_SCAN_FLOPS = 1                # u_scan_ctrl.u_mode_seen
+NON_SCAN_FLOPS = 2                # u_scan_ctrl.u_mode_seen, u_mode_settled
 LOCKUP_ALLOWANCE = 8
 
 WAY_PATTERN = re.compile(r"^u_tag_cache\.g_way\[(\d+)\]\.g_macro\[(\d+)\]\.u_sram\.u_macro$")

@@ -10,7 +10,8 @@ set db    [ord::get_db]
 # --------------------------------------------------------------------------
 
 set shift_and [sta::sta_to_db_inst [get_cells u_scan_ctrl.u_shift_and]]
-set mode_seen [sta::sta_to_db_inst [get_cells u_scan_ctrl.u_mode_seen]]
+set mode_seen    [sta::sta_to_db_inst [get_cells u_scan_ctrl.u_mode_seen]]
+set mode_settled [sta::sta_to_db_inst [get_cells u_scan_ctrl.u_mode_settled]]
 set shift_net [[$shift_and findITerm X] getNet]
 if {$shift_net eq "NULL"} {
   utl::error FLW 9201 "u_scan_ctrl.u_shift_and drives no net"
@@ -37,7 +38,7 @@ set scan_masters [dict create \
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$inst eq $mode_seen} {
+  if {$inst eq $mode_seen || $inst eq $mode_settled} {
     continue
   }
   if {[dict exists $scan_masters $master]} {
@@ -79,9 +80,10 @@ foreach inst $flops {
 # Repair may size and buffer around both cells from here on.
 $shift_and setDoNotTouch 0
 $mode_seen setDoNotTouch 0
+$mode_settled setDoNotTouch 0
 
 # Exceptions that named the old flops went with them, so the constraints
 # are read again onto the new cells.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
-utl::info FLW 9204 "scan swap: [llength $flops] flops, [[$mode_seen getMaster] getName] u_mode_seen kept"
+utl::info FLW 9204 "scan swap: [llength $flops] flops, u_mode_seen and u_mode_settled kept"

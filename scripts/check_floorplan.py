@@ -374,9 +374,10 @@ def check_chains(design, first_stages):
         problem(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     if len(lengths) == CHAIN_COUNT and max(lengths) - min(lengths) > 2:
         problem(f"chains are unbalanced: {lengths}")
-    mode_seen = components.get("u_scan_ctrl.u_mode_seen")
-    if mode_seen is None or SCAN_FLOP.match(mode_seen["master"]):
-        problem("u_scan_ctrl.u_mode_seen is missing or was made a scan flop")
+    for name in ("u_scan_ctrl.u_mode_seen", "u_scan_ctrl.u_mode_settled"):
+        watch = components.get(name)
+        if watch is None or SCAN_FLOP.match(watch["master"]):
+            problem(f"{name} is missing or was made a scan flop")
     return lengths
 
 

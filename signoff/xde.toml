@@ -70,7 +70,7 @@ reason = "asynchronous assertion, release through two-flop reset synchronizers i
 scheme = "other"
 from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q",
           "u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
-          "u_regs.ack_rdata_q", "u_regs.ack_error_q", "u_scan_ctrl.u_mode_seen", "scan_lockup_*"]
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q", "u_scan_ctrl.u_mode_seen", "u_scan_ctrl.u_mode_settled", "scan_lockup_*"]
 modes  = ["shift"]
 reason = "in shift both clocks come from one tester waveform, chains change clock only through lockup latches, and the scan-mode flop gates the shift enable of both domains"
 

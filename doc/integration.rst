@@ -133,9 +133,10 @@ and chains that pass between the clock domains do so through lockup
 latches.
 
 ``scan_en`` has no effect while ``scan_mode`` is low. A change of
-``scan_mode`` clears the keys, K1, the keystream and the MAC state, and the
-first edge after the change does not shift. The tester must therefore
-give one clock edge after raising ``scan_mode`` before shifting. After
+``scan_mode`` clears the keys, K1, the keystream and the MAC state at the
+second edge after the change, and the first two edges after the change do
+not shift. The tester must therefore give two clock edges after raising
+``scan_mode`` before shifting. After
 shift mode the keys are loaded again from the sideband.
 
 7 Key and alarm sideband

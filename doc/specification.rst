@@ -535,10 +535,12 @@ passes from one clock to the other does so through a lockup latch
 synchronizer. ``scan_mode`` bypasses the reset synchronizers and forces the
 test enable of all clock gates.
 
-``scan_en`` has no effect while ``scan_mode`` is low. A flop outside the
-chains holds the last value of ``scan_mode``. When the two differ, the
-keys, K1, the keystream and the MAC state are cleared at that edge, and the
-edge does not shift. Loaded keys therefore cannot reach ``scan_out``, and
+``scan_en`` has no effect while ``scan_mode`` is low. Two flops outside the
+chains hold the last two values of ``scan_mode``, and the port feeds only
+the first of them. When the two flops differ, the keys, K1, the keystream
+and the MAC state are cleared at the next edge, which is the second edge
+after the change. The first two edges after a change do not shift, so the
+clear acts before any shift. Loaded keys therefore cannot reach ``scan_out``, and
 values shifted into the key registers do not survive into functional mode.
 
 10 Late change

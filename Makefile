@@ -111,7 +111,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk \
-	    flow/eco_padding.tcl flow/pre_global_place.tcl flow/placement_blockages.tcl flow/scan_stitch.tcl
+	    flow/eco_padding.tcl flow/pre_global_place.tcl flow/placement_blockages.tcl flow/scan_stitch.tcl \
+	    flow/port_buffers.tcl flow/post_global_place.tcl
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -295,7 +296,7 @@ SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/clock_tree.sh scripts/leaf_fano
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views power
-	signoff run signoff/xde.toml; status=$$?; \
+	signoff run signoff/xde.toml $(SIGNOFF_ARGS); status=$$?; \
 	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
 	    test -f $$script || { echo "missing check $$script"; status=1; }; \
 	done; \
@@ -329,7 +330,13 @@ signoff-early: $(GP_DEF)
 # Layout picture
 # --------------------------------------------------------------------------
 
-picture: $(RUNS)/xde_place.png
+picture: $(RUNS)/xde_place.png $(RUNS)/xde_layout.png
+
+$(RUNS)/xde_layout.png: $(FINAL_DEF) flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
 
 $(RUNS)/xde_place.png: $(PLACED_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \

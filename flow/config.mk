@@ -67,7 +67,7 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)eco_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)repair_place.tcl
 
 # Chains are stitched by location, so they follow the first placement.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export SCAN_CHAIN_COUNT      = 8
 export SCAN_CHAIN_REPORT     = $(XDE_BUILD)/scan_chains.txt
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture from a DEF
 # ==========================================================================
 
 foreach lef $::env(LEFS) {
@@ -13,6 +13,7 @@ proc draw_picture {} {
   gui::set_display_controls "Layers/Metal5" visible true
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Blockages/*" visible false

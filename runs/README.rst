@@ -21,7 +21,7 @@ is that of cells and macros over the core.
    ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
    Run  Record                          Stage         WNS     TNS     Hold     Overflow  DRC  Area (um2)
    ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
-   000  ``000_first_synthesis.rst``     synthesis     ..      ..      ..       ..        ..   ..
+   000  ``000_first_synthesis.rst``     synthesis     ..      ..      ..       ..        ..   1,424,855
    010  ``010_power_grid.rst``          floorplan     ..      ..      ..       ..        ..   ..
    011  ``011_tag_channels.rst``, 1     global route  +0.124  0.0     +0.100f  14,758    ..   ..
    011  ``011_tag_channels.rst``, 5     global route  +0.280  0.0     +0.143   3,262     ..   ..
@@ -31,11 +31,14 @@ is that of cells and macros over the core.
    013  ``013_first_route.rst``         GDS, views    +0.052  0.0     +0.039f  165       0    1,570,276
    014  ``014_repair_margins.rst``      GDS, views    +0.259  0.0     +0.062f  45        0    1,564,165
    015  ``015_routed_repair.rst``       GDS, views    +0.259  0.0     +0.076f  45        0    1,564,357
+   016  ``016_first_signoff.rst``       sign-off      +0.234  0.0     +0.086f  45        0    1,571,651
    ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
 stopped on the overflow. Runs 013 to 015 give routed slack on extracted
-parasitics (``flow/spef_corners.py``). The mark ``..`` stands for a figure that
+parasitics (``flow/spef_corners.py``). Run 016 gives the figures of the
+whole sign-off run, on its own extraction, and its DRC column counts both
+the router's and the kit deck's markers. The mark ``..`` stands for a figure that
 the run did not produce.
 
 The kit's DRC deck, run on the GDS of run 013, found only

@@ -1882,6 +1882,16 @@ module xde_tb;
   // Test: scan-mode clear
   // --------------------------------------------------------------------------
 
+  task automatic scan_mode_pulse();
+    scan_mode = 1'b1;
+    tick(4);
+    scan_mode         = 1'b0;
+    held_key_image    = port_key_image;
+    wait_exempt_until = cycle + 400;
+    tick(40);
+    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after scan_mode");
+  endtask
+
   task automatic test_scan();
     int id;
 
@@ -1907,15 +1917,21 @@ module xde_tb;
     tick(10);
 
     // A scan_mode pulse clears the keys, which are loaded again from the port
-    scan_mode = 1'b1;
-    tick(4);
-    scan_mode         = 1'b0;
-    held_key_image    = port_key_image;
-    wait_exempt_until = cycle + 400;
-    tick(40);
-    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after scan_mode");
+    scan_mode_pulse();
     for (int i = 0; i < 4; i++)
       offer(27'h0C00 + 27'(i));
+    wait_idle();
+
+    // Right port keys behind the wrong held ones, then a second pulse. Only
+    // the reload after the clear brings the lines back.
+    key_port(0);
+    tick(5);
+    for (int i = 0; i < 4; i++)
+      offer(27'h0C04 + 27'(i));
+    wait_idle();
+    scan_mode_pulse();
+    for (int i = 0; i < 4; i++)
+      offer(27'h0C04 + 27'(i));
     wait_idle();
 
     // A long scan_mode window with scan_en low and no key. The ring and the

@@ -22,6 +22,7 @@ is that of cells and macros over the core.
    Run  Record                          Stage         WNS     TNS     Hold     Overflow  DRC  Area (um2)
    ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
    000  ``000_first_synthesis.rst``     synthesis     ..      ..      ..       ..        ..   1,424,855
+   001  ``001_first_placement.rst``     placement     +0.065  0.0     ..       ..        ..   ..
    010  ``010_power_grid.rst``          floorplan     ..      ..      ..       ..        ..   ..
    011  ``011_tag_channels.rst``, 1     global route  +0.124  0.0     +0.100f  14,758    ..   ..
    011  ``011_tag_channels.rst``, 5     global route  +0.280  0.0     +0.143   3,262     ..   ..

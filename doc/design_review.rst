@@ -102,6 +102,16 @@ The findings of the first review are given in the following table.
                   1.9 ns remain.
    ===  ========  ==============================================  ======================================  ========================================
 
+The layout findings were covered by these runs. R5: the early sign-off
+and the placed and routed timing show no port-to-port path, and the
+``alarm`` run passes. R9: the floorplan check passes at two tag ways in CI
+and at three ways in a scratch placement (run 001). R10: the leaf fanout
+script found 77 leaves of at most six sinks on the routed base (run 016);
+the ECO's fanout and frozen checks have not run. R11: hold at the SRAM
+inputs was positive after the tree at both corners (run 012), and the
+whole sign-off met hold at every corner (run 016). R12: the placed MAC
+state-to-state path and its shares are in run 001.
+
 3 Second review
 ===============
 

@@ -18,8 +18,9 @@ interface reference, and its implementation in the design specification.
 2 Outline and pins
 ==================
 
-The outline is a 3:2 rectangle with its long side east-west. The core is
-about 2,114 x 1,409 um at ``TAG_WAYS`` = 2 (estimate). The floorplan script
+The outline is a 3:2 rectangle with its long side east-west. The die is
+2,189.76 x 1,462.86 um and the core 2,155.2 x 1,440.2 um at ``TAG_WAYS`` =
+2. The floorplan script
 derives it from the synthesized area, and it is fixed at RTL freeze. Signals
 use Metal1 to Metal5. The pin sides are given in the following table.
 
@@ -45,7 +46,9 @@ the whole core. TopMetal2 is not drawn in the block, and the LEF has no
 TopMetal2 shapes or obstructions.
 
 The chip's horizontal TopMetal2 grid must cross the block's TopMetal1
-straps and connect to them with TopVia2 at every crossing. The block is
+straps and connect to them with TopVia2 at every crossing. The sign-off
+IR-drop figure assumes TopMetal2 lines every 100 um, VDD 25 um and VSS
+75 um above the die edge in each period (``signoff/xde_power.toml``). The block is
 fed only at those crossings, and its IR-drop analysis places its sources
 there. The chip's TopMetal2 lines over the block follow the kit's TM2.bR
 rule, which asks for 5 um between lines where one is wider than 5 um and
@@ -202,8 +205,6 @@ will firm them up.
    ================================  ========================================  =================================
    Figure                            Basis                                     Firmed by
    ================================  ========================================  =================================
-   outline 2,114 x 1,409 um          about 490,000 um2 of cells before         the floorplan after the first
-                                     synthesis                                 synthesis, fixed at RTL freeze
    about 31,000 cells, 2,900 flops   unit table before synthesis               the first synthesis
    about 363 flops per chain         2,900 flops over eight chains             scan stitching
    1.9 ns of wire in the round loop  kit cell figures, no placement            placed timing of the MAC path

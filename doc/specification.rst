@@ -372,33 +372,38 @@ sweep has passed its set.
 The outline is a 3:2 rectangle, long side east-west, sized for 48%
 utilization of standard cells and macros over the core. The floorplan
 script derives it from the synthesized area and fails when a macro row or
-stack does not fit. The main sizes are derived in the following table.
+stack does not fit. The main sizes of the implemented floorplan (run 017
+of the run log) are derived in the following table.
 
 .. table:: Size derivation, TAG_WAYS = 2
 
    ================================  ==============================================  ===================
    Item                              Derivation                                      Size
    ================================  ==============================================  ===================
-   Macro area                        9 x 784.48 x 118.78 + 2 x 784.48 x 64.36        939,600 um2
-   Cell area (estimate)              after synthesis with scan                       490,000 um2
-   Core area                         (490,000 + 939,600) / 0.48                      2,978,000 um2
-   Core outline                      3:2                                             2,114 x 1,409 um
-   Tag block height                  5 x 118.78 + 3 x 40 + 2 x 5 + 60                784 um
-   Tag block width                   2 x 784.48 and a margin of about 8 um per side  1,585 um
-   Bank row                          64.36 + 40 channel, 2 x 784.48 wide             104 x 1,569 um
-   Area left for free placement      2,978,000 - 1,585 x 784 - 1,569 x 104           about 1,570,000 um2
+   Macro area                        9 x 784.48 x 118.78 + 2 x 784.48 x 64.36        939,603 um2
+   Cell area                         after synthesis, flops counted as scan flops    546,531 um2
+   Core area                         (546,531 + 939,603) / 0.48                      3,104,000 um2
+   Core outline                      3:2, on the row and site grid                   2,155.2 x 1,440.2 um
+   Tag block height                  5 x 118.78 + 2 x 60 + 2 x 5.96 + 71.82 strip    854 um
+                                     and margins
+   Tag block width                   2 x 784.48 + 40 column gap + 40 west strip      1,649 um
+   Bank row                          64.36 + channel, 2 x 784.48 wide                at the north edge
    ================================  ==============================================  ===================
 
 The tag block has five rows of two macros (eight ways and the directory).
-The rows face in pairs across 40 um channels, which hold the capture
+The rows face in pairs across 60 um channels, which hold the capture
 registers, the hold delay and the write drivers. A channel serving four
-macros holds 256 capture flops (about 16,300 um2) in 63,400 um2, about 26%.
-Back-to-back rows keep a 5 um gap, and a south strip of 60 um carries the
-clock from the southwest corner and holds the scan ports.
+macros holds 256 capture flops (about 16,300 um2) in about 95,000 um2.
+Back-to-back rows keep a 6 um gap, and a south strip carries the clock
+from the southwest corner and holds the scan ports. A 40 um gap between
+the two macro columns and a 40 um strip west of the block carry no rows,
+so wires pass between the channels through them. The channels were first
+planned at 40 um and widened when global routing overflowed at their
+mouths (run 011 of the run log).
 
 With ``TAG_WAYS`` = 3 there are 15 macros. The tag block grows to seven
-rows, 7 x 118.78 + 4 x 40 + 3 x 5 + 60 = 1,066 um, and the core to about
-2,373 x 1,582 um.
+rows, 1,649 x 1,160 um, and the core to 2,426 x 1,618 um (run 001 of the
+run log, a scratch placement).
 
 6.2 Placement
 -------------

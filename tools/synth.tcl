@@ -79,7 +79,7 @@ foreach source $sources {
 close $listing
 read_rtl -top $::env(DESIGN_NAME) {*}$include_args {*}$sources
 
-# The constraints take their port budgets from the sign-off helper.
+# The constraints take their port budgets from the sign-off command's SDC procedures.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # --------------------------------------------------------------------------

@@ -88,22 +88,25 @@ the following table.
 
 .. table:: Targets
 
-   ==============  ==============================================================
-   Target          Action
-   ==============  ==============================================================
-   ``eco-rtl``     copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies
-                   both patches, failing on any fuzz, offset or reject
-   ``eco-bench``   runs every run of ``designs/xde_eco.json`` on the patched RTL
-                   and bench in the simulator
-   ``eco-synth``   synthesizes the patched RTL with the base script and settings
-                   into ``build/eco/synth/``
-   ``eco-layout``  not built yet, and fails
-   ==============  ==============================================================
+   ================  ==============================================================
+   Target            Action
+   ================  ==============================================================
+   ``eco-rtl``       copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies
+                     both patches, failing on any fuzz, offset or reject
+   ``eco-bench``     runs every run of ``designs/xde_eco.json`` on the patched RTL
+                     and bench in the simulator
+   ``eco-synth``     synthesizes the patched RTL with the base script and settings
+                     into ``build/eco/synth/``
+   ``eco-layout``    applies the change to a copy of the routed base database and
+                     writes the ECO DEF, netlists and GDS; it fails while the patch
+                     adds more than 200 cells (236 in run 020)
+   ``eco-eqcheck``   proves the ECO layout netlist equal to the patched RTL; it
+                     fails today (run 020)
+   ================  ==============================================================
 
-``eco-rtl`` and ``eco-bench`` run with ``make -f eco/eco.mk``.
-``eco-synth`` takes the synthesis definitions of the top Makefile, so it
-runs as ``make -f Makefile -f eco/eco.mk eco-synth`` until the Makefile
-includes ``eco/eco.mk``. The simulator command is in ``tools/eco.mk``, and
+``eco-rtl`` and ``eco-bench`` run with ``make -f eco/eco.mk``. The other
+targets take the definitions of the top Makefile, so they run as
+``make -f Makefile -f eco/eco.mk TARGET``. The simulator command is in ``tools/eco.mk``, and
 ``tools/`` names the tools of each step.
 
 The sign-off configuration is ``signoff/xde_eco.toml`` with the design
@@ -123,7 +126,7 @@ bench.
    ======================================  ========================================
    Check                                   Result
    ======================================  ========================================
-   ``eco-bench``, 12 runs                  all pass
+   ``eco-bench``,   12 runs                  all pass
    sign-off lock, design and bench         pass, 16 of 16 bench items
    sign-off mutants, all modules           27 of 30 caught (at least 26)
    sign-off mutants, control logic         18 of 20 caught (at least 14)

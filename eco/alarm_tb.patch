@@ -42,7 +42,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                   resets; forwarding during a core reset; frames sent during
                   a ring reset; an access right after each reset
     ``scan``      port keys changed while a key is held, ``scan_en`` alone,
-@@ -193,8 +205,13 @@
+@@ -194,8 +206,13 @@
                   response stalls, flash gaps and ``STATUS`` reads
     ============  ===========================================================  ==========
  
@@ -56,9 +56,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +must verify when it is requested. In the tag-miss sweep the group must be
 +read exactly once. The commit run also covers a request in the group whose tag
  fill was in flight at the commit, which must complete with the new image's
- data, and the scan run covers the clear of held keys by ``scan_mode``.
+ data.
  
-@@ -300,12 +317,12 @@
+@@ -319,12 +336,12 @@
                                                   word 7. An abort that drops word 6 also
                                                   discards the line, so the reset value never
                                                   reaches the MAC.

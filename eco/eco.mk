@@ -17,7 +17,7 @@ ECO_DESIGN  := designs/xde_eco.json
 
 include tools/eco.mk
 
-.PHONY: eco-rtl eco-bench eco-synth eco-layout
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-eqcheck eco-netlist-present
 
 # --------------------------------------------------------------------------
 # Patched sources
@@ -113,8 +113,99 @@ $(ECO_NETLIST): $(ECO_APPLIED) $(wildcard constraints/*.sdc constraints/*.tcl) t
 # Layout
 # --------------------------------------------------------------------------
 
-eco-layout:
-	@echo "eco-layout: not built yet"
-	@exit 1
+BASE_RESULTS      := build/xde/orfs/results/ihp-sg13g2/xde/base
+BASE_OBJECTS      := build/xde/orfs/objects/ihp-sg13g2/xde/base
+ECO_LAYOUT_DIR    := $(ECO_BUILD)/layout
+ECO_FINAL_DIR     := $(ECO_BUILD)/final
+ECO_BASE_ODB      := $(ECO_LAYOUT_DIR)/base.odb
+ECO_BASE_NETLIST  := $(ECO_LAYOUT_DIR)/base.v
+ECO_BASE_CHAINS   := $(ECO_LAYOUT_DIR)/base_scan_chains.txt
+ECO_EDITS         := $(ECO_LAYOUT_DIR)/alarm_edits.tcl
+ECO_LAYOUT_LOG    := $(ECO_LAYOUT_DIR)/layout.log
+ECO_ODB           := $(ECO_FINAL_DIR)/xde_eco.odb
+ECO_DEF           := $(ECO_FINAL_DIR)/xde_eco_final.def
+ECO_GDS           := $(ECO_FINAL_DIR)/xde_eco.gds
+ECO_ROUTED        := $(ECO_FINAL_DIR)/xde_eco.v
+ECO_ROUTED_NOSCAN := $(ECO_FINAL_DIR)/xde_eco_noscan.v
+ECO_CHAINS        := $(ECO_BUILD)/scan_chains.txt
+ECO_PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_SRAM          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ECO_SRAMS         := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+ECO_FILL_CELLS    := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The discard net of the base is the OR of commit, key fall and secret
+# clear, placed twice by synthesis. Both copies are named here, from the
+# routed netlist of the base.
+ECO_DISCARD_NETS := _00786_ _00922_
+ECO_ALARM_FLOP   := u_fetch.alarm_q
+
+ECO_MAX_CELLS := 200
+
+eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
+	@grep -E "^ECO " $(ECO_LAYOUT_LOG)
+	@added=$$(sed -n 's/^ECO cells: \([0-9]*\) added.*/\1/p' $(ECO_LAYOUT_LOG)); \
+	    test -n "$$added" || { echo "eco-layout: no cell count in $(ECO_LAYOUT_LOG)"; exit 1; }; \
+	    test $$added -le $(ECO_MAX_CELLS) || { echo "eco-layout: $$added cells added, over $(ECO_MAX_CELLS)"; exit 1; }
+	python3 eco/alarm_cones.py --check --base $(ECO_ROUTED) --eco $(ECO_NETLIST) \
+	    --lib $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# The base is copied once, so that later base runs do not change the ECO.
+$(ECO_BASE_ODB):
+	@test -f $(BASE_RESULTS)/6_final.odb || { echo "eco-layout: no routed base in $(BASE_RESULTS)"; exit 1; }
+	mkdir -p $(ECO_LAYOUT_DIR)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_BASE_ODB)
+	cp $(BASE_RESULTS)/6_final.v $(ECO_BASE_NETLIST)
+	cp build/xde/scan_chains.txt $(ECO_BASE_CHAINS)
+	cp $(BASE_OBJECTS)/klayout_tech.lef $(ECO_LAYOUT_DIR)/klayout_tech.lef
+
+eco-netlist-present:
+	@test -f $(ECO_NETLIST) || { echo "eco-layout: run make -f Makefile -f eco/eco.mk eco-synth first"; exit 1; }
+
+$(ECO_EDITS): $(ECO_BASE_ODB) eco/alarm_cones.py | eco-netlist-present
+	python3 eco/alarm_cones.py --base $(ECO_BASE_NETLIST) --eco $(ECO_NETLIST) \
+	    --lib $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --discard $(ECO_DISCARD_NETS) --alarm $(ECO_ALARM_FLOP) \
+	    --out $@.tmp --summary $(ECO_LAYOUT_DIR)/alarm_edits.json
+	mv $@.tmp $@
+
+$(ECO_DEF) $(ECO_ROUTED) $(ECO_ROUTED_NOSCAN): $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
+	mkdir -p $(ECO_FINAL_DIR)
+	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	    ECO_REPORTS=$(ECO_LAYOUT_DIR) ECO_ODB=$(ECO_ODB) ECO_DEF=$(ECO_DEF) \
+	    ECO_NETLIST=$(ECO_ROUTED) ECO_NETLIST_NOSCAN=$(ECO_ROUTED_NOSCAN) \
+	    $(ECO_LAYOUT_CMD) eco/alarm_layout.tcl > $(ECO_LAYOUT_LOG) 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_LOG); echo "eco-layout: layout script failed"; exit 1; }
+	@grep "Number of violations" $(ECO_LAYOUT_LOG) | tail -1 | grep -qE "= 0\.?$$" \
+	    || { rm -f $(ECO_DEF); echo "eco-layout: detailed route left violations, see $(ECO_LAYOUT_DIR)/drc.rpt"; exit 1; }
+	@grep -q "Found 0 net violations" $(ECO_LAYOUT_LOG) && grep -q "Found 0 pin violations" $(ECO_LAYOUT_LOG) \
+	    || { rm -f $(ECO_DEF); echo "eco-layout: antenna violations, see $(ECO_LAYOUT_DIR)/antenna.rpt"; exit 1; }
+
+$(ECO_CHAINS): $(ECO_DEF) eco/alarm_chains.py
+	python3 eco/alarm_chains.py $(ECO_BASE_CHAINS) $(ECO_LAYOUT_LOG) $@
+
+# The stream reads its LEFs relative to the DEF, so the technology file is
+# made for the folder of the ECO DEF. The SRAM layouts are merged as in the
+# base, and the pins then get their drawn metal.
+ECO_LYT := $(ECO_FINAL_DIR)/klayout.lyt
+ECO_GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY *?*= *//p' $(ECO_PLATFORM)/config.mk)
+
+$(ECO_LYT): $(ECO_BASE_ODB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/sg13g2.lyt --output $@ \
+	    --lef-files $(abspath $(ECO_LAYOUT_DIR))/klayout_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/lef/$(sram).lef) \
+	    --reference-dir $(abspath $(ECO_FINAL_DIR)) --map-files $(wildcard $(ECO_PLATFORM)/*map)
+
+$(ECO_GDS): $(ECO_DEF) $(ECO_LYT) flow/gds_pins.py
+	env GDS_ALLOW_EMPTY='$(ECO_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=xde -rd in_def=$(ECO_DEF) \
+	    -rd in_files="$(ECO_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/gds/$(sram).gds)" \
+	    -rd seal_file="" -rd out_file=$(ECO_FINAL_DIR)/xde_eco_merged.gds -rd tech_file=$(ECO_LYT) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL_DIR)/merge.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/merge.log; exit 1; }
+	@if grep -qE "ERROR|[Ww]arning.*(via|VIA|not found)" $(ECO_FINAL_DIR)/merge.log; then \
+	    grep -E "ERROR|[Ww]arning" $(ECO_FINAL_DIR)/merge.log | head; echo "eco-layout: the stream lost cells or vias"; exit 1; fi
+	klayout -b -r flow/gds_pins.py -rd input=$(ECO_FINAL_DIR)/xde_eco_merged.gds -rd output=$@ \
+	    > $(ECO_FINAL_DIR)/gds_pins.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds_pins.log; exit 1; }
+	tail -3 $(ECO_FINAL_DIR)/gds_pins.log
 
 endif

@@ -34,6 +34,7 @@ is that of cells and macros over the core.
    015  ``015_routed_repair.rst``       GDS, views    +0.259  0.0     +0.076f  45        0    1,564,357
    016  ``016_first_signoff.rst``       sign-off      +0.234  0.0     +0.086f  45        0    1,571,651
    017  ``017_signoff_pass.rst``        sign-off      +0.237  0.0     +0.102f  45        0    1,572,230
+   020  ``020_alarm_eco.rst``           ECO route     ..      ..      ..       ..        0    ..
    ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route

@@ -83,3 +83,9 @@ max    = 48
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max    = 15
+
+# Outline, fixed at RTL freeze: the 3:2 die at 48% starting utilization
+# of the frozen netlist measured 3.203e6 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 3.21e6

@@ -24,3 +24,9 @@ set_timing_derate -late  1.05 -net_delay
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load         0.020                         [all_outputs]
+
+# --------------------------------------------------------------------------
+# Sign-off SDC procedures
+# --------------------------------------------------------------------------
+
+source [file join $constraints_dir sdc_procedures.tcl]

@@ -36,7 +36,7 @@ source [file join $constraints_dir xde_common.tcl]
 # Port budgets
 # --------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
+source $sdc_procedures
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 set shift_budget [expr {0.25 * $shift_period}]

@@ -79,8 +79,10 @@ foreach source $sources {
 close $listing
 read_rtl -top $::env(DESIGN_NAME) {*}$include_args {*}$sources
 
-# The constraints take their port budgets from the sign-off command's SDC procedures.
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The constraints take their port budgets from the sign-off command's SDC
+# procedures, whose folder the constraints name.
+source [file join [file dirname $::env(SYNTH_SDC)] sdc_procedures.tcl]
+read_sdc -read_dir [file dirname $sdc_procedures] $::env(SYNTH_SDC)
 
 # --------------------------------------------------------------------------
 # Cells that synthesis must keep
@@ -93,6 +95,21 @@ set scan_cells  [get_cells -hierarchical {u_scan_ctrl.u_mode_seen u_scan_ctrl.u_
 set_dont_touch $clock_gates
 set_dont_touch $scan_cells
 puts "held: [llength $clock_gates] clock gates, [llength $scan_cells] scan control cells"
+
+# The abort and discard events are one signal in the base and two in the
+# alarm revision. Held apart here, each keeps gates and loads of its own,
+# so a later change of the abort rewires loads instead of copying cones.
+# The fetch terms that the alarm change rewrites are held for the same
+# reason. A missing net stops the run, since the ECO depends on every one.
+set event_nets {abort_event discard_event u_fetch.kill u_fetch.abandon u_fetch.tag_word}
+foreach name $event_nets {
+  set net [get_nets $name]
+  if {[llength $net] != 1} {
+    error "synth.tcl: event net $name not found"
+  }
+  set_dont_touch $net
+}
+puts "held: [llength $event_nets] event nets"
 
 # --------------------------------------------------------------------------
 # Synthesis

@@ -26,10 +26,10 @@ ECO_EQ_EXE  := eqcheck
 ECO_REF_EXE := gatesyn
 ECO_EQ_DIR   = $(shell readlink -f $(ECO_BUILD))/eqcheck
 
-eco-eqcheck:
-	@test -f "$(ECO_ROUTED_NOSCAN)" || { echo "eco-eqcheck: no routed ECO netlist, run eco-layout"; exit 1; }
-	@test -n "$(SLOW_LIBS)" || { echo "eco-eqcheck: run it through the top Makefile"; exit 1; }
-	@test -d $(ECO_SYNTH_DIR)/stages || { echo "eco-eqcheck: no synthesis stages, run eco-synth"; exit 1; }
+eco-equivalence:
+	@test -f "$(ECO_ROUTED_NOSCAN)" || { echo "eco-equivalence: no routed ECO netlist, run eco-layout"; exit 1; }
+	@test -n "$(SLOW_LIBS)" || { echo "eco-equivalence: run it through the top Makefile"; exit 1; }
+	@test -d $(ECO_SYNTH_DIR)/stages || { echo "eco-equivalence: no synthesis stages, run eco-synth"; exit 1; }
 	rm -rf $(ECO_EQ_DIR)
 	mkdir -p $(ECO_EQ_DIR)/in
 	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
@@ -57,4 +57,4 @@ eco-eqcheck:
 	    "log_file: 'eqcheck.log'" > $(ECO_EQ_DIR)/job.yaml
 	cd $(ECO_EQ_DIR) && $(ECO_EQ_EXE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; \
-	    if [ $$status -ne 0 ]; then echo "eco-eqcheck: exit $$status, not proved"; exit 1; fi
+	    if [ $$status -ne 0 ]; then echo "eco-equivalence: exit $$status, not proved"; exit 1; fi

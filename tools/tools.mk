@@ -47,8 +47,8 @@ LAYOUT_CMD  = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 EQ_DIR    = $(shell readlink -f $(BUILD))/eqcheck
 EQ_CLOCKS = core_clk ring_clk
 
-.PHONY: eqcheck
-eqcheck: $(GP_NETLIST)
+.PHONY: equivalence
+equivalence: $(GP_NETLIST)
 	test -d $(dir $(EQ_DIR))
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in

@@ -11,7 +11,7 @@ CI_OUT         := build/signoff
 # CI sequence
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-model ci-trace ci-xcheck ci-flow eqcheck signoff-early
+ci: ci-function ci-model ci-trace ci-xcheck ci-flow equivalence signoff-early
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command

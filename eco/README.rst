@@ -100,7 +100,7 @@ the following table.
    ``eco-layout``    applies the change to a copy of the routed base database and
                      writes the ECO DEF, netlists and GDS; it fails while the patch
                      adds more than 200 cells (236 in run 020)
-   ``eco-eqcheck``   proves the ECO layout netlist equal to the patched RTL; it
+   ``eco-equivalence`` proves the ECO layout netlist equal to the patched RTL; it
                      fails today (run 020)
    ================  ==============================================================
 

@@ -17,7 +17,7 @@ ECO_DESIGN  := designs/xde_eco.json
 
 include tools/eco.mk
 
-.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-eqcheck eco-netlist-present
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equivalence eco-netlist-present
 
 # --------------------------------------------------------------------------
 # Patched sources

@@ -17,7 +17,7 @@ netlist with the ECO netlist on random patterns at every register, macro
 input and output, and writes the edit list. ``eco/alarm_layout.tcl`` then
 applies it in the router with the base cells locked, routes the touched
 nets incrementally, fills and writes the DEF, netlists and GDS. The
-equivalence proof ran as ``eco-eqcheck``. The whole sign-off of
+equivalence proof ran as ``eco-equivalence``. The whole sign-off of
 ``signoff/xde_eco.toml`` was not run, because the patch was neither small
 enough nor proved.
 
@@ -78,12 +78,10 @@ The router reported::
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-The equivalence checker, on the ECO netlist against the patched RTL::
-
-   [info] [eqcheck] Found difference for PO: flash_rd_ready (index 0)
-   [info] [eqcheck] diagnosis: suspect: eco__49202_ (sg13g2_nor3_1) net eco__20261_
-   [info] [eqcheck] diagnosis: suspect: u_fetch.c0_full_q$_DFF_PN0_ (sg13g2_sdfrbpq_1) net at its data
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+The equivalence checker found the ECO netlist not equivalent to the
+patched RTL, with a difference at the output ``flash_rd_ready`` traced to
+the data of ``u_fetch.c0_full_q`` (the lines are quoted in Tool log
+excerpts, section 5).
 
 The ECO synthesized netlist alone was proved equal to the patched RTL in
 the same set-up (EQUIVALENT, exit 0), so the fault lies in the patch.
@@ -115,7 +113,7 @@ The following points are open:
 - Every cut point must be proved, or rejected, before it is used, for
   example by the equivalence checker on the cone of each rebuilt point.
 - The patch must fall to 200 cells or fewer (``eco-layout`` fails at 236).
-- ``eco-eqcheck`` fails, so the sign-off of ``signoff/xde_eco.toml`` has not
+- ``eco-equivalence`` fails, so the sign-off of ``signoff/xde_eco.toml`` has not
   been run, and timing, DRC, LVS and the frozen base are unchecked.
 - Fill is removed and placed again over the whole core. Whether the frozen
   comparison counts the new fill cells is not known.

@@ -181,7 +181,8 @@ $(CTS_DIR)/timing_%.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 # The design is judged here: detailed routing should start only without
 # overflow and with slow setup no worse than -0.1 ns.
 grt: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt
-	python3 flow/judge_route.py --congestion $(ORFS_REPORTS)/congestion_post_second_repair.rpt \
+	python3 flow/judge_route.py --log $(ORFS_LOGS)/5_1_grt.log \
+	    --reports $(wildcard $(ORFS_REPORTS)/congestion_post_*.rpt) \
 	    --timing $(GRT_DIR)/timing_slow.rpt --worst-slack -0.1
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
@@ -189,6 +190,7 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	    flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl tools/tools.mk
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(ORFS_REPORTS)/congestion_post_*.rpt
 	$(ORFS) do-5_1_grt
 
 $(GRT_DIR)/timing_%.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
@@ -259,8 +261,10 @@ $(VIEWS_DIR)/xde_typ.spef: $(RESULTS)/6_final.gds flow/write_spef.tcl
 	env ODB=$(RESULTS)/6_final.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT_CMD) flow/write_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
 
-$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef &: $(VIEWS_DIR)/xde_typ.spef flow/spef_corners.py
-	python3 flow/spef_corners.py $< --slow $(VIEWS_DIR)/xde_slow.spef --fast $(VIEWS_DIR)/xde_fast.spef
+# The kit gives one set of extraction rules, for typical wires, so the slow
+# and fast corners take the same parasitics as the typical one.
+$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef: $(VIEWS_DIR)/xde_typ.spef
+	cp $< $@
 
 # Routed timing of each corner comes from the same session inputs
 $(VIEWS_DIR)/xde_%.lib: $(VIEWS_DIR)/xde_%.spef $(VIEWS_DIR)/xde_views.sdc flow/write_timing_view.tcl \

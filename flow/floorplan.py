@@ -13,7 +13,10 @@ from pathlib import Path
 # Plan figures
 # --------------------------------------------------------------------------
 
-UTILIZATION = 0.48
+# The outline was fixed at RTL freeze, at 48% starting utilization of the
+# frozen netlist in a 3:2 die, and is an interface with the chip since.
+DIE = (2189.76, 1462.86)
+MAX_UTILIZATION = 0.50            # cells after scan and macros over the core
 ASPECT = 1.5                      # width over height, long side east-west
 
 SITE_WIDTH = 0.48
@@ -22,9 +25,9 @@ MARGIN_Y = 3 * ROW_HEIGHT         # die edge to core, south and north
 MARGIN_X = ASPECT * MARGIN_Y      # keeps the die at 3:2 as well
 
 SOUTH_STRIP = 60.0                # clock from the southwest corner, scan ports
-CHANNEL = 60.0                    # between rows whose pins face each other
+CHANNEL = 80.0                    # between rows whose pins face each other
 BACK_GAP = 5.0                    # between rows placed back to back
-COLUMN_GAP = 40.0                 # between the two macros of a row, a vertical channel
+COLUMN_GAP = 60.0                 # between the two macros of a row, a vertical channel
 WEST_CHANNEL = 40.0               # west of the tag block, a vertical channel
 HALO = 5.0
 WEST_BAND = 60.0                  # least height left for ring node and registers
@@ -149,15 +152,14 @@ def classify_macros(macros):
     return ways, way_count, directory, banks
 
 
-def outline(cell_area, macro_area):
-    core_area = (cell_area + macro_area) / UTILIZATION
-    width = snap_up(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    height = snap_up(width / ASPECT, ROW_HEIGHT)
+def outline():
     margin_x = snap_up(MARGIN_X, SITE_WIDTH)
     margin_y = MARGIN_Y
+    width = snap_down(DIE[0] - 2 * margin_x, SITE_WIDTH)
+    height = snap_down(DIE[1] - 2 * margin_y, ROW_HEIGHT)
     return {
         "core": (margin_x, margin_y, margin_x + width, margin_y + height),
-        "die": (0.0, 0.0, 2 * margin_x + width, 2 * margin_y + height),
+        "die": (0.0, 0.0, DIE[0], DIE[1]),
     }
 
 
@@ -344,9 +346,12 @@ def main():
     scan_area = cell_area + flops * (areas[SCAN_FLOP] - areas[PLAIN_FLOP]) \
         + LOCKUP_ALLOWANCE * areas[LOCKUP_LATCH]
 
-    plan = outline(scan_area, macro_area)
+    plan = outline()
     core = plan["core"]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+    utilization = (scan_area + macro_area) / (core_width * core_height)
+    if utilization > MAX_UTILIZATION:
+        fail(f"the netlist needs {utilization:.3f} of the fixed core, at most {MAX_UTILIZATION:.2f}")
 
     ways, way_count, directory, banks = classify_macros(macros)
     rows = tag_rows(ways, way_count, directory)
@@ -373,7 +378,7 @@ def main():
         "cells": cell_area,
         "scan": scan_area,
         "macros": macro_area,
-        "utilization": (scan_area + macro_area) / (core_width * core_height),
+        "utilization": utilization,
         "ways": way_count,
         "block_width": tag_right - core[0],
         "block_height": tag_top - core[1],

@@ -9,7 +9,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-UTILIZATION = (0.47, 0.49)
+DIE = (2189.76, 1462.86)          # fixed at RTL freeze
+DIE_AREA_MAX = 3.21e6
+MAX_UTILIZATION = 0.50
 ASPECT = (1.485, 1.515)
 HALO = 5.0
 CHANNEL = 40.0
@@ -413,6 +415,11 @@ def main():
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         problem(f"die aspect {aspect:.3f}, expected 3:2")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if abs(die_width - DIE[0]) > 0.005 or abs(die_height - DIE[1]) > 0.005:
+        problem(f"die {die_width:.2f} x {die_height:.2f} um, the fixed outline is {DIE[0]} x {DIE[1]} um")
+    if die_width * die_height > DIE_AREA_MAX:
+        problem(f"die area {die_width * die_height:.4g} um2, at most {DIE_AREA_MAX:.4g}")
     rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", design["text"], re.M)
     if not rows:
         problem("no rows in the DEF")
@@ -427,8 +434,8 @@ def main():
         problem(f"rows span {core_box[2] - core_box[0]:.1f} x {core_box[3] - core_box[1]:.1f} um, "
                 f"the plan's core is {core_width:.1f} x {core_height:.1f} um")
     utilization = (plan["scan_area_um2"][0] + plan["macro_area_um2"][0]) / (core_width * core_height)
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        problem(f"starting utilization {utilization:.3f}, expected 0.48")
+    if utilization > MAX_UTILIZATION:
+        problem(f"starting utilization {utilization:.3f}, at most {MAX_UTILIZATION:.2f} in the fixed core")
 
     macros = check_macros(design, core_box, not args.global_placement)
     check_pins(design, macros)

@@ -11,7 +11,7 @@ CI_OUT         := build/signoff
 # CI sequence
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-model ci-trace ci-xcheck ci-flow equivalence signoff-early
+ci: ci-function ci-model ci-trace ci-xcheck ci-random-start ci-flow equivalence signoff-early
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -30,3 +30,8 @@ ci-trace:
 # No control output unknown after reset, in four states
 ci-xcheck:
 	scripts/xcheck.sh
+
+# Every run from a random start of xde, assertions on
+.PHONY: ci-random-start
+ci-random-start:
+	scripts/random_start.sh

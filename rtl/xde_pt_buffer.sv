@@ -385,9 +385,18 @@ module xde_pt_buffer
   // Checks
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read high until the first
+  // clock edge, so the check waits until that reset has been seen low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n) reset_seen <= 1'b1;
+
   a_rsp_data_zero: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (!refill_rsp_valid || refill_rsp_error) |-> refill_rsp_data == 64'h0
   );
+`endif
 
 endmodule

@@ -135,8 +135,11 @@ The findings of the second review are given in the following table.
                  the chains.                                     cleared at every change of              ``scan_mode`` raised and dropped; the
                                                                  ``scan_mode``, seen by a flop outside   held keys are cleared and reloaded
                                                                  the chains, and ``scan_en`` has no      from the port. ``scan_en`` alone changes
-                                                                 effect while ``scan_mode`` is low       nothing. No netlist run shifts the
-                                                                 (interface reference, section 8.2).     chains with keys held.
+                                                                 effect while ``scan_mode`` is low       nothing. ``check-scan`` (passes, final
+                                                                 (interface reference, section 8.2).     netlist of run 017): keys, K1 and
+                                                                                                         keystream held, ``scan_mode`` raised,
+                                                                                                         every secret flop shifts out as 0.
+                                                                                                         Fails with the clear cut.
    S4  major     After an ECO alarm every later request errored  The abort event, which errors the       ``alarm`` (planned, ECO): requests after
                  until the key was reloaded.                     lines in flight, is separate from the   an alarm expect verified beats. Fetch
                                                                  no-key state, which errors later        model.

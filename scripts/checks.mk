@@ -13,7 +13,7 @@ CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
 # free for the flops of the alarm change.
 LEAF_FANOUT_LIMIT := 6
 
-.PHONY: check-scan check-clocks check-leaves check-tm2 own-checks
+.PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 own-checks
 
 # Every check runs, so one miss does not hide another.
 own-checks:
@@ -24,7 +24,31 @@ own-checks:
 	exit $$status
 
 check-scan:
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --scratch $(CHECK_DIR)/scan_shift
+
+# Passes only when the secret case reports a leak on each cut copy of the
+# netlist. Any other failure, a crash included, fails the target.
+SCAN_CUTS    := clear shift
+SCAN_CUT_DIR := $(CHECK_DIR)/scan_cut
+
+check-scan-bad:
+	@mkdir -p $(SCAN_CUT_DIR)
+	@status=0; \
+	for cut in $(SCAN_CUTS); do \
+	    log=$(SCAN_CUT_DIR)/$$cut.log; \
+	    python3 scripts/scan_cut.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --cut $$cut \
+	        --output $(SCAN_CUT_DIR)/xde_$$cut.v > $$log 2>&1 \
+	    && python3 scripts/scan_shift.py $(SCAN_CUT_DIR)/xde_$$cut.v --chains $(CHECK_CHAINS) \
+	        --case secret --scratch $(SCAN_CUT_DIR)/$$cut >> $$log 2>&1; \
+	    code=$$?; \
+	    grep -E '^scan_cut: (clear|shift) cut|^register|^u_|SECRET LEAK|FAIL' $$log; \
+	    if [ $$code -ne 0 ] && grep -q '^scan_shift: SECRET LEAK' $$log; then \
+	        echo "check-scan-bad: $$cut cut caught"; \
+	    else \
+	        echo "check-scan-bad: FAIL, the $$cut cut was not caught (exit $$code, see $$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 check-clocks:
 	env NETLIST=$(CHECK_NETLIST) VIEWS=$(CHECK_VIEWS) scripts/clock_tree.sh

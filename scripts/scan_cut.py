@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# scan_cut.py : netlist copy with the secret clear cut
+# ==========================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+WATCHERS = ("u_scan_ctrl.u_mode_seen", "u_scan_ctrl.u_mode_settled")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^\s()]+)\s*\)")
+ENABLE = re.compile(r"scan_enable\s+(\S+)\s+\(")
+OUTPUTS = {"Q", "Q_N", "X", "Y"}
+
+
+def fail(message):
+    print(f"scan_cut: FAIL {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_cells(text):
+    cells = {}
+    for match in INSTANCE.finditer(text):
+        if match[1] in ("module", "wire", "input", "output", "assign"):
+            continue
+        pins = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(match[3])}
+        cells[match[2].lstrip("\\").strip()] = {"type": match[1], "pins": pins, "span": match.span()}
+    return cells
+
+
+def reconnect(statement, pin, net, replacement):
+    pattern = rf"\.{pin}\s*\(\s*\\?{re.escape(net)}\s*\)"
+    changed, count = re.subn(pattern, f".{pin}({replacement})", statement)
+    if count != 1:
+        fail(f"cannot reconnect pin {pin} from {net}")
+    return changed
+
+
+def reference(net):
+    return net if re.fullmatch(r"[A-Za-z_]\w*", net) else f"\\{net} "
+
+
+def buffered(cells, net):
+    # The net and every copy of it through buffers and hold cells
+    copies = {net}
+    grown = True
+    while grown:
+        grown = False
+        for cell in cells.values():
+            if BUFFER.fullmatch(cell["type"]) and cell["pins"].get("A") in copies \
+                    and cell["pins"].get("X") not in copies:
+                copies.add(cell["pins"]["X"])
+                grown = True
+    return copies
+
+
+def readers(cells, nets):
+    return {name for name, cell in cells.items()
+            if any(pin not in OUTPUTS and net in nets for pin, net in cell["pins"].items())}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy a netlist with its secret clear cut.")
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", required=True, help="chain report, for the shift enable net")
+    parser.add_argument("--cut", choices=["clear", "shift"], required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    source = Path(args.netlist)
+    chains = Path(args.chains)
+    for path in (source, chains):
+        if not path.is_file():
+            fail(f"missing {path}")
+    text = source.read_text()
+    begin = re.search(r"^module xde\b", text, re.MULTILINE)
+    if not begin:
+        fail(f"no module xde in {source}")
+    end = text.index("endmodule", begin.start())
+    body = text[begin.start():end]
+    cells = read_cells(body)
+
+    # Watch flops of scan_mode and their buffered outputs
+    watched = []
+    for name in WATCHERS:
+        if name not in cells or "Q" not in cells[name]["pins"]:
+            fail(f"no flop {name} with a Q output in {source}")
+        watched.append(buffered(cells, cells[name]["pins"]["Q"]))
+    both = readers(cells, watched[0]) & readers(cells, watched[1])
+
+    enable = ENABLE.search(chains.read_text())
+    if not enable:
+        fail(f"{chains} names no scan enable net")
+    shift_cells = {cell for cell in both
+                   if enable[1] in buffered(cells, cells[cell]["pins"].get("X", ""))}
+    clear_cells = both - shift_cells
+    if len(shift_cells) != 1 or len(clear_cells) != 1:
+        fail(f"{len(shift_cells)} shift enable and {len(clear_cells)} clear cells read both "
+             f"watch flops, one of each expected")
+
+    if args.cut == "clear":
+        # The clear is the difference of the two flops, so its inactive level
+        # is 0 for an XOR and 1 for an XNOR.
+        name = clear_cells.pop()
+        cell = cells[name]
+        if not re.fullmatch(r"sg13g2_x(n?)or2_\d+", cell["type"]):
+            fail(f"clear cell {name} is a {cell['type']}, not a two-input XOR or XNOR")
+        level = "1'b1" if "xnor" in cell["type"] else "1'b0"
+        pin = "X" if "X" in cell["pins"] else "Y"
+        net = cell["pins"][pin]
+        start, stop = cell["span"]
+        statement = body[start:stop]
+        statement = reconnect(statement, pin, net, "scan_cut_open")
+        replacement = f" wire scan_cut_open;\n{statement}\n assign {reference(net)} = {level};"
+        loads = len(readers(cells, {net}))
+        print(f"scan_cut: clear cut, {name} ({cell['type']}) output {net} tied to {level}, "
+              f"{loads} load{'s' if loads != 1 else ''}")
+    else:
+        name = shift_cells.pop()
+        cell = cells[name]
+        start, stop = cell["span"]
+        statement = body[start:stop]
+        tied = []
+        for pin, net in cell["pins"].items():
+            if pin not in OUTPUTS and (net in watched[0] or net in watched[1]):
+                statement = reconnect(statement, pin, net, "1'b1")
+                tied.append(pin)
+        if len(tied) != 2:
+            fail(f"shift enable cell {name} reads the watch flops on {len(tied)} pins, two expected")
+        replacement = statement
+        print(f"scan_cut: shift cut, {name} ({cell['type']}) pins {' and '.join(tied)} tied to 1'b1, "
+              f"so the chains shift from the first edge after scan_mode rises")
+
+    body = body[:start] + replacement + body[stop:]
+    output = Path(args.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(text[:begin.start()] + body + text[end:])
+    print(f"scan_cut: wrote {output}")
+
+
+if __name__ == "__main__":
+    main()

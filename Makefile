@@ -65,6 +65,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 include ci.mk
+include scripts/trace.mk
 include murphi/model.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -81,7 +82,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	@python3 flow/stamp.py $@ $(RTL_LIST) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	@python3 flow/stamp.py $@ $(RTL_LIST) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/event_nets.tcl
 
 $(NETLIST): $(STAMPS)/synth.sha
 	$(synth_run)
@@ -94,7 +95,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	@python3 flow/stamp.py $@ $(NETLIST) $(CELL_REPORT) $(SDC_FILES) flow/config.mk \
-	    flow/floorplan.py flow/make_tracks.tcl flow/scan_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl \
+	    flow/floorplan.py flow/make_tracks.tcl flow/pre_floorplan.tcl flow/scan_keep.tcl \
+	    flow/event_nets.tcl flow/event_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl \
 	    flow/fastroute.tcl
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha

@@ -49,8 +49,9 @@ export MAKE_TRACKS = $(FLOW_DIR)make_tracks.tcl
 
 # Flops become scan flops before the grid is built, since scan replacement
 # on this kit crashes once the grid exists. u_shift_and drives nothing until
-# then, so it is held through the dead-logic sweep of the floorplan step.
-export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)scan_keep.tcl
+# then, so it is held through the dead-logic sweep of the floorplan step,
+# and the drivers of the event nets are held from here on.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export PDN_TCL            = $(FLOW_DIR)pdn.tcl
 

@@ -96,12 +96,9 @@ set_dont_touch $clock_gates
 set_dont_touch $scan_cells
 puts "held: [llength $clock_gates] clock gates, [llength $scan_cells] scan control cells"
 
-# The abort and discard events are one signal in the base and two in the
-# alarm revision. Held apart here, each keeps gates and loads of its own,
-# so a later change of the abort rewires loads instead of copying cones.
-# The fetch terms that the alarm change rewrites are held for the same
-# reason. A missing net stops the run, since the ECO depends on every one.
-set event_nets {abort_event discard_event u_fetch.kill u_fetch.abandon u_fetch.tag_word}
+# The event nets of the alarm change are kept nets, each with gates and
+# loads of its own. A missing net stops the run.
+source [file join $::env(FLOW_DIR) event_nets.tcl]
 foreach name $event_nets {
   set net [get_nets $name]
   if {[llength $net] != 1} {

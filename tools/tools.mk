@@ -15,7 +15,7 @@ define synth_run
 	rm -rf $(SYNTH_DIR)/stages
 	env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_OUT=$(SYNTH_DIR) \
 	    SYNTH_THREADS=$(THREADS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
-	    RTL_FILE_LIST=$(RTL_LIST) DESIGN_NAME=xde SYNTH_SDC=$(FLOW_SDC) \
+	    RTL_FILE_LIST=$(RTL_LIST) DESIGN_NAME=xde SYNTH_SDC=$(FLOW_SDC) FLOW_DIR=flow \
 	    $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log

@@ -88,21 +88,22 @@ the following table.
 
 .. table:: Targets
 
-   ================  ==============================================================
-   Target            Action
-   ================  ==============================================================
-   ``eco-rtl``       copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies
-                     both patches, failing on any fuzz, offset or reject
-   ``eco-bench``     runs every run of ``designs/xde_eco.json`` on the patched RTL
-                     and bench in the simulator
-   ``eco-synth``     synthesizes the patched RTL with the base script and settings
-                     into ``build/eco/synth/``
-   ``eco-layout``    applies the change to a copy of the routed base database and
-                     writes the ECO DEF, netlists and GDS; it fails while the patch
-                     adds more than 200 cells (236 in run 020)
-   ``eco-equivalence`` proves the ECO layout netlist equal to the patched RTL; it
-                     fails today (run 020)
-   ================  ==============================================================
+   ===================  ==============================================================
+   Target               Action
+   ===================  ==============================================================
+   ``eco-rtl``          copies ``rtl/`` and ``tb/`` to ``build/eco/src/``, or to
+                        ``src/`` of another ``ECO_BUILD``, and applies both patches,
+                        failing on any fuzz, offset or reject
+   ``eco-bench``        runs every run of ``designs/xde_eco.json`` on the patched RTL
+                        and bench in the simulator
+   ``eco-synth``        synthesizes the patched RTL with the base script and settings
+                        into ``build/eco/synth/``
+   ``eco-layout``       applies the change to a copy of the routed base database and
+                        writes the ECO DEF, netlists and GDS; it fails while the patch
+                        adds more than 200 cells (236 in run 020)
+   ``eco-equivalence``  proves the ECO layout netlist equal to the patched RTL; it
+                        fails today (run 020)
+   ===================  ==============================================================
 
 ``eco-rtl`` and ``eco-bench`` run with ``make -f eco/eco.mk``. The other
 targets take the definitions of the top Makefile, so they run as
@@ -118,37 +119,121 @@ layout and bounds the ECO to 200 added and 400 moved cells.
 4 Checks
 ========
 
+4.1 Results
+-----------
+
 The results in the following table were obtained on the patched RTL and
-bench.
+bench. The line interval and the verdict latency are the ``FIGURE`` lines of
+the workload run.
 
 .. table:: Results
 
    ======================================  ========================================
    Check                                   Result
    ======================================  ========================================
-   ``eco-bench``,   12 runs                  all pass
+   ``eco-bench``, 12 runs                  all pass
    sign-off lock, design and bench         pass, 16 of 16 bench items
+   sign-off coverage                       99.7% of lines, 99.1% of branches
    sign-off mutants, all modules           27 of 30 caught (at least 26)
    sign-off mutants, control logic         18 of 20 caught (at least 14)
+   line interval                           48.00 cycles (at most 48)
+   verdict latency, last word to beat      13 cycles (at most 15)
    base bench on the base RTL              all 12 runs pass
    ======================================  ========================================
 
-The ``alarm`` run sweeps a one-cycle alarm over every cycle from the key
-load to K1 ready, from T-24 to T+16 of a line, over each held beat of a
-response stall and over a tag-miss wait. The ``resets`` run cuts a
-``STATUS`` read and a clearing write with a ring reset in each core cycle.
-Faulty copies of the RTL were run against this bench, and each fails the
-``alarm`` run: the base RTL, the change without the fetch rules, without the
-job abandon, with tag words or tag commands dropped by the alarm, without
-the K1 restart, an alarm that keeps the prefetch and a sticky bit that a
-read clears. The discard of a data command that waits at the alarm is not
-caught by the final bench, although an earlier form of the tag-miss sweep
-caught it.
+``make ci`` runs ``eco-rtl`` and ``eco-bench`` in ``build/eco_tb/ci/``
+(target ``ci-eco-bench``), which takes about 11 seconds.
 
-The mutant check ran once, before the tag-miss sweep took its final form.
-Its survivors are those of the base (20, 27, 28, 103 and 109), and
-the testbench plan gives the reason for each. Mutant 27 survives here too,
-because every abort also fails the requests in the request table.
+4.2 Alarm sweeps
+----------------
+
+The ``alarm`` run sweeps a one-cycle alarm as given in the following table.
+T is the cycle in which the line's last flash word is taken, as in section
+6.1 of the interface reference, and L is the cycle in which ``key_valid``
+rises and the key is loaded. An alarm high in cycle n raises the abort in
+cycle n+1. A probe of the RTL, outside the bench, placed the aborts of the
+key sweep in every cycle from L to L+16, with K1 ready from L+13. After each
+alarm the bench requests further lines and expects them verified.
+
+.. table:: Alarm sweeps
+
+   ===============  ===============================  ======================================
+   Sweep            Alarm high in                    Checked
+   ===============  ===============================  ======================================
+   key load         each cycle from L-1 to L+15      waiting request errors, next line
+                                                     verifies with the right K1
+   line             each cycle from T-24 to T+16     T as on a calibration line, no
+                    of a tag hit                     prefetch command presented after the
+                                                     abort, the prefetched line verifies
+   response stall   0 to 3 cycles into the hold      held beat kept, line ends with an
+                    of each beat                     error beat
+   tag-miss wait    0 to 12 cycles after the         group read once, its four lines
+                    request, then every 5 to 152,    verify
+                    alone or behind a line
+   waiting command  0 to 7 cycles after the          section 4.3
+                    command is first presented
+   ===============  ===============================  ======================================
+
+The ``resets`` run cuts a ``STATUS`` read and a clearing write with a ring
+reset in each core cycle from 0 to 72 after the access starts. A read must
+leave ``ALARM_STICKY`` set, and each sweep must see both outcomes. Of the
+reads 23 were answered and 50 cut, and of the writes 50 were performed and
+23 lost.
+
+4.3 Command waiting at the alarm
+--------------------------------
+
+A raised command stays until the flash controller takes it, and the abort
+turns the route entries of the lines in flight to drop (design
+specification, sections 2.3 and 2.4). For a data command that waits at the
+alarm this is the ``cmd_discard_q`` rule of the fetch sequencer. In the
+alarm run the flash model holds ``flash_cmd_ready`` low from before the
+command is raised until 30 cycles after the alarm. Three commands are held
+in turn:
+
+* The data command of a request. Two more requests are accepted while it
+  waits, and the second takes the request slot of the failed line. The
+  command must be taken once, and both requests must return their own
+  lines.
+* The data command of the prefetch. The prefetched line must be read again
+  when it is requested.
+* A tag-group command. The group must be read once, and its four lines then
+  verify.
+
+A copy of the patched RTL without the ``cmd_discard_q`` rule passes every
+run of the bench without this case. With the case it fails the ``alarm`` run
+at each of the eight alarm points of both data commands. The command taken
+after the alarm allocates the failed line, so the request in its slot
+returns the plaintext of line ``0x0C00``, and the prefetched line is taken
+over instead of read again::
+
+   ERROR cycle 87898: line 0000c28 (request 914) beat 0 data 6b0158944951f49e, expected 2989b3dc7d6e99cc
+   ERROR cycle 90078: prefetch of line 0000c03 read 1 times after an alarm 0 cycles into its wait, twice expected
+   BENCH FAIL 40 errors in test alarm
+
+The bench passes on the patched RTL. Other faulty copies of the RTL also
+fail the final bench, each in the ``alarm`` run: the base RTL, the change
+without the three fetch rules, without the job abandon, with tag words or
+tag commands dropped by the alarm, without the K1 restart, an alarm that
+keeps the prefetch and a sticky bit that a read clears. The checks added
+with this case were each seen to fail once. The flash model without the
+hold fails the check that the command waits in the abort cycle, a copy
+whose alarm cancels the tag fill reads the held group twice, and the
+``STATUS`` sweeps cut to 21 cycles see only one outcome.
+
+4.4 Mutants
+-----------
+
+The mutant check of the sign-off ran on the final bench. Its survivors are
+those of the base (20, 27, 28, 103 and 109), and the testbench plan of the
+revision gives the reason for each, with the alarm taken into account for
+mutants 27 and 28. Mutant 27 stays hidden because of the ``cmd_discard_q``
+rule. No line is allocated in the cycle after an abort, since a data command
+waiting at it is marked discarded and none is raised in it, so the mutant
+clears the error flag of the next slot before every allocation.
+
+4.5 Synthesis
+-------------
 
 The synthesized cell counts are given in the following table, for two runs
 with the same constraints and script. Synthesis restructures about 1,100

@@ -17,7 +17,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  2.3 Checks in every run
  -----------------------
  
-@@ -176,12 +181,19 @@
+@@ -126,7 +131,8 @@
+ stalls run, so that the ciphertext registers must wait for the MAC.
+ ``core_rst_n`` empties the model.
+ In the stall and random runs the model drops ``flash_cmd_ready`` and delays
+-words at random, seeded by ``+seed``.
++words at random, seeded by ``+seed``. In the alarm run it can also hold
++``flash_cmd_ready`` low, so that a command waits at an alarm.
+ 
+ 4 Runs
+ ======
+@@ -176,12 +182,21 @@
                   buffered; core reset alone at 80 ns in each of 181 cycles
                   of a line with ``key_valid`` high; ``key_valid`` rising in
                   each cycle of the reset and its clear
@@ -28,11 +38,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   ``alarm``     one-cycle and 40-cycle alarms with a request offered in      R5, R6,
 +                 each cycle from 6 before to 4 after the rise; alarms over    S4
 +                 the life of two lines in flight; a one-cycle alarm in each
-+                 cycle from the key load to K1 ready, from T-24 to T+16 of
-+                 a tag hit, with each beat held in a response stall and in
-+                 a tag-miss wait, then the next lines verified;
-+                 ``ALARM_STICKY`` set, kept by reads and by writes of 0,
-+                 cleared by writing 1
++                 cycle from the one before the key load to after K1 ready,
++                 from T-24 to T+16 of a tag hit, with each beat held in a
++                 response stall, in a tag-miss wait, and while the data
++                 command of a request or of the prefetch, or a tag-group
++                 command, waits on ``flash_cmd_ready``, then the next lines
++                 verified; ``ALARM_STICKY`` set, kept by reads and by
++                 writes of 0, cleared by writing 1
 +   ``resets``    ring reset alone in mid-traffic; core reset alone in each    R6
                   core cycle of a ring read (error answer or the right data);
 -                 ring reset alone in each core cycle of a ring write; both
@@ -42,23 +54,40 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                   resets; forwarding during a core reset; frames sent during
                   a ring reset; an access right after each reset
     ``scan``      port keys changed while a key is held, ``scan_en`` alone,
-@@ -194,8 +206,13 @@
+@@ -194,10 +209,28 @@
                   response stalls, flash gaps and ``STATUS`` reads
     ============  ===========================================================  ==========
  
 -Finding R6 concerns the alarm revision, whose bench changes are applied with
 -that revision. The commit run also covers a request in the group whose tag
+-fill was in flight at the commit, which must complete with the new image's
+-data.
 +The bench is that of the alarm revision, in which an alarm raises the abort
-+and sets ``ALARM_STICKY``. The T sweep first measures T on a calibration
-+line and fails when a later line of the sweep ends its burst in another
-+cycle. After each alarm of the sweep, no data command for the prefetched
-+line may be presented later than the cycle after the alarm, and that line
-+must verify when it is requested. In the tag-miss sweep the group must be
-+read exactly once. The commit run also covers a request in the group whose tag
- fill was in flight at the commit, which must complete with the new image's
- data.
++and sets ``ALARM_STICKY``. T is the cycle in which the line's last flash
++word is taken (section 6.1 of the interface specification), and an alarm
++high in cycle T+k raises the abort in T+k+1. The T sweep first measures T
++on a calibration line and fails when a later line of the sweep ends its
++burst in another cycle. After each alarm of the sweep, no data command for
++the prefetched line may be presented later than the cycle after the alarm,
++and that line must verify when it is requested. In the tag-miss sweep the
++group must be read exactly once. The commit run also covers a request in the
++group whose tag fill was in flight at the commit, which must complete with
++the new image's data.
++
++For the waiting commands the flash model holds ``flash_cmd_ready`` low from
++before the command is raised until 30 cycles after the alarm, which comes 0
++to 7 cycles after the command is first presented. The data command of a
++request must then be taken exactly once, and two requests accepted while it
++waits must return their own lines, although the second takes the request
++slot of the failed line. A prefetched line whose command waited must be read
++again when it is requested, and a tag group whose command waited is read
++exactly once. The ``STATUS`` sweeps of the resets run fail unless both
++outcomes are seen, an answered and a cut read, and a performed and a lost
++write.
  
-@@ -319,12 +336,12 @@
+ The scan run checks the clear of held keys by ``scan_mode`` in both
+ directions. After the first pulse the held keys are those of image B while
+@@ -319,12 +352,12 @@
                                                   word 7. An abort that drops word 6 also
                                                   discards the line, so the reset value never
                                                   reaches the MAC.
@@ -77,10 +106,42 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     28      ``!kill`` stuck at 1 in               The word taken in the abort cycle belongs to a
             ``data_word`` (fetch)                 line or prefetch that the same abort discards.
                                                   A word 7 sends one spare block to the cleared
+@@ -332,6 +365,11 @@
+                                                  the next 11 cycles. The bench reads
+                                                  ``K1_READY`` only through the ring, to within
+                                                  a few cycles, and does not test this.
++                                                 After an alarm a derivation runs only when the
++                                                 alarm cut one, and no line has words in flight
++                                                 then. A line requested after the alarm gets
++                                                 its first word at least 30 cycles after its
++                                                 command, when the MAC is free again.
+    96      ``!write`` stuck at 1 in ``read_q``   A tag write also sets ``read_q``, so the
+            of way 0, macro 0 (tag cache)         capture register loads the macro output one
+                                                  edge later. A lookup is never accepted while
+diff -ruN a/tb/xde_flash_model.sv b/tb/xde_flash_model.sv
+--- a/tb/xde_flash_model.sv
++++ b/tb/xde_flash_model.sv
+@@ -26,6 +26,7 @@
+   real         period        = 7.5;
+   int          word_interval = WORD_INTERVAL;
+   int          gap_percent   = 0;
++  bit          cmd_hold      = 1'b0;
+   int unsigned random_state  = 32'h1234_5678;
+ 
+   logic [31:0] memory [0:65535];
+@@ -100,7 +101,7 @@
+         flash_rd_data  = word_of(running_addr, word_index);
+       end
+ 
+-      flash_cmd_ready = !pending && !(gap_percent != 0 && next_random() % 100 < gap_percent);
++      flash_cmd_ready = !pending && !(gap_percent != 0 && next_random() % 100 < gap_percent) && !cmd_hold;
+ 
+       // Read word transfer
+       if (flash_rd_valid && flash_rd_ready) begin
 diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 --- a/tb/xde_tb.sv
 +++ b/tb/xde_tb.sv
-@@ -1660,16 +1660,64 @@
+@@ -1660,16 +1660,82 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -117,6 +178,23 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +    expect_sticky(1'b0, "STATUS after writing 1 to ALARM_STICKY");
 +  endtask
 +
++  // The flash model holds flash_cmd_ready low. The alarm comes a number of
++  // cycles after the command of the block is first presented.
++  task automatic alarm_on_held_command(input logic [26:0] block, input int delay, input string name);
++    int start = cycle;
++    while (!(flash_cmd_valid && flash_cmd_addr == block) && cycle - start < 1000)
++      tick();
++    if (!(flash_cmd_valid && flash_cmd_addr == block)) begin
++      fail($sformatf("%s: block %h not presented within 1000 cycles", name, block));
++      return;
++    end
++    if (delay > 0)
++      tick(delay);
++    alarm_pulse(1);
++    if (!flash_cmd_valid || flash_cmd_addr != block)
++      fail($sformatf("%s: block %h not presented in the abort cycle", name, block));
++  endtask
++
    task automatic test_alarm();
      logic [26:0] line = 27'h0C00;
 +    logic [26:0] block;
@@ -126,6 +204,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +    int          since;
 +    int          id;
 +    int          first;
++    int          taken;
  
      bring_up(0);
      tick(300);
@@ -147,7 +226,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
        offer(line + 27'(i));
      wait_idle();
  
-@@ -1679,9 +1727,9 @@
+@@ -1679,9 +1745,9 @@
        base = cycle + 10;
        offer(line + 27'(offset + 6), base + offset);
        wait_until(base);
@@ -160,7 +239,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
        wait_idle();
      end
  
-@@ -1692,11 +1740,11 @@
+@@ -1692,11 +1758,11 @@
        offer(line + 27'(offset + 6), base + offset);
        offer(line + 27'(offset + 7), base + offset);
        wait_until(base);
@@ -175,7 +254,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
  
      // Alarm over the life of two lines in flight
      for (int offset = 0; offset <= 150; offset += 3) begin
-@@ -1705,13 +1753,113 @@
+@@ -1705,13 +1771,192 @@
        offer(line + 27'(offset % 20), base + 1);
        offer(line + 27'(offset % 20 + 1), base + 1);
        wait_until(base + 1 + offset);
@@ -186,16 +265,20 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      wait_idle();
 +    end
 +
-+    // One-cycle alarm in each cycle from the key load to K1 ready. The
-+    // request waits for K1, and the next one verifies only with the right K1.
-+    for (int offset = 0; offset <= 15; offset++) begin
++    // One-cycle alarm in each cycle from the one before the key load to
++    // after K1 ready. The request waits for K1, and the next one verifies
++    // only with the right K1.
++    for (int offset = -1; offset <= 15; offset++) begin
 +      key_fall();
 +      tick(10);
++      if (offset < 0)
++        alarm_pulse(1);
 +      key_rise(0);
 +      offer(good_line(27'h0C20 + 27'(offset)));
 +      if (offset > 0)
 +        tick(offset);
-+      alarm_pulse(1);
++      if (offset >= 0)
++        alarm_pulse(1);
 +      wait_idle();
 +      offer(good_line(27'h0C30 + 27'(offset)));
 +      wait_idle();
@@ -231,11 +314,10 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      if (count_raised(data_block(active_image, line + 1), since + 1) != 0)
 +        fail($sformatf("prefetch of line %h presented after the alarm at T%s%0d", line + 1, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
 +      offer(line + 1);
-       wait_idle();
++      wait_idle();
 +      tick(120);
-     end
- 
--    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after alarms");
++    end
++
 +    // Alarm during a response stall, with beat k of the first line held on
 +    // the port and the second line verified and waiting
 +    for (int beat = 0; beat < 4; beat++) begin
@@ -288,18 +370,106 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      end
 +    end
 +
++    // Alarm while the data command of a request waits for flash_cmd_ready.
++    // The command stays until it is taken and its words are dropped. Of the
++    // two later requests the second takes the slot of the failed one, and
++    // both must return their own lines.
++    for (int delay = 0; delay < 8; delay++) begin
++      line  = good_line(27'h0C00 + 27'(7 * delay));
++      block = data_block(active_image, line);
++      tick(120);
++      since = cycle;
++      u_flash.cmd_hold = 1'b1;
++      offer(line);
++      alarm_on_held_command(block, delay, $sformatf("data command of line %h", line));
++      id = next_id;
++      offer(good_line(line + 27'd24));
++      offer(good_line(line + 27'd40));
++      tick(30);
++      if (!accept_cycles.exists(id + 1))
++        fail($sformatf("requests after the alarm on line %h not both accepted while its command waits", line));
++      u_flash.cmd_hold = 1'b0;
++      wait_idle();
++      taken = count_commands(block, since);
++      if (taken != 1)
++        fail($sformatf("data command of line %h taken %0d times around an alarm %0d cycles into its wait",
++                       line, taken, delay));
++    end
++
++    // The same for the prefetch data command, after which the prefetched
++    // line must be read again when it is requested
++    for (int delay = 0; delay < 8; delay++) begin
++      line  = good_line(27'h0C02 + 27'(5 * delay));
++      block = data_block(active_image, line + 27'd1);
++      offer(line + 27'd1);
++      wait_idle();
++      tick(120);
++      since = cycle;
++      offer(line);
++      wait_command(data_block(active_image, line), since);
++      u_flash.cmd_hold = 1'b1;
++      alarm_on_held_command(block, delay, $sformatf("prefetch of line %h", line + 27'd1));
++      since = cycle;
++      tick(30);
++      u_flash.cmd_hold = 1'b0;
++      wait_idle();
++      tick(120);
++      offer(line + 27'd1);
+       wait_idle();
++      taken = count_commands(block, since);
++      if (taken != 2)
++        fail($sformatf("prefetch of line %h read %0d times after an alarm %0d cycles into its wait, twice expected",
++                       line + 27'd1, taken, delay));
+     end
+ 
+-    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after alarms");
++    // A tag-group command held at the alarm is taken once, and the fill
++    // runs on, so the lines of the group then verify without another read
++    for (int delay = 0; delay < 8; delay++) begin
++      line  = good_line(cold);
++      cold += 27'd16;
++      block = tag_block(active_image, line);
++      tick(120);
++      since = cycle;
++      u_flash.cmd_hold = 1'b1;
++      offer(line);
++      alarm_on_held_command(block, delay, $sformatf("tag group of line %h", line));
++      tick(30);
++      u_flash.cmd_hold = 1'b0;
++      wait_idle();
++      for (int i = 0; i < 4; i++)
++        offer({line[26:2], 2'(i)});
++      wait_idle();
++      taken = count_commands(block, since);
++      if (taken != 1)
++        fail($sformatf("tag group of line %h read %0d times around an alarm %0d cycles into its wait",
++                       line, taken, delay));
++    end
++
 +    expect_sticky(1'b1, "STATUS after the sweeps");
 +    clear_sticky();
      for (int i = 0; i < 16; i++)
        offer(line + 27'(40 + i));
      wait_idle();
-@@ -1818,6 +1966,39 @@
+@@ -1747,6 +1992,10 @@
+     logic [31:0] expected_ctrl;
+     int          base;
+     int          error_answers = 0;
++    int          reads_answered = 0;
++    int          reads_cut      = 0;
++    int          writes_done    = 0;
++    int          writes_lost    = 0;
+     int          status;
+     int          seen;
+     int          first;
+@@ -1818,6 +2067,56 @@
      end
      ring_write(REG_CTRL, 32'h1);
  
 +    // Ring reset alone in each core cycle of a STATUS read and of a write
 +    // that clears ALARM_STICKY. A read never clears the bit, and a cut
-+    // write may or may not have cleared it.
++    // write may or may not have cleared it. Both outcomes must be seen, so
++    // that the sweep spans the access.
 +    for (int offset = 0; offset <= 72; offset++) begin
 +      alarm_pulse(1);
 +      align(8);
@@ -310,6 +480,10 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      wait_background();
 +      if (background_status == RING_OK && !background_data[8])
 +        fail($sformatf("STATUS read cut by a ring reset at offset %0d answered %h", offset, background_data));
++      if (background_status == RING_OK)
++        reads_answered++;
++      else
++        reads_cut++;
 +      tick(10);
 +      expect_sticky(1'b1, $sformatf("STATUS after a ring reset at offset %0d of a read", offset));
 +
@@ -326,9 +500,21 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      if (status != RING_OK)
 +        fail($sformatf("first read after a ring reset at offset %0d of a STATUS write ended with status %0d",
 +                       offset, status));
-+      else if (value[8])
++      else if (value[8]) begin
++        writes_lost++;
 +        clear_sticky();
++      end else begin
++        writes_done++;
++      end
 +    end
++    if (reads_answered == 0 || reads_cut == 0)
++      fail($sformatf("STATUS reads under a ring reset: %0d answered, %0d cut, both expected",
++                     reads_answered, reads_cut));
++    if (writes_done == 0 || writes_lost == 0)
++      fail($sformatf("STATUS writes under a ring reset: %0d performed, %0d lost, both expected",
++                     writes_done, writes_lost));
++    $display("NOTE STATUS under a ring reset: reads %0d answered and %0d cut, writes %0d performed and %0d lost",
++             reads_answered, reads_cut, writes_done, writes_lost);
 +
      // Both resets together, in each core cycle of a ring access
      for (int offset = 0; offset <= 72; offset += 2) begin

@@ -11,7 +11,7 @@ CI_OUT         := build/signoff
 # CI sequence
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-model ci-trace ci-xcheck ci-random-start ci-flow equivalence signoff-early
+ci: ci-function ci-model ci-trace ci-xcheck ci-random-start ci-eco-bench ci-flow equivalence signoff-early
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -35,3 +35,12 @@ ci-xcheck:
 .PHONY: ci-random-start
 ci-random-start:
 	scripts/random_start.sh
+
+# Alarm ECO bench on the patched sources. It builds in a folder of its own,
+# so the ECO layout sources under build/eco stay as they are. The sub-make
+# reads only the ECO make file, whether or not the Makefile includes it.
+ECO_CI_BUILD := build/eco_tb/ci
+
+.PHONY: ci-eco-bench
+ci-eco-bench:
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl eco-bench ECO_BUILD=$(ECO_CI_BUILD)

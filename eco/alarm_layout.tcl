@@ -3,70 +3,12 @@
 # ==========================================================================
 
 read_db $::env(BASE_ODB)
-source $::env(EDITS)
-
 set block [ord::get_db_block]
-set db    [ord::get_db]
-
-# Bus bits are stored with escaped brackets.
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc net_named {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [escaped $name]]
-  }
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
-proc attach {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    utl::error ECO 1 "[$inst getName] has no pin $pin"
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    lappend ::eco_touched [[$iterm getNet] getName]
-    $iterm disconnect
-  }
-  $iterm connect $net
-  lappend ::eco_touched [$net getName]
-}
-
-proc new_cell {name master} {
-  set lib_master [[ord::get_db] findMaster $master]
-  if {$lib_master eq "NULL"} {
-    utl::error ECO 2 "no master $master"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
-  lappend ::eco_new $inst
-  return $inst
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [escaped $name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error ECO 3 "no instance $name"
-  }
-  return $inst
-}
-
-set eco_new     {}
-set eco_touched {}
 
 # --------------------------------------------------------------------------
 # Base cells stay where they are
 # --------------------------------------------------------------------------
 
-remove_fillers
 foreach inst [$block getInsts] {
   if {![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
@@ -77,150 +19,13 @@ set base_count [llength [$block getInsts]]
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
-# Abort net
+# Edits
 # --------------------------------------------------------------------------
 
-# The abort is split off the discard net by small OR and NOR gates, each
-# driving six loads at most so that no repair is needed on the routed block.
-set discard_net [net_named [lindex $eco_discard_nets 0]]
-set alarm_net   [net_named $eco_alarm_register]
-set group_size  6
-foreach parity {0 1} master {sg13g2_or2_1 sg13g2_nor2_1} {
-  set loads {}
-  foreach load $eco_abort_loads {
-    if {[lindex $load 2] == $parity} {
-      lappend loads $load
-    }
-  }
-  for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
-    set index [expr {$first / $group_size}]
-    set gate [new_cell eco_abort_${parity}_$index $master]
-    set out  [net_named eco_abort_${parity}_$index]
-    attach $gate A $discard_net
-    attach $gate B $alarm_net
-    attach $gate [expr {$parity ? "Y" : "X"}] $out
-    foreach load [lrange $loads $first [expr {$first + $group_size - 1}]] {
-      attach [find_inst [lindex $load 0]] [lindex $load 1] $out
-    }
-  }
-}
+source $::env(EDITS)
 
 # --------------------------------------------------------------------------
-# Shared gates cloned onto the abort
-# --------------------------------------------------------------------------
-
-set clone_index 0
-foreach clone $eco_clones {
-  lassign $clone name pin parity loads
-  set original [find_inst $name]
-  set master   [[$original getMaster] getName]
-  set abort    [new_cell eco_clone_abort_$clone_index [expr {$parity ? "sg13g2_nor2_1" : "sg13g2_or2_1"}]]
-  set abort_net [net_named eco_clone_abort_$clone_index]
-  attach $abort A $discard_net
-  attach $abort B $alarm_net
-  attach $abort [expr {$parity ? "Y" : "X"}] $abort_net
-  set copy [new_cell eco_clone_$clone_index $master]
-  set copy_net [net_named eco_clone_$clone_index]
-  foreach iterm [$original getITerms] {
-    set term [$iterm getMTerm]
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      attach $copy [$term getName] [expr {[$term getName] eq $pin ? $abort_net : [$iterm getNet]}]
-    } elseif {[$iterm isOutputSignal]} {
-      attach $copy [$term getName] $copy_net
-    }
-  }
-  foreach load $loads {
-    attach [find_inst [lindex $load 0]] [lindex $load 1] $copy_net
-  }
-  incr clone_index
-}
-
-# --------------------------------------------------------------------------
-# Sticky alarm flop
-# --------------------------------------------------------------------------
-
-array set register_inst {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match "*\$_DFF*" $name]} {
-    set register_inst([string map {\\ ""} [regsub {\$.*} $name ""]]) $inst
-  }
-}
-
-# The new flop takes its reset from a register that shares it in the ECO
-# netlist, because the register block holds flops of two reset domains. It
-# borrows scan enable and chain position from the nearest flop of the
-# block, and joins the nearest ungated core clock leaf that has room.
-set anchor $register_inst([lindex [lsearch -inline -index 0 $eco_registers u_regs.ack_rdata_q*] 0])
-lassign [$anchor getLocation] anchor_x anchor_y
-set neighbour ""
-set best 1e12
-foreach {name inst} [array get register_inst] {
-  if {![string match "u_regs.*" $name] || $inst eq $anchor} continue
-  if {![string match "sg13g2_sdfrbpq*" [[$inst getMaster] getName]]} continue
-  set clock [[[$inst findITerm CLK] getNet] getName]
-  if {![string match "clknet_leaf_*_core_clk" $clock]} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-  if {$distance < $best} {
-    set best $distance
-    set neighbour $inst
-  }
-}
-
-set leaf ""
-set best 1e12
-foreach net [$block getNets] {
-  if {![string match "clknet_leaf_*_core_clk" [$net getName]]} continue
-  set sinks [expr {[llength [$net getITerms]] - 1}]
-  if {$sinks >= 7} continue
-  set driver [[[$net getFirstOutput] getInst] getLocation]
-  set distance [expr {abs([lindex $driver 0] - $anchor_x) + abs([lindex $driver 1] - $anchor_y)}]
-  if {$distance < $best} {
-    set best $distance
-    set leaf $net
-  }
-}
-if {$neighbour eq "" || $leaf eq ""} {
-  utl::error ECO 4 "no neighbour flop or clock leaf for the sticky flop"
-}
-
-foreach name $eco_added_registers {
-  set flop [new_cell "${name}\$_DFFE_PN0P_" sg13g2_sdfrbpq_1]
-  set q_net [net_named $name]
-  attach $flop Q       $q_net
-  attach $flop CLK     $leaf
-  set reset_like [lindex [lsearch -inline -index 0 $eco_reset_like $name] 1]
-  attach $flop RESET_B [[$register_inst($reset_like) findITerm RESET_B] getNet]
-  attach $flop SCE     [[$neighbour findITerm SCE] getNet]
-  attach $flop SCD     [[$neighbour findITerm SCD] getNet]
-  attach $neighbour SCD $q_net
-  set register_inst($name) $flop
-  puts "ECO scan: $name before [$neighbour getName], clock [$leaf getName]"
-}
-
-# --------------------------------------------------------------------------
-# Rebuilt next-state cones
-# --------------------------------------------------------------------------
-
-foreach cell $eco_cells {
-  lassign $cell name master pins
-  set inst [new_cell $name $master]
-  foreach {pin net} $pins {
-    attach $inst $pin [net_named $net]
-  }
-}
-foreach entry $eco_registers {
-  lassign $entry name net
-  attach $register_inst($name) D [net_named $net]
-}
-foreach entry $eco_macro_pins {
-  lassign $entry name pin net
-  attach [find_inst $name] $pin [net_named $net]
-}
-
-# --------------------------------------------------------------------------
-# Dead gates of the replaced cones
+# Gates left without loads by the edits
 # --------------------------------------------------------------------------
 
 proc is_dead {inst} {
@@ -309,7 +114,73 @@ foreach inst $eco_new {
   }
 }
 
-detailed_placement
+# Each new cell takes the place of a run of abutting fill cells at least
+# as wide as itself, the run nearest the centre of its pins, so that no
+# base cell moves and the rest of the fill stays as in the base.
+set micron [$block getDbUnitsPerMicron]
+set fill_masters $::env(FILL_CELLS)
+set rows_of_fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    lassign [$inst getLocation] x y
+    dict lappend rows_of_fill $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+dict for {y fills} $rows_of_fill {
+  dict set rows_of_fill $y [lsort -integer -index 0 $fills]
+}
+
+proc fill_run {x y width} {
+  global rows_of_fill
+  set best {}
+  set best_cost 1e18
+  dict for {row fills} $rows_of_fill {
+    set dy [expr {abs($row - $y)}]
+    if {$dy >= $best_cost} continue
+    for {set first 0} {$first < [llength $fills]} {incr first} {
+      lassign [lindex $fills $first] start
+      set end $start
+      set last $first
+      while {$last < [llength $fills]} {
+        lassign [lindex $fills $last] fx fw
+        if {$fx != $end} break
+        set end [expr {$fx + $fw}]
+        if {$end - $start >= $width} break
+        incr last
+      }
+      if {$end - $start < $width} continue
+      set cost [expr {$dy + abs($start - $x)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $row $first $last $start]
+      }
+    }
+  }
+  return $best
+}
+
+set removed_fill 0
+foreach inst $eco_new {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set run [fill_run $x $y $width]
+  if {$run eq {}} {
+    utl::error ECO 6 "no run of fill wide enough for [$inst getName]"
+  }
+  lassign $run row first last start
+  set fills [dict get $rows_of_fill $row]
+  set orient [[lindex $fills $first 2] getOrient]
+  foreach entry [lrange $fills $first $last] {
+    odb::dbInst_destroy [lindex $entry 2]
+    incr removed_fill
+  }
+  dict set rows_of_fill $row [lreplace $fills $first $last]
+  $inst setOrient $orient
+  $inst setLocation $start $row
+  $inst setPlacementStatus LOCKED
+}
+puts "ECO fill: $removed_fill fill cells taken out"
+
 check_placement -verbose
 
 foreach inst [$block getInsts] {

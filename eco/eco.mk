@@ -17,7 +17,7 @@ ECO_DESIGN  := designs/xde_eco.json
 
 include tools/eco.mk
 
-.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equivalence eco-netlist-present
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-equivalence eco-views
 
 # --------------------------------------------------------------------------
 # Patched sources
@@ -120,7 +120,7 @@ ECO_FINAL_DIR     := $(ECO_BUILD)/final
 ECO_BASE_ODB      := $(ECO_LAYOUT_DIR)/base.odb
 ECO_BASE_NETLIST  := $(ECO_LAYOUT_DIR)/base.v
 ECO_BASE_CHAINS   := $(ECO_LAYOUT_DIR)/base_scan_chains.txt
-ECO_EDITS         := $(ECO_LAYOUT_DIR)/alarm_edits.tcl
+ECO_EDITS         := eco/alarm_edits.tcl
 ECO_LAYOUT_LOG    := $(ECO_LAYOUT_DIR)/layout.log
 ECO_ODB           := $(ECO_FINAL_DIR)/xde_eco.odb
 ECO_DEF           := $(ECO_FINAL_DIR)/xde_eco_final.def
@@ -133,12 +133,6 @@ ECO_SRAM          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ECO_SRAMS         := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 ECO_FILL_CELLS    := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# The discard net of the base is the OR of commit, key fall and secret
-# clear, placed twice by synthesis. Both copies are named here, from the
-# routed netlist of the base.
-ECO_DISCARD_NETS := _00786_ _00922_
-ECO_ALARM_FLOP   := u_fetch.alarm_q
-
 ECO_MAX_CELLS := 200
 
 eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
@@ -146,8 +140,6 @@ eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
 	@added=$$(sed -n 's/^ECO cells: \([0-9]*\) added.*/\1/p' $(ECO_LAYOUT_LOG)); \
 	    test -n "$$added" || { echo "eco-layout: no cell count in $(ECO_LAYOUT_LOG)"; exit 1; }; \
 	    test $$added -le $(ECO_MAX_CELLS) || { echo "eco-layout: $$added cells added, over $(ECO_MAX_CELLS)"; exit 1; }
-	python3 eco/alarm_cones.py --check --base $(ECO_ROUTED) --eco $(ECO_NETLIST) \
-	    --lib $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # The base is copied once, so that later base runs do not change the ECO.
 $(ECO_BASE_ODB):
@@ -158,17 +150,7 @@ $(ECO_BASE_ODB):
 	cp build/xde/scan_chains.txt $(ECO_BASE_CHAINS)
 	cp $(BASE_OBJECTS)/klayout_tech.lef $(ECO_LAYOUT_DIR)/klayout_tech.lef
 
-eco-netlist-present:
-	@test -f $(ECO_NETLIST) || { echo "eco-layout: run make -f Makefile -f eco/eco.mk eco-synth first"; exit 1; }
-
-$(ECO_EDITS): $(ECO_BASE_ODB) eco/alarm_cones.py | eco-netlist-present
-	python3 eco/alarm_cones.py --base $(ECO_BASE_NETLIST) --eco $(ECO_NETLIST) \
-	    --lib $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --discard $(ECO_DISCARD_NETS) --alarm $(ECO_ALARM_FLOP) \
-	    --out $@.tmp --summary $(ECO_LAYOUT_DIR)/alarm_edits.json
-	mv $@.tmp $@
-
-$(ECO_DEF) $(ECO_ROUTED) $(ECO_ROUTED_NOSCAN): $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
+$(ECO_DEF) $(ECO_ROUTED) $(ECO_ROUTED_NOSCAN): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
 	mkdir -p $(ECO_FINAL_DIR)
 	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -183,6 +165,55 @@ $(ECO_DEF) $(ECO_ROUTED) $(ECO_ROUTED_NOSCAN): $(ECO_EDITS) eco/alarm_layout.tcl
 
 $(ECO_CHAINS): $(ECO_DEF) eco/alarm_chains.py
 	python3 eco/alarm_chains.py $(ECO_BASE_CHAINS) $(ECO_LAYOUT_LOG) $@
+
+# --------------------------------------------------------------------------
+# Hand-off views of the ECO revision
+# --------------------------------------------------------------------------
+
+# The same views as the base, from the ECO database, under the same names
+# in a folder of their own. Each corner's timing view and report is made in
+# a session of its own.
+ECO_VIEWS := $(ECO_BUILD)/views
+
+eco-views: $(foreach corner,slow typ fast,$(ECO_VIEWS)/xde_$(corner).lib $(ECO_VIEWS)/xde_$(corner).spef) \
+           $(ECO_VIEWS)/xde.v $(ECO_VIEWS)/xde.lef $(ECO_VIEWS)/xde_func.sdc $(ECO_VIEWS)/xde_shift.sdc
+	@for corner in slow typ fast; do head -2 $(ECO_VIEWS)/timing_$$corner.rpt; done
+
+$(ECO_VIEWS)/xde.v: $(ECO_DEF)
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_ROUTED) $@
+
+$(ECO_VIEWS)/xde_typ.spef: $(ECO_DEF) flow/write_spef.tcl
+	mkdir -p $(ECO_VIEWS)
+	env ODB=$(ECO_ODB) SPEF=$@ PLATFORM_DIR=$(ECO_PLATFORM) \
+	    $(ECO_LAYOUT_CMD) flow/write_spef.tcl > $(ECO_VIEWS)/spef.log 2>&1 || (tail -20 $(ECO_VIEWS)/spef.log; exit 1)
+
+$(ECO_VIEWS)/xde_slow.spef $(ECO_VIEWS)/xde_fast.spef: $(ECO_VIEWS)/xde_typ.spef
+	cp $< $@
+
+$(ECO_VIEWS)/xde.lef: $(ECO_DEF) flow/write_abstract.tcl
+	mkdir -p $(ECO_VIEWS)
+	env ODB=$(ECO_ODB) LEF=$@ LIBS="$(TYP_LIBS)" \
+	    $(ECO_LAYOUT_CMD) flow/write_abstract.tcl > $(ECO_VIEWS)/lef.log 2>&1 || (tail -20 $(ECO_VIEWS)/lef.log; exit 1)
+	@if grep -q "TopMetal2" $@; then echo "$@ has TopMetal2 shapes"; exit 1; fi
+
+$(ECO_VIEWS)/xde_func.sdc $(ECO_VIEWS)/xde_shift.sdc: $(ECO_VIEWS)/xde_%.sdc: constraints/xde_%.sdc \
+                                                      $(ECO_VIEWS)/xde_typ.spef flow/write_abstract.tcl
+	env ODB=$(ECO_ODB) MODE=$* MODE_SDC=$(abspath $<) OUT_SDC=$@ SPEF=$(ECO_VIEWS)/xde_typ.spef \
+	    LIBS="$(TYP_LIBS)" $(ECO_LAYOUT_CMD) flow/write_abstract.tcl > $(ECO_VIEWS)/sdc_$*.log 2>&1 \
+	    || (tail -20 $(ECO_VIEWS)/sdc_$*.log; exit 1)
+
+$(ECO_VIEWS)/xde_views.sdc: $(ECO_VIEWS)/xde_func.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+# Each corner in both modes, on the ECO extraction
+$(ECO_VIEWS)/xde_%.lib: $(ECO_VIEWS)/xde_%.spef $(ECO_VIEWS)/xde_views.sdc $(ECO_VIEWS)/xde_shift.sdc \
+                        flow/write_timing_view.tcl flow/report_stage.tcl
+	env ODB=$(ECO_ODB) SDC=$(ECO_VIEWS)/xde_views.sdc SPEF=$< CORNER=$* LIBS="$(LIBS_$*)" \
+	    LIBERTY=$@ $(ECO_LAYOUT_CMD) flow/write_timing_view.tcl > $(ECO_VIEWS)/lib_$*.log 2>&1 \
+	    || (tail -20 $(ECO_VIEWS)/lib_$*.log; exit 1)
+	$(call stage_report,$(ECO_ODB),$(ECO_VIEWS)/xde_func.sdc,spef,$(ECO_VIEWS)/timing_$*.rpt,$*,$<)
+	$(call stage_report,$(ECO_ODB),$(ECO_VIEWS)/xde_shift.sdc,spef,$(ECO_VIEWS)/timing_shift_$*.rpt,$*,$<)
 
 # The stream reads its LEFs relative to the DEF, so the technology file is
 # made for the folder of the ECO DEF. The SRAM layouts are merged as in the

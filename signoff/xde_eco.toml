@@ -2,7 +2,7 @@
 # xde_eco.toml : sign-off configuration of the alarm ECO revision
 # ==========================================================================
 
-include = "signoff/xde_eco.limits.toml"
+include = ["signoff/xde_eco.limits.toml", "signoff/xde_power.toml"]
 design  = "designs/xde_eco.json"
 patience = 3
 

@@ -67,6 +67,7 @@ include tools/tools.mk
 include ci.mk
 include scripts/trace.mk
 include murphi/model.mk
+include eco/eco.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
@@ -182,10 +183,13 @@ $(CTS_DIR)/timing_%.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 
 # The design is judged here: detailed routing should start only without
 # overflow and with slow setup no worse than -0.1 ns.
-grt: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt
+grt: $(GRT_DIR)/judged
+
+$(GRT_DIR)/judged: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt flow/judge_route.py
 	python3 flow/judge_route.py --log $(ORFS_LOGS)/5_1_grt.log \
 	    --reports $(wildcard $(ORFS_REPORTS)/congestion_post_*.rpt) \
-	    --timing $(GRT_DIR)/timing_slow.rpt --worst-slack -0.1
+	    --timing $(GRT_DIR)/timing_slow.rpt --worst-slack -0.1 > $@.tmp; \
+	    status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/4_cts.odb flow/config.mk flow/eco_padding.tcl \
@@ -205,7 +209,7 @@ $(GRT_DIR)/timing_%.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
 route: $(RESULTS)/5_route.odb
 	grep -E "Total number of violations|violations =" $(ORFS_LOGS)/5_2_route.log | tail -1
 
-$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb $(GRT_DIR)/judged FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/post_route.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
@@ -299,15 +303,34 @@ SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/clock_tree.sh scripts/leaf_fano
 
 -include scripts/checks.mk
 
+# Both revisions from a clean build: the base to GDS and its views, then
+# the ECO on a copy of the routed base. Each sign-off run and every check
+# runs even after one fails, and the ECO sign-off needs its layout.
+ECO_CHECKS = CHECK_NETLIST=$(ECO_VIEWS)/xde.v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(ECO_GDS) \
+             CHECK_VIEWS=$(ECO_VIEWS) CHECK_CHAINS=$(ECO_CHAINS) LEAF_FANOUT_LIMIT=8 \
+             CHECK_DIR=build/checks_eco
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) build/checks build/checks_eco
 	$(MAKE) --no-print-directory gds views power
-	signoff run signoff/xde.toml $(SIGNOFF_ARGS); status=$$?; \
+	@status=0; \
+	$(MAKE) --no-print-directory eco-rtl eco-synth eco-layout eco-views; eco=$$?; \
+	signoff run signoff/xde.toml $(SIGNOFF_ARGS) || status=1; \
 	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
 	    test -f $$script || { echo "missing check $$script"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory ci-trace ci-xcheck || status=1; \
+	$(MAKE) --no-print-directory trace-netlist NETLIST=$(VIEWS_DIR)/xde.v || status=1; \
+	if [ $$eco -eq 0 ]; then \
+	    $(MAKE) --no-print-directory eco-equivalence || status=1; \
+	    signoff run signoff/xde_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	    $(MAKE) --no-print-directory trace-netlist NETLIST=$(ECO_VIEWS)/xde.v \
+	        TRACE_BUILD=build/trace_eco_netlist || status=1; \
+	else \
+	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
+	fi; \
+	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

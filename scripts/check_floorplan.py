@@ -445,7 +445,10 @@ def main():
     if variables.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS or variables.get("MAX_ROUTING_LAYER") not in SIGNAL_LAYERS:
         problem(f"routing layers {variables.get('MIN_ROUTING_LAYER')} to {variables.get('MAX_ROUTING_LAYER')}, "
                 "expected within Metal1 to Metal5")
-    if re.search(r"\bTopMetal2\b", design["text"]):
+    # The tree's non-default rule names every layer, TopMetal2 too, without
+    # drawing on it, so that section is left out of the search.
+    drawn = re.sub(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", "", design["text"], flags=re.M | re.S)
+    if re.search(r"\bTopMetal2\b", drawn):
         problem("TopMetal2 appears in the DEF")
     for name, pin in design["pins"].items():
         if pin["special"] and any(layer != "TopMetal1" for layer in pin["layers"]):

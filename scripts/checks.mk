@@ -2,23 +2,24 @@
 # checks.mk : targets of the project's own sign-off scripts
 # ==========================================================================
 
-CHECK_DIR     := build/checks
+CHECK_DIR     ?= build/checks
 CHECK_NETLIST ?= $(BUILD)/views/xde.v
 CHECK_DEF     ?= $(BUILD)/final/xde_final.def
 CHECK_GDS     ?= $(BUILD)/final/xde.gds
 CHECK_VIEWS   ?= $(BUILD)/views
 CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
+CHECK_PLAN    ?= $(BUILD)/floorplan/floorplan.txt
 
 # Leaves of u_regs and the MAC control keep two of the eight clock loads
-# free for the flops of the alarm change.
-LEAF_FANOUT_LIMIT := 6
+# free for the flops of the alarm change. The ECO revision may use them.
+LEAF_FANOUT_LIMIT ?= 6
 
-.PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 own-checks
+.PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan check-xcheck own-checks
 
 # Every check runs, so one miss does not hide another.
 own-checks:
 	@status=0; \
-	for target in check-scan check-clocks check-leaves check-tm2; do \
+	for target in check-scan check-clocks check-leaves check-tm2 check-floorplan check-xcheck; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -65,3 +66,11 @@ check-leaves:
 
 check-tm2:
 	python3 scripts/check_no_tm2.py $(CHECK_GDS)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --lef $(SRAM_LEFS) \
+	    --floorplan $(CHECK_PLAN) --chains $(CHECK_CHAINS)
+
+# Four-state reset check of the final netlist
+check-xcheck:
+	env NETLIST=$(abspath $(CHECK_NETLIST)) scripts/xcheck.sh

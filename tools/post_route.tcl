@@ -9,7 +9,11 @@
 # 20% in hand, because the slow corner reads the extracted capacitance
 # 12% higher. The step has lost the margin variables of the repairs
 # before, so their values are given again.
+# Sign-off times the slow corner with the kit's typical capacitance raised
+# by 12%. A fill share of 0.012 has the repair add that share of wire
+# capacitance on the paths near the target (and keep 0.09 ns in hand),
+# which a weak gate on a long tag-compare wire had missed by 0.16 ns.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.1 \
+repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.1 -fill_share 0.012 \
   -design_args {-cap_margin 20 -slew_margin 20} \
   -extract_args [list -ext_model_file $rules]

@@ -74,7 +74,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        XDE_BUILD=$(abspath $(BUILD)) XDE_NETLIST=$(abspath $(NETLIST)) \
        XDE_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
-.PHONY: synth floorplan place cts grt route gds views power signoff picture ci-flow signoff-early FORCE
+.PHONY: synth floorplan place cts grt route gds views power ir-edges signoff picture ci-flow signoff-early FORCE
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -244,6 +244,19 @@ power: signoff/xde_power.toml
 
 signoff/xde_power.toml: $(FINAL_DEF) flow/power_sources.py
 	python3 flow/power_sources.py --def $(FINAL_DEF) --out $@
+
+# A pessimistic case for the integration notes: the block fed only at both
+# ends of its own TopMetal1 straps, with no chip grid above it.
+IR_EDGE_DIR := build/ir_edges
+
+ir-edges: $(FINAL_DEF) flow/power_sources.py
+	mkdir -p $(IR_EDGE_DIR)
+	python3 flow/power_sources.py --def $(FINAL_DEF) --edges --out $(IR_EDGE_DIR)/xde_power_edges.toml
+	sed 's#"signoff/xde_power.toml"#"$(IR_EDGE_DIR)/xde_power_edges.toml"#' signoff/xde.toml \
+	    > $(IR_EDGE_DIR)/xde_edges.toml
+	@grep -q "$(IR_EDGE_DIR)/xde_power_edges.toml" $(IR_EDGE_DIR)/xde_edges.toml \
+	    || { echo "ir-edges: no power include to replace in signoff/xde.toml"; exit 1; }
+	signoff run $(IR_EDGE_DIR)/xde_edges.toml --only ir --out build/signoff/ir_edges
 
 # --------------------------------------------------------------------------
 # Hand-off views

@@ -90,7 +90,7 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 [frozen]
 start  = "build/xde/final/xde_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.alarm_sticky_q*"]
+except = ["u_regs.alarm_sticky_q$_DFF_PN0_"]
 reason = "the ECO is applied to the routed base, whose pins, outline and clock tree are shared with the base revision that also ships, and its one new flop joins an existing clock leaf"
 
 # --------------------------------------------------------------------------

@@ -19,10 +19,12 @@ interface reference, and its implementation in the design specification.
 ==================
 
 The outline is a 3:2 rectangle with its long side east-west. The die is
-2,189.76 x 1,462.86 um and the core 2,155.2 x 1,440.2 um at ``TAG_WAYS`` =
-2. The floorplan script
-derives it from the synthesized area, and it is fixed at RTL freeze. Signals
-use Metal1 to Metal5. The pin sides are given in the following table.
+2,189.76 x 1,462.86 um (3.203e6 um2) and the core 2,155.2 x 1,440.2 um at
+``TAG_WAYS`` = 2. The outline was set at RTL freeze, at 48% starting
+utilization of the frozen netlist, and is an agreed interface with the chip
+since: the floorplan script takes it as a figure and fails when the netlist
+no longer fits it. Both revisions share it. Signals use Metal1 to Metal5.
+The pin sides are given in the following table.
 
 .. table:: Pin sides
 
@@ -57,6 +59,13 @@ they run side by side for more than 50 um.
 The block's static IR drop from the crossings to its cells and macros is at
 most 3% per rail. The chip's drop from its pads to the crossings adds to it
 and must be held within the chip's own budget.
+
+As a pessimistic case, the block was also analysed fed only at both ends of
+each of its TopMetal1 straps at the die edges, with no chip grid over it
+(``make ir-edges``, 94 VDD and 64 VSS points). The drop was then 0.181% on
+VDD (2.18 mV) and 0.164% on VSS (1.96 mV) at the typical corner and the
+workload's activity, so the block does not depend on the TopMetal2 grid
+for its own budget. The figures are those of the layout of run 022.
 
 4 Clocks and port budgets
 =========================
@@ -190,9 +199,17 @@ sustained workload. They are listed in the following table.
    Liberty  one per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
             (1.32 V, -40 C)
    Netlist  routed gate-level Verilog, the SRAM macros as cells
-   SPEF     extracted parasitics at each corner
+   SPEF     parasitics of one extraction with the kit's OpenRCX rules
+            (``IHP_rcx_patterns.rules``, typical wires), under the name of
+            each corner, since the kit gives no slow or fast wire model
    SDC      constraints of the func and shift modes
    =======  =====================================================================
+
+The sign-off command reads the same rules and times the slow corner with
+their capacitance raised by 12% and the fast corner with it lowered by 12%,
+as its own corner rule. The SPEF views carry the kit's figures unscaled, so
+timing at the top on them reads up to that much more optimistic at the slow
+corner than the block's sign-off.
 
 10 Estimates
 ============

@@ -68,16 +68,14 @@ netlist ``build/eco/synth/xde.v``.
    every load of ``abort_event``        the abort now includes ``alarm_event``
    ===================================  ==========================================
 
-``abort_event`` and ``discard_event`` are one net in the base netlist. The
-ECO splits it. The discard part (``u_regs.commit_q``, ``u_key.key_fall_q``
-and the scan-mode clear) keeps the CTR flush, the tag-cache fill cancel, the
-commit drain, the keystream pop, the job and slot reset, the tag-word gate
-and the tag-command discard. Every other load takes the new abort net, the
-OR of the discard net and ``u_fetch.alarm_q``. These loads reach the MAC
-state, round key and control, the K1 derivation, the request, line and
-prefetch records of the fetch sequencer, the response and line records of
-the plaintext buffer, and, through the job, the CTR job queue and the tag
-cache lookup.
+``abort_event`` and ``discard_event`` are equal in the base RTL. Synthesis
+keeps both as nets, each with a gate of its own, together with the fetch
+terms ``kill``, ``abandon`` and ``tag_word``, and the layout holds the
+drivers of these nets against timing repair (``flow/event_nets.tcl``). In
+the base netlist every load of the abort therefore reads the abort net, and
+the ECO changes the abort by rewiring its driver, not by copying cones.
+Holding the nets cost one cell and 230 um2 in the base synthesis (33,256
+cells). The ECO synthesis of the same script gives 33,295 cells.
 
 3 Build
 =======
@@ -98,16 +96,19 @@ the following table.
                         and bench in the simulator
    ``eco-synth``        synthesizes the patched RTL with the base script and settings
                         into ``build/eco/synth/``
-   ``eco-layout``       applies the change to a copy of the routed base database and
-                        writes the ECO DEF, netlists and GDS; it fails while the patch
-                        adds more than 200 cells (236 in run 020)
-   ``eco-equivalence``  proves the ECO layout netlist equal to the patched RTL; it
-                        fails today (run 020)
+   ``eco-layout``       applies the edits of ``eco/alarm_edits.tcl`` to a copy of the
+                        routed base database, places and routes them, and writes the
+                        ECO DEF, netlists, scan chain list and GDS; it fails above
+                        200 added cells
+   ``eco-equivalence``  proves the routed ECO netlist equal to the patched RTL
+   ``eco-views``        writes the hand-off views of the ECO revision and its timing
+                        reports at each corner in both modes
    ===================  ==============================================================
 
-``eco-rtl`` and ``eco-bench`` run with ``make -f eco/eco.mk``. The other
-targets take the definitions of the top Makefile, so they run as
-``make -f Makefile -f eco/eco.mk TARGET``. The simulator command is in ``tools/eco.mk``, and
+The top Makefile includes ``eco/eco.mk``, and ``make signoff`` builds the
+base and then runs ``eco-rtl``, ``eco-synth``, ``eco-layout``, ``eco-views``
+and ``eco-equivalence`` before both sign-off runs. ``eco-rtl`` and
+``eco-bench`` also run with ``make -f eco/eco.mk``. The simulator command is in ``tools/eco.mk``, and
 ``tools/`` names the tools of each step.
 
 The sign-off configuration is ``signoff/xde_eco.toml`` with the design
@@ -235,21 +236,55 @@ clears the error flag of the next slot before every allocation.
 4.5 Synthesis
 -------------
 
-The synthesized cell counts are given in the following table, for two runs
-with the same constraints and script. Synthesis restructures about 1,100
-cells of the whole netlist for this change, so the difference between the
-two runs does not measure the ECO. The counts also move with the
-constraints. After a later change of the constraints the ECO synthesis gave
-33,380 cells against 33,807 in the base netlist of that time.
+The ECO synthesis uses the base script, with the same event nets held. It
+gives 33,295 cells and 4,385 registers against 33,256 and 4,384 of the base
+(+39 cells, +190 um2). It serves the sign-off equivalence check as the
+resynthesized RTL, not the layout, which takes the edits of section 5.
 
-.. table:: Synthesized cells
+5 Layout script
+===============
 
-   ============  ======  ======  =======
-   Count         Base    ECO     Change
-   ============  ======  ======  =======
-   cells         33,928  33,643  -285
-   flip-flops    4,383   4,384   +1
-   ============  ======  ======  =======
+``eco/alarm_edits.tcl`` applies each line of the RTL change to the routed
+base database, on the held event nets and on register outputs. No cut
+point is matched on random patterns. The edits are given in the following
+table.
 
-The layout ECO, its equivalence proof against the patched RTL and the
-remaining sign-off checks have not been run.
+.. table:: Edits on the routed base
+
+   ===========================  ================================================  =========
+   RTL change                   Netlist edit                                      Cells
+   ===========================  ================================================  =========
+   abort takes the alarm        the driver of the held abort net moves to a new   1
+                                net, and an OR with ``u_fetch.alarm_q`` drives
+                                the abort net
+   tag words by discard only    inside the cone of ``u_fetch.tag_word``, pins     copies
+                                that read ``kill`` read ``discard_event``
+   tag commands by discard      the same inside the cones of the data pins of     copies
+   only                         ``u_fetch.cq_discard_q``
+   abort abandons the job       an OR of ``abandon`` and ``kill`` replaces        1 + copies
+                                ``abandon`` inside the cones of
+                                ``job_abandon_q`` and ``pf_want_q``
+   waiting data command         the data pin of ``cmd_discard_q`` takes the OR    3
+   discarded                    with ``kill``, ``cmd_valid_q``, ``cmd_data_q``
+                                and inverted ``flash_cmd_ready``
+   sticky alarm                 new scan flop beside ``u_regs.commit_q`` (same    7
+                                clock leaf, reset and chain position), its set
+                                and clear, and the decode of a ``STATUS`` access
+   ``STATUS`` bit 8             the data pin of ``ack_rdata_q[8]`` takes the OR   3
+                                with a ``STATUS`` read of the sticky bit
+   ===========================  ================================================  =========
+
+A gate inside such a cone whose output also serves logic outside it is
+copied, and the copy takes the new signal. The other gates of the cone are
+rewired in place. The new cells each take the place of a run of abutting
+fill cells near the centre of their pins, so that no base cell moves. The
+touched nets are routed again incrementally, antennas are checked, and the
+fill is completed. The sticky flop joins the core clock leaf of
+``u_regs.commit_q``, which the same RTL block writes, since none of the
+clock gates of ``xde_regs`` is enabled by an alarm or a ``STATUS`` write.
+
+The timing repair of the base once rebuilt the gate of ``kill`` from the
+sources of both events, and the routed netlist with the edits then differed
+from the patched RTL in the tag write enables. Holding the drivers of the
+event nets in layout removed that. The figures of the ECO layout are in the
+run records (``runs/``).

@@ -399,7 +399,12 @@ set status_hit [gate eco_status_hit sg13g2_and4_1 [list A $access B $high_zero C
 # u_regs.commit_q, which the same RTL block writes.
 set commit_q  [find_register u_regs.commit_q]
 set sticky_q  [new_net u_regs.alarm_sticky_q]
-set keep_n    [gate eco_sticky_keep sg13g2_nand3_1 [list A $status_hit B $req_write C $wdata_8] Y]
+set keep_now  [gate eco_sticky_keep sg13g2_nand3_1 [list A $status_hit B $req_write C $wdata_8] Y]
+# The ring-side terms reach core flops, and in shift mode both clocks come
+# from one waveform, so their hold is timed. A delay cell on each new term
+# keeps it positive at the fast corner (the first ECO layout missed it by
+# 11 ps), while the core-side alarm term stays direct.
+set keep_n    [gate eco_sticky_keep_hold sg13g2_dlygate4sd3_1 [list A $keep_now] X]
 set sticky_d  [gate eco_sticky_next sg13g2_a21o_1 [list A1 $sticky_q A2 $keep_n B1 $alarm_q] X]
 set sticky    [new_cell {u_regs.alarm_sticky_q$_DFF_PN0_} sg13g2_sdfrbpq_1 \
                  [list D $sticky_d Q $sticky_q CLK [pin_net $commit_q CLK] \
@@ -412,7 +417,8 @@ puts "ECO scan: u_regs.alarm_sticky_q before [plain [$commit_q getName]],\
 # STATUS reads bit 8 from the sticky flop: ack_rdata_q[8] also takes
 # access && !req_write && STATUS && sticky.
 set write_n  [gate eco_read_status_n sg13g2_inv_1 [list A $req_write] Y]
-set read_hit [gate eco_read_status sg13g2_and3_1 [list A $status_hit B $write_n C $sticky_q] X]
+set read_now [gate eco_read_status sg13g2_and3_1 [list A $status_hit B $write_n C $sticky_q] X]
+set read_hit [gate eco_read_status_hold sg13g2_dlygate4sd3_1 [list A $read_now] X]
 or_into_data rdata_8 [find_register {u_regs.ack_rdata_q[8]}] $read_hit
 
 puts "ECO edits: [llength $eco_new] cells added, [llength $eco_rewired] gates rewired in place"

@@ -31,7 +31,7 @@ for flop, before, _ in insertions:
         if match:
             chain = match.group(1)
             break
-    lines.insert(at, f"{0:6d}  {clock:<9}  {flop}$_DFFE_PN0P_")
+    lines.insert(at, f"{0:6d}  {clock:<9}  {flop}")
     for i, line in enumerate(lines):
         fields = line.split()
         if len(fields) >= 6 and fields[0] == chain and fields[2].startswith("scan_in"):

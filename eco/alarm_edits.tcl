@@ -411,7 +411,7 @@ set sticky    [new_cell {u_regs.alarm_sticky_q$_DFF_PN0_} sg13g2_sdfrbpq_1 \
                        RESET_B [pin_net $commit_q RESET_B] SCE [pin_net $commit_q SCE] \
                        SCD [pin_net $commit_q SCD]]]
 attach $commit_q SCD $sticky_q
-puts "ECO scan: u_regs.alarm_sticky_q before [plain [$commit_q getName]],\
+puts "ECO scan: [plain [$sticky getName]] before [plain [$commit_q getName]],\
       clock [[pin_net $commit_q CLK] getName]"
 
 # STATUS reads bit 8 from the sticky flop: ack_rdata_q[8] also takes

@@ -9,10 +9,12 @@ set block [ord::get_db_block]
 # Base cells stay where they are
 # --------------------------------------------------------------------------
 
+# Each base cell gets its own status back after placement, so the macros
+# stay FIXED and the rest PLACED as in the base.
+set base_status [dict create]
 foreach inst [$block getInsts] {
-  if {![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set base_status $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
 }
 set base_count [llength [$block getInsts]]
 
@@ -184,7 +186,9 @@ puts "ECO fill: $removed_fill fill cells taken out"
 check_placement -verbose
 
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[dict exists $base_status $inst]} {
+    $inst setPlacementStatus [dict get $base_status $inst]
+  } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -18,29 +18,32 @@ is that of cells and macros over the core.
 
 .. table:: Runs of the back end
 
-   ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
-   Run  Record                          Stage         WNS     TNS     Hold     Overflow  DRC  Area (um2)
-   ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
-   000  ``000_first_synthesis.rst``     synthesis     ..      ..      ..       ..        ..   1,424,855
-   001  ``001_first_placement.rst``     placement     +0.065  0.0     ..       ..        ..   ..
-   010  ``010_power_grid.rst``          floorplan     ..      ..      ..       ..        ..   ..
-   011  ``011_tag_channels.rst``, 1     global route  +0.124  0.0     +0.100f  14,758    ..   ..
-   011  ``011_tag_channels.rst``, 5     global route  +0.280  0.0     +0.143   3,262     ..   ..
-   011  ``011_tag_channels.rst``, 7     global route  -1.015  -2.092  +0.256   343       ..   ..
-   011  ``011_tag_channels.rst``, 8     global route  -1.017  -2.884  +0.243   69        ..   ..
-   012  ``012_tree_and_scan_mode.rst``  global route  +0.777  0.0     +0.074f  165       ..   ..
-   013  ``013_first_route.rst``         GDS, views    +0.052  0.0     +0.039f  165       0    1,570,276
-   014  ``014_repair_margins.rst``      GDS, views    +0.259  0.0     +0.062f  45        0    1,564,165
-   015  ``015_routed_repair.rst``       GDS, views    +0.259  0.0     +0.076f  45        0    1,564,357
-   016  ``016_first_signoff.rst``       sign-off      +0.234  0.0     +0.086f  45        0    1,571,651
-   017  ``017_signoff_pass.rst``        sign-off      +0.237  0.0     +0.102f  45        0    1,572,230
-   020  ``020_alarm_eco.rst``           ECO route     ..      ..      ..       ..        0    ..
-   ===  ==============================  ============  ======  ======  =======  ========  ===  ==========
+   ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
+   Run  Record                                Stage         WNS     TNS     Hold     Overflow  DRC  Area (um2)
+   ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
+   000  ``000_first_synthesis.rst``           synthesis     ..      ..      ..       ..        ..   1,424,855
+   001  ``001_first_placement.rst``           placement     +0.065  0.0     ..       ..        ..   ..
+   010  ``010_power_grid.rst``                floorplan     ..      ..      ..       ..        ..   ..
+   011  ``011_tag_channels.rst``, 1           global route  +0.124  0.0     +0.100f  14,758    ..   ..
+   011  ``011_tag_channels.rst``, 5           global route  +0.280  0.0     +0.143   3,262     ..   ..
+   011  ``011_tag_channels.rst``, 7           global route  -1.015  -2.092  +0.256   343       ..   ..
+   011  ``011_tag_channels.rst``, 8           global route  -1.017  -2.884  +0.243   69        ..   ..
+   012  ``012_tree_and_scan_mode.rst``        global route  +0.777  0.0     +0.074f  165       ..   ..
+   013  ``013_first_route.rst``               GDS, views    +0.052  0.0     +0.039f  165       0    1,570,276
+   014  ``014_repair_margins.rst``            GDS, views    +0.259  0.0     +0.062f  45        0    1,564,165
+   015  ``015_routed_repair.rst``             GDS, views    +0.259  0.0     +0.076f  45        0    1,564,357
+   016  ``016_first_signoff.rst``             sign-off      +0.234  0.0     +0.086f  45        0    1,571,651
+   017  ``017_signoff_pass.rst``              sign-off      +0.237  0.0     +0.102f  45        0    1,572,230
+   020  ``020_alarm_eco.rst``                 ECO route     ..      ..      ..       ..        0    ..
+   021  ``021_outline_and_channels.rst``      global route  +0.768  0.0     +0.101f  0         ..   ..
+   022  ``022_base_closure.rst``              sign-off      +0.136  0.0     +0.091f  0         0    1,574,812
+   023  ``023_alarm_eco.rst``                 ECO sign-off  +0.136  0.0     +0.091f  0         0    1,575,068
+   ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
 stopped on the overflow. Runs 013 to 015 give routed slack on extracted
-parasitics (``flow/spef_corners.py``). Run 016 gives the figures of the
-whole sign-off run, on its own extraction, and its DRC column counts both
+parasitics scaled per corner by a script since removed. Runs 016, 017,
+022 and 023 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that
 the run did not produce.
 

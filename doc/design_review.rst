@@ -19,8 +19,9 @@ requirement was eased. A second review of the fixed plan found four more cases.
 
 Each finding names the test or run that would have failed on the old plan.
 Testbench runs are named by their ``+test`` argument. A run marked passes
-passed on the RTL of the first full pass. A run marked planned belongs to
-the ECO revision, which is not built yet. The protocol models are described in "Bann-XDE protocol
+passed on the RTL of the first full pass. A run marked ECO belongs to the
+testbench of the alarm ECO revision, which passes on the revised RTL and,
+in the sign-off's gate-level runs, on the routed ECO netlist (run 023). The protocol models are described in "Bann-XDE protocol
 models", and their variants are the broken rules that each model must
 reject.
 
@@ -58,12 +59,12 @@ The findings of the first review are given in the following table.
                   0.25 = 0.15 ns, and one gate into 20 fF takes   from a register. In the base, a         path. ``alarm`` (passes): a request in
                   about 0.2 ns at the slow corner.                request accepted in the alarm's first   each cycle around an alarm rise.
                                                                   cycle is served.
-   R6   critical  The ECO as first planned fed the alarm only     The alarm raises the abort of a key     ``alarm`` (planned, ECO): a one-cycle
+   R6   critical  The ECO as first planned fed the alarm only     The alarm raises the abort of a key     ``alarm`` (passes, ECO): a one-cycle
                   into the MAC state select. A line verified at   fall, discards the prefetch, restarts   alarm swept from the key load to K1
                   T+12 still left after an alarm at T+12, the     a cut K1 derivation, and the sticky     ready and from T-24 to T+16, during a
                   prefetched line verified after an alarm at      bit is cleared by writing 1. The base   response stall and a tag-miss wait.
-                  T+5, a cut K1 derivation left a wrong K1, and   holds the abort net and low density     ``resets`` (planned): ring reset in each
-                  a ring reset during a read-and-clear lost the   around it (specification, section 10).  cycle of a sticky-bit access. ECO
+                  T+5, a cut K1 derivation left a wrong K1, and   holds the abort net and low density     ``resets`` (passes, ECO): ring reset in
+                  a ring reset during a read-and-clear lost the   around it (specification, section 10).  each cycle of a sticky-bit access. ECO
                   sticky bit.                                                                             equivalence check. Fetch model.
    R7   critical  A core reset alone with ``key_valid`` held      A key is loaded whenever ``key_valid``  ``key`` (passes): a core reset alone at
                   high cleared the key, no new rise came, and     is high and none is held.               80 ns in each cycle of a line with
@@ -106,8 +107,10 @@ The layout findings were covered by these runs. R5: the early sign-off
 and the placed and routed timing show no port-to-port path, and the
 ``alarm`` run passes. R9: the floorplan check passes at two tag ways in CI
 and at three ways in a scratch placement (run 001). R10: the leaf fanout
-script found 77 leaves of at most six sinks on the routed base (run 016);
-the ECO's fanout and frozen checks have not run. R11: hold at the SRAM
+script found 84 leaves of at most six sinks on the routed base (run 022),
+and on the ECO layout the sticky flop joined a leaf of four sinks, with
+the frozen clock-tree check passing with only that flop excepted (run
+023). R11: hold at the SRAM
 inputs was positive after the tree at both corners (run 012), and the
 whole sign-off met hold at every corner (run 016). R12: the placed MAC
 state-to-state path and its shares are in run 001.
@@ -140,7 +143,7 @@ The findings of the second review are given in the following table.
                                                                                                          keystream held, ``scan_mode`` raised,
                                                                                                          every secret flop shifts out as 0.
                                                                                                          Fails with the clear cut.
-   S4  major     After an ECO alarm every later request errored  The abort event, which errors the       ``alarm`` (planned, ECO): requests after
+   S4  major     After an ECO alarm every later request errored  The abort event, which errors the       ``alarm`` (passes, ECO): requests after
                  until the key was reloaded.                     lines in flight, is separate from the   an alarm expect verified beats. Fetch
                                                                  no-key state, which errors later        model.
                                                                  requests. The ECO alarm raises only

@@ -272,7 +272,16 @@ table.
                                 and clear, and the decode of a ``STATUS`` access
    ``STATUS`` bit 8             the data pin of ``ack_rdata_q[8]`` takes the OR   3
                                 with a ``STATUS`` read of the sticky bit
+   shift-mode hold              a delay cell on each new ring-side term of the    2
+                                sticky flop and of the ``STATUS`` read
    ===========================  ================================================  =========
+
+The ECO adds 19 cells in all, with one copy in the ``cq_discard_q`` cones
+and one in the abandon cones. The ring-side terms of the sticky flop and of
+the ``STATUS`` read start at the ring node's request registers. In shift
+mode both clocks come from one waveform, so that crossing is timed for
+hold, and the first whole sign-off of the ECO missed it by 11 ps at the
+fast corner before the delay cells were added.
 
 A gate inside such a cone whose output also serves logic outside it is
 copied, and the copy takes the new signal. The other gates of the cone are

@@ -175,11 +175,14 @@ the alarm are served.
 Both revisions are handed over, and the chip selects one after the
 certification lab's review of the alarm behaviour. The ECO revision is the
 base with a script applied to its routed database. Its pins, outline,
-clock tree and base placement are those of the base, it adds at most 200
-cells and moves at most 400, and it is proven equivalent to its own RTL and
-signed off against the same limits. The two revisions differ only in the
-alarm behaviour of section 7 and in STATUS bit 8, which reads 0 in the
-base.
+clock tree and base placement are those of the base. It adds 19 cells
+(at most 200 are allowed) and moves none, its routed netlist is proven
+equivalent to its own RTL, and it is signed off against the same limits
+(run 023). Its new flop, ``u_regs.alarm_sticky_q``, lengthens scan chain 2
+from 548 to 549 flops. The two revisions differ only in the alarm
+behaviour of section 7 and in STATUS bit 8 (``ALARM_STICKY``), which reads
+0 in the base. Their timing at the ports, clock latency and supply feed
+points are the same to within 1 ps.
 
 9 Hand-off views
 ================
@@ -225,7 +228,7 @@ will firm them up.
    about 31,000 cells, 2,900 flops   unit table before synthesis               the first synthesis
    about 363 flops per chain         2,900 flops over eight chains             scan stitching
    1.9 ns of wire in the round loop  kit cell figures, no placement            placed timing of the MAC path
-   ECO of about 140 gates            count of the changed logic                the ECO script on the routed base
+   ECO of about 140 gates            count of the changed logic                19 cells on the routed base (run 023)
    SRAM hold at the fast corner      kit Liberty at -55 C, sign-off corner at  sign-off hold at both corners
                                      -40 C
    IR drop within the block share    no figure until the grid is built         static IR analysis of the routed

@@ -266,24 +266,52 @@ ir-edges: $(FINAL_DEF) flow/power_sources.py
 # with several corners loaded the fast view takes the slow delays.
 VIEW_CORNERS := slow typ fast
 
+VIEW_MODES   := func shift
+
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xde_$(corner).lib $(VIEWS_DIR)/xde_$(corner).spef) \
-       $(VIEWS_DIR)/xde.v $(VIEWS_DIR)/xde.lef $(VIEWS_DIR)/xde_func.sdc $(VIEWS_DIR)/xde_shift.sdc
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xde_$(mode)_$(corner).sdc)) \
+       $(VIEWS_DIR)/xde.v $(VIEWS_DIR)/xde.lef
 	@for corner in $(VIEW_CORNERS); do head -2 $(ROUTE_DIR)/timing_$$corner.rpt; done
 
-$(VIEWS_DIR)/xde.v $(VIEWS_DIR)/xde_views.sdc: $(RESULTS)/6_final.gds
+# The netlist view leaves out fill, decap and antenna cells.
+$(VIEWS_DIR)/xde.v: $(RESULTS)/6_final.gds flow/write_views.tcl
 	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/xde.v
+	env ODB=$(RESULTS)/6_final.odb NETLIST=$@ $(LAYOUT_CMD) flow/write_views.tcl \
+	    > $(VIEWS_DIR)/netlist.log 2>&1 || (tail -20 $(VIEWS_DIR)/netlist.log; exit 1)
+
+$(VIEWS_DIR)/xde_views.sdc: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/xde_views.sdc
 
-$(VIEWS_DIR)/xde_typ.spef: $(RESULTS)/6_final.gds flow/write_spef.tcl
-	mkdir -p $(VIEWS_DIR)
-	env ODB=$(RESULTS)/6_final.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(LAYOUT_CMD) flow/write_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
+# Typical parasitics are extracted by OpenROAD from the final DEF, with the
+# kit's rules. It gives the same wires as the sign-off's own extraction,
+# where the router's extraction gave 2.5% more capacitance (run 024).
+EXTRACT_CMD := openroad -no_splash -no_init -threads $(THREADS) -exit
+EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
-# The kit gives one set of extraction rules, for typical wires, so the slow
-# and fast corners take the same parasitics as the typical one.
-$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef: $(VIEWS_DIR)/xde_typ.spef
-	cp $< $@
+define extract_spef
+	mkdir -p $(dir $(2))
+	env DEF=$(1) SPEF=$(2) LEFS="$(EXTRACT_LEFS)" RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(EXTRACT_CMD) flow/write_spef.tcl > $(dir $(2))spef.log 2>&1 || (tail -20 $(dir $(2))spef.log; exit 1)
+	@grep -q "^\*C_UNIT 1 PF$$" $(2) || { rm -f $(2); echo "views: $(2) has no capacitance unit of 1 PF"; exit 1; }
+endef
+
+$(VIEWS_DIR)/xde_typ.spef: $(FINAL_DEF) flow/write_spef.tcl
+	$(call extract_spef,$(FINAL_DEF),$@)
+
+# The kit's rules are typical only. Sign-off times the slow corner at 1.12
+# and the fast corner at 0.88 times their capacitance, so the corner views
+# carry the typical extraction with that capacitance unit.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_fast := 0.88
+
+define corner_spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$(3)) PF/' $(1) > $(2)
+	@grep -q "^\*C_UNIT $(SPEF_SCALE_$(3)) PF$$" $(2) || { rm -f $(2); echo "views: no capacitance unit to scale in $(1)"; exit 1; }
+endef
+
+$(VIEWS_DIR)/xde_slow.spef $(VIEWS_DIR)/xde_fast.spef: $(VIEWS_DIR)/xde_%.spef: $(VIEWS_DIR)/xde_typ.spef
+	$(call corner_spef,$<,$@,$*)
 
 # Routed timing of each corner comes from the same session inputs
 $(VIEWS_DIR)/xde_%.lib: $(VIEWS_DIR)/xde_%.spef $(VIEWS_DIR)/xde_views.sdc flow/write_timing_view.tcl \
@@ -299,11 +327,21 @@ $(VIEWS_DIR)/xde.lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
 	    $(LAYOUT_CMD) flow/write_abstract.tcl > $(VIEWS_DIR)/lef.log 2>&1 || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
 	@if grep -q "TopMetal2" $@; then echo "$@ has TopMetal2 shapes"; exit 1; fi
 
-$(VIEWS_DIR)/xde_func.sdc $(VIEWS_DIR)/xde_shift.sdc: $(VIEWS_DIR)/xde_%.sdc: constraints/xde_%.sdc \
-                                                    $(VIEWS_DIR)/xde_typ.spef flow/write_abstract.tcl
-	env ODB=$(RESULTS)/6_final.odb MODE=$* MODE_SDC=$(abspath $<) OUT_SDC=$@ SPEF=$(VIEWS_DIR)/xde_typ.spef \
-	    LIBS="$(TYP_LIBS)" $(LAYOUT_CMD) flow/write_abstract.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
-	    || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+# Each mode's constraints are written flat at each corner, with the port
+# budgets counted from the clock arrival of the routed tree there. The
+# register that a budget refers to is the one at the median arrival, so it
+# differs between corners.
+define mode_sdc
+	env ODB=$(1) MODE=$(2) MODE_SDC=$(abspath constraints/xde_$(2).sdc) OUT_SDC=$(4) SPEF=$(dir $(4))xde_$(3).spef \
+	    LIBS="$(LIBS_$(3))" $(5) flow/write_abstract.tcl > $(dir $(4))sdc_$(2)_$(3).log 2>&1 \
+	    || (tail -20 $(dir $(4))sdc_$(2)_$(3).log; exit 1)
+endef
+
+$(VIEWS_DIR)/xde_func_%.sdc: constraints/xde_func.sdc $(VIEWS_DIR)/xde_%.spef flow/write_abstract.tcl
+	$(call mode_sdc,$(RESULTS)/6_final.odb,func,$*,$@,$(LAYOUT_CMD))
+
+$(VIEWS_DIR)/xde_shift_%.sdc: constraints/xde_shift.sdc $(VIEWS_DIR)/xde_%.spef flow/write_abstract.tcl
+	$(call mode_sdc,$(RESULTS)/6_final.odb,shift,$*,$@,$(LAYOUT_CMD))
 
 # --------------------------------------------------------------------------
 # Sign-off from a clean build
@@ -321,6 +359,7 @@ SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/clock_tree.sh scripts/leaf_fano
 # runs even after one fails, and the ECO sign-off needs its layout.
 ECO_CHECKS = CHECK_NETLIST=$(ECO_VIEWS)/xde.v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(ECO_GDS) \
              CHECK_VIEWS=$(ECO_VIEWS) CHECK_CHAINS=$(ECO_CHAINS) LEAF_FANOUT_LIMIT=8 \
+             CHECK_SIGNOFF=build/signoff/xde_eco/report.json \
              CHECK_DIR=build/checks_eco
 
 signoff:

@@ -201,18 +201,63 @@ sustained workload. They are listed in the following table.
             TopMetal2
    Liberty  one per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
             (1.32 V, -40 C)
-   Netlist  routed gate-level Verilog, the SRAM macros as cells
-   SPEF     parasitics of one extraction with the kit's OpenRCX rules
-            (``IHP_rcx_patterns.rules``, typical wires), under the name of
-            each corner, since the kit gives no slow or fast wire model
-   SDC      constraints of the func and shift modes
+   Netlist  routed gate-level Verilog, the SRAM macros as cells, without fill,
+            decap and antenna cells
+   SPEF     one per corner, from one OpenROAD extraction of the final DEF with
+            the kit's OpenRCX rules (``IHP_rcx_patterns.rules``), with the
+            capacitance unit of the corner's rule below
+   SDC      constraints of the func and shift modes, written flat at each
+            corner
    =======  =====================================================================
 
-The sign-off command reads the same rules and times the slow corner with
-their capacitance raised by 12% and the fast corner with it lowered by 12%,
-as its own corner rule. The SPEF views carry the kit's figures unscaled, so
-timing at the top on them reads up to that much more optimistic at the slow
-corner than the block's sign-off.
+The kit's extraction rules describe typical wires only. The sign-off
+command notes in its slack check that "IHP_rcx_patterns.rules is nominal
+only: max and min RC are its capacitance times 1.12 and 0.88", and times
+the slow corner and the fast corner that way. The slow and fast SPEF views
+carry the typical extraction with a capacitance unit of 1.12 pF and 0.88 pF
+(``*C_UNIT``), so every capacitance reads as the sign-off read it, and
+resistance is unchanged. Apart from the date line, each SPEF view equals
+the parasitics that the sign-off timed at that corner (run 024).
+
+The port budgets of the mode SDC views refer to the register at the median
+clock arrival of the routed tree (``-reference_pin``). That register
+differs between corners, so each mode has a view per corner
+(``xde_func_slow.sdc`` and so on), each to be used with the Liberty and
+SPEF views of its corner.
+
+The views were timed in a plain OpenSTA session (Liberty of the kit and
+the SRAMs, netlist, SPEF and mode SDC views) for both modes at each corner,
+and compared with the sign-off's figures of the same layout
+(``make check-view-timing``, run by ``make signoff`` on both revisions).
+The results are given in the following table.
+
+.. table:: Worst slack on the views against the sign-off, base revision (run 024)
+
+   =====  ======  =========  ============  =========  ============
+   Mode   Corner  Setup, ns  Sign-off, ns  Hold, ns   Sign-off, ns
+   =====  ======  =========  ============  =========  ============
+   func   slow    0.1361     0.1361        0.3735     0.3735
+   func   typ     1.6197     1.6196        0.1766     0.1766
+   func   fast    2.2180     2.2169        0.0906     0.0906
+   shift  slow    17.9697    17.9697       0.3735     0.3735
+   shift  typ     18.6044    18.6044       0.1766     0.1766
+   shift  fast    18.9717    18.9717       0.0906     0.0906
+   =====  ======  =========  ============  =========  ============
+
+On the ECO revision every figure equals its sign-off figure within 0.1 ps,
+except setup in func at the fast corner (2.2180 ns against 2.2168 ns). The largest
+difference, 1.2 ps on the ``key_valid`` input path at the fast corner,
+comes from the reference register of the port budget: the view session
+picks ``u_key.key_enc_q[107]`` and the sign-off ``u_key.key_enc_q[122]``,
+whose clock arrivals differ by about 1 ps. The 43 antenna cells are in the
+SPEF but not in the netlist view, so their pin capacitance is left out of
+the plain session (the timer warns of them). Their effect is part of the
+differences above.
+The check fails when a difference exceeds 5 ps. On the release 1.0 views,
+which carried the typical extraction of the router at every corner and one
+typical mode SDC, it read setup in func at the slow corner 0.288 ns more
+optimistic than the sign-off, and hold at the fast corner 0.031 ns more
+optimistic.
 
 10 Estimates
 ============

@@ -175,21 +175,27 @@ $(ECO_CHAINS): $(ECO_DEF) eco/alarm_chains.py
 # a session of its own.
 ECO_VIEWS := $(ECO_BUILD)/views
 
+# The equivalence proof reads a copy of the netlist view without the scan
+# outputs.
+ECO_VIEW_NOSCAN := $(ECO_VIEWS)/xde_noscan.v
+
 eco-views: $(foreach corner,slow typ fast,$(ECO_VIEWS)/xde_$(corner).lib $(ECO_VIEWS)/xde_$(corner).spef) \
-           $(ECO_VIEWS)/xde.v $(ECO_VIEWS)/xde.lef $(ECO_VIEWS)/xde_func.sdc $(ECO_VIEWS)/xde_shift.sdc
+           $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ECO_VIEWS)/xde_$(mode)_$(corner).sdc)) \
+           $(ECO_VIEWS)/xde.v $(ECO_VIEW_NOSCAN) $(ECO_VIEWS)/xde.lef
 	@for corner in slow typ fast; do head -2 $(ECO_VIEWS)/timing_$$corner.rpt; done
 
-$(ECO_VIEWS)/xde.v: $(ECO_DEF)
+# The netlist view leaves out physical-only cells, as the base's does.
+$(ECO_VIEWS)/xde.v $(ECO_VIEW_NOSCAN) &: $(ECO_DEF) flow/write_views.tcl
 	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_ROUTED) $@
+	env ODB=$(ECO_ODB) NETLIST=$(ECO_VIEWS)/xde.v NETLIST_NOSCAN=$(ECO_VIEW_NOSCAN) \
+	    $(ECO_LAYOUT_CMD) flow/write_views.tcl > $(ECO_VIEWS)/netlist.log 2>&1 \
+	    || (tail -20 $(ECO_VIEWS)/netlist.log; exit 1)
 
 $(ECO_VIEWS)/xde_typ.spef: $(ECO_DEF) flow/write_spef.tcl
-	mkdir -p $(ECO_VIEWS)
-	env ODB=$(ECO_ODB) SPEF=$@ PLATFORM_DIR=$(ECO_PLATFORM) \
-	    $(ECO_LAYOUT_CMD) flow/write_spef.tcl > $(ECO_VIEWS)/spef.log 2>&1 || (tail -20 $(ECO_VIEWS)/spef.log; exit 1)
+	$(call extract_spef,$(ECO_DEF),$@)
 
-$(ECO_VIEWS)/xde_slow.spef $(ECO_VIEWS)/xde_fast.spef: $(ECO_VIEWS)/xde_typ.spef
-	cp $< $@
+$(ECO_VIEWS)/xde_slow.spef $(ECO_VIEWS)/xde_fast.spef: $(ECO_VIEWS)/xde_%.spef: $(ECO_VIEWS)/xde_typ.spef
+	$(call corner_spef,$<,$@,$*)
 
 $(ECO_VIEWS)/xde.lef: $(ECO_DEF) flow/write_abstract.tcl
 	mkdir -p $(ECO_VIEWS)
@@ -197,23 +203,24 @@ $(ECO_VIEWS)/xde.lef: $(ECO_DEF) flow/write_abstract.tcl
 	    $(ECO_LAYOUT_CMD) flow/write_abstract.tcl > $(ECO_VIEWS)/lef.log 2>&1 || (tail -20 $(ECO_VIEWS)/lef.log; exit 1)
 	@if grep -q "TopMetal2" $@; then echo "$@ has TopMetal2 shapes"; exit 1; fi
 
-$(ECO_VIEWS)/xde_func.sdc $(ECO_VIEWS)/xde_shift.sdc: $(ECO_VIEWS)/xde_%.sdc: constraints/xde_%.sdc \
-                                                      $(ECO_VIEWS)/xde_typ.spef flow/write_abstract.tcl
-	env ODB=$(ECO_ODB) MODE=$* MODE_SDC=$(abspath $<) OUT_SDC=$@ SPEF=$(ECO_VIEWS)/xde_typ.spef \
-	    LIBS="$(TYP_LIBS)" $(ECO_LAYOUT_CMD) flow/write_abstract.tcl > $(ECO_VIEWS)/sdc_$*.log 2>&1 \
-	    || (tail -20 $(ECO_VIEWS)/sdc_$*.log; exit 1)
+$(ECO_VIEWS)/xde_func_%.sdc: constraints/xde_func.sdc $(ECO_VIEWS)/xde_%.spef flow/write_abstract.tcl
+	$(call mode_sdc,$(ECO_ODB),func,$*,$@,$(ECO_LAYOUT_CMD))
 
-$(ECO_VIEWS)/xde_views.sdc: $(ECO_VIEWS)/xde_func.sdc
+$(ECO_VIEWS)/xde_shift_%.sdc: constraints/xde_shift.sdc $(ECO_VIEWS)/xde_%.spef flow/write_abstract.tcl
+	$(call mode_sdc,$(ECO_ODB),shift,$*,$@,$(ECO_LAYOUT_CMD))
+
+$(ECO_VIEWS)/xde_views.sdc: $(ECO_VIEWS)/xde_func_typ.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 # Each corner in both modes, on the ECO extraction
-$(ECO_VIEWS)/xde_%.lib: $(ECO_VIEWS)/xde_%.spef $(ECO_VIEWS)/xde_views.sdc $(ECO_VIEWS)/xde_shift.sdc \
+$(ECO_VIEWS)/xde_%.lib: $(ECO_VIEWS)/xde_%.spef $(ECO_VIEWS)/xde_views.sdc $(ECO_VIEWS)/xde_func_%.sdc \
+                        $(ECO_VIEWS)/xde_shift_%.sdc \
                         flow/write_timing_view.tcl flow/report_stage.tcl
 	env ODB=$(ECO_ODB) SDC=$(ECO_VIEWS)/xde_views.sdc SPEF=$< CORNER=$* LIBS="$(LIBS_$*)" \
 	    LIBERTY=$@ $(ECO_LAYOUT_CMD) flow/write_timing_view.tcl > $(ECO_VIEWS)/lib_$*.log 2>&1 \
 	    || (tail -20 $(ECO_VIEWS)/lib_$*.log; exit 1)
-	$(call stage_report,$(ECO_ODB),$(ECO_VIEWS)/xde_func.sdc,spef,$(ECO_VIEWS)/timing_$*.rpt,$*,$<)
-	$(call stage_report,$(ECO_ODB),$(ECO_VIEWS)/xde_shift.sdc,spef,$(ECO_VIEWS)/timing_shift_$*.rpt,$*,$<)
+	$(call stage_report,$(ECO_ODB),$(ECO_VIEWS)/xde_func_$*.sdc,spef,$(ECO_VIEWS)/timing_$*.rpt,$*,$<)
+	$(call stage_report,$(ECO_ODB),$(ECO_VIEWS)/xde_shift_$*.sdc,spef,$(ECO_VIEWS)/timing_shift_$*.rpt,$*,$<)
 
 # The stream reads its LEFs relative to the DEF, so the technology file is
 # made for the folder of the ECO DEF. The SRAM layouts are merged as in the

@@ -1,10 +1,14 @@
 # ==========================================================================
-# write_spef.tcl : nominal parasitics of the routed block
+# write_spef.tcl : typical parasitics of the routed block
 # ==========================================================================
 
-read_db $::env(ODB)
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
 
-# The kit's extraction rules for the router hold one typical model
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The kit's extraction rules hold one typical model. Cut resistances come
+# from the technology LEF.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(RULES)
 write_spef $::env(SPEF)

@@ -3,10 +3,25 @@
 # ==========================================================================
 
 read_db $::env(ODB)
-write_def $::env(DEF)
+
+if {[info exists ::env(DEF)]} {
+  write_def $::env(DEF)
+}
+
+# Fill, decap and antenna cells carry no logic, so the netlists leave
+# them out, as the integrator's netlist and the checks expect.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+puts "write_views: [llength $physical_only] physical-only masters left out"
 
 if {[info exists ::env(NETLIST)]} {
-  write_verilog $::env(NETLIST)
+  write_verilog -remove_cells $physical_only $::env(NETLIST)
 }
 
 # The equivalence check compares the functional ports only, so a copy of
@@ -18,5 +33,5 @@ if {[info exists ::env(NETLIST_NOSCAN)]} {
       odb::dbBTerm_destroy $bterm
     }
   }
-  write_verilog $::env(NETLIST_NOSCAN)
+  write_verilog -remove_cells $physical_only $::env(NETLIST_NOSCAN)
 }

@@ -9,17 +9,20 @@ CHECK_GDS     ?= $(BUILD)/final/xde.gds
 CHECK_VIEWS   ?= $(BUILD)/views
 CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
 CHECK_PLAN    ?= $(BUILD)/floorplan/floorplan.txt
+CHECK_SIGNOFF ?= build/signoff/xde/report.json
 
 # Leaves of u_regs and the MAC control keep two of the eight clock loads
 # free for the flops of the alarm change. The ECO revision may use them.
 LEAF_FANOUT_LIMIT ?= 6
 
-.PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan check-xcheck own-checks
+.PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan check-xcheck \
+        check-view-timing own-checks
 
 # Every check runs, so one miss does not hide another.
 own-checks:
 	@status=0; \
-	for target in check-scan check-clocks check-leaves check-tm2 check-floorplan check-xcheck; do \
+	for target in check-scan check-clocks check-leaves check-tm2 check-floorplan check-xcheck \
+	              check-view-timing; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -74,3 +77,9 @@ check-floorplan:
 # Four-state reset check of the final netlist
 check-xcheck:
 	env NETLIST=$(abspath $(CHECK_NETLIST)) scripts/xcheck.sh
+
+# Worst slack of each mode and corner on the hand-off views, in a plain
+# timing session, against the figures of the sign-off run
+check-view-timing:
+	python3 scripts/view_timing.py --views $(CHECK_VIEWS) --netlist $(CHECK_NETLIST) \
+	    --signoff $(CHECK_SIGNOFF) --scratch $(CHECK_DIR)/view_timing

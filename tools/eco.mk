@@ -20,20 +20,20 @@ ECO_LAYOUT_CMD  = $(ECO_LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 # Equivalence
 # --------------------------------------------------------------------------
 
-# The routed ECO netlist against the patched RTL, set up as the base check
+# The ECO netlist view against the patched RTL, set up as the base check
 # in tools.mk. It runs through the top Makefile, which names the libraries.
 ECO_EQ_EXE  := eqcheck
 ECO_REF_EXE := gatesyn
 ECO_EQ_DIR   = $(shell readlink -f $(ECO_BUILD))/eqcheck
 
 eco-equivalence:
-	@test -f "$(ECO_ROUTED_NOSCAN)" || { echo "eco-equivalence: no routed ECO netlist, run eco-layout"; exit 1; }
+	@test -f "$(ECO_VIEW_NOSCAN)" || { echo "eco-equivalence: no ECO netlist view, run eco-views"; exit 1; }
 	@test -n "$(SLOW_LIBS)" || { echo "eco-equivalence: run it through the top Makefile"; exit 1; }
 	@test -d $(ECO_SYNTH_DIR)/stages || { echo "eco-equivalence: no synthesis stages, run eco-synth"; exit 1; }
 	rm -rf $(ECO_EQ_DIR)
 	mkdir -p $(ECO_EQ_DIR)/in
 	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
-	cp $(ECO_ROUTED_NOSCAN) $(ECO_EQ_DIR)/in/net.v
+	cp $(ECO_VIEW_NOSCAN) $(ECO_EQ_DIR)/in/net.v
 	$(ECO_REF_EXE) ref --top xde $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(ECO_EQ_DIR)/in/ref.found -o $(ECO_EQ_DIR)/in/ref.v -f $(ECO_SYNTH_DIR)/sources.f \
 	    > $(ECO_EQ_DIR)/ref.log 2>&1 || (tail -20 $(ECO_EQ_DIR)/ref.log; exit 1)

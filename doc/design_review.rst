@@ -160,3 +160,127 @@ section 12. They narrow the fetch and tag-cache behaviour within the
 interface reference, except the discard of the prefetch by the ECO alarm,
 which extends section 7 of the interface reference. These rules have not
 yet had a review of this kind.
+
+5 Review of the alarm rules
+===========================
+
+The alarm rules of the ECO revision were reviewed by reading the RTL with
+the ECO patch applied against the design specification, section 10, and the
+interface reference, sections 5.2, 6.3 and 7. An alarm was followed cycle by
+cycle from its register in the fetch sequencer through the abort event, the
+MAC clear, the K1 restart, the request table, the command register, the
+route table, the line error flags and the sticky bit, in each of the cases
+of the two tables below. The discard of the prefetch by the alarm, which
+section 4 lists as not yet reviewed, is part of this review. No fault of the
+ECO RTL was found. The findings are gaps in the specification, where an
+implementation could have taken the other reading, and they are given in the
+following table.
+
+.. table:: Review of the alarm rules
+
+   ==  ========  ==============================================  ======================================  ========================================
+   ID  Severity  Failing case                                    Fix                                     Covered by
+   ==  ========  ==============================================  ======================================  ========================================
+   A1  minor     An alarm high in cycle n and a write of 1 to    The alarm wins, as in the ECO RTL, and  ``resets`` (passes, ECO): an alarm in
+                 ``ALARM_STICKY`` that takes effect in cycle     the interface reference, section 7,     each of 61 cycles of a ``STATUS`` read
+                 n+1, the cycle whose end sets the bit. The      now says so.                            and of a clearing write at one ring
+                 interface reference did not say which wins. A                                           phase. The first write that keeps the
+                 copy of the RTL in which the write wins ends                                            bit must come one offset after the last
+                 with the bit clear, although the alarm aborted                                          read that sees it (21 after 20). The
+                 the lines in flight.                                                                    copy in which the write wins fails (22
+                                                                                                         after 20).
+   A2  minor     An alarm, then ``core_rst_n`` alone. The        The interface reference, section 7,     ``resets`` (passes, ECO): alarms from 6
+                 interface reference gave no reset value for     now states this behaviour. The bit is   cycles before to 9 cycles into a core
+                 ``ALARM_STICKY`` and did not say whether an     cleared by ``core_rst_n``, an alarm     reset alone read 0 afterwards, alarms
+                 alarm during a core reset is recorded. The ECO  while it is low is not recorded, and    held 4 and 8 cycles past the release and
+                 RTL clears the bit with ``core_rst_n`` and      one still high 4 cycles after the       one in the directory clear read 1, and
+                 holds the registered alarm in reset, so an      release is.                             the next lines verify. A copy whose bit
+                 alarm that ends within a core reset leaves no                                           survives the core reset fails.
+                 trace.
+   A3  minor     A line L requested, its prefetch of L+1 read    The discard holds whether or not the    ``alarm`` (passes, ECO): four held
+                 and judged, then an alarm with no line in       CMAC run has ended (interface           prefetches, each read again after the
+                 flight. The interface reference gave the cut    reference, section 7).                  alarm and verified. The copy that keeps
+                 CMAC run as the reason for the discard, which                                           them fails.
+                 does not hold here, so the held line could be
+                 kept. The ECO RTL drops it. A copy that keeps
+                 it returns an error beat when L+1 is
+                 requested, because the abort has set the error
+                 flag of its slot.
+   A4  minor     An alarm high in cycle n and a request          Section 7 now says that in the ECO      ``alarm`` (passes, ECO): a request
+                 accepted in cycle n-1. Section 7 of the         revision such a request ends as         offered in each cycle from 6 before to 4
+                 interface reference says that such a request    section 6.3 states.                     after the rise of a one-cycle and of a
+                 is served, which is the rule of the base                                                40-cycle alarm.
+                 revision. In the ECO revision the request is
+                 in flight at the abort in cycle n+1 and
+                 returns an error beat (section 6.3).
+   A5  minor     The design specification, section 10, clears    Section 10 now names the edge. The      No port shows the difference, because
+                 the MAC chain "at the next edge", which for an  collision table of the interface        either edge leaves a cut K1 derivation
+                 alarm high in cycle n can be read as the edge   reference, section 6.4, uses the same   restarted and the same beats. ``alarm``
+                 that ends cycle n. The RTL clears it at the     words after the abort event, where      (passes, ECO) holds the RTL to the abort
+                 edge that ends cycle n+1, as section 7 of the   they read correctly, and is left as it  in cycle n+1.
+                 interface reference states.                     is.
+   A6  minor     The design specification, section 6, places     None. The floorplan section is left as  No test. The patched RTL was read for
+                 the MAC state registers near the east edge so   it is, because the placement it         the loads of ``alarm``.
+                 that the path from ``alarm`` into the state     explains is frozen with the base
+                 select of the ECO fits its 4.1 ns input         layout.
+                 budget. The ECO clears the MAC from the
+                 registered alarm, and ``alarm`` has no other
+                 load, so that path does not exist.
+   ==  ========  ==============================================  ======================================  ========================================
+
+Each case that had no covering test was given one in the testbench of the
+ECO revision. Each added check was seen to fail once on a copy of the
+patched RTL with one rule changed: the write winning over the alarm, a
+sticky bit that survives a core reset, a sticky bit cleared by a ring reset,
+a sticky bit set only on the rise of a held alarm, a held prefetch kept
+through the alarm, tag words dropped by the alarm, no job abandon by the
+alarm, and no restart of a cut K1 derivation. The ``alarm`` and ``resets``
+runs with the added tests pass on the patched RTL in the simulator and in
+Verilator, and on the routed ECO netlist of the release build in the
+simulator. The sign-off coverage and mutant figures of the ECO revision were
+taken before these tests were added.
+
+The cases worked without a fault are given in the following table, with the
+run that covers each.
+
+.. table:: Alarm cases without a fault
+
+   ============================================================================  ========================================
+   Case                                                                          Covered by
+   ============================================================================  ========================================
+   Key load and K1 derivation: an alarm in each cycle from L-1 to L+15, held     ``alarm``: K1 sweep, and held and double
+   alarms and two alarms in one derivation. A cut derivation restarts after the  alarms (added).
+   alarm, the waiting request errors and the next line verifies with the right
+   K1.
+   Request accepted from 6 cycles before to 4 after the alarm. Up to cycle n+1   ``alarm``: one-cycle and 40-cycle
+   it is in flight and fails, from n+3 it is served.                             alarms.
+   Line in flight from acceptance to its last beat. Beats presented by cycle     ``alarm``: life of two lines in flight,
+   n+1 stay, the line then ends with one error beat, and later lines verify.     T-24 to T+16 and T-24 to T+64 (added).
+   Prefetch in its burst, with its command waiting, already judged, and into a   ``alarm``: T sweeps, waiting commands,
+   cold next group, and the dropped line requested in cycle n+3. No prefetch     held prefetch and next-group sweep (the
+   command follows the abort, and the line is read again and verifies.           last two added).
+   Tag fill in flight for a request or a prefetch, and a tag-group command       ``alarm``: tag-miss wait, waiting
+   waiting. The fill runs on, and the group is read once.                        commands and next-group sweep.
+   Response stall with beat 0 to 3 on the port. The held beat is kept, and an    ``alarm``: response stall sweep.
+   error beat follows.
+   Ring access: ``ALARM_STICKY`` set, kept by reads, by writes of 0 and by a     ``alarm`` (held alarm added),
+   write of 1 while the alarm is high, cleared by writing 1, and ``STATUS``      ``resets``.
+   accesses cut by a ring reset.
+   Ring reset alone around an alarm. The core domain aborts the lines in flight  ``resets``: an alarm in each cycle from
+   as usual and the bit is set.                                                  4 before the fall of a ring reset alone
+                                                                                 to 5 after its release (added).
+   ============================================================================  ========================================
+
+Two sweeps were also run once in finer steps outside the testbench, and
+found no fault: the prefetch into a cold next group in every cycle from 0 to
+340 after the request, and the alarm from T-30 to T+80 with the prefetched
+line requested in cycle n+3. The testbench keeps the first at every second
+cycle and the second from T-24 to T+64.
+
+The table of ECO changes in section 10 of the design specification lists
+changes to the MAC chain, the plaintext buffer and the key interface. The
+ECO did not need them, because these units already act on the abort event
+and restart a cut derivation. The table is marked as estimates and is left
+as it is. This review did not work an alarm with ``scan_mode`` high, an
+alarm in the same cycle as a key fall or a commit, or an alarm with
+``PREFETCH_EN`` clear.

@@ -389,6 +389,19 @@ is cut by the cleared chain. A request accepted in cycle ``n+1`` is in
 flight and fails. The keys are kept, so lines requested after the alarm are
 served.
 
+In the ECO revision a request accepted in cycle ``n-1`` or earlier that is
+still in flight in cycle ``n+1`` ends as section 6.3 states, instead of being
+served. A prefetched line is discarded even when its CMAC run has already
+ended.
+
+``ALARM_STICKY`` is set at the edge that ends cycle ``n+1``. A write of 1 to
+it that takes effect in the same cycle leaves it set, so no alarm is lost.
+While ``alarm`` stays high, every cycle raises the abort again and sets the
+bit again. Like every register, the bit is cleared by ``core_rst_n``. An
+alarm while ``core_rst_n`` is low is not recorded, and an alarm still high 4
+cycles after the release of ``core_rst_n`` is recorded. A ring reset leaves
+the bit unchanged.
+
 8 Resets and modes
 ==================
 

@@ -555,7 +555,10 @@ In the base revision the registered alarm only holds ``refill_req_ready``
 low. In the ECO revision an alarm also clears the MAC chain state at the
 next edge, raises the abort event, discards the prefetch, restarts a K1
 derivation that it cuts and sets ``ALARM_STICKY``, which is cleared by
-writing 1. The keys are kept. The changes are given in the following table.
+writing 1. The keys are kept. The next edge is the one that ends the cycle
+in which the registered alarm is high, which is the cycle of the abort event
+(interface reference, section 7). The changes are given in the following
+table.
 
 .. table:: ECO changes (estimates)
 

@@ -173,6 +173,17 @@ alarm the bench requests further lines and expects them verified.
                     alone or behind a line
    waiting command  0 to 7 cycles after the          section 4.3
                     command is first presented
+   key load, held   3 to 17 cycles from L to L+14,   next line verifies with the right K1
+                    or twice, 4 cycles apart
+   line, request    each cycle from T-24 to T+64     the prefetched line, requested in
+   at once          of a tag hit                     cycle n+3, is read once more and
+                                                     verifies
+   held prefetch    150 cycles after the line, the   the prefetched line is read again and
+                    prefetch judged                  verifies
+   next group       every second cycle from 0 to     no prefetch command after the abort,
+                    340 after the request of the     first group read at most once, second
+                    last line of a group, both       group once, lines verify
+                    groups cold
    ===============  ===============================  ======================================
 
 The ``resets`` run cuts a ``STATUS`` read and a clearing write with a ring
@@ -180,6 +191,17 @@ reset in each core cycle from 0 to 72 after the access starts. A read must
 leave ``ALARM_STICKY`` set, and each sweep must see both outcomes. Of the
 reads 23 were answered and 50 cut, and of the writes 50 were performed and
 23 lost.
+
+The ``resets`` run also sweeps a one-cycle alarm over a ``STATUS`` read and
+a clearing write in each core cycle from 0 to 60 after the access starts,
+at one ring phase. The last read that saw the bit came at offset 20 and the
+first write that kept it at offset 21, one later, as the interface
+reference, section 7, requires. An alarm before or during a core reset alone
+leaves the bit clear afterwards, and one held past the release or raised in
+the directory clear sets it. An alarm around a ring reset alone sets it. The
+rows from ``key load, held`` on and these ``resets`` sweeps were added by the
+review of the alarm rules (design review, section 5), after the sign-off
+figures of section 4.1 were taken.
 
 4.3 Command waiting at the alarm
 --------------------------------

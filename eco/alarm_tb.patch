@@ -27,7 +27,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  4 Runs
  ======
-@@ -176,12 +182,21 @@
+@@ -176,12 +182,29 @@
                   buffered; core reset alone at 80 ns in each of 181 cycles
                   of a line with ``key_valid`` high; ``key_valid`` rising in
                   each cycle of the reset and its clear
@@ -35,26 +35,35 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -                 each cycle from 6 before to 4 after the rise; alarms over
 -                 the life of two lines in flight; ``ALARM_STICKY`` reads 0
 -   ``resets``    ring reset alone in mid-traffic; core reset alone in each
-+   ``alarm``     one-cycle and 40-cycle alarms with a request offered in      R5, R6,
-+                 each cycle from 6 before to 4 after the rise; alarms over    S4
-+                 the life of two lines in flight; a one-cycle alarm in each
-+                 cycle from the one before the key load to after K1 ready,
-+                 from T-24 to T+16 of a tag hit, with each beat held in a
-+                 response stall, in a tag-miss wait, and while the data
-+                 command of a request or of the prefetch, or a tag-group
-+                 command, waits on ``flash_cmd_ready``, then the next lines
-+                 verified; ``ALARM_STICKY`` set, kept by reads and by
-+                 writes of 0, cleared by writing 1
-+   ``resets``    ring reset alone in mid-traffic; core reset alone in each    R6
-                  core cycle of a ring read (error answer or the right data);
+-                 core cycle of a ring read (error answer or the right data);
 -                 ring reset alone in each core cycle of a ring write; both
++   ``alarm``     one-cycle and 40-cycle alarms with a request offered in      R5, R6,
++                 each cycle from 6 before to 4 after the rise; alarms over    S4, A3
++                 the life of two lines in flight; a one-cycle alarm in each
++                 cycle from the one before the key load to after K1 ready;
++                 held alarms and two alarms in one K1 derivation; a
++                 one-cycle alarm from T-24 to T+16 of a tag hit, from T-24
++                 to T+64 with the prefetched line requested at once, with
++                 each beat held in a response stall, in a tag-miss wait,
++                 over a prefetched line already judged, over a prefetch
++                 into a cold next group, and while the data command of a
++                 request or of the prefetch, or a tag-group command, waits
++                 on ``flash_cmd_ready``, then the next lines verified;
++                 ``ALARM_STICKY`` set, kept by reads, by writes of 0 and by
++                 a write of 1 during a held alarm, cleared by writing 1
++   ``resets``    ring reset alone in mid-traffic; core reset alone in each    R6, A1,
++                 core cycle of a ring read (error answer or the right data);  A2
 +                 ring reset alone in each core cycle of a ring write, of a
 +                 ``STATUS`` read and of a write that clears
-+                 ``ALARM_STICKY``; both
++                 ``ALARM_STICKY``; an alarm in each core cycle of a
++                 ``STATUS`` read and of a clearing write; an alarm from 6
++                 cycles before a core reset alone to 9 cycles into it, held
++                 past its release, and in the directory clear after it; an
++                 alarm around a ring reset alone; both
                   resets; forwarding during a core reset; frames sent during
                   a ring reset; an access right after each reset
     ``scan``      port keys changed while a key is held, ``scan_en`` alone,
-@@ -194,10 +209,28 @@
+@@ -194,10 +217,46 @@
                   response stalls, flash gaps and ``STATUS`` reads
     ============  ===========================================================  ==========
  
@@ -84,10 +93,28 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +exactly once. The ``STATUS`` sweeps of the resets run fail unless both
 +outcomes are seen, an answered and a cut read, and a performed and a lost
 +write.
++
++An alarm sets ``ALARM_STICKY`` at the end of its abort cycle, and a clearing
++write in that cycle leaves it set. The resets run keeps the ring clock at
++20 ns, in one phase to every eighth core cycle, so a read and a write
++started in such a cycle reach the register file in the same core cycle. A
++read sees the bit when the abort came at least one cycle before that cycle,
++and a clearing write keeps it when the abort came in that cycle or later.
++Across the sweep of alarm offsets, the first offset at which the write keeps
++the bit must therefore be one after the last at which the read saw it. After
++a core reset the bit must read 0 when the alarm came before the reset or
++while ``core_rst_n`` was low, and 1 when the alarm was still high 4 or 8
++cycles after the release or came in the directory clear.
++
++The sweep of a prefetch into a cold next group commits the image before each
++pass, so the directory clear leaves both groups cold. For an alarm high in
++cycle n, every other pass of this sweep, and each pass of the sweep to
++T+64, requests the dropped line in cycle n+3, the first cycle after the
++abort in which ``refill_req_ready`` can be high.
  
  The scan run checks the clear of held keys by ``scan_mode`` in both
  directions. After the first pulse the held keys are those of image B while
-@@ -319,12 +352,12 @@
+@@ -319,12 +378,12 @@
                                                   word 7. An abort that drops word 6 also
                                                   discards the line, so the reset value never
                                                   reaches the MAC.
@@ -106,7 +133,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     28      ``!kill`` stuck at 1 in               The word taken in the abort cycle belongs to a
             ``data_word`` (fetch)                 line or prefetch that the same abort discards.
                                                   A word 7 sends one spare block to the cleared
-@@ -332,6 +365,11 @@
+@@ -332,6 +391,11 @@
                                                   the next 11 cycles. The bench reads
                                                   ``K1_READY`` only through the ring, to within
                                                   a few cycles, and does not test this.
@@ -141,7 +168,7 @@ diff -ruN a/tb/xde_flash_model.sv b/tb/xde_flash_model.sv
 diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 --- a/tb/xde_tb.sv
 +++ b/tb/xde_tb.sv
-@@ -1660,16 +1660,82 @@
+@@ -1660,16 +1660,97 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -199,9 +226,11 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
      logic [26:0] line = 27'h0C00;
 +    logic [26:0] block;
 +    logic [26:0] cold = 27'h1100;
++    logic [26:0] edge_line;
      int          base;
 +    int          span;
 +    int          since;
++    int          start;
 +    int          id;
 +    int          first;
 +    int          taken;
@@ -222,11 +251,24 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +    ring_write(REG_STATUS, ~STATUS_ALARM);
 +    expect_sticky(1'b1, "STATUS after writing 0 to ALARM_STICKY");
 +    clear_sticky();
++
++    // Every cycle of a held alarm raises the abort, so a clearing write
++    // while it is high leaves the bit set
++    fork
++      alarm_pulse(200);
++      begin
++        tick(20);
++        ring_write(REG_STATUS, STATUS_ALARM);
++        expect_sticky(1'b1, "STATUS after writing 1 while the alarm is high");
++      end
++    join
++    expect_sticky(1'b1, "STATUS after a held alarm and a clearing write");
++    clear_sticky();
 +    for (int i = 0; i < 4; i++)
        offer(line + 27'(i));
      wait_idle();
  
-@@ -1679,9 +1745,9 @@
+@@ -1679,9 +1760,9 @@
        base = cycle + 10;
        offer(line + 27'(offset + 6), base + offset);
        wait_until(base);
@@ -239,7 +281,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
        wait_idle();
      end
  
-@@ -1692,11 +1758,11 @@
+@@ -1692,11 +1773,11 @@
        offer(line + 27'(offset + 6), base + offset);
        offer(line + 27'(offset + 7), base + offset);
        wait_until(base);
@@ -254,7 +296,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
  
      // Alarm over the life of two lines in flight
      for (int offset = 0; offset <= 150; offset += 3) begin
-@@ -1705,13 +1771,192 @@
+@@ -1705,13 +1786,313 @@
        offer(line + 27'(offset % 20), base + 1);
        offer(line + 27'(offset % 20 + 1), base + 1);
        wait_until(base + 1 + offset);
@@ -284,6 +326,30 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      wait_idle();
 +    end
 +    ring_expect(REG_STATUS, STATUS_ALARM | STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after the K1 sweep");
++    clear_sticky();
++
++    // Held alarms, and two alarms in one derivation. Each abort cuts the
++    // running derivation, which restarts once the alarm has fallen.
++    for (int offset = 0; offset <= 14; offset += 2) begin
++      for (int kind = 0; kind < 2; kind++) begin
++        key_fall();
++        tick(10);
++        key_rise(0);
++        offer(good_line(27'h0C20 + 27'(offset)));
++        if (offset > 0)
++          tick(offset);
++        if (kind == 0) begin
++          alarm_pulse(3 + offset);
++        end else begin
++          alarm_pulse(1);
++          tick(3);
++          alarm_pulse(1);
++        end
++        wait_idle();
++        offer(good_line(27'h0C30 + 27'(offset)));
++        wait_idle();
++      end
++    end
 +    clear_sticky();
 +
 +    // One-cycle alarm from T-24 to T+16, T being the last word of a tag hit.
@@ -415,14 +481,13 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +      wait_idle();
 +      tick(120);
 +      offer(line + 27'd1);
-       wait_idle();
++      wait_idle();
 +      taken = count_commands(block, since);
 +      if (taken != 2)
 +        fail($sformatf("prefetch of line %h read %0d times after an alarm %0d cycles into its wait, twice expected",
 +                       line + 27'd1, taken, delay));
-     end
- 
--    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after alarms");
++    end
++
 +    // A tag-group command held at the alarm is taken once, and the fill
 +    // runs on, so the lines of the group then verify without another read
 +    for (int delay = 0; delay < 8; delay++) begin
@@ -446,12 +511,110 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +                       line, taken, delay));
 +    end
 +
++    // Alarm after the prefetched line has been read and judged. The abort
++    // drops it all the same, so it is read again when it is requested.
++    for (int i = 0; i < 4; i++) begin
++      edge_line = good_line(27'h0C11 + 27'(9 * i));
++      block     = data_block(active_image, edge_line + 27'd1);
++      tick(120);
++      since = cycle;
++      offer(edge_line);
++      wait_idle();
++      tick(150);
++      if (count_commands(block, since) != 1)
++        fail($sformatf("prefetch of line %h read %0d times before the alarm, once expected", edge_line + 27'd1,
++                       count_commands(block, since)));
++      since = cycle;
++      alarm_pulse(1);
++      tick(10);
++      offer(edge_line + 27'd1);
+       wait_idle();
++      taken = count_commands(block, since);
++      if (taken != 1)
++        fail($sformatf("held prefetch of line %h read %0d times after an alarm, once expected",
++                       edge_line + 27'd1, taken));
+     end
+ 
+-    ring_expect(REG_STATUS, STATUS_KEY_HELD | STATUS_K1_READY, "STATUS after alarms");
++    // Alarm from T-24 to T+64 with the prefetched line requested in the
++    // first cycle that the alarm allows. A data command for it must follow
++    // the abort once, and the line must verify.
++    tick(120);
++    for (int offset = -24; offset <= 64; offset++) begin
++      edge_line = good_line(27'h0C00 + 27'(((offset + 24) * 5) % 56));
++      block     = data_block(active_image, edge_line + 27'd1);
++      align(8);
++      base = cycle;
++      offer(edge_line, base + 1);
++      wait_until(base + span + offset);
++      since = cycle;
++      alarm_pulse(1);
++      offer(edge_line + 27'd1, since + 3);
++      wait_idle();
++      if (burst_end[int'(data_block(active_image, edge_line))] != base + span)
++        fail($sformatf("line %h last word in cycle %0d, calibration gave %0d", edge_line,
++                       burst_end[int'(data_block(active_image, edge_line))], base + span));
++      taken = count_raised(block, since + 1);
++      if (taken != 1)
++        fail($sformatf("line %h presented %0d times after an alarm at T%s%0d and its request, once expected",
++                       edge_line + 27'd1, taken, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
++      tick(120);
++    end
++
++    // Alarm over a prefetch into the next group. A commit clears the
++    // directory before each pass, so both groups are cold: the prefetch
++    // waits for the first fill, misses and reads its own group. No command
++    // for the dropped prefetch may follow the abort. The first group is read
++    // at most once, since an early alarm fails the request before its
++    // lookup, and the second exactly once, by the prefetch or by a later
++    // request. Every other pass requests the dropped line in the first
++    // cycle that the alarm allows.
++    edge_line = 27'h0D03;
++    while (line_status(0, edge_line) != 0 || line_status(0, edge_line + 27'd1) != 0)
++      edge_line += 27'd4;
++    block = data_block(active_image, edge_line + 27'd1);
++    for (int offset = 0; offset <= 340; offset += 2) begin
++      load_image(0);
++      tick(300);
++      align(8);
++      start = cycle;
++      offer(edge_line, start + 1);
++      wait_until(start + 1 + offset);
++      since = cycle;
++      alarm_pulse(1);
++      if (offset % 4 == 2) begin
++        offer(edge_line + 27'd1, since + 3);
++        wait_idle();
++        taken = count_raised(block, since + 1);
++      end else begin
++        wait_idle();
++        tick(400);
++        if (count_raised(block, since + 1) != 0)
++          fail($sformatf("prefetch of line %h presented after an alarm %0d cycles after its request",
++                         edge_line + 27'd1, offset));
++        offer(edge_line + 27'd1);
++        wait_idle();
++        taken = count_raised(block, since + 1);
++      end
++      if (taken != 1)
++        fail($sformatf("line %h presented %0d times after an alarm at offset %0d and its request, once expected",
++                       edge_line + 27'd1, taken, offset));
++      for (int i = 1; i < 4; i++)
++        offer({edge_line[26:2] + 25'd1, 2'(i)});
++      wait_idle();
++      if (count_commands(tag_block(active_image, edge_line), start) > 1 ||
++          count_commands(tag_block(active_image, edge_line + 27'd1), start) != 1)
++        fail($sformatf("tag groups of lines %h and %h read %0d and %0d times around an alarm at offset %0d",
++                       edge_line, edge_line + 27'd1, count_commands(tag_block(active_image, edge_line), start),
++                       count_commands(tag_block(active_image, edge_line + 27'd1), start), offset));
++    end
++
 +    expect_sticky(1'b1, "STATUS after the sweeps");
 +    clear_sticky();
      for (int i = 0; i < 16; i++)
        offer(line + 27'(40 + i));
      wait_idle();
-@@ -1747,6 +1992,10 @@
+@@ -1747,6 +2128,13 @@
      logic [31:0] expected_ctrl;
      int          base;
      int          error_answers = 0;
@@ -459,10 +622,13 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +    int          reads_cut      = 0;
 +    int          writes_done    = 0;
 +    int          writes_lost    = 0;
++    int          read_last_set  = -1;
++    int          write_first_set = -1;
++    bit          read_seen_clear = 1'b0;
      int          status;
      int          seen;
      int          first;
-@@ -1818,6 +2067,56 @@
+@@ -1818,6 +2206,186 @@
      end
      ring_write(REG_CTRL, 32'h1);
  
@@ -515,6 +681,136 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 +                     writes_done, writes_lost));
 +    $display("NOTE STATUS under a ring reset: reads %0d answered and %0d cut, writes %0d performed and %0d lost",
 +             reads_answered, reads_cut, writes_done, writes_lost);
++
++    // Alarm against a STATUS access in each core cycle. The ring clock keeps
++    // one phase to core cycles that are a multiple of 8, so a read and a
++    // write started at such a cycle reach the register file in the same
++    // cycle. A read sees the bit when the abort came at least one cycle
++    // before that cycle, and a clearing write keeps it when the abort falls
++    // in that cycle or later, so the writes that keep the bit must begin
++    // one offset after the last read that saw it.
++    for (int offset = 0; offset <= 60; offset++) begin
++      clear_sticky();
++      tick(20);
++      align(8);
++      base = cycle;
++      background_access(1'b0, REG_STATUS, 32'h0);
++      wait_until(base + offset);
++      alarm_pulse(1);
++      wait_background();
++      if (background_status != RING_OK)
++        fail($sformatf("STATUS read against an alarm at offset %0d ended with status %0d", offset,
++                       background_status));
++      else if (!background_data[8])
++        read_seen_clear = 1'b1;
++      else if (read_seen_clear)
++        fail($sformatf("STATUS read against an alarm at offset %0d sees the bit after later alarms did not",
++                       offset));
++      else
++        read_last_set = offset;
++
++      tick(10);
++      align(8);
++      base = cycle;
++      background_access(1'b1, REG_STATUS, STATUS_ALARM);
++      wait_until(base + offset);
++      alarm_pulse(1);
++      wait_background();
++      if (background_status != RING_OK)
++        fail($sformatf("STATUS write against an alarm at offset %0d ended with status %0d", offset,
++                       background_status));
++      tick(10);
++      ring_read(REG_STATUS, value);
++      if (value[8] && write_first_set < 0)
++        write_first_set = offset;
++      else if (!value[8] && write_first_set >= 0)
++        fail($sformatf("write of 1 against an alarm at offset %0d cleared ALARM_STICKY, at offset %0d it did not",
++                       offset, write_first_set));
++    end
++    if (read_last_set < 0 || !read_seen_clear || write_first_set <= 0)
++      fail($sformatf("STATUS against an alarm: last read with the bit at offset %0d, first kept write at %0d, both outcomes expected in each",
++                     read_last_set, write_first_set));
++    else if (write_first_set != read_last_set + 1)
++      fail($sformatf("STATUS against an alarm: last read with the bit at offset %0d, first kept write at %0d, one later expected",
++                     read_last_set, write_first_set));
++    $display("NOTE STATUS against an alarm: last read with the bit at offset %0d, first kept write at offset %0d",
++             read_last_set, write_first_set);
++    clear_sticky();
++
++    // Core reset alone around an alarm. ALARM_STICKY is a core register, so
++    // the reset clears it and an alarm while core_rst_n is low is lost, but
++    // an alarm still high 4 cycles after the release is recorded.
++    for (int offset = -6; offset <= 8; offset++) begin
++      offer(27'h0C00 + 27'(offset + 6));
++      offer(27'h0C01 + 27'(offset + 6));
++      tick(60);
++      if (offset < 0) begin
++        alarm_pulse(1);
++        if (offset < -1)
++          tick(-offset - 1);
++        pulse_resets(1'b1, 1'b0, 80.0);
++      end else begin
++        fork
++          pulse_resets(1'b1, 1'b0, 80.0);
++        join_none
++        tick(1 + offset);
++        alarm_pulse(1);
++        wait (core_rst_n);
++      end
++      wait_idle();
++      restore_after_core_reset(0);
++      expect_sticky(1'b0, $sformatf("STATUS after a core reset %0d cycles from an alarm", offset));
++      offer(27'h0C10 + 27'(offset + 6));
++      wait_idle();
++    end
++
++    for (int hold = 4; hold <= 8; hold += 4) begin
++      alarm = 1'b1;
++      tick(2);
++      pulse_resets(1'b1, 1'b0, 80.0);
++      tick(hold);
++      alarm = 1'b0;
++      restore_after_core_reset(0);
++      expect_sticky(1'b1, $sformatf("STATUS after an alarm held %0d cycles past a core reset", hold));
++      clear_sticky();
++      offer(27'h0C20 + 27'(hold));
++      wait_idle();
++    end
++
++    // An alarm in the directory clear after a core reset is recorded
++    pulse_resets(1'b1, 1'b0, 80.0);
++    tick(100);
++    alarm_pulse(1);
++    restore_after_core_reset(0);
++    expect_sticky(1'b1, "STATUS after an alarm in the directory clear");
++    clear_sticky();
++    offer(27'h0C30);
++    offer(27'h0C31);
++    wait_idle();
++
++    // Ring reset alone around an alarm, with lines in flight. The core
++    // domain runs on, so the lines are aborted as usual and the bit is set.
++    for (int offset = 0; offset <= 20; offset++) begin
++      offer(27'h0C40 + 27'(offset % 16));
++      offer(27'h0C41 + 27'(offset % 16));
++      tick(40);
++      align(8);
++      base = cycle;
++      fork
++        begin
++          wait_until(base + 4);
++          pulse_resets(1'b0, 1'b1, 80.0);
++        end
++      join_none
++      wait_until(base + offset);
++      alarm_pulse(1);
++      wait_idle();
++      tick(20);
++      expect_sticky(1'b1, $sformatf("STATUS after an alarm %0d cycles into a ring reset sweep", offset));
++      clear_sticky();
++      offer(27'h0C50 + 27'(offset % 16));
++      wait_idle();
++    end
 +
      // Both resets together, in each core cycle of a ring access
      for (int offset = 0; offset <= 72; offset += 2) begin

@@ -356,7 +356,9 @@ SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/clock_tree.sh scripts/leaf_fano
 
 # Both revisions from a clean build: the base to GDS and its views, then
 # the ECO on a copy of the routed base. Each sign-off run and every check
-# runs even after one fails, and the ECO sign-off needs its layout.
+# runs even after one fails, and the ECO sign-off needs its layout. The
+# targets ending in -bad run their comparison first, then show it failing
+# on a trace with one change.
 ECO_CHECKS = CHECK_NETLIST=$(ECO_VIEWS)/xde.v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(ECO_GDS) \
              CHECK_VIEWS=$(ECO_VIEWS) CHECK_CHAINS=$(ECO_CHAINS) LEAF_FANOUT_LIMIT=8 \
              CHECK_SIGNOFF=build/signoff/xde_eco/report.json \
@@ -379,10 +381,11 @@ signoff:
 	    $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	    $(MAKE) --no-print-directory trace-netlist NETLIST=$(ECO_VIEWS)/xde.v \
 	        TRACE_BUILD=build/trace_eco_netlist || status=1; \
+	    $(MAKE) --no-print-directory trace-alarm-netlist-bad NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
 	else \
 	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \
-	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm || status=1; \
+	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import bisect
 import json
 import os
 import re
@@ -70,20 +71,20 @@ def kit_root():
 # Ports of the trace
 # --------------------------------------------------------------------------
 
-def trace_ports():
+def trace_ports(bench=BENCH_TOP):
     # The order is that of the bench's trace, and the widths are those of
     # its declarations, so the split always follows the bench in hand.
-    text = BENCH_TOP.read_text() if BENCH_TOP.is_file() else fail(f"missing {shown(BENCH_TOP)}")
+    text = bench.read_text() if bench.is_file() else fail(f"missing {shown(bench)}")
     groups = []
     for kind in ("outputs", "inputs"):
         match = re.search(r"logic\s*\[(\d+):0\]\s*%s\s*=\s*\{(.*?)\};" % kind, text, re.S)
         if not match:
-            fail(f"no {kind} of the trace found in {shown(BENCH_TOP)}")
+            fail(f"no {kind} of the trace found in {shown(bench)}")
         ports = []
         for name in (part.strip() for part in match[2].split(",")):
             declared = re.search(r"^\s*logic\s*(?:\[(\d+):0\])?\s+%s\b" % re.escape(name), text, re.M)
             if not declared:
-                fail(f"no declaration of {name} in {shown(BENCH_TOP)}")
+                fail(f"no declaration of {name} in {shown(bench)}")
             ports.append((name, int(declared[1]) + 1 if declared[1] else 1))
         if sum(width for _, width in ports) != int(match[1]) + 1:
             fail(f"the {kind} of the trace are not {int(match[1]) + 1} bits wide")
@@ -116,10 +117,10 @@ def shown_value(bits):
     return f"{len(bits)}'b{bits}"
 
 
-def parse_trace(lines, masked=()):
+def parse_trace(lines, masked=(), bench=BENCH_TOP):
     # Each line holds the ports from its cycle on. Lines that differ only
     # in masked ports are merged into the line before them.
-    outputs, inputs = trace_ports()
+    outputs, inputs = trace_ports(bench)
     states = []
     for line in lines:
         words = line.split()
@@ -241,18 +242,22 @@ def design_sources(arguments):
     return [str(netlist.resolve())]
 
 
-def run_trace(sources, plusargs, build, label):
+def run_trace(sources, plusargs, build, label, bench=None, probes=()):
     build.mkdir(parents=True, exist_ok=True)
     if not SIMULATOR.is_file():
         fail(f"missing simulator command {shown(SIMULATOR)}")
-    files = [*sources, *kit_models(build, sources), *bench_files()]
+    bench = bench or bench_files()
+    for path in bench:
+        if not (Path(path) if Path(path).is_absolute() else ROOT / path).is_file():
+            fail(f"missing bench file {path}")
+    files = [*sources, *kit_models(build, sources), *bench, *(str(path) for path, _ in probes)]
     listing = build / f"{label}_files.f"
     listing.write_text("\n".join(files) + "\n")
 
     log = build / f"{label}.log"
     try:
-        result = subprocess.run([str(SIMULATOR), str(listing), *plusargs], cwd=ROOT,
-                                capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
+        result = subprocess.run([str(SIMULATOR), str(listing), *(module for _, module in probes), *plusargs],
+                                cwd=ROOT, capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
     except subprocess.TimeoutExpired:
         fail(f"{label} run did not finish in {RUN_TIMEOUT_S} s")
     log.write_text(result.stdout + result.stderr)
@@ -265,6 +270,19 @@ def run_trace(sources, plusargs, build, label):
         fail(f"the {label} run printed no trace, see {shown(log)}")
     passed = verdict[-1] == "BENCH PASS" and result.returncode == 0
     return lines, passed, verdict[-1]
+
+
+def read_log(path):
+    # A run's log kept from an earlier run, or changed on purpose
+    if not path.is_file():
+        fail(f"missing run log {shown(path)}")
+    text = path.read_text()
+    printed = text.splitlines()
+    verdict = [line for line in printed if line.startswith("BENCH ")]
+    lines = [line for line in printed if line.startswith("TRACE ")]
+    if not verdict or not lines:
+        fail(f"run log {shown(path)} holds no verdict or no trace")
+    return lines, verdict[-1], text
 
 
 def read_reference(path):
@@ -325,17 +343,25 @@ def compare(arguments):
 # ring frame, each in its order of the run.
 
 STATUS_INDEX = 0x02
+COMMIT_INDEX = 0x03
+DATA_BASE_INDEX = 0x04
 LINES_OK_INDEX = 0x08
 LINES_ERR_INDEX = 0x09
 ALARM_STICKY = 1 << 8
 NODE_ID = 0x21
 FRAME_BYTES = 6
+BLOCK_MASK = (1 << 27) - 1
 
-EFFECT_ABORT = "line in flight at the abort errors (interface reference 6.3, 7)"
-EFFECT_JOB = "abort drops the prefetch and the job in progress (interface reference 7)"
-EFFECT_REFETCH = "discarded prefetch fetched again for its request (interface reference 6.1, 7)"
-EFFECT_STICKY = "ALARM_STICKY set by the alarm (interface reference 5.2, 7)"
-EFFECT_COUNTERS = "counters hold the aborted lines as error beats (interface reference 5.2)"
+INTERFACE = "Bann-XDE interface reference"
+SPECIFICATION = "Bann-XDE design specification"
+EFFECT_ABORT = f"line in flight at the abort errors ({INTERFACE}, sections 6.3 and 7)"
+EFFECT_ABANDON = f"failed line read no more ({INTERFACE}, section 6.3; {SPECIFICATION}, section 2.4)"
+EFFECT_PREFETCH = f"abort discards the prefetch before its command ({INTERFACE}, sections 6.1 and 7)"
+EFFECT_REFETCH = f"discarded prefetch read again for its request ({INTERFACE}, sections 6.1 and 7)"
+EFFECT_TAKEOVER = f"discarded prefetch read for its own request ({INTERFACE}, sections 6.1 and 7)"
+EFFECT_WAITING = f"command waiting at the abort taken unchanged ({SPECIFICATION}, section 2.3)"
+EFFECT_STICKY = f"ALARM_STICKY set by the alarm ({INTERFACE}, sections 5.2 and 7)"
+EFFECT_COUNTERS = f"counters hold the aborted lines as error beats ({INTERFACE}, section 5.2)"
 
 
 def per_cycle(states):
@@ -382,8 +408,9 @@ def ring_frames(cycles, valid, data):
 
 def transactions(states):
     cycles = per_cycle(states)
-    run = {"requests": [], "beats": [], "commands": [], "alarms": []}
+    run = {"requests": [], "beats": [], "commands": [], "withdrawn": [], "alarms": []}
     presented = None
+    raised = None
     for cycle, state in cycles:
         for name in ("refill_req_valid", "refill_req_ready", "refill_rsp_valid", "refill_rsp_ready",
                      "flash_cmd_valid", "flash_cmd_ready", "alarm"):
@@ -397,8 +424,18 @@ def transactions(states):
                 run["beats"].append({"cycle": cycle, "presented": presented, "data": state["refill_rsp_data"],
                                      "last": state["refill_rsp_last"], "error": state["refill_rsp_error"]})
                 presented = None
-        if state["flash_cmd_valid"] and state["flash_cmd_ready"]:
-            run["commands"].append((cycle, state["flash_cmd_addr"]))
+        if state["flash_cmd_valid"]:
+            if raised is None:
+                raised = (cycle, state["flash_cmd_addr"])
+            elif state["flash_cmd_addr"] != raised[1]:
+                run["withdrawn"].append(raised)
+                raised = (cycle, state["flash_cmd_addr"])
+            if state["flash_cmd_ready"]:
+                run["commands"].append({"cycle": cycle, "raised": raised[0], "address": raised[1]})
+                raised = None
+        elif raised is not None:
+            run["withdrawn"].append(raised)
+            raised = None
         if state["alarm"]:
             run["alarms"].append(cycle)
 
@@ -412,7 +449,48 @@ def transactions(states):
     run["frames_out"] = ring_frames(cycles, "ring_out_valid", "ring_out_data")
     run["frames_in"] = ring_frames(cycles, "ring_in_valid", "ring_in_data")
     run["end"] = cycles[-1][0]
+    run["data_bases"] = committed_bases(run["frames_in"])
     return run
+
+
+def committed_bases(frames):
+    # DATA_BASE is a shadow register that a COMMIT write makes active. The
+    # reset value is zero.
+    shadow = 0
+    active = [(0, 0)]
+    for cycle, values in frames:
+        if values[0] != (0xC0 | NODE_ID):
+            continue
+        if values[1] == DATA_BASE_INDEX:
+            shadow = frame_word(values) & BLOCK_MASK
+        elif values[1] == COMMIT_INDEX and frame_word(values) & 1:
+            active.append((cycle, shadow))
+    return active
+
+
+def data_block(run, line, cycle):
+    base = [value for start, value in run["data_bases"] if start <= cycle][-1]
+    return (base + line) & BLOCK_MASK
+
+
+def aligned(want, got):
+    # Longest common subsequence, the earliest match first
+    table = [[0] * (len(got) + 1) for _ in range(len(want) + 1)]
+    for i in range(len(want) - 1, -1, -1):
+        for j in range(len(got) - 1, -1, -1):
+            table[i][j] = table[i + 1][j + 1] + 1 if want[i] == got[j] else max(table[i + 1][j], table[i][j + 1])
+    pairs = []
+    i = j = 0
+    while i < len(want) and j < len(got):
+        if want[i] == got[j]:
+            pairs.append((i, j))
+            i += 1
+            j += 1
+        elif table[i + 1][j] >= table[i][j + 1]:
+            i += 1
+        else:
+            j += 1
+    return pairs
 
 
 def shape(response):
@@ -450,6 +528,8 @@ def classify_alarm(base, eco, eco_log):
         return rows, unexplained, aborts, set()
     if len(base["responses"]) != len(base["requests"]) or len(eco["responses"]) != len(eco["requests"]):
         fail("a run ended with requests that have no response")
+    if [value for _, value in base["data_bases"]] != [value for _, value in eco["data_bases"]]:
+        fail("the two runs commit different data bases")
 
     # Responses
     aborted = set()
@@ -478,48 +558,130 @@ def classify_alarm(base, eco, eco_log):
             aborted.add(index)
         row(got[-1]["presented"], want[-1]["presented"], "refill_rsp", described(want), described(got), effect)
 
-    # Flash commands, grouped by the request accepted before them
-    def grouped(run):
-        starts = [cycle for cycle, _ in run["requests"]]
-        groups = [[] for _ in starts]
-        early = []
-        for cycle, address in run["commands"]:
-            position = sum(1 for start in starts if start <= cycle) - 1
-            (early if position < 0 else groups[position]).append((cycle, address))
-        return early, groups
+    # Flash commands
+    # Both command sequences are aligned on their addresses. A command in
+    # both runs must be raised after the same request, and taken after the
+    # same request, unless an abort of the ECO run accounts for the move.
+    # A command in one run alone must be one that an abort drops or adds.
+    base_accepted = [cycle for cycle, _ in base["requests"]]
+    lines = [address for _, address in eco["requests"]]
 
-    base_early, base_groups = grouped(base)
-    eco_early, eco_groups = grouped(eco)
-    if [address for _, address in base_early] != [address for _, address in eco_early]:
-        row(eco_early[0][0] if eco_early else 0, base_early[0][0] if base_early else 0, "flash_cmd_addr",
-            "commands before the first request", "other commands", "UNEXPLAINED: commands before any request differ")
-    bounds = accepted + [eco["end"] + 1]
-    for index, (want, got) in enumerate(zip(base_groups, eco_groups)):
-        if [address for _, address in want] == [address for _, address in got]:
+    def position(accepted_cycles, cycle):
+        return bisect.bisect_right(accepted_cycles, cycle) - 1
+
+    def aborts_in(first, last):
+        return [cycle for cycle in aborts if first <= cycle <= last]
+
+    def block(run, index, offset=0):
+        return data_block(run, lines[index] + offset, run["requests"][index][0])
+
+    def shown_abort(cycle):
+        return f"alarm {cycle - 1}, abort {cycle}"
+
+    for raised, address in eco["withdrawn"]:
+        row(raised, None, "flash_cmd_addr", "", f"{address:x} withdrawn",
+            "UNEXPLAINED: a raised command fell without its transfer")
+    for raised, address in base["withdrawn"]:
+        row(None, raised, "flash_cmd_addr", f"{address:x} withdrawn", "",
+            "UNEXPLAINED: a raised command of the base run fell without its transfer")
+
+    # An abort abandons the job of a failed line, so no command of that line
+    # or of its prefetch may be raised after the abort, unless a later
+    # request names the line again.
+    def failed_before(command):
+        youngest = position(accepted, command["raised"])
+        for request in (youngest, youngest - 1):
+            if request < 0 or request not in aborted:
+                continue
+            hits = aborts_in(accepted[request], command["raised"] - 1)
+            for offset in (0, 1):
+                if not hits or command["address"] != block(eco, request, offset):
+                    continue
+                again = [later for later in range(request + 1, youngest + 1)
+                         if lines[later] == lines[request] + offset
+                         and not (later in aborted and aborts_in(accepted[later], command["raised"] - 1))]
+                if not again:
+                    return (f"UNEXPLAINED: command raised in cycle {command['raised']}, after the abort of cycle "
+                            f"{hits[0]} that failed request {request} (line {lines[request]:x})")
+        return None
+
+    after_abort = {j: failed_before(command) for j, command in enumerate(eco["commands"])}
+
+    pairs = aligned([command["address"] for command in base["commands"]],
+                    [command["address"] for command in eco["commands"]])
+    matched_base = {i for i, _ in pairs}
+    matched_eco = {j for _, j in pairs}
+    for i, j in pairs:
+        want, got = base["commands"][i], eco["commands"][j]
+        address = f"{got['address']:x}"
+        raised_want, raised_got = position(base_accepted, want["raised"]), position(accepted, got["raised"])
+        taken_want, taken_got = position(base_accepted, want["cycle"]), position(accepted, got["cycle"])
+        if after_abort[j]:
+            effect = after_abort[j]
+        elif raised_want == raised_got and taken_want == taken_got:
             continue
-        here = [cycle for cycle in aborts if bounds[index] <= cycle < bounds[index + 1]]
-        before = [cycle for cycle in aborts if index and bounds[index - 1] <= cycle < bounds[index]]
-        wanted = [address for _, address in want]
-        found = [address for _, address in got]
-        missing = [(cycle, address) for cycle, address in want if address not in found]
-        extra = [(cycle, address) for cycle, address in got if address not in wanted]
-        if not missing and not extra:
-            missing, extra = want, got
-        refetched = {address for _, address in base_groups[index - 1]} if index else set()
-        for cycle, address in missing:
-            if here:
-                effect = f"{EFFECT_JOB}: abort {here[0]}"
+        elif raised_want == raised_got:
+            waiting = aborts_in(got["raised"], got["cycle"] - 1)
+            if waiting:
+                effect = f"{EFFECT_WAITING}: {shown_abort(waiting[0])}, taken after request {taken_got}"
             else:
-                effect = "UNEXPLAINED: command missing with no abort since the request"
-            row(bounds[index], cycle, "flash_cmd_addr", f"{address:x}", "none", effect)
-        for cycle, address in extra:
-            if here:
-                effect = f"{EFFECT_JOB}: abort {here[0]}, job started again"
-            elif before and address in refetched:
-                effect = f"{EFFECT_REFETCH}: abort {before[-1]}"
+                effect = "UNEXPLAINED: command taken after another request with no abort while it waited"
+        else:
+            dropped = []
+            if 0 <= raised_want < raised_got and got["address"] == block(eco, raised_got) \
+                    and lines[raised_want] + 1 == lines[raised_got]:
+                dropped = aborts_in(accepted[raised_want], accepted[raised_got] - 1)
+            if dropped:
+                effect = (f"{EFFECT_TAKEOVER}: {shown_abort(dropped[0])}, prefetch after request {raised_want} "
+                          f"read as the data command of request {raised_got}")
             else:
-                effect = "UNEXPLAINED: command added with no abort before it"
-            row(cycle, None, "flash_cmd_addr", "none", f"{address:x}", effect)
+                effect = (f"UNEXPLAINED: command raised after request {raised_got}, "
+                          f"after request {raised_want} in the base run")
+        row(got["raised"], want["raised"], "flash_cmd_addr", address, address, effect)
+
+    base_ends = [response[-1]["cycle"] for response in base["responses"]]
+    for i, want in enumerate(base["commands"]):
+        if i in matched_base:
+            continue
+        cycle = want["raised"]
+        youngest = position(base_accepted, cycle)
+        effect = "UNEXPLAINED: command of the base run missing with no abort to drop it"
+        for request in sorted(aborted):
+            own = base_accepted[request] <= cycle <= base_ends[request]
+            ahead = request >= 1 and lines[request] == lines[request - 1] + 1 \
+                and base_accepted[request - 1] <= cycle < base_accepted[request]
+            if want["address"] == block(eco, request) and (own or ahead):
+                hits = aborts_in(accepted[request], eco["responses"][request][-1]["cycle"])
+                effect = f"{EFFECT_ABANDON}: {shown_abort(hits[0])}, request {request} (line {lines[request]:x})"
+                break
+        else:
+            if youngest >= 0 and want["address"] == block(eco, youngest, 1):
+                last = accepted[youngest + 1] - 1 if youngest + 1 < len(lines) else eco["end"]
+                hits = aborts_in(accepted[youngest], last)
+                if hits:
+                    effect = (f"{EFFECT_PREFETCH}: {shown_abort(hits[0])}, prefetch of line "
+                              f"{lines[youngest] + 1:x} after request {youngest}")
+        row(None, cycle, "flash_cmd_addr", f"{want['address']:x}", "none", effect)
+
+    for j, got in enumerate(eco["commands"]):
+        if j in matched_eco:
+            continue
+        index = position(accepted, got["raised"])
+        effect = after_abort[j] or "UNEXPLAINED: command added with no abort to account for it"
+        if not after_abort[j] and 0 <= index < len(lines) and got["address"] == block(eco, index):
+            # The earlier command must be the prefetch of this line, raised
+            # after a request for the line before it.
+            earlier = [command["raised"] for command in eco["commands"][:j]
+                       if command["address"] == got["address"]]
+            prefetch = earlier and position(accepted, earlier[-1]) >= 0 \
+                and lines[position(accepted, earlier[-1])] + 1 == lines[index]
+            hits = aborts_in(earlier[-1], accepted[index]) if prefetch else []
+            own = [cycle for cycle, line in eco["requests"][:index] if line == lines[index]
+                   and cycle >= earlier[-1]] if prefetch else []
+            if hits and not own:
+                effect = (f"{EFFECT_REFETCH}: {shown_abort(hits[-1])}, line {lines[index]:x} read again "
+                          f"for request {index}")
+        row(got["raised"], None, "flash_cmd_addr", "none", f"{got['address']:x}", effect)
 
     # Ring frames
     if len(base["frames_out"]) != len(eco["frames_out"]):
@@ -574,16 +736,22 @@ def alarm(arguments):
                                                       build, "base_alarm")
     if not base_passed:
         fail(f"the base alarm run failed ({base_verdict}), so it is no reference")
-    arguments.source = "eco"
-    eco_lines, _, eco_verdict = run_trace(design_sources(arguments), ALARM_ARGS, build, "eco_alarm")
+    if arguments.eco_log:
+        eco_lines, eco_verdict, eco_log = read_log(Path(arguments.eco_log))
+    else:
+        arguments.source = "eco"
+        eco_lines, _, eco_verdict = run_trace(design_sources(arguments), ALARM_ARGS, build, "eco_alarm")
+        eco_log = (build / "eco_alarm.log").read_text()
     base = transactions(parse_trace(base_lines))
     eco = transactions(parse_trace(eco_lines))
-    eco_log = (build / "eco_alarm.log").read_text()
     rows, unexplained, aborts, aborted = classify_alarm(base, eco, eco_log)
+
+    def cell(cycle):
+        return "-" if cycle is None else cycle
 
     table = build / "alarm_differences.txt"
     heading = f"{'cycle':>7}  {'base':>7}  {'port':<16} {'base value':<28} {'ECO value':<28} effect"
-    body = [f"{cycle:>7}  {base_cycle if base_cycle is not None else '-':>7}  {port:<16} {want:<28} {got:<28} {effect}"
+    body = [f"{cell(cycle):>7}  {cell(base_cycle):>7}  {port:<16} {want:<28} {got:<28} {effect}"
             for cycle, base_cycle, port, want, got, effect in rows]
     table.write_text("\n".join([heading] + body) + "\n")
 
@@ -599,13 +767,273 @@ def alarm(arguments):
     for (port, effect), count in sorted(counts.items()):
         print(f"  {count:>5}  {port:<16} {effect}")
     for cycle, base_cycle, port, want, got, effect in unexplained[:20]:
-        print(f"  cycle {cycle}: {port} {want} against {got}: {effect}")
+        print(f"  cycle {cell(cycle)} (base {cell(base_cycle)}): {port} {want or '-'} against {got or '-'}: {effect}")
     if unexplained:
         print(f"port_trace: alarm: FAIL, {len(unexplained)} of {len(rows)} differences unexplained, "
               f"see {shown(table)}")
         sys.exit(1)
     print(f"port_trace: alarm: PASS, {len(rows)} differences, each a specified alarm effect, "
           f"see {shown(table)}")
+
+
+# --------------------------------------------------------------------------
+# Alarm run of the ECO revision, RTL against netlist
+# --------------------------------------------------------------------------
+
+# A netlist flop changes FLOP_DELAY_NS after its clock edge, and an RTL
+# flop in the edge's own time step. Where an edge of the other clock, or
+# the bench's trace sample, falls within that delay after an edge, the two
+# runs take different values there and both are right. The runs therefore
+# use the interface's ring clock, whose edges keep clear of the core edges
+# and samples, and a probe run beside the bench lists every edge that comes
+# too close. A run with such an edge cannot be compared cycle by cycle.
+
+NOMINAL_RING_NS = 20.0
+PROBE_MODULE = "trace_edge_probe"
+ECO_BENCH = ("xde_tb_pkg.sv", "xde_flash_model.sv", "xde_ring_master.sv", "xde_tb.sv")
+
+
+def bench_timing(bench):
+    # The probe samples where the bench does, in the bench's own time unit
+    text = bench.read_text()
+    found = [float(match[1]) for match in
+             re.finditer(r"always @\(posedge core_clk\) begin\s*#\(([0-9.]+) \* core_period\);(.*?)\n  end\n",
+                         text, re.S) if "check_cycle();" in match[2]]
+    if len(found) != 1:
+        fail(f"no single check phase that samples the trace found in {shown(bench)}")
+    timescale = re.search(r"^`timescale\s+\S+\s*/\s*\S+", text, re.M)
+    if not timescale:
+        fail(f"no timescale found in {shown(bench)}")
+    return found[0], timescale[0]
+
+
+def write_probe(path, fraction, timescale):
+    path.write_text(f"""// generated by scripts/port_trace.py; do not edit
+
+{timescale}
+
+module {PROBE_MODULE};
+
+  realtime core_edge = -1.0e9;
+  realtime ring_edge = -1.0e9;
+
+  initial
+    $display("EDGE_PROBE running, window {FLOP_DELAY_NS} ns");
+
+  always @(posedge xde_tb.core_clk) begin
+    core_edge = $realtime;
+    if (core_edge - ring_edge < {FLOP_DELAY_NS})
+      $display("EDGE_RACE %0d ring edge %0.3f ns before the core edge", xde_tb.cycle, core_edge - ring_edge);
+  end
+
+  always @(posedge xde_tb.ring_clk) begin
+    ring_edge = $realtime;
+    if (ring_edge - core_edge < {FLOP_DELAY_NS})
+      $display("EDGE_RACE %0d core edge %0.3f ns before the ring edge", xde_tb.cycle, ring_edge - core_edge);
+  end
+
+  always @(posedge xde_tb.core_clk) begin
+    #({fraction} * xde_tb.core_period);
+    if ($realtime - ring_edge < {FLOP_DELAY_NS})
+      $display("EDGE_RACE %0d ring edge %0.3f ns before the trace sample", xde_tb.cycle, $realtime - ring_edge);
+  end
+
+endmodule
+""")
+
+
+def edge_races(text, label):
+    printed = text.splitlines()
+    if not any(line.startswith("EDGE_PROBE running") for line in printed):
+        fail(f"the edge probe did not run in the {label} run")
+    return [line for line in printed if line.startswith("EDGE_RACE ")]
+
+
+def held(states):
+    # Ports in force in each cycle, as a lookup by cycle
+    cycles = [cycle for cycle, _ in states]
+
+    def at(cycle):
+        index = bisect.bisect_right(cycles, cycle) - 1
+        return states[index][1] if index >= 0 else None
+    return at
+
+
+def cycle_differences(expected, found):
+    want, got = held(expected), held(found)
+    first = min(expected[0][0], found[0][0])
+    last = max(expected[-1][0], found[-1][0])
+    differences = []
+    for cycle in range(first, last + 1):
+        reference, state = want(cycle), got(cycle)
+        if reference is None or state is None:
+            differences.append((cycle, ["trace start"], reference, state))
+            continue
+        ports = [name for name in reference if reference[name] != state[name]]
+        if ports:
+            differences.append((cycle, ports, reference, state))
+    return differences, last - first + 1
+
+
+def alarm_netlist(arguments):
+    build = Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+    source = Path(arguments.eco_src)
+    listing = source / "files.f"
+    if not listing.is_file():
+        fail(f"missing {shown(listing)}; run the eco-rtl target with that ECO_BUILD first")
+    if arguments.bench == "eco":
+        bench = [str(source / "tb" / name) for name in ECO_BENCH]
+    else:
+        bench = bench_files()
+    top = Path(bench[-1]) if Path(bench[-1]).is_absolute() else ROOT / bench[-1]
+    netlist = arguments.netlist_log or arguments.netlist or ""
+    if not Path(netlist).is_file():
+        fail(f"missing netlist or netlist log '{netlist}'")
+    probe = build / f"{PROBE_MODULE}.sv"
+    write_probe(probe, *bench_timing(top))
+    probes = [(probe, PROBE_MODULE)]
+    clock = "the bench's ring clock" if arguments.ring_ns == "bench" else f"ring clock {arguments.ring_ns} ns"
+    plusargs = ALARM_ARGS + ([] if arguments.ring_ns == "bench" else [f"+ring_ns={arguments.ring_ns}"])
+    label = f"{arguments.bench}_bench"
+
+    rtl_lines, _, rtl_verdict = run_trace(read_list(listing), plusargs, build, f"rtl_{label}", bench, probes)
+    rtl_log = (build / f"rtl_{label}.log").read_text()
+    if arguments.netlist_log:
+        net_lines, net_verdict, net_log = read_log(Path(netlist))
+    else:
+        net_lines, _, net_verdict = run_trace([str(Path(netlist).resolve())], plusargs, build,
+                                              f"netlist_{label}", bench, probes)
+        net_log = (build / f"netlist_{label}.log").read_text()
+
+    expected = parse_trace(rtl_lines, NETLIST_MASKED, top)
+    found = parse_trace(net_lines, NETLIST_MASKED, top)
+    for states, what in ((expected, "RTL"), (found, "netlist")):
+        if any(state["scan_mode"] != "0" for _, state in states):
+            fail(f"the {what} alarm run raises scan_mode, where scan_out is defined, so it cannot be masked")
+    races = edge_races(rtl_log, "RTL") + edge_races(net_log, "netlist")
+    differences, cycles = cycle_differences(expected, found)
+
+    name = f"alarm run, {arguments.bench} bench, {clock}, ECO RTL against {shown(netlist)}"
+    print(f"port_trace: {name}: RTL {rtl_verdict}, netlist {net_verdict}")
+    print(f"port_trace: {name}: {cycles} cycles, scan_out masked, {len(races)} edges within "
+          f"{FLOP_DELAY_NS} ns of another")
+    for line in races[:4]:
+        print(f"  {line}")
+    for cycle, ports, want, got in differences[:10]:
+        values = "; ".join(f"{port} {shown_value(want[port])} against {shown_value(got[port])}"
+                           for port in ports[:4] if want and got)
+        print(f"  cycle {cycle}: {values or ports[0]}")
+    count = len(differences)
+    if differences:
+        print(f"port_trace: {name}: FAIL, {count} differing cycle{'s' if count > 1 else ''}, first at cycle "
+              f"{differences[0][0]} (RTL against netlist)")
+    if races:
+        print(f"port_trace: {name}: FAIL, undecided, because the probe saw edges within the flop delay")
+    if rtl_verdict != net_verdict:
+        print(f"port_trace: {name}: FAIL, the bench verdicts differ")
+    if arguments.bench == "eco" and rtl_verdict != "BENCH PASS":
+        print(f"port_trace: {name}: FAIL, the ECO bench fails on the ECO RTL ({rtl_verdict})")
+    if differences or races or rtl_verdict != net_verdict or (arguments.bench == "eco" and rtl_verdict != "BENCH PASS"):
+        sys.exit(1)
+    print(f"port_trace: {name}: PASS, equal in every cycle")
+
+
+# --------------------------------------------------------------------------
+# Bad inputs for the comparisons
+# --------------------------------------------------------------------------
+
+def set_fields(text, ports, values):
+    # Rewrites named fields of one hex word of a trace line, leaving every
+    # other bit, unknown ones included, as printed.
+    total = sum(width for _, width in ports)
+    bits = "".join(digit * 4 if digit in "xz" else format(int(digit, 16), "04b") for digit in text.lower())
+    pad = len(bits) - total
+    position = pad
+    for name, width in ports:
+        if name in values:
+            bits = bits[:position] + format(values[name], f"0{width}b") + bits[position + width:]
+        position += width
+    digits = []
+    for start in range(0, len(bits), 4):
+        nibble = bits[start:start + 4]
+        if set(nibble) <= {"0", "1"}:
+            digits.append(format(int(nibble, 2), "x"))
+        elif len(set(nibble)) == 1:
+            digits.append(nibble[0].upper())
+        else:
+            fail("a changed field shares a hex digit with unknown bits")
+    return "".join(digits)
+
+
+def changed_lines(lines, cycle, outputs, inputs, output_values, input_values):
+    # The line in force at the cycle is changed for that cycle alone, and
+    # the next cycle gets the values as printed.
+    entries = [line.split() for line in lines]
+    index = max(number for number, words in enumerate(entries) if int(words[1]) <= cycle)
+    words = entries[index]
+    changed = ["TRACE", str(cycle), set_fields(words[2], outputs, output_values),
+               set_fields(words[3], inputs, input_values)]
+    result = [" ".join(words) for words in entries[:index + 1] if int(words[1]) != cycle]
+    result.append(" ".join(changed))
+    after = entries[index + 1:]
+    if not after or int(after[0][1]) != cycle + 1:
+        result.append(" ".join(["TRACE", str(cycle + 1), words[2], words[3]]))
+    result += [" ".join(words) for words in after]
+    return result
+
+
+def bad_trace(arguments):
+    source = Path(arguments.log)
+    lines, verdict, text = read_log(source)
+    bench = Path(arguments.bench_top)
+    outputs, inputs = trace_ports(bench)
+    states = parse_trace(lines, (), bench)
+    run = transactions(states)
+
+    if arguments.kind == "cycle":
+        # One beat of a verified line after the first alarm, with bit 0 of
+        # its data inverted
+        first_alarm = run["alarms"][0] if run["alarms"] else fail("the run holds no alarm")
+        beat = next((beat for beat in run["beats"] if beat["cycle"] > first_alarm and not beat["error"]), None)
+        if beat is None:
+            fail("no verified beat after the first alarm")
+        cycle = beat["cycle"]
+        output_values = {"refill_rsp_data": beat["data"] ^ 1}
+        input_values = {}
+        note = f"refill_rsp_data bit 0 inverted in cycle {cycle}, {beat['data']:x} to {beat['data'] ^ 1:x}"
+    else:
+        # A second data command for the first line that an abort fails,
+        # raised and taken in one cycle after the abort and before the
+        # next request, where no command is presented around it.
+        aborts = sorted({cycle + 1 for cycle in run["alarms"]})
+        busy = {cycle for command in run["commands"] for cycle in range(command["raised"] - 1, command["cycle"] + 2)}
+        accepted = [cycle for cycle, _ in run["requests"]] + [run["end"]]
+        choice = None
+        for index, response in enumerate(run["responses"]):
+            hits = [cycle for cycle in aborts if accepted[index] <= cycle <= response[-1]["cycle"]]
+            if not hits or not response[-1]["error"]:
+                continue
+            free = [cycle for cycle in range(hits[0] + 1, accepted[index + 1]) if cycle not in busy]
+            if free:
+                choice = (index, hits[0], free[0])
+                break
+        if choice is None:
+            fail("no failed line with a free cycle after its abort")
+        index, abort, cycle = choice
+        address = data_block(run, run["requests"][index][1], cycle)
+        output_values = {"flash_cmd_valid": 1, "flash_cmd_addr": address}
+        input_values = {"flash_cmd_ready": 1}
+        note = (f"flash command {address:x} raised and taken in cycle {cycle}, after the abort of cycle {abort} "
+                f"and before request {index + 1}")
+
+    output = Path(arguments.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    changed = changed_lines(lines, cycle, outputs, inputs, output_values, input_values)
+    kept = [line for line in text.splitlines() if not line.startswith("TRACE ")]
+    output.write_text("\n".join([f"// {source.name} with {note}; generated by scripts/port_trace.py bad-trace"]
+                                + changed + kept) + "\n")
+    print(f"port_trace: bad trace {shown(output)}: {note}")
 
 
 # --------------------------------------------------------------------------
@@ -632,15 +1060,38 @@ def main():
     differ = commands.add_parser("alarm", help="compare the alarm runs of the base and the ECO revision")
     differ.add_argument("--eco-src", default=str(ROOT / "build" / "trace_eco" / "src"),
                         help="patched sources written by eco-rtl")
+    differ.add_argument("--eco-log", help="log of an ECO alarm run to judge in place of a new run")
     differ.add_argument("--build", default=str(BUILD))
+
+    checker = commands.add_parser("alarm-netlist",
+                                  help="compare the alarm runs of the ECO RTL and an ECO netlist cycle by cycle")
+    checker.add_argument("--eco-src", default=str(ROOT / "build" / "trace_eco" / "src"),
+                         help="patched sources written by eco-rtl")
+    checker.add_argument("--netlist", help="gate-level netlist of the ECO revision")
+    checker.add_argument("--netlist-log", help="log of a netlist alarm run to judge in place of a new run")
+    checker.add_argument("--bench", choices=("eco", "base"), default="eco",
+                         help="bench of the ECO revision, or the base bench of design.json")
+    checker.add_argument("--ring-ns", default=str(NOMINAL_RING_NS),
+                         help="ring clock period, or 'bench' for the one the bench sets")
+    checker.add_argument("--build", default=str(BUILD))
+
+    breaker = commands.add_parser("bad-trace", help="write a run log with one changed cycle or one extra command")
+    breaker.add_argument("--kind", choices=("cycle", "command"), required=True)
+    breaker.add_argument("--log", required=True, help="log of the run to change")
+    breaker.add_argument("--bench-top", default=str(BENCH_TOP), help="bench top file that gives the trace ports")
+    breaker.add_argument("--output", required=True)
 
     arguments = parser.parse_args()
     if arguments.command == "record":
         record(arguments)
     elif arguments.command == "compare":
         compare(arguments)
-    else:
+    elif arguments.command == "alarm":
         alarm(arguments)
+    elif arguments.command == "alarm-netlist":
+        alarm_netlist(arguments)
+    else:
+        bad_trace(arguments)
 
 
 if __name__ == "__main__":

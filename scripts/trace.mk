@@ -7,9 +7,11 @@ TRACE_ECO_BUILD ?= build/trace_eco
 
 # NETLIST names the synthesized netlist in the Makefile, so only a value
 # given on the command line replaces the routed view here.
-TRACE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/xde/views/xde.v)
+TRACE_NETLIST     = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/xde/views/xde.v)
+TRACE_ECO_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/eco/views/xde.v)
 
-.PHONY: trace-rtl trace-eco-rtl trace-netlist trace-alarm
+.PHONY: trace-rtl trace-eco-rtl trace-netlist trace-alarm trace-alarm-bad trace-alarm-netlist \
+        trace-alarm-netlist-bad
 
 # --------------------------------------------------------------------------
 # Workload against the reference trace
@@ -34,3 +36,47 @@ trace-netlist:
 trace-alarm:
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD)
 	python3 scripts/port_trace.py alarm --eco-src $(TRACE_ECO_BUILD)/src --build $(TRACE_BUILD)/alarm
+
+# The ECO trace of trace-alarm with one flash command added after an abort,
+# which the comparison must reject
+trace-alarm-bad: trace-alarm
+	python3 scripts/port_trace.py bad-trace --kind command --log $(TRACE_BUILD)/alarm/eco_alarm.log \
+	    --output $(TRACE_BUILD)/alarm_bad/eco_alarm.log
+	@python3 scripts/port_trace.py alarm --eco-src $(TRACE_ECO_BUILD)/src \
+	    --eco-log $(TRACE_BUILD)/alarm_bad/eco_alarm.log --build $(TRACE_BUILD)/alarm_bad \
+	    > $(TRACE_BUILD)/alarm_bad/result.txt 2>&1; status=$$?; \
+	cat $(TRACE_BUILD)/alarm_bad/result.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^port_trace: alarm: FAIL, 1 of " $(TRACE_BUILD)/alarm_bad/result.txt \
+	        || ! grep -q "flash_cmd_addr .*UNEXPLAINED" $(TRACE_BUILD)/alarm_bad/result.txt; then \
+	    echo "trace-alarm-bad: the added flash command was not the one difference rejected"; exit 1; \
+	fi
+	@echo "trace-alarm-bad: added flash command caught"
+
+# --------------------------------------------------------------------------
+# Alarm run of the ECO revision, RTL against netlist
+# --------------------------------------------------------------------------
+
+# Both benches run at the 20 ns ring clock, the ECO revision's own and the
+# base bench, and each comparison runs even after the other fails.
+trace-alarm-netlist:
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD)
+	@status=0; \
+	for bench in eco base; do \
+	    python3 scripts/port_trace.py alarm-netlist --bench $$bench --eco-src $(TRACE_ECO_BUILD)/src \
+	        --netlist $(TRACE_ECO_NETLIST) --build $(TRACE_BUILD)/alarm_netlist || status=1; \
+	done; \
+	exit $$status
+
+# The netlist trace of the ECO bench with one changed cycle, which the
+# comparison must reject
+trace-alarm-netlist-bad: trace-alarm-netlist
+	python3 scripts/port_trace.py bad-trace --kind cycle --log $(TRACE_BUILD)/alarm_netlist/netlist_eco_bench.log \
+	    --bench-top $(TRACE_ECO_BUILD)/src/tb/xde_tb.sv --output $(TRACE_BUILD)/alarm_netlist_bad/netlist_eco_bench.log
+	@python3 scripts/port_trace.py alarm-netlist --bench eco --eco-src $(TRACE_ECO_BUILD)/src \
+	    --netlist-log $(TRACE_BUILD)/alarm_netlist_bad/netlist_eco_bench.log --build $(TRACE_BUILD)/alarm_netlist_bad \
+	    > $(TRACE_BUILD)/alarm_netlist_bad/result.txt 2>&1; status=$$?; \
+	cat $(TRACE_BUILD)/alarm_netlist_bad/result.txt; \
+	if [ $$status -ne 1 ] || ! grep -q ": FAIL, 1 differing cycle, " $(TRACE_BUILD)/alarm_netlist_bad/result.txt; then \
+	    echo "trace-alarm-netlist-bad: the changed cycle was not the one difference found"; exit 1; \
+	fi
+	@echo "trace-alarm-netlist-bad: changed cycle caught"

@@ -27,26 +27,38 @@ own-checks:
 	done; \
 	exit $$status
 
-check-scan:
-	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --scratch $(CHECK_DIR)/scan_shift
+# The capture case compares with the unscanned netlist of synthesis.
+CHECK_REFERENCE ?= $(dir $(CHECK_NETLIST))../synth/xde.v
 
-# Passes only when the secret case reports a leak on each cut copy of the
-# netlist. Any other failure, a crash included, fails the target.
-SCAN_CUTS    := clear shift
+check-scan:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	    --reference $(CHECK_REFERENCE) --scratch $(CHECK_DIR)/scan_shift
+
+# Passes only when each cut copy of the netlist fails its case with a leak
+# or a capture mismatch. Any other failure, a crash included, fails the
+# target.
+SCAN_CUTS    := clear shift fall capture
 SCAN_CUT_DIR := $(CHECK_DIR)/scan_cut
 
 check-scan-bad:
 	@mkdir -p $(SCAN_CUT_DIR)
 	@status=0; \
 	for cut in $(SCAN_CUTS); do \
+	    case $$cut in \
+	        fall)    scan_case=fall;    marker='SECRET LEAK' ;; \
+	        capture) scan_case=capture; marker='CAPTURE MISMATCH' ;; \
+	        *)       scan_case=secret;  marker='SECRET LEAK' ;; \
+	    esac; \
 	    log=$(SCAN_CUT_DIR)/$$cut.log; \
 	    python3 scripts/scan_cut.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --cut $$cut \
 	        --output $(SCAN_CUT_DIR)/xde_$$cut.v > $$log 2>&1 \
 	    && python3 scripts/scan_shift.py $(SCAN_CUT_DIR)/xde_$$cut.v --chains $(CHECK_CHAINS) \
-	        --case secret --scratch $(SCAN_CUT_DIR)/$$cut >> $$log 2>&1; \
+	        --case $$scan_case --reference $(CHECK_REFERENCE) \
+	        --scratch $(SCAN_CUT_DIR)/$$cut >> $$log 2>&1; \
 	    code=$$?; \
-	    grep -E '^scan_cut: (clear|shift) cut|^register|^u_|SECRET LEAK|FAIL' $$log; \
-	    if [ $$code -ne 0 ] && grep -q '^scan_shift: SECRET LEAK' $$log; then \
+	    grep -E '^scan_cut: [a-z]+ cut|^register|^u_|SECRET LEAK|CAPTURE MISMATCH|capture case: chain|FAIL' \
+	        $$log; \
+	    if [ $$code -ne 0 ] && grep -q "^scan_shift: $$marker" $$log; then \
 	        echo "check-scan-bad: $$cut cut caught"; \
 	    else \
 	        echo "check-scan-bad: FAIL, the $$cut cut was not caught (exit $$code, see $$log)"; status=1; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# scan_cut.py : netlist copy with the secret clear cut
+# scan_cut.py : netlist copy with a scan safeguard cut
 # ==========================================================================
 
 import argparse
@@ -62,11 +62,22 @@ def readers(cells, nets):
             if any(pin not in OUTPUTS and net in nets for pin, net in cell["pins"].items())}
 
 
+def first_flop(chains):
+    found = False
+    for line in chains.read_text().splitlines():
+        fields = line.split()
+        if fields == ["chain", "0"]:
+            found = True
+        elif found and len(fields) == 3 and fields[0] == "0":
+            return fields[2]
+    fail(f"{chains} lists no flop at position 0 of chain 0")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Copy a netlist with its secret clear cut.")
+    parser = argparse.ArgumentParser(description="Copy a netlist with a scan safeguard cut.")
     parser.add_argument("netlist")
     parser.add_argument("--chains", required=True, help="chain report, for the shift enable net")
-    parser.add_argument("--cut", choices=["clear", "shift"], required=True)
+    parser.add_argument("--cut", choices=["clear", "shift", "fall", "capture"], required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -96,28 +107,58 @@ def main():
         fail(f"{chains} names no scan enable net")
     shift_cells = {cell for cell in both
                    if enable[1] in buffered(cells, cells[cell]["pins"].get("X", ""))}
-    clear_cells = both - shift_cells
-    if len(shift_cells) != 1 or len(clear_cells) != 1:
+    clear_cells = sorted(both - shift_cells)
+    if len(shift_cells) != 1 or not clear_cells:
         fail(f"{len(shift_cells)} shift enable and {len(clear_cells)} clear cells read both "
-             f"watch flops, one of each expected")
+             f"watch flops, one shift enable and at least one clear expected")
 
-    if args.cut == "clear":
-        # The clear is the difference of the two flops, so its inactive level
-        # is 0 for an XOR and 1 for an XNOR.
-        name = clear_cells.pop()
-        cell = cells[name]
-        if not re.fullmatch(r"sg13g2_x(n?)or2_\d+", cell["type"]):
-            fail(f"clear cell {name} is a {cell['type']}, not a two-input XOR or XNOR")
-        level = "1'b1" if "xnor" in cell["type"] else "1'b0"
-        pin = "X" if "X" in cell["pins"] else "Y"
-        net = cell["pins"][pin]
+    edits = []
+    if args.cut in ("clear", "fall"):
+        # Synthesis may duplicate the clear, so every copy is cut. The clear
+        # is the difference of the two flops, so its inactive level is 0 for
+        # an XOR and 1 for an XNOR.
+        for name in clear_cells:
+            cell = cells[name]
+            if not re.fullmatch(r"sg13g2_x(n?)or2_\d+", cell["type"]):
+                fail(f"clear cell {name} is a {cell['type']}, not a two-input XOR or XNOR")
+            pin = "X" if "X" in cell["pins"] else "Y"
+            net = cell["pins"][pin]
+            start, stop = cell["span"]
+            open_net = f"scan_cut_open_{len(edits)}"
+            statement = reconnect(body[start:stop], pin, net, open_net)
+            if args.cut == "clear":
+                level = "1'b1" if "xnor" in cell["type"] else "1'b0"
+                driver = level
+                loads = len(readers(cells, {net}))
+                print(f"scan_cut: clear cut, {name} ({cell['type']}) output {net} tied to {level}, "
+                      f"{loads} load{'s' if loads != 1 else ''}")
+            else:
+                # The clear then acts only while mode_seen is set and
+                # mode_settled is not, which is the rise of scan_mode.
+                inputs = {pin: net for pin, net in cell["pins"].items() if pin not in OUTPUTS}
+                seen = [net for net in inputs.values() if net in watched[0]]
+                settled = [net for net in inputs.values() if net in watched[1]]
+                if len(inputs) != 2 or len(seen) != 1 or len(settled) != 1:
+                    fail(f"clear cell {name} does not read each watch flop on one of two pins")
+                rise = f"{reference(seen[0])} & ~{reference(settled[0])}"
+                driver = f"~({rise})" if "xnor" in cell["type"] else f"({rise})"
+                print(f"scan_cut: fall cut, {name} ({cell['type']}) output {net} driven by {rise}, "
+                      f"so this clear acts at the rise of scan_mode only")
+            edits.append((start, stop, f" wire {open_net};\n{statement}\n"
+                                       f" assign {reference(net)} = {driver};"))
+    elif args.cut == "capture":
+        # The functional input of the first flop of chain 0 is inverted, which
+        # the shift path does not see.
+        first = first_flop(chains)
+        if first not in cells or "D" not in cells[first]["pins"]:
+            fail(f"no scan flop {first} with a D input in {source}")
+        cell = cells[first]
+        net = cell["pins"]["D"]
         start, stop = cell["span"]
-        statement = body[start:stop]
-        statement = reconnect(statement, pin, net, "scan_cut_open")
-        replacement = f" wire scan_cut_open;\n{statement}\n assign {reference(net)} = {level};"
-        loads = len(readers(cells, {net}))
-        print(f"scan_cut: clear cut, {name} ({cell['type']}) output {net} tied to {level}, "
-              f"{loads} load{'s' if loads != 1 else ''}")
+        statement = reconnect(body[start:stop], "D", net, "scan_cut_inverted")
+        edits.append((start, stop, f" wire scan_cut_inverted;\n assign scan_cut_inverted = "
+                                   f"~{reference(net)};\n{statement}"))
+        print(f"scan_cut: capture cut, {first} ({cell['type']}) D input inverted from {net}")
     else:
         name = shift_cells.pop()
         cell = cells[name]
@@ -130,11 +171,12 @@ def main():
                 tied.append(pin)
         if len(tied) != 2:
             fail(f"shift enable cell {name} reads the watch flops on {len(tied)} pins, two expected")
-        replacement = statement
+        edits.append((start, stop, statement))
         print(f"scan_cut: shift cut, {name} ({cell['type']}) pins {' and '.join(tied)} tied to 1'b1, "
               f"so the chains shift from the first edge after scan_mode rises")
 
-    body = body[:start] + replacement + body[stop:]
+    for start, stop, replacement in sorted(edits, reverse=True):
+        body = body[:start] + replacement + body[stop:]
     output = Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(text[:begin.start()] + body + text[end:])

@@ -1,5 +1,5 @@
 // ==========================================================================
-// scan_secret_tb.sv : scan unload of a netlist with keys held
+// scan_secret_tb.sv : scan entry and exit of a netlist with keys held
 // ==========================================================================
 
 `timescale 1ns/10ps
@@ -19,6 +19,8 @@ module scan_secret_tb;
   localparam int          WORD_INTERVAL    = 6;
   localparam int          KEYSTREAM_CYCLES = 200;
   localparam int          MAX_CYCLES       = 4096;
+  localparam int          FALL_CYCLES      = 400;
+  localparam int          FALL_REQUEST_AT  = 150;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -106,11 +108,13 @@ module scan_secret_tb;
   // --------------------------------------------------------------------------
 
   // The functional clocks finish their last period low, so the shift clock
-  // takes over from a quiet low level on both clock ports.
+  // takes over from a quiet low level on both clock ports, and they start
+  // again from low when functional rises.
   bit functional = 1'b1;
 
   initial begin
-    while (functional) begin
+    forever begin
+      wait (functional);
       #(CORE_PERIOD / 2.0) core_clk = 1'b1;
       #(CORE_PERIOD / 2.0) core_clk = 1'b0;
     end
@@ -118,11 +122,17 @@ module scan_secret_tb;
 
   initial begin
     #(RING_OFFSET);
-    while (functional) begin
+    forever begin
+      wait (functional);
       #(RING_PERIOD / 2.0) ring_clk = 1'b1;
       #(RING_PERIOD / 2.0) ring_clk = 1'b0;
     end
   end
+
+  task automatic stop_functional();
+    functional = 1'b0;
+    #(2.0 * RING_PERIOD);
+  endtask
 
   task automatic shift_edge();
     #(SHIFT_PERIOD / 2.0);
@@ -244,24 +254,90 @@ module scan_secret_tb;
     repeat (KEYSTREAM_CYCLES) @(negedge core_clk);
     $fdisplay(dump, "tag %h %0d", tag_command, tag_words);
     taps.write_state(dump, "held");
+    taps.save_held();
 
     // Shift mode, with scan_en high from the change of scan_mode
-    functional = 1'b0;
-    #(2.0 * RING_PERIOD);
+    stop_functional();
     scan_mode = 1'b1;
     scan_en   = 1'b1;
     repeat (2) shift_edge();
     taps.write_state(dump, "cleared");
 
-    // Unload
+    if ($test$plusargs("fall"))
+      scan_exit(dump, cycles);
+    else
+      unload(dump, cycles);
+    $fdisplay(dump, "done %0d", cycles);
+    $fclose(dump);
+    $finish;
+  end
+
+  task automatic unload(input int dump, input int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       $fdisplay(dump, "out %0d %b", cycle, scan_out);
       scan_in = stimulus[cycle];
       shift_edge();
     end
-    $fdisplay(dump, "done %0d", cycles);
-    $fclose(dump);
-    $finish;
-  end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan exit with keys held
+  // --------------------------------------------------------------------------
+
+  // The held state goes back into the chains, with its secret registers
+  // zeroed under +zero_secrets, and scan_mode falls with the keys, K1 and
+  // the keystream in place. The port offers other keys from then on, so a
+  // reload after the clear is told apart from the held keys.
+  task automatic scan_exit(input int dump, input int cycles);
+    logic [31:0] status;
+    bit          ok;
+    bit          zero_secrets;
+    zero_secrets = $test$plusargs("zero_secrets");
+    key_enc = ~key_enc;
+    key_mac = ~key_mac;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_in = taps.held_bits(cycles - 1 - cycle, zero_secrets);
+      shift_edge();
+    end
+    taps.write_state(dump, "loaded");
+
+    // Functional mode, outputs of every core cycle
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    scan_in   = 8'h00;
+    #(CORE_PERIOD / 4.0);
+    functional = 1'b1;
+    fork
+      for (int cycle = 0; cycle < FALL_CYCLES; cycle++) begin
+        @(posedge core_clk);
+        #(CORE_PERIOD / 8.0);
+        if (cycle == 1)
+          taps.write_state(dump, "fallen");
+        #(CORE_PERIOD / 4.0);
+        $fdisplay(dump, "port %0d %b %b %b %h %b %b %h %b %b %h %h", cycle,
+                  refill_req_ready, refill_rsp_valid, refill_rsp_error, refill_rsp_data,
+                  refill_rsp_last, flash_cmd_valid, flash_cmd_addr, flash_rd_ready,
+                  ring_out_valid, ring_out_data, scan_out);
+      end
+      begin
+        ring_read(REG_STATUS, status, ok);
+        $fdisplay(dump, "fall_status %h %0d", status, ok);
+        repeat (FALL_REQUEST_AT) @(negedge core_clk);
+        refill_req_addr  = refill_req_addr + 27'd8;
+        refill_req_valid = 1'b1;
+        repeat (8) @(negedge core_clk);
+        refill_req_valid = 1'b0;
+      end
+    join
+    @(negedge core_clk);
+    taps.write_state(dump, "functional");
+
+    // Second entry and unload
+    stop_functional();
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    repeat (2) shift_edge();
+    unload(dump, cycles);
+  endtask
 
 endmodule

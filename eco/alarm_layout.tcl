@@ -227,15 +227,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db      $::env(ECO_ODB)
-write_def     $::env(ECO_DEF)
-write_verilog $::env(ECO_NETLIST)
-
-# The equivalence check compares the functional ports only, so a copy of
-# the netlist leaves out the scan outputs.
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_out*} [$bterm getName]]} {
-    odb::dbBTerm_destroy $bterm
-  }
-}
-write_verilog $::env(ECO_NETLIST_NOSCAN)
+write_db  $::env(ECO_ODB)
+write_def $::env(ECO_DEF)

@@ -9,6 +9,7 @@ SHELL   := /bin/bash
 THREADS ?= 4
 
 ECO_BUILD   := build/eco
+BASE_BUILD  := build/xde
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/alarm_rtl.patch eco/alarm_tb.patch
 ECO_APPLIED := $(ECO_SRC)/applied
@@ -97,7 +98,7 @@ eco-bench: $(ECO_BENCH_LIST)
 # definitions come from the top Makefile, so this target runs through it.
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/xde.v
-BASE_CELLS    := build/xde/synth/xde_cells.rpt
+BASE_CELLS    := $(BASE_BUILD)/synth/xde_cells.rpt
 
 eco-synth: $(ECO_NETLIST)
 	@grep -E " cells$$| sg13g2_dfrbpq_1$$" $(ECO_SYNTH_DIR)/xde_cells.rpt | sed 's/^/eco: /'
@@ -113,8 +114,8 @@ $(ECO_NETLIST): $(ECO_APPLIED) $(wildcard constraints/*.sdc constraints/*.tcl) t
 # Layout
 # --------------------------------------------------------------------------
 
-BASE_RESULTS      := build/xde/orfs/results/ihp-sg13g2/xde/base
-BASE_OBJECTS      := build/xde/orfs/objects/ihp-sg13g2/xde/base
+BASE_RESULTS      := $(BASE_BUILD)/orfs/results/ihp-sg13g2/xde/base
+BASE_OBJECTS      := $(BASE_BUILD)/orfs/objects/ihp-sg13g2/xde/base
 ECO_LAYOUT_DIR    := $(ECO_BUILD)/layout
 ECO_FINAL_DIR     := $(ECO_BUILD)/final
 ECO_BASE_ODB      := $(ECO_LAYOUT_DIR)/base.odb
@@ -125,8 +126,6 @@ ECO_LAYOUT_LOG    := $(ECO_LAYOUT_DIR)/layout.log
 ECO_ODB           := $(ECO_FINAL_DIR)/xde_eco.odb
 ECO_DEF           := $(ECO_FINAL_DIR)/xde_eco_final.def
 ECO_GDS           := $(ECO_FINAL_DIR)/xde_eco.gds
-ECO_ROUTED        := $(ECO_FINAL_DIR)/xde_eco.v
-ECO_ROUTED_NOSCAN := $(ECO_FINAL_DIR)/xde_eco_noscan.v
 ECO_CHAINS        := $(ECO_BUILD)/scan_chains.txt
 ECO_PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_SRAM          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -147,15 +146,14 @@ $(ECO_BASE_ODB):
 	mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_BASE_ODB)
 	cp $(BASE_RESULTS)/6_final.v $(ECO_BASE_NETLIST)
-	cp build/xde/scan_chains.txt $(ECO_BASE_CHAINS)
+	cp $(BASE_BUILD)/scan_chains.txt $(ECO_BASE_CHAINS)
 	cp $(BASE_OBJECTS)/klayout_tech.lef $(ECO_LAYOUT_DIR)/klayout_tech.lef
 
-$(ECO_DEF) $(ECO_ROUTED) $(ECO_ROUTED_NOSCAN): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
+$(ECO_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
 	mkdir -p $(ECO_FINAL_DIR)
 	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_CELLS)" \
 	    ECO_REPORTS=$(ECO_LAYOUT_DIR) ECO_ODB=$(ECO_ODB) ECO_DEF=$(ECO_DEF) \
-	    ECO_NETLIST=$(ECO_ROUTED) ECO_NETLIST_NOSCAN=$(ECO_ROUTED_NOSCAN) \
 	    $(ECO_LAYOUT_CMD) eco/alarm_layout.tcl > $(ECO_LAYOUT_LOG) 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT_LOG); echo "eco-layout: layout script failed"; exit 1; }
 	@grep "Number of violations" $(ECO_LAYOUT_LOG) | tail -1 | grep -qE "= 0\.?$$" \

@@ -30,3 +30,13 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$label -net_name port_buffered_$label
   utl::info FLW 9401 "port buffer added on $name"
 }
+
+# Timing repair after routing has moved logic onto a port net and left
+# the port without its buffer (flash_rd_valid, run 024), so the port nets
+# are held from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getName] ni $clock_ports && [$bterm getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}

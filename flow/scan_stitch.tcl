@@ -9,6 +9,7 @@ set chain_count $::env(SCAN_CHAIN_COUNT)
 set ::scan_buffer [$db findMaster sg13g2_buf_2]
 set ::scan_latch  [$db findMaster sg13g2_dllrq_1]
 set ::scan_tie    [$db findMaster sg13g2_tiehi]
+set ::scan_gate   [$db findMaster sg13g2_and2_1]
 
 # --------------------------------------------------------------------------
 # Netlist helpers
@@ -126,7 +127,8 @@ proc buffered_from {net} {
 }
 
 set shift_and [sta::sta_to_db_inst [get_cells u_scan_ctrl.u_shift_and]]
-set shift_net [[$shift_and findITerm X] getNet]
+set ::shift_net [[$shift_and findITerm X] getNet]
+set shift_net $::shift_net
 foreach inst $flops {
   set root [buffered_from [[$inst findITerm SCE] getNet]]
   if {$root ne $shift_net} {
@@ -353,14 +355,23 @@ proc drive_output {port index net near} {
       utl::error FLW 9308 "$port is driven by [plain_name $inst], not by a tie cell"
     }
   }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign $near x y
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block $::scan_buffer "scan_out_buffer_$index"]
     [$buffer findITerm X] connect $port_net
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lassign $near x y
     place_between $buffer [$box xMin] [$box yMin] $x $y
   }
-  [$buffer findITerm A] connect $net
+
+  # A chain may end on a key, K1 or keystream flop, so the port shows its
+  # end only while the shift enable is up, after the secret clear.
+  set gate [odb::dbInst_create $block $::scan_gate "scan_out_gate_$index"]
+  set gated [new_net "scan_out_gated_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $::shift_net
+  [$gate findITerm X] connect $gated
+  [$buffer findITerm A] connect $gated
+  place_between $gate $x $y $x $y
 }
 
 set lockups 0

@@ -30,6 +30,7 @@ if {[info exists ::env(NETLIST_NOSCAN)]} {
   set block [ord::get_db_block]
   foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
+      [$bterm getNet] setDoNotTouch 0
       odb::dbBTerm_destroy $bterm
     }
   }

@@ -23,6 +23,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d+$")
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
+OUTPUT_GATE = re.compile(r"^sg13g2_and2_\w*$")
 
 # Pins of the DEF are in die coordinates, edges named as in the plan.
 PIN_RULES = [
@@ -314,7 +315,19 @@ def check_chains(design, first_stages):
                 output = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
                 if output:
                     found.extend(successors(output, seen))
+            elif OUTPUT_GATE.match(kind) and inst.startswith("scan_out_gate_") and pin == "A":
+                gated.add(inst)
+                found.extend(successors(pin_net.get((inst, "X")), seen))
         return found
+
+    def shift_enable_root(net):
+        """The net behind buffers that drive a scan-out gate's enable."""
+        for _ in range(64):
+            drivers = [(i, p) for i, p in nets.get(net, []) if i != "PIN" and p in ("X", "Y")]
+            if not drivers or not PASS_THROUGH.match(master(drivers[0][0])):
+                return drivers[0][0] if drivers else None
+            net = pin_net.get((drivers[0][0], "A"))
+        return None
 
     def clock_root(inst):
         net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "GATE_N"))
@@ -333,6 +346,7 @@ def check_chains(design, first_stages):
 
     scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
     visited = set()
+    gated = set()
     lengths = []
     for index in range(CHAIN_COUNT):
         port = f"scan_in[{index}]"
@@ -365,6 +379,13 @@ def check_chains(design, first_stages):
             if nexts[0][0] == "PORT":
                 if nexts[0][1] != f"scan_out[{index}]":
                     problem(f"chain {index} ends on {nexts[0][1]}")
+                # A chain can end on a key flop, so its port must stay low
+                # until the shift enable rises.
+                gate = f"scan_out_gate_{index}"
+                if gate not in gated:
+                    problem(f"chain {index} reaches scan_out[{index}] without its gate {gate}")
+                elif shift_enable_root(pin_net.get((gate, "B"))) != "u_scan_ctrl.u_shift_and":
+                    problem(f"{gate} is not enabled by the shift enable of u_scan_ctrl.u_shift_and")
                 if inst in first_stages:
                     problem(f"chain {index} ends on the synchronizer first stage {inst}")
                 break

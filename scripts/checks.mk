@@ -21,8 +21,8 @@ LEAF_FANOUT_LIMIT ?= 6
 # Every check runs, so one miss does not hide another.
 own-checks:
 	@status=0; \
-	for target in check-scan check-clocks check-leaves check-tm2 check-floorplan check-xcheck \
-	              check-view-timing; do \
+	for target in check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan \
+	              check-xcheck check-view-timing; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -37,7 +37,7 @@ check-scan:
 # Passes only when each cut copy of the netlist fails its case with a leak
 # or a capture mismatch. Any other failure, a crash included, fails the
 # target.
-SCAN_CUTS    := clear shift fall capture
+SCAN_CUTS    := clear shift fall capture output
 SCAN_CUT_DIR := $(CHECK_DIR)/scan_cut
 
 check-scan-bad:
@@ -56,7 +56,7 @@ check-scan-bad:
 	        --case $$scan_case --reference $(CHECK_REFERENCE) \
 	        --scratch $(SCAN_CUT_DIR)/$$cut >> $$log 2>&1; \
 	    code=$$?; \
-	    grep -E '^scan_cut: [a-z]+ cut|^register|^u_|SECRET LEAK|CAPTURE MISMATCH|capture case: chain|FAIL' \
+	    grep -E '^scan_cut: [a-z]+ cut|^register|^u_|SECRET LEAK|CAPTURE MISMATCH|capture case: chain|is not 0 in|FAIL' \
 	        $$log; \
 	    if [ $$code -ne 0 ] && grep -q "^scan_shift: $$marker" $$log; then \
 	        echo "check-scan-bad: $$cut cut caught"; \
@@ -65,6 +65,30 @@ check-scan-bad:
 	    fi; \
 	done; \
 	exit $$status
+
+# Scan run of the testbench in Verilator with the kit's cell models. The
+# -bad target builds with the models as shipped and passes only when the
+# build succeeds and the runs then fail.
+SCAN_RUN_DIR := $(CHECK_DIR)/scan_run
+
+.PHONY: scan-run-kit-models scan-run-kit-models-bad
+
+scan-run-kit-models:
+	tools/scan_run_sim.sh $(SCAN_RUN_DIR)/copy
+
+scan-run-kit-models-bad:
+	@mkdir -p $(SCAN_RUN_DIR)
+	@log=$(SCAN_RUN_DIR)/shipped.log; \
+	KIT_MODELS=shipped tools/scan_run_sim.sh $(SCAN_RUN_DIR)/shipped > $$log 2>&1; \
+	code=$$?; \
+	cat $$log; \
+	if [ $$code -ne 0 ] && grep -q '^scan run, start [a-z0-9]*: FAIL' $$log \
+	        && ! grep -q 'build failed' $$log; then \
+	    echo "scan-run-kit-models-bad: the shipped models fail the scan run, as expected"; \
+	else \
+	    echo "scan-run-kit-models-bad: FAIL, no failing scan run with the shipped models (exit $$code)"; \
+	    exit 1; \
+	fi
 
 check-clocks:
 	env NETLIST=$(CHECK_NETLIST) VIEWS=$(CHECK_VIEWS) scripts/clock_tree.sh

@@ -13,6 +13,8 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^\s()]+)\s*\)")
 ENABLE = re.compile(r"scan_enable\s+(\S+)\s+\(")
+OUTPUT_GATE = re.compile(r"scan_out_gate_(\d+)")
+CHAIN_COUNT = 8
 OUTPUTS = {"Q", "Q_N", "X", "Y"}
 
 
@@ -57,6 +59,26 @@ def buffered(cells, net):
     return copies
 
 
+def same_polarity(cells, net):
+    # The net and its copies through buffers and pairs of inverters, as
+    # timing repair builds a buffer tree
+    stages = {}
+    for cell in cells.values():
+        if BUFFER.fullmatch(cell["type"]):
+            stages.setdefault(cell["pins"].get("A"), []).append((cell["pins"].get("X"), 0))
+        elif re.fullmatch(r"sg13g2_inv\w*", cell["type"]):
+            stages.setdefault(cell["pins"].get("A"), []).append((cell["pins"].get("Y"), 1))
+    parity = {net: 0}
+    queue = [net]
+    while queue:
+        current = queue.pop()
+        for target, flip in stages.get(current, []):
+            if target is not None and target not in parity:
+                parity[target] = parity[current] ^ flip
+                queue.append(target)
+    return {name for name, value in parity.items() if value == 0}
+
+
 def readers(cells, nets):
     return {name for name, cell in cells.items()
             if any(pin not in OUTPUTS and net in nets for pin, net in cell["pins"].items())}
@@ -77,7 +99,8 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with a scan safeguard cut.")
     parser.add_argument("netlist")
     parser.add_argument("--chains", required=True, help="chain report, for the shift enable net")
-    parser.add_argument("--cut", choices=["clear", "shift", "fall", "capture"], required=True)
+    parser.add_argument("--cut", choices=["clear", "shift", "fall", "capture", "output"],
+                        required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -159,6 +182,26 @@ def main():
         edits.append((start, stop, f" wire scan_cut_inverted;\n assign scan_cut_inverted = "
                                    f"~{reference(net)};\n{statement}"))
         print(f"scan_cut: capture cut, {first} ({cell['type']}) D input inverted from {net}")
+    elif args.cut == "output":
+        # The second input of every output gate is tied high, so scan_out
+        # follows the last flop of its chain in every mode, as with no gate.
+        shift_name = next(iter(shift_cells))
+        enables = same_polarity(cells, cells[shift_name]["pins"]["X"])
+        gates = {int(match[1]): name for name in cells if (match := OUTPUT_GATE.fullmatch(name))}
+        if sorted(gates) != list(range(CHAIN_COUNT)):
+            fail(f"{len(gates)} output gates scan_out_gate_N in {source}, {CHAIN_COUNT} expected")
+        for index, name in sorted(gates.items()):
+            cell = cells[name]
+            pins = [pin for pin, net in cell["pins"].items()
+                    if pin not in OUTPUTS and net in enables]
+            if not re.fullmatch(r"sg13g2_and2_\d+", cell["type"]) or len(pins) != 1:
+                fail(f"output gate {name} is a {cell['type']} with {len(pins)} inputs on the "
+                     f"shift enable, a two-input AND with one expected")
+            start, stop = cell["span"]
+            net = cell["pins"][pins[0]]
+            edits.append((start, stop, reconnect(body[start:stop], pins[0], net, "1'b1")))
+            print(f"scan_cut: output cut, {name} ({cell['type']}) pin {pins[0]} tied to 1'b1 "
+                  f"from {net}")
     else:
         name = shift_cells.pop()
         cell = cells[name]

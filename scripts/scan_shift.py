@@ -45,6 +45,12 @@ REQUEST_LINE = 0x0012345
 STATUS_READY = 0x3
 EARLY_SHIFTS = 4
 
+# Samples of scan_out before the clear, as the secret bench takes them
+WINDOW_CYCLES = {"functional": 200, "enable": 32, "rise": 3}
+WINDOW_NAMES = {"functional": "functional cycles with scan_en low",
+                "enable":     "functional cycles with scan_en high",
+                "rise":       "samples between the rise and the second edge"}
+
 
 def fail(message):
     print(f"scan_shift: FAIL {message}", file=sys.stderr)
@@ -454,7 +460,10 @@ def write_taps(path, chains, secrets):
     for chain, flops in chains.items():
         state = ", ".join(f"scan_secret_tb.dut.{escaped(name)}.Q" for name in reversed(flops))
         lines.append(f"  wire [{len(flops) - 1}:0] chain_{chain} = {{{state}}};")
-    lines.append("")
+    ends = ", ".join(f"chain_{chain}[{len(chains[chain]) - 1}]"
+                     for chain in reversed(range(CHAIN_COUNT)))
+    lines += ["", "  // Last flop of each chain, chain 7 first",
+              f"  wire [{CHAIN_COUNT - 1}:0] chain_end = {{{ends}}};", ""]
     for chain, flops in chains.items():
         mask = "".join("1" if (chain, position) in secret_positions else "0"
                        for position in reversed(range(len(flops))))
@@ -498,7 +507,7 @@ def read_secret_dump(path, chains, cycles, labels=("held", "cleared")):
     if not path.is_file():
         fail(f"the simulation wrote no {relative(path)}")
     record = {label: {} for label in labels}
-    record.update(out=[], port=[])
+    record.update(out=[], port=[], window={phase: [] for phase in WINDOW_CYCLES})
     finished = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -521,6 +530,13 @@ def read_secret_dump(path, chains, cycles, labels=("held", "cleared")):
                 fail(f"{where}: {len(fields[2])} flop values for chain {chain}")
             # The concatenation prints the last flop first.
             record[fields[0]][chain] = fields[2][::-1]
+        elif fields[:1] == ["window"] and len(fields) == 5 and fields[1] in WINDOW_CYCLES \
+                and fields[2].isdigit() and len(fields[3]) == len(fields[4]) == CHAIN_COUNT:
+            samples = record["window"][fields[1]]
+            if int(fields[2]) != len(samples):
+                fail(f"{where}: unexpected {fields[1]} sample {fields[2]}")
+            # Bit 7 is printed first in both fields.
+            samples.append((fields[3][::-1], fields[4][::-1]))
         elif fields[:1] == ["out"] and len(fields) == 3 and len(fields[2]) == CHAIN_COUNT:
             if int(fields[1]) != len(record["out"]):
                 fail(f"{where}: unexpected cycle {fields[1]}")
@@ -537,6 +553,10 @@ def read_secret_dump(path, chains, cycles, labels=("held", "cleared")):
             fail(f"the simulation wrote the {label} state of {len(record[label])} chains")
     if not finished or len(record["out"]) != cycles:
         fail(f"the simulation stopped before the last of {cycles} shift cycles")
+    for phase, count in WINDOW_CYCLES.items():
+        if len(record["window"][phase]) != count:
+            fail(f"the simulation wrote {len(record['window'][phase])} {phase} samples of "
+                 f"scan_out, {count} expected")
     return record
 
 
@@ -643,6 +663,35 @@ def judge_secret(summary, chains, secrets, expected, record, streams, cycles):
     return chain_rows, register_rows, leaks, failures
 
 
+def judge_window(chains, secrets, record):
+    # scan_out must stay 0 until the shift enable, which follows the clear.
+    secret_names = {name for flops in secrets.values() for _, _, name in flops.values()}
+    rows = []
+    leaks = []
+    failures = []
+    for chain, names in chains.items():
+        last = names[-1]
+        secret = last in secret_names
+        ones = 0
+        shown = {}
+        for phase in WINDOW_CYCLES:
+            samples = record["window"][phase]
+            ones += sum(end[chain] == "1" for _, end in samples)
+            high = [index for index, (out, _) in enumerate(samples) if out[chain] != "0"]
+            shown[phase] = len(high)
+            if high:
+                out, end = samples[high[0]]
+                failures.append(f"chain {chain}: scan_out[{chain}] is not 0 in {len(high)} of "
+                                f"{len(samples)} {WINDOW_NAMES[phase]}, first sample {high[0]} "
+                                f"reads {out[chain]} while {last} holds {end[chain]}")
+        if secret and any(shown.values()):
+            leaks.append(chain)
+        verdict = "FAIL" if any(shown.values()) else "pass"
+        rows.append((chain, last.split("$")[0], "yes" if secret else "no", ones,
+                     *shown.values(), verdict))
+    return rows, leaks, failures
+
+
 def run_secret_bench(netlist, chains, secrets, models, scratch, name, streams, cycles,
                      extra, timeout):
     for path in SECRET_BENCH:
@@ -681,6 +730,8 @@ def secret_case(netlist, ports, cells, summary, chains, models, scratch, options
     record = read_secret_dump(dump, chains, cycles)
     chain_rows, register_rows, leaks, failures = judge_secret(
         summary, chains, secrets, expected, record, streams, cycles)
+    window_rows, window_leaks, window_failures = judge_window(chains, secrets, record)
+    failures += window_failures
     print(f"{'chain':<6} {'length':>7} {'unloaded':>9} {'secret flops':>13}  result")
     for chain, length, unloaded, secret_count, verdict in chain_rows:
         print(f"{chain:<6} {length:>7} {unloaded:>9} {secret_count:>13}  {verdict}")
@@ -689,13 +740,27 @@ def secret_case(netlist, ports, cells, summary, chains, models, scratch, options
     for register, count, held, value, cleared, shifted, verdict in register_rows:
         print(f"{register:<20} {count:>6} {held:>10} {value:>11} {cleared:>17} {shifted:>17}  "
               f"{verdict}")
+    counts = WINDOW_CYCLES
+    print(f"scan_out before the clear, samples not 0 of {counts['functional']} with scan_en "
+          f"low, {counts['enable']} with scan_en high and {counts['rise']} after the rise")
+    width = max(len(row[1]) for row in window_rows)
+    print(f"{'chain':<6} {'last flop':<{width}} {'secret':>6} {'ones held':>10} "
+          f"{'scan_en low':>12} {'scan_en high':>13} {'rise':>5}  result")
+    for chain, last, secret, ones, low, high, rise, verdict in window_rows:
+        print(f"{chain:<6} {last:<{width}} {secret:>6} {ones:>10} {low:>12} {high:>13} "
+              f"{rise:>5}  {verdict}")
     print(f"scan_shift: secret case simulated in {seconds:.0f} s")
     if leaks:
         shifted = sum(row[5] for row in register_rows)
         print(f"scan_shift: SECRET LEAK from {leaks} of {len(SECRETS)} registers, {shifted} "
               f"secret flops shift out non-zero", file=sys.stderr)
+    if window_leaks:
+        ports = ", ".join(f"scan_out[{chain}]" for chain in window_leaks)
+        print(f"scan_shift: SECRET LEAK before the clear on {ports}, whose chains end on a "
+              f"secret flop", file=sys.stderr)
     if not failures:
-        print(f"scan_shift: secret case passes, {secret_bits} secret flops shift out as 0")
+        print(f"scan_shift: secret case passes, {secret_bits} secret flops shift out as 0 and "
+              f"scan_out stays 0 until the shift enable")
     return failures
 
 
@@ -769,8 +834,9 @@ def judge_fall(chains, secrets, flags, runs):
 
     # Every output from the clear edge on, and every bit of the next unload,
     # must be the same whether or not the secret registers held their values.
-    # Before that edge a chain that ends on a secret flop still shows the bit
-    # that was shifted in, so that cycle is only counted.
+    # Before that edge the secret flops still hold the loaded bits, which an
+    # ungated scan_out shows, so that cycle is only counted here and left to
+    # the scan_out check below.
     ports = [runs[label]["port"] for label in ("held", "zeroed")]
     differing = [cycle for cycle, (one, other) in enumerate(zip(*ports)) if one != other]
     early = [cycle for cycle in differing if cycle < FALL_CLEAR_CYCLE]
@@ -794,7 +860,31 @@ def judge_fall(chains, secrets, flags, runs):
         leak = True
         failures.append(f"{len(moved)} flops shift out differently after the fall, first "
                         f"{moved[0]}")
-    return rows, len(ports[0]), len(early), len(differing), len(moved), leak, failures
+
+    # scan_out stays 0 in functional mode, with the keys reloaded after the
+    # clear as well
+    secret_names = {name for flops in secrets.values() for _, _, name in flops.values()}
+    high_cycles = 0
+    for label, record in runs.items():
+        # scan_out is the last field, bit 7 first
+        outputs = [line.split()[-1][::-1] for line in record["port"]]
+        if any(len(value) != CHAIN_COUNT for value in outputs):
+            fail(f"the {label} run logged scan_out with other than {CHAIN_COUNT} bits")
+        high = [cycle for cycle, value in enumerate(outputs) if value != "0" * CHAIN_COUNT]
+        high_cycles += len(high)
+        if not high:
+            continue
+        shown = outputs[high[0]][::-1]
+        bits = {chain for cycle in high for chain in range(CHAIN_COUNT)
+                if outputs[cycle][chain] != "0"}
+        ends = [f"scan_out[{chain}]" for chain in sorted(bits)
+                if chain in chains and chains[chain][-1] in secret_names]
+        leak |= bool(ends)
+        failures.append(f"scan_out is not 0 in {len(high)} of {len(record['port'])} cycles after "
+                        f"the fall in the {label} run, first cycle {high[0]} reads {shown}"
+                        + (f", secret flops on {', '.join(ends)}" if ends else ""))
+    return rows, len(ports[0]), len(early), len(differing), len(moved), high_cycles, leak, \
+        failures
 
 
 def fall_case(netlist, ports, cells, summary, chains, models, scratch, options):
@@ -813,8 +903,8 @@ def fall_case(netlist, ports, cells, summary, chains, models, scratch, options):
             fail(f"the {label} run logged no outputs after the fall")
         seconds += taken
 
-    rows, compared, early, differing, moved, leak, failures = judge_fall(chains, secrets, flags,
-                                                                        runs)
+    rows, compared, early, differing, moved, high, leak, failures = judge_fall(
+        chains, secrets, flags, runs)
     print(f"{'register':<20} {'flops':>6} {'ones at fall':>13} {'ones after clear':>17} "
           f"{'zeroed run':>11}  result")
     for register, count, loaded, after, zeroed, verdict in rows:
@@ -822,18 +912,9 @@ def fall_case(netlist, ports, cells, summary, chains, models, scratch, options):
     print(f"scan_shift: outputs of {compared - FALL_CLEAR_CYCLE} core cycles from the clear edge "
           f"on, {differing} differ between the held and the zeroed run ({early} before the clear "
           f"edge), {moved} unloaded flops differ")
+    print(f"scan_shift: scan_out not 0 in {high} of {2 * compared} output cycles of both runs "
+          f"after the fall")
     print(f"scan_shift: fall case simulated in {seconds:.0f} s")
-
-    # scan_out follows the last flop of its chain in every mode, so a chain
-    # that ends on a secret flop shows the live key material while a key is
-    # held. Both runs reload the same port keys, so the comparison cannot
-    # see this, and it is printed here instead of judged.
-    secret_names = {name for flops in secrets.values() for _, _, name in flops.values()}
-    exposed = [f"scan_out[{chain}] {names[-1]}" for chain, names in chains.items()
-               if names[-1] in secret_names]
-    if exposed:
-        print(f"scan_shift: not judged, {len(exposed)} chains end on a secret flop, which "
-              f"scan_out shows in functional mode: {', '.join(exposed)}")
     if leak:
         print("scan_shift: SECRET LEAK after the fall of scan_mode", file=sys.stderr)
     if not failures:
@@ -963,6 +1044,9 @@ def write_capture_bench(path, ports, cells, chains, cycles, stimulus, dump):
     for chain, flops in chains.items():
         state = ", ".join(f"dut.{escaped(name)}.Q" for name in reversed(flops))
         lines.append(f"  wire [{len(flops) - 1}:0] chain_{chain} = {{{state}}};")
+    ends = ", ".join(f"chain_{chain}[{len(chains[chain]) - 1}]"
+                     for chain in reversed(range(CHAIN_COUNT)))
+    lines.append(f"  wire [{CHAIN_COUNT - 1}:0] chain_end = {{{ends}}};")
     lines += ["", "  initial begin", *set_inputs(ports, 0),
               f"    $readmemb(\"{stimulus}\", stimulus);",
               f"    dump = $fopen(\"{dump}\", \"w\");",
@@ -977,7 +1061,11 @@ def write_capture_bench(path, ports, cells, chains, cycles, stimulus, dump):
                   *set_inputs(ports, pattern), *macro_forces(cells, "dut", pattern)]
         lines += [f"    $fdisplay(dump, \"loaded {pattern} {chain} %b\", chain_{chain});"
                   for chain in chains]
-        lines += ["    shift = 1'b0;", "    @(negedge clock);", "    shift = 1'b1;"]
+        # scan_out is gated by the shift enable, so it is strobed only after
+        # scan_en has risen again and the gate has followed.
+        lines += ["    shift = 1'b0;", f"    #{PERIOD_NS // 4};",
+                  f"    $fdisplay(dump, \"low {pattern} %b %b\", scan_out, chain_end);",
+                  "    @(negedge clock);", "    shift = 1'b1;", f"    #{PERIOD_NS // 4};"]
         lines += [f"    $fdisplay(dump, \"captured {pattern} {chain} %b\", chain_{chain});"
                   for chain in chains]
         lines += [f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
@@ -1023,6 +1111,7 @@ def read_states(path, chains, labels, cycles=None):
         fail(f"the simulation wrote no {relative(path)}")
     record = {label: [{} for _ in range(CAPTURE_PATTERNS)] for label in labels}
     record["out"] = [[] for _ in range(CAPTURE_PATTERNS)]
+    record["low"] = [None] * CAPTURE_PATTERNS
     finished = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -1039,10 +1128,16 @@ def read_states(path, chains, labels, cycles=None):
             if chain not in chains or len(fields[3]) != len(chains[chain]):
                 fail(f"{where}: {len(fields[3])} flop values for chain {chain}")
             record[fields[0]][pattern][chain] = fields[3][::-1]
+        elif len(fields) == 4 and fields[0] == "low" and fields[1].isdigit() \
+                and int(fields[1]) < CAPTURE_PATTERNS \
+                and len(fields[2]) == len(fields[3]) == CHAIN_COUNT:
+            record["low"][int(fields[1])] = (fields[2][::-1], fields[3][::-1])
         elif fields == ["done"]:
             finished = True
         else:
             fail(f"{where}: cannot parse '{line[:60]}'")
+    if cycles is not None and None in record["low"]:
+        fail(f"the simulation of {relative(path)} wrote no scan_out sample with scan_en low")
     for label in labels:
         for pattern in range(CAPTURE_PATTERNS):
             if sorted(record[label][pattern]) != sorted(chains):
@@ -1072,6 +1167,12 @@ def capture_case(netlist, ports, cells, summary, chains, models, scratch, option
     loaded = [{chain: "".join(map(str, random_bits(0x2F1B + 0xD1 * chain + 0x3E5 * pattern,
                                                    len(flops))))
                for chain, flops in chains.items()} for pattern in range(CAPTURE_PATTERNS)]
+
+    # The last flop of every chain holds 1 in the even patterns and 0 in the
+    # odd ones, so each output gate is seen closed on a 1.
+    for pattern, bits in enumerate(loaded):
+        for chain in bits:
+            bits[chain] = bits[chain][:-1] + ("1" if pattern % 2 == 0 else "0")
     following = {chain: random_bits(0x7C3E + 0x155 * chain, cycles) for chain in chains}
     stream = []
     for pattern in loaded:
@@ -1160,9 +1261,23 @@ def capture_case(netlist, ports, cells, summary, chains, models, scratch, option
         verdict = "pass" if not (differ_total or unknown_total) and follows else "FAIL"
         rows.append((chain, length * CAPTURE_PATTERNS, changed, agree, verdict))
 
+    # scan_out before the capture edge, with scan_en low and the last flop
+    # of each chain holding its loaded bit
+    low_ones = low_high = 0
+    for pattern, (out, end) in enumerate(record["low"]):
+        for chain in chains:
+            low_ones += end[chain] == "1"
+            if out[chain] != "0":
+                low_high += 1
+                failures.append(f"chain {chain}, pattern {pattern}: scan_out[{chain}] reads "
+                                f"{out[chain]} with scan_en low, the last flop holds {end[chain]}")
+
     print(f"{'chain':<6} {'bits':>6} {'changed':>8} {'as reference':>13}  result")
     for chain, bits, changed, agree, verdict in rows:
         print(f"{chain:<6} {bits:>6} {changed:>8} {agree:>13}  {verdict}")
+    print(f"scan_shift: scan_out with scan_en low before each capture edge, "
+          f"{CAPTURE_PATTERNS * len(chains)} samples, last flop 1 in {low_ones}, scan_out not 0 "
+          f"in {low_high}")
     print(f"scan_shift: capture case simulated in {seconds:.0f} s")
     if mismatches:
         print(f"scan_shift: CAPTURE MISMATCH at {mismatches} flop captures", file=sys.stderr)

@@ -18,6 +18,7 @@ module scan_secret_tb;
   localparam int          FLASH_OVERHEAD   = 30;
   localparam int          WORD_INTERVAL    = 6;
   localparam int          KEYSTREAM_CYCLES = 200;
+  localparam int          ENABLE_CYCLES    = 32;
   localparam int          MAX_CYCLES       = 4096;
   localparam int          FALL_CYCLES      = 400;
   localparam int          FALL_REQUEST_AT  = 150;
@@ -251,16 +252,25 @@ module scan_secret_tb;
     end
     refill_req_valid = 1'b0;
     $fdisplay(dump, "request %h %0d %0d", line, taken, waited);
-    repeat (KEYSTREAM_CYCLES) @(negedge core_clk);
+
+    // Functional window, scan_en low and then high with scan_mode low
+    for (int cycle = 0; cycle < KEYSTREAM_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      write_window(dump, "functional", cycle);
+    end
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < ENABLE_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      write_window(dump, "enable", cycle);
+    end
     $fdisplay(dump, "tag %h %0d", tag_command, tag_words);
     taps.write_state(dump, "held");
     taps.save_held();
 
-    // Shift mode, with scan_en high from the change of scan_mode
+    // Shift mode, scan_en already high
     stop_functional();
     scan_mode = 1'b1;
-    scan_en   = 1'b1;
-    repeat (2) shift_edge();
+    rise_window(dump);
     taps.write_state(dump, "cleared");
 
     if ($test$plusargs("fall"))
@@ -271,6 +281,33 @@ module scan_secret_tb;
     $fclose(dump);
     $finish;
   end
+
+  task automatic write_window(input int dump, input string phase, input int cycle);
+    $fdisplay(dump, "window %s %0d %b %b", phase, cycle, scan_out, taps.chain_end);
+  endtask
+
+  // The two edges after the rise, as shift_edge() gives them, with scan_out
+  // sampled in each half period up to the second edge, where the clear acts.
+  task automatic rise_window(input int dump);
+    #(SHIFT_PERIOD / 4.0);
+    write_window(dump, "rise", 0);
+    #(SHIFT_PERIOD / 4.0);
+    core_clk = 1'b1;
+    ring_clk = 1'b1;
+    #(SHIFT_PERIOD / 4.0);
+    write_window(dump, "rise", 1);
+    #(SHIFT_PERIOD / 4.0);
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    #(SHIFT_PERIOD / 4.0);
+    write_window(dump, "rise", 2);
+    #(SHIFT_PERIOD / 4.0);
+    core_clk = 1'b1;
+    ring_clk = 1'b1;
+    #(SHIFT_PERIOD / 2.0);
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+  endtask
 
   task automatic unload(input int dump, input int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -314,7 +351,7 @@ module scan_secret_tb;
         if (cycle == 1)
           taps.write_state(dump, "fallen");
         #(CORE_PERIOD / 4.0);
-        $fdisplay(dump, "port %0d %b %b %b %h %b %b %h %b %b %h %h", cycle,
+        $fdisplay(dump, "port %0d %b %b %b %h %b %b %h %b %b %h %b", cycle,
                   refill_req_ready, refill_rsp_valid, refill_rsp_error, refill_rsp_data,
                   refill_rsp_last, flash_cmd_valid, flash_cmd_addr, flash_rd_ready,
                   ring_out_valid, ring_out_data, scan_out);

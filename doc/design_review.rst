@@ -150,7 +150,17 @@ The findings of the second review are given in the following table.
                                                                  the event and keeps the keys
                                                                  (interface reference, sections 6.3 and
                                                                  7).
+   S5  critical  Release 1.0 netlists: four chains ended on K1  Every ``scan_out`` passes an AND gate    ``check-scan`` (passes, final netlists
+                 or keystream flops, and their ``scan_out``      enabled by the shift enable, added by   of run 024): ``scan_out`` is 0 in 200
+                 buffers showed those bits in functional mode    the chain stitching. The placement      functional cycles with keys held, in
+                 (``scan_out[5]`` read K1 bit 115 with the key   check fails a chain without its gate.   the rise window, after the fall and
+                 held). Found by the netlist scan check.                                                 before each capture edge. Fails on the
+                                                                                                         release 1.0 netlist and with the gate
+                                                                                                         enable cut.
    ==  ========  ==============================================  ======================================  ========================================
+
+S5 was not found by a review. The netlist scan check found it after
+release 1.0, and it is kept here beside S3 because it breaks the same rule.
 
 4 Later changes
 ===============

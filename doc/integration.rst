@@ -151,6 +151,12 @@ not shift. The tester must therefore give two clock edges after raising
 ``scan_mode`` before shifting. After
 shift mode the keys are loaded again from the sideband.
 
+Each ``scan_out`` bit is the last flop of its chain through an AND gate
+enabled by the shift enable, so the port is low outside shifting and the
+tester strobes it with ``scan_en`` high. In release 1.0 the ports were
+plain buffers of the chain ends, and four chains ended on K1 or keystream
+flops, which showed on ``scan_out`` in functional mode (run 024).
+
 7 Key and alarm sideband
 ========================
 

@@ -60,8 +60,8 @@ The ports are listed in the following table. Widths are fixed.
    ======================  =====  =====  ======  ==========================================
 
 No output depends combinationally on an input. Every output is driven from
-a register, except ``scan_out`` in shift mode, which is the last flop of its
-chain.
+a register, except ``scan_out``, which is the last flop of its chain gated
+by the shift enable. ``scan_out`` is low whenever the shift enable is low.
 
 3 Handshakes
 ============
@@ -447,7 +447,11 @@ after the change the keys, K1, the keystream and the MAC state are
 cleared, the lines in flight are aborted and the work in flight is
 discarded as by a key fall. The first two edges after the change do not
 shift. No key is loaded while ``scan_mode`` is
-high. Keys and keystream therefore never reach ``scan_out``.
+high. Each ``scan_out`` bit is its chain's last flop ANDed with the shift
+enable (``scan_en``, ``scan_mode`` and both watch flops high), so it is low
+in the functional mode, in capture and in the two edges after
+``scan_mode`` rises. Keys and keystream therefore never reach
+``scan_out``.
 
 With ``scan_mode`` high and ``scan_en`` low (capture), the block works as in
 the functional mode, except that the resets come straight from the ports

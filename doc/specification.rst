@@ -545,7 +545,9 @@ chains hold the last two values of ``scan_mode``, and the port feeds only
 the first of them. When the two flops differ, the keys, K1, the keystream
 and the MAC state are cleared at the next edge, which is the second edge
 after the change. The first two edges after a change do not shift, so the
-clear acts before any shift. Loaded keys therefore cannot reach ``scan_out``, and
+clear acts before any shift. Each ``scan_out`` bit passes an AND gate
+enabled by the shift enable, because a chain can end on a key, K1 or
+keystream flop. Loaded keys therefore cannot reach ``scan_out``, and
 values shifted into the key registers do not survive into functional mode.
 
 10 Late change

@@ -68,6 +68,7 @@ include ci.mk
 include scripts/trace.mk
 include murphi/model.mk
 include eco/eco.mk
+include tb/mutants.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
@@ -386,6 +387,7 @@ signoff:
 	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -247,13 +247,39 @@ whose alarm cancels the tag fill reads the held group twice, and the
 4.4 Mutants
 -----------
 
-The mutant check of the sign-off ran on the final bench. Its survivors are
-those of the base (20, 27, 28, 103 and 109), and the testbench plan of the
-revision gives the reason for each, with the alarm taken into account for
-mutants 27 and 28. Mutant 27 stays hidden because of the ``cmd_discard_q``
-rule. No line is allocated in the cycle after an abort, since a data command
-waiting at it is marked discarded and none is raised in it, so the mutant
-clears the error flag of the next slot before every allocation.
+The mutant check of the sign-off was run on the revision's bench, with the
+patched sources in a build folder of their own and a copy of the sign-off
+configuration that points at them. It catches 28 of the 30 mutants drawn
+over all modules, with mutants 18 and 19 proved equivalent by the check
+itself, and 18 of the 20 drawn in control logic, with mutant 96 proved.
+Without the K1 wait of the key run it caught 27 of the 30. The outcome for
+each mutant that the check leaves as a survivor is given in the following
+table.
+
+.. table:: Survivors of the mutant check, ECO revision
+
+   ======  ===================  ====================================================
+   Number  Outcome              Unit and method
+   ======  ===================  ====================================================
+   20      proved               ``xde_fetch`` of the revision, shadow register
+   27      proved               fetch and plaintext buffer with the abort of the
+                                revision (discard or registered alarm), shadow
+                                register
+   28      caught, key run      K1 wait after a reload, 29 cycles against 19
+   103     proved               ring node with its two reset synchronizers, miter
+   109     proved               fetch and plaintext buffer with the abort of the
+                                revision, equivalence checker
+   ======  ===================  ====================================================
+
+The methods, what each proves and what the proofs leave open are those of
+the testbench test plan, section 8. The revision's sources for the proofs
+are made by ``make mutant-proofs`` in its own folder, so the layout
+sources under ``build/eco`` stay as they are. Mutant 27 stays hidden
+although the alarm aborts without a discard. No line is allocated in the
+cycle after an abort, since a data command waiting at it is marked
+discarded and none is raised in it, so the mutant has cleared the error
+flag of the next slot before every allocation. Mutant 28 is caught through
+a key fall, which discards as in the base. No alarm case was tried for it.
 
 4.5 Synthesis
 -------------

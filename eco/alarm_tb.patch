@@ -114,37 +114,6 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The scan run checks the clear of held keys by ``scan_mode`` in both
  directions. After the first pulse the held keys are those of image B while
-@@ -319,12 +378,12 @@
-                                                  word 7. An abort that drops word 6 also
-                                                  discards the line, so the reset value never
-                                                  reaches the MAC.
--   27      ``line_alloc`` inverted in the        In the base revision the abort event is the
--           per-line ``error_q`` clear            discard event, which also fails every request
--           (plaintext buffer)                    in the request table. The response errors on
--                                                 that flag, so ``error_q`` only repeats it. The
--                                                 mutant can show only when an abort comes
--                                                 without a discard, as the ECO alarm does.
-+   27      ``line_alloc`` inverted in the        Every abort, the alarm's included, also fails
-+           per-line ``error_q`` clear            every request in the request table and drops
-+           (plaintext buffer)                    the prefetch. The response errors on that
-+                                                 flag, and a line allocated later has its
-+                                                 ``error_q`` bit cleared before or at its
-+                                                 allocation, so ``error_q`` only repeats it.
-    28      ``!kill`` stuck at 1 in               The word taken in the abort cycle belongs to a
-            ``data_word`` (fetch)                 line or prefetch that the same abort discards.
-                                                  A word 7 sends one spare block to the cleared
-@@ -332,6 +391,11 @@
-                                                  the next 11 cycles. The bench reads
-                                                  ``K1_READY`` only through the ring, to within
-                                                  a few cycles, and does not test this.
-+                                                 After an alarm a derivation runs only when the
-+                                                 alarm cut one, and no line has words in flight
-+                                                 then. A line requested after the alarm gets
-+                                                 its first word at least 30 cycles after its
-+                                                 command, when the MAC is free again.
-    96      ``!write`` stuck at 1 in ``read_q``   A tag write also sets ``read_q``, so the
-            of way 0, macro 0 (tag cache)         capture register loads the macro output one
-                                                  edge later. A lookup is never accepted while
 diff -ruN a/tb/xde_flash_model.sv b/tb/xde_flash_model.sv
 --- a/tb/xde_flash_model.sv
 +++ b/tb/xde_flash_model.sv

@@ -2014,6 +2014,87 @@ module xde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: K1 derivation after a key fall at the end of a burst
+  // --------------------------------------------------------------------------
+
+  // Raises the key and offers a tag hit after the abort window, while K1 is
+  // derived, and returns the cycles from the rise to its data command
+  task automatic reload_delay(input logic [26:0] line, output int delay);
+    logic [26:0] block = data_block(active_image, line);
+    int          rise;
+    int          start;
+
+    key_rise(active_image);
+    rise = cycle;
+    offer(line, rise + 5);
+    start = cycle;
+    while (count_raised(block, rise) == 0 && cycle - start < 400)
+      tick();
+    delay = -1;
+    foreach (raise_addr[i])
+      if (delay < 0 && raise_addr[i] == block && raise_cycle[i] > rise)
+        delay = raise_cycle[i] - rise;
+    if (delay < 0)
+      fail($sformatf("no data command for line %h within 400 cycles of the key rise", line));
+    wait_idle();
+  endtask
+
+  // The key is low for two cycles, so the reload starts after the first
+  // cycle in which the MAC could take a block once the abort has cleared it.
+  task automatic test_key_reload();
+    logic [26:0] line  = good_line(27'h0D00);
+    logic [26:0] block = data_block(active_image, line);
+    int          reference;
+    int          delay;
+    int          last_word;
+    int          ended;
+    int          base;
+    int          on_last_word = 0;
+
+    ring_write(REG_CTRL, 32'h0);
+    offer(line);
+    wait_idle();
+
+    // Reload with nothing in flight
+    key_fall();
+    tick(2);
+    reload_delay(line, reference);
+
+    // Calibration line, with no key fall
+    align(8);
+    base = cycle;
+    offer(line, base + 1);
+    wait_idle();
+    last_word = burst_end[int'(block)] - base;
+
+    // Abort in the cycle of the last word and in each of the 12 after it
+    for (int offset = 0; offset <= 12; offset++) begin
+      align(8);
+      base = cycle;
+      offer(line, base + 1);
+      wait_until(base + last_word + offset - 1);
+      key_fall();
+      tick(2);
+      ended = burst_end[int'(block)] - base;
+      reload_delay(line, delay);
+      if (ended != last_word) begin
+        fail($sformatf("line %h ended its burst %0d cycles after the start, %0d on calibration", line,
+                       ended, last_word));
+      end else begin
+        if (offset == 0)
+          on_last_word++;
+        if (delay != reference)
+          fail($sformatf("key reload %0d cycles after the last word of line %h: data command %0d cycles after the rise, %0d after an idle reload",
+                         offset, line, delay, reference));
+      end
+    end
+    if (on_last_word != 1)
+      fail("no key fall aborted a line in the cycle of its last flash word");
+    ring_write(REG_CTRL, 32'h1);
+    $display("NOTE key reload: data command %0d cycles after the key rise", reference);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
 
@@ -2092,6 +2173,7 @@ module xde_tb;
     tick(2);
     if (test_name == "key") begin
       test_key();
+      test_key_reload();
       test_done = 1'b1;
     end
   end

@@ -1,0 +1,444 @@
+# ==========================================================================
+# mutants.mk : equivalence proofs of the surviving mutants
+# ==========================================================================
+
+ifndef MUTANTS_MK_READ
+MUTANTS_MK_READ := 1
+MUTANTS_MK      := $(lastword $(MAKEFILE_LIST))
+
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_ECO_SRC   := $(MUTANT_PROOF_DIR)/eco/src/rtl
+MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
+
+# Base mutants and the ECO mutants that the sign-off leaves undecided
+MUTANTS_BASE := 19 20 27 96 103 109
+MUTANTS_ECO  := 20 27 103 109
+
+.PHONY: mutant-proofs
+
+# Every proof runs, so that one failure does not hide the others.
+mutant-proofs: mutant-proofs-eco-rtl
+	@failed=0; \
+	for revision in base eco; do \
+	    if [ $$revision = base ]; then numbers="$(MUTANTS_BASE)"; rtl=rtl; \
+	    else numbers="$(MUTANTS_ECO)"; rtl=$(MUTANT_ECO_SRC); fi; \
+	    for number in $$numbers; do \
+	        $(MAKE) --no-print-directory -f Makefile -f $(MUTANTS_MK) mutant-proof-one \
+	            MUTANT=$$number MUTANT_REVISION=$$revision MUTANT_RTL=$$rtl \
+	        || { echo "FAILED $$revision mutant $$number" > $(MUTANT_PROOF_DIR)/$${revision}_$$number.failed; \
+	             failed=1; }; \
+	    done; \
+	done; \
+	cat $(MUTANT_PROOF_DIR)/*/verdict $(MUTANT_PROOF_DIR)/*.failed 2> /dev/null; \
+	if [ $$failed -ne 0 ]; then echo "mutant-proofs: a proof did not pass"; exit 1; fi; \
+	echo "mutant-proofs: all proved"
+
+.PHONY: mutant-proofs-eco-rtl
+mutant-proofs-eco-rtl:
+	rm -f $(MUTANT_PROOF_DIR)/*.failed
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(MUTANT_PROOF_DIR)/eco
+
+# --------------------------------------------------------------------------
+# Units under proof
+# --------------------------------------------------------------------------
+
+# A mutant is proved on the smallest unit whose ports carry every reason
+# why it cannot show. The wrappers wire units exactly as xde.sv does and
+# leave every other net free, so a proof on them holds inside xde.
+define LINE_PATH_WRAPPER
+module xde_line_path
+  import xde_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_mode,
+  input  logic         prefetch_en,
+  input  logic [26:0]  data_base,
+  input  logic [26:0]  tag_base,
+  input  logic [63:0]  nonce,
+  input  logic         discard_event,
+  input  logic         alarm,
+  input  logic         sweeping,
+  input  logic         key_held,
+  input  logic         k1_ready,
+  input  logic         derive_valid,
+  input  logic         refill_req_valid,
+  output logic         refill_req_ready,
+  input  logic [26:0]  refill_req_addr,
+  output logic         lookup_valid,
+  input  logic         lookup_ready,
+  output logic [26:0]  lookup_line,
+  input  logic         result_valid,
+  input  logic [1:0]   result_kind,
+  input  logic [63:0]  result_tag,
+  input  logic         fill_active,
+  output logic         fill_word_valid,
+  output logic [2:0]   fill_word_index,
+  output logic [31:0]  fill_word_data,
+  output logic         flash_cmd_valid,
+  input  logic         flash_cmd_ready,
+  output logic [26:0]  flash_cmd_addr,
+  input  logic         flash_rd_valid,
+  output logic         flash_rd_ready,
+  input  logic [31:0]  flash_rd_data,
+  output logic         job_valid,
+  input  logic         job_ready,
+  output logic [26:0]  job_line,
+  input  logic         ks_valid,
+  input  logic [255:0] ks_data,
+  output logic         ks_pop,
+  output logic         blk_valid,
+  input  logic         blk_ready,
+  output logic [1:0]   blk_kind,
+  output logic [127:0] blk_data,
+  input  logic         done,
+  input  logic [1:0]   done_kind,
+  output logic [63:0]  expected_tag,
+  input  logic         tag_match,
+  output logic         abort_event,
+  output logic         busy,
+  output logic         draining,
+  output logic         tag_read,
+  output logic         refill_rsp_valid,
+  input  logic         refill_rsp_ready,
+  output logic [63:0]  refill_rsp_data,
+  output logic         refill_rsp_last,
+  output logic         refill_rsp_error,
+  output logic         line_ok,
+  output logic         line_err
+);
+
+  logic             head_valid;
+  logic             head_assigned;
+  logic             head_fail;
+  logic [SEQ_W-1:0] head_seq;
+  logic             rsp_done;
+  logic             word_valid;
+  logic [2:0]       word_index;
+  logic [31:0]      word_data;
+  logic [SEQ_W-1:0] word_seq;
+  logic             line_alloc;
+  logic [1:0]       alloc_slot;
+  logic             verdict_valid;
+  logic [SEQ_W-1:0] verdict_seq;
+  logic             verdict_match;
+
+`ifdef ALARM_ECO
+  logic alarm_event;
+  assign abort_event = discard_event | alarm_event;
+`else
+  assign abort_event = discard_event;
+`endif
+
+  xde_fetch u_fetch (
+    .clk (clk), .rst_n (rst_n), .scan_mode (scan_mode), .prefetch_en (prefetch_en),
+    .data_base (data_base), .tag_base (tag_base), .nonce (nonce),
+    .discard_event (discard_event), .abort_event (abort_event), .alarm (alarm),
+`ifdef ALARM_ECO
+    .alarm_event (alarm_event),
+`endif
+    .sweeping (sweeping), .key_held (key_held), .k1_ready (k1_ready),
+    .derive_valid (derive_valid), .refill_req_valid (refill_req_valid),
+    .refill_req_ready (refill_req_ready), .refill_req_addr (refill_req_addr),
+    .head_valid (head_valid), .head_assigned (head_assigned), .head_fail (head_fail),
+    .head_seq (head_seq), .rsp_done (rsp_done), .lookup_valid (lookup_valid),
+    .lookup_ready (lookup_ready), .lookup_line (lookup_line), .result_valid (result_valid),
+    .result_kind (result_kind), .result_tag (result_tag), .fill_active (fill_active),
+    .fill_word_valid (fill_word_valid), .fill_word_index (fill_word_index),
+    .fill_word_data (fill_word_data), .flash_cmd_valid (flash_cmd_valid),
+    .flash_cmd_ready (flash_cmd_ready), .flash_cmd_addr (flash_cmd_addr),
+    .flash_rd_valid (flash_rd_valid), .flash_rd_ready (flash_rd_ready),
+    .flash_rd_data (flash_rd_data), .job_valid (job_valid), .job_ready (job_ready),
+    .job_line (job_line), .ks_valid (ks_valid), .ks_pop (ks_pop), .blk_valid (blk_valid),
+    .blk_ready (blk_ready), .blk_kind (blk_kind), .blk_data (blk_data), .done (done),
+    .done_kind (done_kind), .expected_tag (expected_tag), .tag_match (tag_match),
+    .word_valid (word_valid), .word_index (word_index), .word_data (word_data),
+    .word_seq (word_seq), .line_alloc (line_alloc), .alloc_slot (alloc_slot),
+    .verdict_valid (verdict_valid), .verdict_seq (verdict_seq),
+    .verdict_match (verdict_match), .busy (busy), .draining (draining), .tag_read (tag_read)
+  );
+
+  xde_pt_buffer u_pt_buffer (
+    .clk (clk), .rst_n (rst_n), .scan_mode (scan_mode), .word_valid (word_valid),
+    .word_index (word_index), .word_data (word_data), .word_seq (word_seq),
+    .ks_data (ks_data), .line_alloc (line_alloc), .alloc_slot (alloc_slot),
+    .verdict_valid (verdict_valid), .verdict_seq (verdict_seq),
+    .verdict_match (verdict_match), .key_ok (key_held && k1_ready),
+    .abort_event (abort_event), .head_valid (head_valid), .head_assigned (head_assigned),
+    .head_fail (head_fail), .head_seq (head_seq), .rsp_done (rsp_done),
+    .refill_rsp_valid (refill_rsp_valid), .refill_rsp_ready (refill_rsp_ready),
+    .refill_rsp_data (refill_rsp_data), .refill_rsp_last (refill_rsp_last),
+    .refill_rsp_error (refill_rsp_error), .line_ok (line_ok), .line_err (line_err)
+  );
+
+endmodule
+endef
+
+define RING_MITER
+module xde_ring_miter (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
+  input  logic        ring_in_valid,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_error
+);
+
+  logic started = 1'b0;
+  always_ff @(posedge ring_clk) started <= 1'b1;
+  always_comb if (!started) assume (!ring_rst_n && !core_rst_n);
+
+  logic ring_rst_sync_n;
+  logic ring_link_rst_n;
+
+  xde_reset_sync u_reset_sync_ring (
+    .clk (ring_clk), .rst_in_n (ring_rst_n), .scan_mode (scan_mode), .rst_out_n (ring_rst_sync_n)
+  );
+
+  xde_reset_sync u_reset_sync_ring_link (
+    .clk (ring_clk), .rst_in_n (core_rst_n & ring_rst_n), .scan_mode (scan_mode),
+    .rst_out_n (ring_link_rst_n)
+  );
+
+  logic [50:0] design_out;
+  logic [50:0] mutant_out;
+
+  xde_ring_node u_design (
+    .clk (ring_clk), .rst_n (ring_rst_sync_n), .link_rst_n (ring_link_rst_n),
+    .core_up (ring_link_rst_n), .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
+    .ring_out_valid (design_out[50]), .ring_out_data (design_out[49:42]),
+    .req_toggle (design_out[41]), .req_index (design_out[40:33]), .req_write (design_out[32]),
+    .req_wdata (design_out[31:0]), .ack_toggle (ack_toggle), .ack_rdata (ack_rdata),
+    .ack_error (ack_error)
+  );
+
+  xde_ring_node_mutant u_mutant (
+    .clk (ring_clk), .rst_n (ring_rst_sync_n), .link_rst_n (ring_link_rst_n),
+    .core_up (ring_link_rst_n), .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
+    .ring_out_valid (mutant_out[50]), .ring_out_data (mutant_out[49:42]),
+    .req_toggle (mutant_out[41]), .req_index (mutant_out[40:33]), .req_write (mutant_out[32]),
+    .req_wdata (mutant_out[31:0]), .ack_toggle (ack_toggle), .ack_rdata (ack_rdata),
+    .ack_error (ack_error)
+  );
+
+  always_comb assert (design_out == mutant_out);
+
+endmodule
+endef
+
+# --------------------------------------------------------------------------
+# Proof-side models
+# --------------------------------------------------------------------------
+
+# The open prover reads no kit cell models, so the cells that the RTL
+# instantiates are modelled here from their Liberty functions. The SRAM
+# output is left free in every cycle.
+define PROOF_CELLS
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable_latched;
+  always @* if (!CLK) enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module sg13g2_mux2_1 (input A0, input A1, input S, output X);
+  assign X = S ? A1 : A0;
+endmodule
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [5:0] A_ADDR, input [63:0] A_DIN,
+  input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK, input A_BIST_EN,
+  input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN, input [5:0] A_BIST_ADDR,
+  input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM
+);
+  assign A_DOUT = $$anyseq;
+endmodule
+endef
+
+# Shadow registers: the mutated register is modelled beside the design's,
+# from the same nets, and must agree with it in every cycle in which the
+# design reads it. The unit starts in reset.
+define SHADOW_20
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) formal_started <= 1'b1;
+  always_comb if (!formal_started) assume (!rst_n);
+
+  logic [31:0] shadow_word;
+  always_ff @(posedge g_cipher[2].gclk_c1) shadow_word <= byte_swap(flash_rd_data);
+  always_comb if (want_last) assert (shadow_word == g_cipher[2].c1_word_q);
+endef
+
+define SHADOW_27
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) formal_started <= 1'b1;
+  always_comb if (!formal_started) assume (!rst_n);
+
+  logic [SLOTS-1:0] shadow_error;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_error <= '0;
+    end else begin
+      if (!line_alloc) shadow_error[alloc_slot] <= 1'b0;
+      if (abort_event) shadow_error <= '1;
+    end
+  end
+  always_comb if (head_valid && head_assigned && !head_fail) assert (shadow_error[slot] == error_q[slot]);
+endef
+
+# --------------------------------------------------------------------------
+# Mutants
+# --------------------------------------------------------------------------
+
+# Method, file, unit and clocks of each mutant
+MUTANT_METHOD_19  := equivalence
+MUTANT_METHOD_20  := shadow
+MUTANT_METHOD_27  := shadow
+MUTANT_METHOD_96  := equivalence
+MUTANT_METHOD_103 := miter
+MUTANT_METHOD_109 := equivalence
+
+MUTANT_FILE_19  := xde_fetch.sv
+MUTANT_FILE_20  := xde_fetch.sv
+MUTANT_FILE_27  := xde_pt_buffer.sv
+MUTANT_FILE_28  := xde_fetch.sv
+MUTANT_FILE_96  := xde_tag_cache.sv
+MUTANT_FILE_103 := xde_ring_node.sv
+MUTANT_FILE_109 := xde_fetch.sv
+
+MUTANT_TOP_19  := xde_fetch
+MUTANT_TOP_20  := xde_fetch
+MUTANT_TOP_27  := xde_line_path
+MUTANT_TOP_96  := xde_tag_cache
+MUTANT_TOP_103 := xde_ring_miter
+MUTANT_TOP_109 := xde_line_path
+
+# The prover takes gated clocks as clocks of their own, so units with clock
+# gates are proved with every clock edge a step of its own.
+MUTANT_MULTICLOCK_20 := on
+MUTANT_MULTICLOCK_27 := on
+
+# Each edit is the sign-off's mutant written in the source, and must match
+# exactly once.
+MUTANT_EDIT_19  := s/(        J_WAIT: begin\n)/$$1          if (cmd_fire && data_live && !job_demand_q) pf_line_q <= job_line_q;\n/
+MUTANT_EDIT_20  := s/(    always_ff \@\(posedge gclk_c1 or negedge rst_n\) begin\n.*?\n    end\n)/    if (k == 2) begin : g_unreset\n      always_ff \@(posedge gclk_c1) c1_word_q <= byte_swap(flash_rd_data);\n    end else begin : g_reset\n$$1    end\n/s
+MUTANT_EDIT_27  := s/(        pass_q\[alloc_slot\]    <= 1\x27b0;\n)        error_q\[alloc_slot\]   <= 1\x27b0;\n      end\n/$$1      end\n      if (!line_alloc) begin\n        error_q[alloc_slot]   <= 1\x27b0;\n      end\n/
+MUTANT_EDIT_28  := s/ && !lq_discard_q\[lqh\] && !kill;/ \&\& !lq_discard_q[lqh];/
+MUTANT_EDIT_96  := s/read_q <= enable && !write;/read_q <= enable \&\& ((w == 0 \&\& m == 0) || !write);/
+MUTANT_EDIT_103 := s/      launch_q     <= 1\x27b0;\n//; $$n += s/      launch_q <= frame_done;\n//; $$n += s/(  \/\/ -+\n  \/\/ Output\n)/  always_ff \@(posedge clk) launch_q <= frame_done;\n\n$$1/; $$n -= 2
+MUTANT_EDIT_109 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
+
+MUTANT_OUT    = $(MUTANT_PROOF_DIR)/$(MUTANT_REVISION)_$(MUTANT)
+MUTANT_DEFINE = $(if $(filter eco,$(MUTANT_REVISION)),ALARM_ECO)
+
+$(MUTANT_UNITS):
+	mkdir -p $@
+
+$(MUTANT_UNITS)/xde_line_path.sv: $(MUTANTS_MK) | $(MUTANT_UNITS)
+	$(file >$@,$(LINE_PATH_WRAPPER))
+
+$(MUTANT_UNITS)/xde_ring_miter.sv: $(MUTANTS_MK) | $(MUTANT_UNITS)
+	$(file >$@,$(RING_MITER))
+
+$(MUTANT_UNITS)/proof_cells.v: $(MUTANTS_MK) | $(MUTANT_UNITS)
+	$(file >$@,$(PROOF_CELLS))
+
+MUTANT_UNIT_FILES := $(addprefix $(MUTANT_UNITS)/,xde_line_path.sv xde_ring_miter.sv proof_cells.v)
+
+# Copies of the RTL for the design and the mutant, with a file list each
+define mutant_sources
+	rm -rf $(MUTANT_OUT)
+	mkdir -p $(MUTANT_OUT)
+	cp -r $(MUTANT_RTL) $(MUTANT_OUT)/design
+	cp -r $(MUTANT_RTL) $(MUTANT_OUT)/mutant
+	cp $(MUTANT_UNIT_FILES) $(MUTANT_OUT)/
+	perl -0777 -pi -e '$$n = $(MUTANT_EDIT_$(MUTANT)); die "mutant $(MUTANT): the edit matched $$n times\n" unless $$n == 1' \
+	    $(MUTANT_OUT)/mutant/$(MUTANT_FILE_$(MUTANT))
+	! diff -q $(MUTANT_OUT)/design/$(MUTANT_FILE_$(MUTANT)) $(MUTANT_OUT)/mutant/$(MUTANT_FILE_$(MUTANT)) > /dev/null
+	for side in design mutant; do \
+	    sed 's#^rtl/#'$$side'/#' rtl/files.f > $(MUTANT_OUT)/$$side.f; \
+	    echo xde_line_path.sv >> $(MUTANT_OUT)/$$side.f; \
+	done
+endef
+
+# Equivalence checker: the mutant against the design on the unit
+define mutant_equivalence
+	env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) tools/mutant_proof.sh \
+	    $(MUTANT_OUT) $(MUTANT_TOP_$(MUTANT)) clk rst_n $(MUTANT_DEFINE)
+endef
+
+# Open prover: a miter of the design and the mutant, or the design with a
+# shadow register. Both are unbounded proofs by property-directed reachability.
+define mutant_sby_job
+[options]
+mode prove
+multiclock $(or $(MUTANT_MULTICLOCK_$(MUTANT)),off)
+
+[engines]
+abc pdr
+
+[script]
+read_verilog -formal proof_cells.v
+read_slang -DFORMAL $(if $(MUTANT_DEFINE),-D$(MUTANT_DEFINE)) $(MUTANT_SBY_FILES) --top $(MUTANT_TOP_$(MUTANT))
+prep -top $(MUTANT_TOP_$(MUTANT))
+
+[files]
+proof_cells.v
+$(subst $(mutant_space),$(mutant_newline),$(addprefix sby/,$(MUTANT_SBY_FILES)))
+endef
+
+define mutant_newline
+
+
+endef
+
+mutant_space := $(subst x,,x x)
+
+MUTANT_SBY_FILES_20  := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
+MUTANT_SBY_FILES_27  := xde_pkg.sv xde_clock_gate.sv xde_sram_64x64.sv xde_fetch.sv xde_pt_buffer.sv \
+                        xde_line_path.sv
+MUTANT_SBY_FILES_103 := xde_pkg.sv xde_sync.sv xde_reset_sync.sv xde_ring_node.sv xde_ring_node_mutant.sv \
+                        xde_ring_miter.sv
+MUTANT_SBY_FILES      = $(MUTANT_SBY_FILES_$(MUTANT))
+MUTANT_SBY_RTL        = $(filter-out xde_line_path.sv xde_ring_miter.sv xde_ring_node_mutant.sv,$(MUTANT_SBY_FILES))
+
+# The prover reads the make flags for a job server, and a quote in a variable
+# given on the command line stops it, so it runs without them.
+define mutant_sby
+	mkdir -p $(MUTANT_OUT)/sby
+	cp $(addprefix $(MUTANT_OUT)/design/,$(MUTANT_SBY_RTL)) $(MUTANT_OUT)/xde_line_path.sv \
+	    $(MUTANT_OUT)/xde_ring_miter.sv $(MUTANT_OUT)/sby/
+	sed 's/^module xde_ring_node$$/module xde_ring_node_mutant/' $(MUTANT_OUT)/mutant/xde_ring_node.sv \
+	    > $(MUTANT_OUT)/sby/xde_ring_node_mutant.sv
+	grep -q "^module xde_ring_node_mutant$$" $(MUTANT_OUT)/sby/xde_ring_node_mutant.sv
+	$(if $(SHADOW_$(MUTANT)),$(file >$(MUTANT_OUT).shadow,$(SHADOW_$(MUTANT))))
+	$(if $(SHADOW_$(MUTANT)),SHADOW_FILE=$(MUTANT_OUT).shadow perl -0777 -pi -e \
+	    'BEGIN { open(my $$f, "<", $$ENV{SHADOW_FILE}) or die; local $$/; $$s = <$$f> } \
+	     $$n = s/\nendmodule\s*$$/\n\n`ifdef FORMAL\n$$s`endif\n\nendmodule\n/; die "no module end\n" unless $$n == 1' \
+	    $(MUTANT_OUT)/sby/$(MUTANT_FILE_$(MUTANT)))
+	$(file >$(MUTANT_OUT).sby,$(mutant_sby_job))
+	mv $(MUTANT_OUT).sby $(MUTANT_OUT)/proof.sby
+	(cd $(MUTANT_OUT) && env -u MAKEFLAGS -u MFLAGS timeout 1800 sby -f proof.sby > proof.log 2>&1); status=$$?; \
+	    grep "summary: engine\|DONE" $(MUTANT_OUT)/proof.log; \
+	    grep -q "DONE (PASS, rc=0)" $(MUTANT_OUT)/proof.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: mutant-proof-one mutant-edit-one
+
+# One proof: MUTANT=number MUTANT_REVISION=base|eco MUTANT_RTL=folder
+mutant-proof-one: $(MUTANT_UNIT_FILES)
+	@test -n "$(MUTANT_METHOD_$(MUTANT))" || { echo "mutant-proofs: no proof for mutant $(MUTANT)"; exit 1; }
+	@test -d $(MUTANT_RTL) || { echo "mutant-proofs: missing $(MUTANT_RTL)"; exit 1; }
+	@command -v sby > /dev/null || { echo "mutant-proofs: sby not found"; exit 1; }
+	$(mutant_sources)
+	$(if $(filter equivalence,$(MUTANT_METHOD_$(MUTANT))),$(mutant_equivalence),$(mutant_sby))
+	echo "proved $(MUTANT_REVISION) mutant $(MUTANT) on $(MUTANT_TOP_$(MUTANT)) ($(MUTANT_METHOD_$(MUTANT)))" \
+	    > $(MUTANT_OUT)/verdict
+
+# The mutated sources alone, for a bench run on a mutant that a test kills
+mutant-edit-one: $(MUTANT_UNIT_FILES)
+	@test -n "$(MUTANT_FILE_$(MUTANT))" || { echo "mutant-proofs: no mutant $(MUTANT)"; exit 1; }
+	$(mutant_sources)
+
+endif

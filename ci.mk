@@ -11,7 +11,8 @@ CI_OUT         := build/signoff
 # CI sequence
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-model ci-trace ci-xcheck ci-random-start ci-eco-bench ci-flow equivalence signoff-early
+ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
+    signoff-early
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -31,10 +32,18 @@ ci-trace:
 ci-xcheck:
 	scripts/xcheck.sh
 
-# Every run from a random start of xde, assertions on
+# Every run from random starts of xde, nine seeds of each start kind. The
+# netlist runs take the placed netlist of ci-flow where it exists, else the
+# final netlist.
 .PHONY: ci-random-start
 ci-random-start:
-	scripts/random_start.sh
+	NETLIST=$(firstword $(wildcard $(GP_NETLIST)) build/xde/views/xde.v) scripts/random_start.sh
+
+# Scan run of the testbench with the kit's cell models, and its failure
+# with the models as shipped
+.PHONY: ci-scan-run
+ci-scan-run:
+	$(MAKE) --no-print-directory scan-run-kit-models scan-run-kit-models-bad CHECK_DIR=build/checks_ci
 
 # Alarm ECO bench on the patched sources. It builds in a folder of its own,
 # so the ECO layout sources under build/eco stay as they are. The sub-make

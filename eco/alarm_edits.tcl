@@ -110,6 +110,45 @@ proc family_loads {net} {
   return $loads
 }
 
+# Reset and shift-enable trees are buffered up to the fanout limit of 8,
+# so a new flop takes the nearest net of the same tree, one buffer stage
+# up and every stage down, that has a free load.
+proc net_with_room {net near} {
+  set limit 8
+  set root $net
+  set driver [driver_inst $net]
+  if {$driver ne "" && [is_buffer $driver]} {
+    set root [pin_net $driver A]
+  }
+  set box [$near getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach member [family $root] {
+    set loads 0
+    foreach iterm [$member getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set source [driver_inst $member]
+    if {$loads >= $limit || $source eq ""} {
+      continue
+    }
+    set origin [$source getBBox]
+    set distance [expr {abs([$origin xMin] - $x) + abs([$origin yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $member
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 16 "no net of the tree of [$net getName] has a free load"
+  }
+  return $best
+}
+
 # The drivers of the event nets are held against timing repair, and the
 # hold is lifted only while a pin of theirs is rewired.
 proc attach {inst pin net} {
@@ -395,8 +434,9 @@ set low_match  [gate eco_index_low sg13g2_nor3_1 [list A $index(3) B $index(2) C
 set status_hit [gate eco_status_hit sg13g2_and4_1 [list A $access B $high_zero C $low_match D $index(1)] X]
 
 # The sticky flop: set by the alarm, cleared by a STATUS write of bit 8,
-# the alarm winning. It shares clock leaf, reset and scan position with
-# u_regs.commit_q, which the same RTL block writes.
+# the alarm winning. It shares clock leaf and scan position with
+# u_regs.commit_q, which the same RTL block writes, and takes reset and
+# shift enable from the same trees.
 set commit_q  [find_register u_regs.commit_q]
 set sticky_q  [new_net u_regs.alarm_sticky_q]
 set keep_now  [gate eco_sticky_keep sg13g2_nand3_1 [list A $status_hit B $req_write C $wdata_8] Y]
@@ -406,13 +446,15 @@ set keep_now  [gate eco_sticky_keep sg13g2_nand3_1 [list A $status_hit B $req_wr
 # 11 ps), while the core-side alarm term stays direct.
 set keep_n    [gate eco_sticky_keep_hold sg13g2_dlygate4sd3_1 [list A $keep_now] X]
 set sticky_d  [gate eco_sticky_next sg13g2_a21o_1 [list A1 $sticky_q A2 $keep_n B1 $alarm_q] X]
+set sticky_reset [net_with_room [pin_net $commit_q RESET_B] $commit_q]
+set sticky_shift [net_with_room [pin_net $commit_q SCE] $commit_q]
 set sticky    [new_cell {u_regs.alarm_sticky_q$_DFF_PN0_} sg13g2_sdfrbpq_1 \
                  [list D $sticky_d Q $sticky_q CLK [pin_net $commit_q CLK] \
-                       RESET_B [pin_net $commit_q RESET_B] SCE [pin_net $commit_q SCE] \
-                       SCD [pin_net $commit_q SCD]]]
+                       RESET_B $sticky_reset SCE $sticky_shift SCD [pin_net $commit_q SCD]]]
 attach $commit_q SCD $sticky_q
 puts "ECO scan: [plain [$sticky getName]] before [plain [$commit_q getName]],\
       clock [[pin_net $commit_q CLK] getName]"
+puts "ECO reset: [$sticky_reset getName], shift enable: [$sticky_shift getName]"
 
 # STATUS reads bit 8 from the sticky flop: ack_rdata_q[8] also takes
 # access && !req_write && STATUS && sticky.

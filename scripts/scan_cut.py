@@ -122,14 +122,14 @@ def main():
     for name in WATCHERS:
         if name not in cells or "Q" not in cells[name]["pins"]:
             fail(f"no flop {name} with a Q output in {source}")
-        watched.append(buffered(cells, cells[name]["pins"]["Q"]))
+        watched.append(same_polarity(cells, cells[name]["pins"]["Q"]))
     both = readers(cells, watched[0]) & readers(cells, watched[1])
 
     enable = ENABLE.search(chains.read_text())
     if not enable:
         fail(f"{chains} names no scan enable net")
     shift_cells = {cell for cell in both
-                   if enable[1] in buffered(cells, cells[cell]["pins"].get("X", ""))}
+                   if enable[1] in same_polarity(cells, cells[cell]["pins"].get("X", ""))}
     clear_cells = sorted(both - shift_cells)
     if len(shift_cells) != 1 or not clear_cells:
         fail(f"{len(shift_cells)} shift enable and {len(clear_cells)} clear cells read both "

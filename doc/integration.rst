@@ -242,23 +242,24 @@ The results are given in the following table.
    =====  ======  =========  ============  =========  ============
    Mode   Corner  Setup, ns  Sign-off, ns  Hold, ns   Sign-off, ns
    =====  ======  =========  ============  =========  ============
-   func   slow    0.1361     0.1361        0.3735     0.3735
-   func   typ     1.6197     1.6196        0.1766     0.1766
-   func   fast    2.2180     2.2169        0.0906     0.0906
-   shift  slow    17.9697    17.9697       0.3735     0.3735
-   shift  typ     18.6044    18.6044       0.1766     0.1766
-   shift  fast    18.9717    18.9717       0.0906     0.0906
+   func   slow    0.1882     0.1880        0.3658     0.3658
+   func   typ     1.4890     1.4889        0.2003     0.2003
+   func   fast    2.1306     2.1305        0.0774     0.0774
+   shift  slow    17.5935    17.5935       0.3658     0.3658
+   shift  typ     18.3771    18.3771       0.2003     0.2003
+   shift  fast    18.8270    18.8270       0.0774     0.0774
    =====  ======  =========  ============  =========  ============
 
-On the ECO revision every figure equals its sign-off figure within 0.1 ps,
-except setup in func at the fast corner (2.2180 ns against 2.2168 ns). The largest
-difference, 1.2 ps on the ``key_valid`` input path at the fast corner,
-comes from the reference register of the port budget: the view session
-picks ``u_key.key_enc_q[107]`` and the sign-off ``u_key.key_enc_q[122]``,
-whose clock arrivals differ by about 1 ps. The 43 antenna cells are in the
-SPEF but not in the netlist view, so their pin capacitance is left out of
-the plain session (the timer warns of them). Their effect is part of the
-differences above.
+On the ECO revision every figure equals its sign-off figure within
+0.2 ps. On the release 1.0 layout the largest difference
+was 1.2 ps, on the ``key_valid`` input path at the fast corner. It came
+from the reference register of the port budget: the view session picked
+``u_key.key_enc_q[107]`` and the sign-off ``u_key.key_enc_q[122]``, whose
+clock arrivals differ by about 1 ps. Antenna cells (one on the release 1.1
+layout) are in the SPEF but not in the netlist view, so their pin
+capacitance is left out of the plain session (the timer warns of them).
+Their effect is part of the differences above.
+
 The check fails when a difference exceeds 5 ps. On the release 1.0 views,
 which carried the typical extraction of the router at every corner and one
 typical mode SDC, it read setup in func at the slow corner 0.288 ns more

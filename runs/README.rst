@@ -38,12 +38,14 @@ is that of cells and macros over the core.
    021  ``021_outline_and_channels.rst``      global route  +0.768  0.0     +0.101f  0         ..   ..
    022  ``022_base_closure.rst``              sign-off      +0.136  0.0     +0.091f  0         0    1,574,812
    023  ``023_alarm_eco.rst``                 ECO sign-off  +0.136  0.0     +0.091f  0         0    1,575,068
+   024  ``024_release_1_1.rst``, base         sign-off      +0.188  0.0     +0.077f  0         0    1,568,899
+   024  ``024_release_1_1.rst``, ECO          ECO sign-off  +0.097  0.0     +0.077f  0         0    1,569,154
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
 stopped on the overflow. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
-022 and 023 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
+022, 023 and 024 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that
 the run did not produce.
 

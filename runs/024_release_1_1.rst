@@ -158,7 +158,20 @@ both bad traces were rejected. ``make mutant-proofs`` proved every listed
 mutant. The mutant check of the sign-off caught 90% and 85% on the base and
 93% and 90% on the ECO.
 
-6 Unchecked
+6 Release runs
+==============
+
+On commit ``44079cb``, which records the figures, both release runs
+passed::
+
+   PASS  drc          3 of 3 items passed, 399 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: density was not checked
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS xde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+7 Unchecked
 ===========
 
 The edge-fed IR case (``make ir-edges``) was not run again on the new

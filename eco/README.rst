@@ -135,7 +135,7 @@ the workload run.
    ``eco-bench``, 12 runs                  all pass
    sign-off lock, design and bench         pass, 16 of 16 bench items
    sign-off coverage                       99.7% of lines, 99.1% of branches
-   sign-off mutants, all modules           27 of 30 caught (at least 26)
+   sign-off mutants, all modules           28 of 30 caught (at least 26)
    sign-off mutants, control logic         18 of 20 caught (at least 14)
    line interval                           48.00 cycles (at most 48)
    verdict latency, last word to beat      13 cycles (at most 15)
@@ -316,8 +316,9 @@ table.
    discarded                    with ``kill``, ``cmd_valid_q``, ``cmd_data_q``
                                 and inverted ``flash_cmd_ready``
    sticky alarm                 new scan flop beside ``u_regs.commit_q`` (same    7
-                                clock leaf, reset and chain position), its set
-                                and clear, and the decode of a ``STATUS`` access
+                                clock leaf and chain position, reset and shift
+                                enable from the same trees), its set and clear,
+                                and the decode of a ``STATUS`` access
    ``STATUS`` bit 8             the data pin of ``ack_rdata_q[8]`` takes the OR   3
                                 with a ``STATUS`` read of the sticky bit
    shift-mode hold              a delay cell on each new ring-side term of the    2
@@ -339,6 +340,10 @@ touched nets are routed again incrementally, antennas are checked, and the
 fill is completed. The sticky flop joins the core clock leaf of
 ``u_regs.commit_q``, which the same RTL block writes, since none of the
 clock gates of ``xde_regs`` is enabled by an alarm or a ``STATUS`` write.
+Its reset and shift enable come from the nearest net of the reset and
+shift-enable trees of ``u_regs.commit_q`` that has fewer than eight loads.
+On the base of run 024 the reset net of ``u_regs.commit_q`` itself already
+had eight, and taking it failed the sign-off's fanout limit.
 
 The timing repair of the base once rebuilt the gate of ``kill`` from the
 sources of both events, and the routed netlist with the edits then differed

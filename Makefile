@@ -375,14 +375,14 @@ signoff:
 	    test -f $$script || { echo "missing check $$script"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory trace-netlist NETLIST=$(VIEWS_DIR)/xde.v || status=1; \
+	$(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(VIEWS_DIR)/xde.v || status=1; \
 	if [ $$eco -eq 0 ]; then \
 	    $(MAKE) --no-print-directory eco-equivalence || status=1; \
 	    signoff run signoff/xde_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	    $(MAKE) --no-print-directory trace-netlist NETLIST=$(ECO_VIEWS)/xde.v \
+	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(ECO_VIEWS)/xde.v \
 	        TRACE_BUILD=build/trace_eco_netlist || status=1; \
-	    $(MAKE) --no-print-directory trace-alarm-netlist-bad NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
+	    $(MAKE) --no-print-directory trace-alarm-netlist-bad TRACE_ECO_NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
 	else \
 	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \

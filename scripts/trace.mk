@@ -5,10 +5,10 @@
 TRACE_BUILD     ?= build/trace
 TRACE_ECO_BUILD ?= build/trace_eco
 
-# NETLIST names the synthesized netlist in the Makefile, so only a value
-# given on the command line replaces the routed view here.
-TRACE_NETLIST     = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/xde/views/xde.v)
-TRACE_ECO_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/eco/views/xde.v)
+# A netlist is named by a variable of its own, because NETLIST on the
+# command line would also rename the synthesis output of the Makefile.
+TRACE_NETLIST     ?= build/xde/views/xde.v
+TRACE_ECO_NETLIST ?= build/eco/views/xde.v
 
 .PHONY: trace-rtl trace-eco-rtl trace-netlist trace-alarm trace-alarm-bad trace-alarm-netlist \
         trace-alarm-netlist-bad

@@ -62,10 +62,11 @@ and must be held within the chip's own budget.
 
 As a pessimistic case, the block was also analysed fed only at both ends of
 each of its TopMetal1 straps at the die edges, with no chip grid over it
-(``make ir-edges``, 94 VDD and 64 VSS points). The drop was then 0.181% on
-VDD (2.18 mV) and 0.164% on VSS (1.96 mV) at the typical corner and the
+(``make ir-edges``, 94 VDD and 64 VSS points). The drop was then 0.183% on
+VDD (2.19 mV) and 0.162% on VSS (1.94 mV) at the typical corner and the
 workload's activity, so the block does not depend on the TopMetal2 grid
-for its own budget. The figures are those of the layout of run 022.
+for its own budget. The figures are those of the base layout of run 024
+(0.181% and 0.164% on that of run 022).
 
 4 Clocks and port budgets
 =========================

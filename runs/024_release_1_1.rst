@@ -174,7 +174,9 @@ passed::
 7 Unchecked
 ===========
 
-The edge-fed IR case (``make ir-edges``) was not run again on the new
-layout. The release runs leave out the kit's extra DRC rules and no run
+The edge-fed IR case (``make ir-edges``) was run on the new base after
+the release runs and gave 0.183% on VDD and 0.162% on VSS (0.181% and
+0.164% on run 022). It was not run on the ECO layout. The release runs
+leave out the kit's extra DRC rules and no run
 checks density. What the new checks leave out is listed in the README,
 section 3.

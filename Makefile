@@ -5,7 +5,21 @@
 SHELL   := /bin/bash
 THREADS ?= 4
 
-BUILD    := build/xde
+# Levels: xde, the 133.3 MHz base, and xde_150, its 150 MHz speed grade on
+# the same RTL, outline and pins. The core period is the one input of the
+# constraints that differs; each level builds in a folder of its own, and
+# its flow settings beyond config.mk stand in flow/LEVEL.mk.
+LEVEL ?= xde
+CORE_PERIOD_NS_xde     := 7.5
+CORE_PERIOD_NS_xde_150 := 6.667
+CORE_PERIOD_NS := $(CORE_PERIOD_NS_$(LEVEL))
+ifeq ($(CORE_PERIOD_NS),)
+  $(error LEVEL=$(LEVEL) is not a level of this project (xde, xde_150))
+endif
+export CORE_PERIOD_NS
+LEVEL_MK := $(wildcard flow/$(LEVEL).mk)
+
+BUILD    := build/$(LEVEL)
 STAMPS   := $(BUILD)/stamps
 RUNS     := runs
 
@@ -72,7 +86,7 @@ include tb/mutants.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
-       XDE_BUILD=$(abspath $(BUILD)) XDE_NETLIST=$(abspath $(NETLIST)) \
+       XDE_BUILD=$(abspath $(BUILD)) XDE_NETLIST=$(abspath $(NETLIST)) XDE_LEVEL=$(LEVEL) \
        XDE_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
 .PHONY: synth floorplan place cts grt route gds views power ir-edges signoff picture ci-flow signoff-early FORCE
@@ -83,8 +97,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sha: FORCE
-	@python3 flow/stamp.py $@ $(RTL_LIST) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/event_nets.tcl
+# The level's period is an input of every stage, through the constraints.
+$(STAMPS)/level.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "$(LEVEL) core period $(CORE_PERIOD_NS) ns" | cmp -s - $@ \
+	    || echo "$(LEVEL) core period $(CORE_PERIOD_NS) ns" > $@
+
+$(STAMPS)/synth.sha: $(STAMPS)/level.txt FORCE
+	@python3 flow/stamp.py $@ $(STAMPS)/level.txt $(RTL_LIST) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
+	    flow/event_nets.tcl
 
 $(NETLIST): $(STAMPS)/synth.sha
 	$(synth_run)
@@ -96,7 +117,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	@python3 flow/stamp.py $@ $(NETLIST) $(CELL_REPORT) $(SDC_FILES) flow/config.mk \
+	@python3 flow/stamp.py $@ $(NETLIST) $(CELL_REPORT) $(SDC_FILES) flow/config.mk $(LEVEL_MK) \
 	    flow/floorplan.py flow/make_tracks.tcl flow/pre_floorplan.tcl flow/scan_keep.tcl \
 	    flow/event_nets.tcl flow/event_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl \
 	    flow/fastroute.tcl
@@ -114,7 +135,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # --------------------------------------------------------------------------
 
 $(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk \
+	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk $(LEVEL_MK) \
 	    flow/eco_padding.tcl flow/pre_global_place.tcl flow/placement_blockages.tcl flow/scan_stitch.tcl \
 	    flow/port_buffers.tcl flow/post_global_place.tcl
 
@@ -122,7 +143,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(STAMPS)/place.sha: $(RESULTS)/3_3_place_gp.odb FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/eco_padding.tcl \
+	@python3 flow/stamp.py $@ $(RESULTS)/3_3_place_gp.odb flow/config.mk $(LEVEL_MK) flow/eco_padding.tcl \
 	    flow/repair_place.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
@@ -169,7 +190,7 @@ endef
 cts: $(CTS_DIR)/timing_slow.rpt $(CTS_DIR)/timing_fast.rpt
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk \
+	@python3 flow/stamp.py $@ $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk $(LEVEL_MK) \
 	    flow/eco_padding.tcl flow/post_cts.tcl tools/tools.mk
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
@@ -193,7 +214,7 @@ $(GRT_DIR)/judged: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt flow/ju
 	    status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/4_cts.odb flow/config.mk flow/eco_padding.tcl \
+	@python3 flow/stamp.py $@ $(RESULTS)/4_cts.odb flow/config.mk $(LEVEL_MK) flow/eco_padding.tcl \
 	    flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl tools/tools.mk
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
@@ -211,7 +232,7 @@ route: $(RESULTS)/5_route.odb
 	grep -E "Total number of violations|violations =" $(ORFS_LOGS)/5_2_route.log | tail -1
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb $(GRT_DIR)/judged FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/post_route.tcl
+	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk $(LEVEL_MK) tools/tools.mk tools/post_route.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -241,9 +262,9 @@ $(FINAL_GDS): $(RESULTS)/6_final.gds flow/gds_pins.py
 # Supply feed points
 # --------------------------------------------------------------------------
 
-power: signoff/xde_power.toml
+power: signoff/$(LEVEL)_power.toml
 
-signoff/xde_power.toml: $(FINAL_DEF) flow/power_sources.py
+signoff/$(LEVEL)_power.toml: $(FINAL_DEF) flow/power_sources.py
 	python3 flow/power_sources.py --def $(FINAL_DEF) --out $@
 
 # A pessimistic case for the integration notes: the block fed only at both

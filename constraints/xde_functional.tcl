@@ -8,7 +8,19 @@ set constraints_dir [file dirname [file normalize [info script]]]
 # Clocks
 # --------------------------------------------------------------------------
 
-set core_period 7.5
+# The core period is the one input that differs between the speed grades:
+# CORE_PERIOD_NS in the environment (or as a Tcl variable of the same name),
+# 7.5 ns for the 133.3 MHz grade when neither is set.
+if {[info exists ::CORE_PERIOD_NS]} {
+  set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 7.5
+}
+if {![string is double -strict $core_period] || $core_period <= 0.0} {
+  error "xde_functional.tcl: core period '$core_period' is not a positive number of ns"
+}
 set ring_period 20.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -24,26 +36,38 @@ source $sdc_procedures
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Each core-clock budget is its share of the core period, rounded up to the
+# picosecond: refill 40%, flash 50%, key and alarm 4.1 of 7.5. This gives
+# 3.000, 3.750 and 4.100 ns at 7.5 ns and 2.667, 3.334 and 3.645 ns at
+# 6.667 ns. The small step keeps a product that floating point puts a hair
+# above a whole picosecond (0.4 x 7.5) on it.
+proc xde_budget {share period} {
+  return [format %.3f [expr {ceil($share * $period * 1000.0 - 1e-6) / 1000.0}]]
+}
+set refill_budget [xde_budget 0.40 $core_period]
+set flash_budget  [xde_budget 0.50 $core_period]
+set east_budget   [xde_budget [expr {4.1 / 7.5}] $core_period]
+
 # Refill request and response
 set refill_inputs  [get_ports {refill_req_valid refill_req_addr[*] refill_rsp_ready}]
 set refill_outputs [get_ports {refill_req_ready refill_rsp_valid refill_rsp_data[*]
                                refill_rsp_last refill_rsp_error}]
-set_input_delay  {*}$core_outside -max 3.0 $refill_inputs
+set_input_delay  {*}$core_outside -max $refill_budget $refill_inputs
 set_input_delay  {*}$core_outside -min 0.0 $refill_inputs
-set_output_delay {*}$core_outside -max 3.0 $refill_outputs
+set_output_delay {*}$core_outside -max $refill_budget $refill_outputs
 set_output_delay {*}$core_outside -min 0.0 $refill_outputs
 
 # Flash command and read data
 set flash_inputs  [get_ports {flash_cmd_ready flash_rd_valid flash_rd_data[*]}]
 set flash_outputs [get_ports {flash_cmd_valid flash_cmd_addr[*] flash_rd_ready}]
-set_input_delay  {*}$core_outside -max 3.75 $flash_inputs
+set_input_delay  {*}$core_outside -max $flash_budget $flash_inputs
 set_input_delay  {*}$core_outside -min 0.0  $flash_inputs
-set_output_delay {*}$core_outside -max 3.75 $flash_outputs
+set_output_delay {*}$core_outside -max $flash_budget $flash_outputs
 set_output_delay {*}$core_outside -min 0.0  $flash_outputs
 
 # Key sideband and alarm
 set east_inputs [get_ports {key_valid key_enc[*] key_mac[*] alarm}]
-set_input_delay {*}$core_outside -max 4.1 $east_inputs
+set_input_delay {*}$core_outside -max $east_budget $east_inputs
 set_input_delay {*}$core_outside -min 0.0 $east_inputs
 
 # Scan

@@ -143,3 +143,11 @@ export GRT_SETUP_MARGIN             = 0.3
 
 # Decap cells break rule M1.b next to the rails, so only fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# --------------------------------------------------------------------------
+# Level
+# --------------------------------------------------------------------------
+
+# A speed grade's own settings follow here and override those above. The
+# top Makefile passes XDE_LEVEL; the base revision has no such file.
+-include $(FLOW_DIR)$(XDE_LEVEL).mk

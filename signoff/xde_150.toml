@@ -1,0 +1,99 @@
+# ==========================================================================
+# xde_150.toml : sign-off configuration of the 150 MHz speed grade
+# ==========================================================================
+
+# The base revision's RTL, bench, constraints and floorplan scripts, with
+# the core period at 6.667 ns, in a build folder of its own.
+include = ["signoff/xde_150.limits.toml", "signoff/xde_150_power.toml"]
+design  = "designs/xde_150.json"
+patience = 3
+
+[files]
+synth = "build/xde_150/synth/xde.v"
+def   = "build/xde_150/final/xde_final.def"
+gds   = "build/xde_150/final/xde.gds"
+
+# --------------------------------------------------------------------------
+# Outline and pins of the base revision
+# --------------------------------------------------------------------------
+
+# Chip integration takes either grade into the same floorplan, so ports,
+# pin places and order and the outline are those of the base's final DEF.
+[frozen]
+start  = "build/xde/final/xde_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the speed grade replaces the base revision in the same chip floorplan, so its outline and pins are the base's"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xde_func.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xde_shift.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+# --------------------------------------------------------------------------
+# Inserted test logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q"]
+modes  = ["func"]
+reason = "request and acknowledge toggles of the ring register-access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q"]
+modes  = ["func"]
+reason = "payload set before its toggle and held until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q",
+          "u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q", "u_scan_ctrl.u_mode_seen", "u_scan_ctrl.u_mode_settled", "scan_lockup_*"]
+modes  = ["shift"]
+reason = "in shift both clocks come from one tester waveform, chains change clock only through lockup latches, and the scan-mode flop gates the shift enable of both domains"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"

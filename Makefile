@@ -18,6 +18,14 @@ ifeq ($(CORE_PERIOD_NS),)
 endif
 export CORE_PERIOD_NS
 LEVEL_MK := $(wildcard flow/$(LEVEL).mk)
+LEVEL_HOOKS_xde_150 := flow/post_global_place_150.tcl flow/port_places.tcl flow/pre_global_place_150.tcl \
+                       flow/capture_regions.tcl flow/post_cts_150.tcl flow/macro_clocks.tcl
+LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
+
+# The speed grade places its pins from the pin plan of the base's release
+# layout, since pin placement follows the netlist it is given.
+PIN_PLAN_xde_150 := flow/xde_pins.txt
+PIN_PLAN := $(PIN_PLAN_$(LEVEL))
 
 BUILD    := build/$(LEVEL)
 STAMPS   := $(BUILD)/stamps
@@ -120,15 +128,23 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	@python3 flow/stamp.py $@ $(NETLIST) $(CELL_REPORT) $(SDC_FILES) flow/config.mk $(LEVEL_MK) \
 	    flow/floorplan.py flow/make_tracks.tcl flow/pre_floorplan.tcl flow/scan_keep.tcl \
 	    flow/event_nets.tcl flow/event_keep.tcl flow/scan_swap.tcl flow/cut_rows.tcl flow/pdn.tcl \
-	    flow/fastroute.tcl
+	    flow/fastroute.tcl $(PIN_PLAN)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	python3 flow/floorplan.py --cells $(CELL_REPORT) --netlist $(NETLIST) \
-	    --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) --out $(FLOORPLAN)
+	    --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) --out $(FLOORPLAN) $(if $(PIN_PLAN),--pins $(PIN_PLAN))
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
+
+# The pin plan of the speed grade, from the base's final layout. It is
+# committed, so that the grade builds without the base; the grade's
+# sign-off compares its pins with the base's final DEF.
+.PHONY: pin-plan
+pin-plan: build/xde/final/xde_final.def flow/pin_plan.py
+	python3 flow/pin_plan.py --def $< --out flow/xde_pins.txt \
+	    --label "the final DEF of the base revision, release 1.1 (make pin-plan)"
 
 # --------------------------------------------------------------------------
 # Placement
@@ -137,7 +153,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 $(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk $(LEVEL_MK) \
 	    flow/eco_padding.tcl flow/pre_global_place.tcl flow/placement_blockages.tcl flow/scan_stitch.tcl \
-	    flow/port_buffers.tcl flow/post_global_place.tcl
+	    flow/port_buffers.tcl flow/post_global_place.tcl $(LEVEL_HOOKS)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -191,7 +207,7 @@ cts: $(CTS_DIR)/timing_slow.rpt $(CTS_DIR)/timing_fast.rpt
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk $(LEVEL_MK) \
-	    flow/eco_padding.tcl flow/post_cts.tcl tools/tools.mk
+	    flow/eco_padding.tcl flow/post_cts.tcl tools/tools.mk $(LEVEL_HOOKS)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -269,16 +285,16 @@ signoff/$(LEVEL)_power.toml: $(FINAL_DEF) flow/power_sources.py
 
 # A pessimistic case for the integration notes: the block fed only at both
 # ends of its own TopMetal1 straps, with no chip grid above it.
-IR_EDGE_DIR := build/ir_edges
+IR_EDGE_DIR := build/ir_edges$(if $(filter-out xde,$(LEVEL)),_$(LEVEL))
 
 ir-edges: $(FINAL_DEF) flow/power_sources.py
 	mkdir -p $(IR_EDGE_DIR)
-	python3 flow/power_sources.py --def $(FINAL_DEF) --edges --out $(IR_EDGE_DIR)/xde_power_edges.toml
-	sed 's#"signoff/xde_power.toml"#"$(IR_EDGE_DIR)/xde_power_edges.toml"#' signoff/xde.toml \
-	    > $(IR_EDGE_DIR)/xde_edges.toml
-	@grep -q "$(IR_EDGE_DIR)/xde_power_edges.toml" $(IR_EDGE_DIR)/xde_edges.toml \
-	    || { echo "ir-edges: no power include to replace in signoff/xde.toml"; exit 1; }
-	signoff run $(IR_EDGE_DIR)/xde_edges.toml --only ir --out build/signoff/ir_edges
+	python3 flow/power_sources.py --def $(FINAL_DEF) --edges --out $(IR_EDGE_DIR)/$(LEVEL)_power_edges.toml
+	sed 's#"signoff/$(LEVEL)_power.toml"#"$(IR_EDGE_DIR)/$(LEVEL)_power_edges.toml"#' signoff/$(LEVEL).toml \
+	    > $(IR_EDGE_DIR)/$(LEVEL)_edges.toml
+	@grep -q "$(IR_EDGE_DIR)/$(LEVEL)_power_edges.toml" $(IR_EDGE_DIR)/$(LEVEL)_edges.toml \
+	    || { echo "ir-edges: no power include to replace in signoff/$(LEVEL).toml"; exit 1; }
+	signoff run $(IR_EDGE_DIR)/$(LEVEL)_edges.toml --only ir --out build/signoff/ir_edges$(if $(filter-out xde,$(LEVEL)),_$(LEVEL))
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -386,11 +402,15 @@ ECO_CHECKS = CHECK_NETLIST=$(ECO_VIEWS)/xde.v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(E
              CHECK_SIGNOFF=build/signoff/xde_eco/report.json \
              CHECK_DIR=build/checks_eco
 
+# The 150 MHz grade's own checks: the same targets in its build folder.
+X150_CHECKS = LEVEL=xde_150 CHECK_DIR=build/checks_150 CHECK_SIGNOFF=build/signoff/xde_150/report.json
+
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/checks build/checks_eco
+	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 build/checks build/checks_eco build/checks_150
 	$(MAKE) --no-print-directory gds views power
 	@status=0; \
 	$(MAKE) --no-print-directory eco-rtl eco-synth eco-layout eco-views; eco=$$?; \
+	$(MAKE) --no-print-directory LEVEL=xde_150 gds views power; grade=$$?; \
 	signoff run signoff/xde.toml $(SIGNOFF_ARGS) || status=1; \
 	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
 	    test -f $$script || { echo "missing check $$script"; status=1; }; \
@@ -406,6 +426,14 @@ signoff:
 	    $(MAKE) --no-print-directory trace-alarm-netlist-bad TRACE_ECO_NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
 	else \
 	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
+	fi; \
+	if [ $$grade -eq 0 ]; then \
+	    signoff run signoff/xde_150.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks $(X150_CHECKS) || status=1; \
+	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=build/xde_150/views/xde.v \
+	        TRACE_BUILD=build/trace_150_netlist || status=1; \
+	else \
+	    echo "signoff: the 150 MHz grade did not build, so it is not signed off"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
@@ -430,22 +458,23 @@ ci-flow: $(GP_DEF)
 	$(call check_floorplan,$(GP_DEF),--global-placement)
 
 signoff-early: $(GP_DEF)
-	@test -f signoff/xde.toml || (echo "signoff/xde.toml is missing"; exit 1)
-	signoff run signoff/xde.toml --early $(GP_DEF) --out build/signoff_early_flow
+	@test -f signoff/$(LEVEL).toml || (echo "signoff/$(LEVEL).toml is missing"; exit 1)
+	signoff run signoff/$(LEVEL).toml --early $(GP_DEF) \
+	    --out build/signoff_early_flow$(if $(filter-out xde,$(LEVEL)),_$(LEVEL))
 
 # --------------------------------------------------------------------------
 # Layout picture
 # --------------------------------------------------------------------------
 
-picture: $(RUNS)/xde_place.png $(RUNS)/xde_layout.png
+picture: $(RUNS)/$(LEVEL)_place.png $(RUNS)/$(LEVEL)_layout.png
 
-$(RUNS)/xde_layout.png: $(FINAL_DEF) flow/picture.tcl
+$(RUNS)/$(LEVEL)_layout.png: $(FINAL_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 
-$(RUNS)/xde_place.png: $(PLACED_DEF) flow/picture.tcl
+$(RUNS)/$(LEVEL)_place.png: $(PLACED_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    openroad -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1

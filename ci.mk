@@ -12,12 +12,19 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    signoff-early
+    signoff-early ci-150
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
+
+# The 150 MHz grade: its lock, design and bench, then its flow through
+# global placement with the placement checks and the early sign-off run.
+.PHONY: ci-150
+ci-150:
+	signoff run signoff/xde_150.toml --only lock,design,bench --out $(CI_OUT)/ci_150_function
+	$(MAKE) --no-print-directory LEVEL=xde_150 ci-flow signoff-early
 
 # Reference model against the standards' known answers, and the committed cases
 ci-model:

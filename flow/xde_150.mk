@@ -1,0 +1,27 @@
+# ==========================================================================
+# xde_150.mk : flow settings of the 150 MHz speed grade
+# ==========================================================================
+
+# Read by flow/config.mk after its own settings, for XDE_LEVEL = xde_150.
+# The outline, macro places and pins come from the same floorplan script
+# as the base; only what follows differs from the base revision's flow.
+
+# The first route of this grade broke the antenna rule on scan_in[7] and
+# the capacitance limit of the buffer of refill_rsp_data[16], both on port
+# nets that ran about a millimetre from pin to buffer. After the stitch,
+# each port's buffer goes to its pin (flow/port_places.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place_150.tcl
+
+# The worst read path of that layout ended in a capture flop 650 um from
+# its SRAM pin. Each SRAM's capture flops are held in a band of rows along
+# its pin edge, outside the 5 um halo (flow/capture_regions.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)pre_global_place_150.tcl
+export CAPTURE_BAND_ROWS    = 4
+export CAPTURE_BAND_HALO    = 5
+
+# With the bands, three tag macros were clocked up to 36 ps after the
+# earliest of their capture flops. On the built tree such a macro's clock
+# pin goes one buffer up (flow/macro_clocks.tcl), so that it leads its
+# flops by at least this much (ns).
+export POST_CTS_TCL    = $(FLOW_DIR)post_cts_150.tcl
+export SRAM_CLOCK_LEAD = 0.05

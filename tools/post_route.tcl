@@ -13,7 +13,14 @@
 # by 12%. A fill share of 0.012 has the repair add that share of wire
 # capacitance on the paths near the target (and keep 0.09 ns in hand),
 # which a weak gate on a long tag-compare wire had missed by 0.16 ns.
+# ROUTED_SETUP_MARGIN (ns, 0.05 when unset) lets a level ask for more: on
+# the 150 MHz grade the repair read a high-fanout input path 0.18 ns more
+# optimistic than the sign-off's slow corner and stopped at -0.07 ns.
+set setup_margin 0.05
+if {[info exists ::env(ROUTED_SETUP_MARGIN)] && $::env(ROUTED_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ROUTED_SETUP_MARGIN)
+}
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.1 -fill_share 0.012 \
+repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin 0.1 -fill_share 0.012 \
   -design_args {-cap_margin 20 -slew_margin 20} \
   -extract_args [list -ext_model_file $rules]

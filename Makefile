@@ -199,6 +199,42 @@ define stage_report
 	head -2 $(4)
 endef
 
+# Setup by endpoint group at the slow corner, with the functional
+# constraints, at each saved stage: failing endpoints and those within
+# 5% of the period (GROUP_SLACK), and the worst path of each group split
+# into clock skew, cells and wires (flow/report_groups.tcl, path_groups.py).
+GROUP_DIR   := $(BUILD)/groups
+GROUP_SLACK ?= 0.333
+
+# $(1) database, $(2) parasitics, $(3) clocks, $(4) name, $(5) SPEF
+define group_report
+	mkdir -p $(GROUP_DIR)
+	env ODB=$(1) SDC=constraints/xde_func.sdc LIBS="$(SLOW_LIBS)" PARASITICS=$(2) CLOCKS=$(3) SPEF="$(5)" \
+	    SLACK_MAX=$(GROUP_SLACK) REPORT=$(GROUP_DIR)/$(4).rpt PATHS=$(GROUP_DIR)/$(4)_paths.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_CMD) flow/report_groups.tcl > $(GROUP_DIR)/$(4).log 2>&1 \
+	    || (tail -20 $(GROUP_DIR)/$(4).log; exit 1)
+	python3 flow/path_groups.py $(GROUP_DIR)/$(4)_paths.txt >> $(GROUP_DIR)/$(4).rpt
+endef
+
+.PHONY: groups groups-release-at-150
+groups: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(VIEWS_DIR)/xde_slow.spef
+	$(call group_report,$(RESULTS)/3_place.odb,placement,ideal,place)
+	$(call group_report,$(RESULTS)/4_cts.odb,placement,propagated,cts)
+	$(call group_report,$(RESULTS)/5_1_grt.odb,global_routing,propagated,grt)
+	$(call group_report,$(RESULTS)/6_final.odb,spef,propagated,final,$(VIEWS_DIR)/xde_slow.spef)
+	@for stage in place cts grt final; do echo "== $$stage"; sed -n '1,/^$$/p' $(GROUP_DIR)/$$stage.rpt; done
+
+# The release 1.1 base layout, as built, timed at the 150 MHz period
+groups-release-at-150:
+	test -f build/xde/orfs/results/ihp-sg13g2/xde/base/6_final.odb -a -f build/xde/views/xde_slow.spef
+	$(MAKE) --no-print-directory LEVEL=xde_150 BUILD=build/xde_150 GROUP_DIR=build/xde_150/groups_release \
+	    RESULTS=build/xde/orfs/results/ihp-sg13g2/xde/base VIEWS_DIR=build/xde/views GROUP_SLACK=0 groups-final-only
+
+.PHONY: groups-final-only
+groups-final-only:
+	$(call group_report,$(RESULTS)/6_final.odb,spef,propagated,final,$(VIEWS_DIR)/xde_slow.spef)
+	sed -n '1,/^$$/p' $(GROUP_DIR)/final.rpt
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

@@ -11,7 +11,9 @@
 # a macro's clock pin moves from its leaf to the net that drives the
 # leaf's buffer, one buffer earlier, where that net has a free load under
 # the fanout limit of 8 and the macro does not become earlier than every
-# register, which would widen the skew.
+# register, which would widen the skew. A leaf buffer that served only the
+# macro is removed with its net (the first trial left one driving nothing,
+# which the clock-tree check found without parasitics).
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -74,7 +76,17 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     utl::warn FLW 9432 [format "%s: one buffer earlier it would be clocked at %.3f ns, before every register (%.3f ns), left on its leaf" $name $new_at $register_floor]
     continue
   }
-  utl::info FLW 9433 [format "%s: clock %.3f -> %.3f ns, capture flops from %.3f ns" $name $at $new_at $first]
+  # A leaf that served the macro alone would be left driving nothing
+  set removed ""
+  if {[llength [$leaf getITerms]] == 1} {
+    set removed " (its leaf buffer [$driver getName] removed)"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    estimate_parasitics -placement
+    set new_at [pin_arrival $clock_pin]
+  }
+  utl::info FLW 9433 [format "%s: clock %.3f -> %.3f ns, capture flops from %.3f ns%s" $name $at $new_at $first \
+    $removed]
   incr moved
 }
 utl::info FLW 9434 "$moved SRAM clock pins moved one buffer up the tree"

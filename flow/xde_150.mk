@@ -25,3 +25,8 @@ export CAPTURE_BAND_HALO    = 5
 # flops by at least this much (ns).
 export POST_CTS_TCL    = $(FLOW_DIR)post_cts_150.tcl
 export SRAM_CLOCK_LEAD = 0.05
+
+# The routed repair read the flash_rd_valid fan-out 0.18 ns more
+# optimistic than the sign-off's slow corner and stopped at -0.07 ns, so
+# it keeps more in hand here (ns; 0.05 in the base).
+export ROUTED_SETUP_MARGIN = 0.2

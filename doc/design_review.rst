@@ -150,7 +150,7 @@ The findings of the second review are given in the following table.
                                                                  the event and keeps the keys
                                                                  (interface reference, sections 6.3 and
                                                                  7).
-   S5  critical  Release 1.0 netlists: four chains ended on K1  Every ``scan_out`` passes an AND gate    ``check-scan`` (passes, final netlists
+   S5  critical  Release 1.0 netlists: four chains ended on K1   Every ``scan_out`` passes an AND gate   ``check-scan`` (passes, final netlists
                  or keystream flops, and their ``scan_out``      enabled by the shift enable, added by   of run 024): ``scan_out`` is 0 in 200
                  buffers showed those bits in functional mode    the chain stitching. The placement      functional cycles with keys held, in
                  (``scan_out[5]`` read K1 bit 115 with the key   check fails a chain without its gate.   the rise window, after the fall and
@@ -294,3 +294,41 @@ and restart a cut derivation. The table is marked as estimates and is left
 as it is. This review did not work an alarm with ``scan_mode`` high, an
 alarm in the same cycle as a key fall or a commit, or an alarm with
 ``PREFETCH_EN`` clear.
+
+6 Review of the 150 MHz grade
+=============================
+
+One reading of the speed-grade plan (section 11 of the architecture plan)
+and of the locked limits of ``xde_150``, hunting failures at limits,
+errors, mode changes and budgets, found five cases. Each is given in the
+following table with the run that covers it. Runs are those of the run
+log; run 025 is the speed grade's record.
+
+.. table:: Review of the 150 MHz grade
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   F1   critical  The budget covered only the round loops. The    SRAM read budgeted (specification,      Run 025: the release 1.1 layout timed
+                  SRAM read (5.15 ns slow, 5.41 ns with derate)   section 4). Capture flops in a band at  at 6.667 ns, endpoints by group with
+                  leaves 0.66 ns at 6.667 ns for wire and skew,   the macro pins and each macro clocked   the worst SRAM path split; the first
+                  against 1.49 ns at 7.5 ns. Every release 1.1    ahead of them in the grade's flow       placed run of the grade; the SRAM clock
+                  endpoint under +0.833 ns fails too.             (specification, section 6.3).           table of the final layout; sign-off
+                                                                                                          setup at slow.
+   F2   major     A timing change in the shared RTL would         Implementation first: no RTL change.    ``make signoff`` of run 025: the
+                  rebuild the released 133.3 MHz base and its     The grade's steps are in its own flow   ``record`` check passes on ``xde`` and
+                  ECO on a new layout, and move the chip's clock  settings, and the base flow rebuilt     ``xde_eco``, and their layouts equal
+                  balancing against 2.161 ns without notice.      from the new files gives the same       those of release 1.1.
+                                                                  netlist, DEF and views.
+   F3   major     The ECO's worst path (+0.097 ns at 7.5 ns)      The grade carries the base alarm        Integration notes, section 11.
+                  would be about -0.74 ns at 6.667 ns, so the     behaviour only.
+                  150 MHz grade would have no alarm ECO.
+   F4   major     Fixed 3.0, 3.75 and 4.1 ns budgets gave the     Each budget is its share of the         ``signoff run signoff/xde_150.toml``
+                  block less time than the plan at 6.667 ns, and  period rounded up to the picosecond     (timing checks) in run 025, and the
+                  4.1/7.5 of 6.667 ns exactly (3.6446 ns)         (2.667, 3.334, 3.645 ns); the lock      133.3 MHz ``record`` check.
+                  failed a lock of 54.67% by 0.2 ps.              gives 2.666, 3.333 and 3.644 ns.
+   F5   minor     The locked pending row ``*`` lets any level     The project's testbench pending list    ``signoff lock`` (LOCK PASS) and
+                  list any bench item.                            is empty, and outline and pins of       SIGNOFF PASS of ``xde``, ``xde_eco``
+                                                                  ``xde_150`` are held to the base by     and ``xde_150`` in ``make signoff``
+                                                                  the ``[frozen]`` check.                 of run 025.
+   ===  ========  ==============================================  ======================================  ========================================

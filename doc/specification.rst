@@ -201,9 +201,20 @@ port names.
    ============  =====================  ==========================================
    ``core_clk``  7.5 ns (133.3 MHz)     three times the 44.4 MHz octal DDR flash
                                         clock, pin at the southwest corner
+                                        (``xde`` and its ECO revision)
+   ``core_clk``  6.667 ns (150 MHz)     three times a 50 MHz flash clock, the
+                                        speed grade ``xde_150`` (section 6.3)
    ``ring_clk``  20 ns (50 MHz)         asynchronous to ``core_clk``
    both, shift   40 ns (25 MHz)         from the tester, timed together
    ============  =====================  ==========================================
+
+Every cycle count at the ports is the same in both speed grades. The core
+period is the one input of the constraints that differs: it is read from
+``CORE_PERIOD_NS`` (7.5 ns when unset), and each core-clock port budget is
+its share of the period rounded up to the picosecond (refill 40%, flash
+50%, key and alarm 4.1 of 7.5). This gives 3.000, 3.750 and 4.100 ns at
+7.5 ns and 2.667, 3.334 and 3.645 ns at 6.667 ns. The budget tables of
+both grades are in the integration notes, section 4.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold. The core clock tree
 has at most 3.0 ns of insertion delay and 0.6 ns of skew, including the
@@ -212,8 +223,9 @@ at the slow corner and hold at the slow and fast corners, in both modes.
 
 Every output is driven from a register. ``alarm`` is registered at the east
 edge and ``refill_req_ready`` comes from a register, because a path between
-them would have 7.5 - 4.1 - 3.0 - 0.25 = 0.15 ns, less than one gate into
-20 fF at the slow corner. The port budgets are given in the integration
+them would have 7.5 - 4.1 - 3.0 - 0.25 = 0.15 ns (6.667 - 3.645 - 2.667 -
+0.25 = 0.105 ns at 150 MHz), less than one gate into 20 fF at the slow
+corner. The port budgets are given in the integration
 notes, section 4.
 
 3.2 Round-loop budget
@@ -225,19 +237,19 @@ kit's figures, is given in the following table.
 
 .. table:: Round-loop budget
 
-   ==========================================  ======
-   Item                                        ns
-   ==========================================  ======
-   Period                                      7.50
-   Setup uncertainty                           0.25
-   Clock-to-Q of ``sg13g2_sdfrbpq_1``          0.47
-   S-box                                       2.60
-   MixColumns and key add                      1.00
-   State select (round, load, clear, bypass)   0.60
-   Setup of ``sg13g2_sdfrbpq_1``               0.35
-   5% derate on cells and nets                 0.35
-   Left for wires and repair                   1.88
-   ==========================================  ======
+   ==========================================  =========  ==========
+   Item                                        133.3 MHz  150 MHz
+   ==========================================  =========  ==========
+   Period                                      7.50       6.667
+   Setup uncertainty                           0.25       0.25
+   Clock-to-Q of ``sg13g2_sdfrbpq_1``          0.47       0.47
+   S-box                                       2.60       2.60
+   MixColumns and key add                      1.00       1.00
+   State select (round, load, clear, bypass)   0.60       0.60
+   Setup of ``sg13g2_sdfrbpq_1``               0.35       0.35
+   5% derate on cells and nets                 0.35       0.33
+   Left for wires and repair                   1.88       1.07
+   ==========================================  =========  ==========
 
 The 1.88 ns for wires is an estimate that placement must confirm. Placed
 timing at the slow corner, with scan flops, clock gates, derates and
@@ -274,7 +286,11 @@ because the port trace of that RTL is the reference.
 At the slow corner the clock-to-output time is 5.15 ns (3.07 ns typical,
 1.88 ns fast). Each data output is captured by a register in the channel
 beside its macro, with at most one gate between them, which leaves
-7.5 - 5.15 - 0.25 - 0.35 = 1.75 ns for the wire.
+7.5 - 5.15 - 0.25 - 0.35 = 1.75 ns for the wire. With the 5% derate on the
+clock-to-output time (5.41 ns), 1.49 ns are left at 7.5 ns and 0.66 ns at
+6.667 ns, for wire and for any lateness of the macro's clock against its
+capture registers. The 150 MHz grade therefore holds the capture registers
+at the macro pins and clocks each macro ahead of them (section 6.3).
 
 Input hold binds at the slow corner, with 1.05 ns on ``A_DIN`` and 0.85 ns
 on ``A_ADDR`` at the smallest slews of the kit's tables, against 0.41 and
@@ -436,6 +452,48 @@ the status register is held below the average, to leave room for the ECO.
 Macros are placed by script, found by query, in the orientation that turns
 their pins toward their channel.
 
+6.3 The 150 MHz grade
+---------------------
+
+The speed grade ``xde_150`` is the base revision's RTL, bench, constraints,
+outline and macro places with ``core_clk`` at 6.667 ns, built in a folder
+of its own (``make LEVEL=xde_150``). Pin placement follows the netlist
+that it is given, so the grade places its pins from a pin plan of the base
+revision's final layout (``flow/xde_pins.txt``, written by ``make
+pin-plan``), and its sign-off holds ports, pins, pin order and outline to
+that layout. Its flow adds three steps to the base's, each from a cause
+found on an earlier layout of the grade, as the following table shows.
+
+.. table:: Steps of the 150 MHz flow beyond the base's
+
+   ============================  ===============================================  =============================
+   Step                          Cause                                            Where
+   ============================  ===============================================  =============================
+   Port buffers at their pins    Global placement pulls each port buffer toward   ``flow/port_places.tcl``,
+                                 its logic, so port nets ran up to 1.26 mm from   after the scan stitch
+                                 pin to buffer. On the first layout of the grade
+                                 this broke the antenna rule on ``scan_in[7]``
+                                 and the capacitance limit of the buffer of
+                                 ``refill_rsp_data[16]``, since port nets are
+                                 held from repair
+   SRAM capture bands            The worst read path of that layout ended in a    ``flow/capture_regions.tcl``,
+                                 capture flop 650 um from its macro pin           before global placement
+   SRAM clocks ahead             With the bands, three tag macros were clocked    ``flow/macro_clocks.tcl``,
+                                 up to 36 ps after the earliest of their          on the built tree
+                                 capture flops
+   ============================  ===============================================  =============================
+
+Each capture band is an exclusive region of four rows along the macro's
+pin edge, across its width and outside its 5 um halo, holding the 64
+``cap_q`` flops of the macro's wrapper. A macro clocked later than 50 ps
+before its earliest capture flop has its clock pin moved from its leaf to
+the net above, one buffer earlier, where that net has a free load under
+the fanout limit and the macro does not become earlier than every
+register. The round loops needed no step of their own: synthesis and
+repair at the grade's period met them. The figures of each step are in
+run 025 of the run log. No RTL changed, so the 133.3 MHz revisions are
+built from the same files as in release 1.1.
+
 7 Power grid
 ============
 
@@ -496,7 +554,7 @@ refuse during the directory clear. A reset during the clear restarts it.
 ------------------
 
 Both resets must be low for at least 80 ns, which is 4 ring cycles or 10.7
-core cycles. The derivation is given in the following table. Each
+core cycles (12 core cycles in the 150 MHz grade). The derivation is given in the following table. Each
 synchronizer needs up to two cycles of its clock to sample the reset, and
 two more with the reset held, so that a handshake toggle launched before
 the reset has left its synchronizer before the endpoint restarts.
@@ -507,11 +565,13 @@ the reset has left its synchronizer before the endpoint restarts.
    Reset           Clears                              Needs                  Given (80 ns)
    ==============  ==================================  =====================  ==================
    ``core_rst_n``  core domain                         asynchronous           10.7 core cycles
+                                                                              (12 at 150 MHz)
    ``core_rst_n``  ring-side endpoint, two-flop        2 + 2 ring cycles,     4 ring cycles
                    synchronizer on ``ring_clk``        80 ns
    ``ring_rst_n``  ring domain                         asynchronous           4 ring cycles
    ``ring_rst_n``  core-side endpoint, two-flop        2 + 2 core cycles,     10.7 core cycles
-                   synchronizer on ``core_clk``        30 ns
+                   synchronizer on ``core_clk``        30 ns (26.7 ns at      (12 at 150 MHz)
+                                                       150 MHz)
    ==============  ==================================  =====================  ==================
 
 The ring clock sets the length. The directory clear of 256 cycles follows

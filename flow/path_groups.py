@@ -118,19 +118,23 @@ def split_path(name, lines, slew_mark, load_mark):
     if not seen_start or not data:
         fail(f"group {name}: no data path from {start}")
 
-    # The capture clock pin's row comes before the uncertainty and the
-    # reconvergence credit, which are read apart.
+    # The uncertainty and the reconvergence credit are read apart. With a
+    # propagated clock they follow the capture clock pin's row, with an
+    # ideal one they come before it, and are then taken out of its time.
     capture_latency = None
     crpr = 0.0
+    adjust_before = 0.0
     for index in range(capture_from, required_at):
         match = ADJUST.match(lines[index])
         if match:
             if match.group(3) == "reconvergence pessimism":
                 crpr = float(match.group(1))
+            if capture_latency is None:
+                adjust_before += float(match.group(1))
             continue
         entry = row(lines[index])
         if capture_latency is None and entry and entry["pin"].startswith(end_prefix):
-            capture_latency = entry["time"] - capture_edge
+            capture_latency = entry["time"] - capture_edge - adjust_before
 
     # An output pin row ends a cell arc and carries the net's load; an
     # input pin row ends a wire.

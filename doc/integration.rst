@@ -12,8 +12,10 @@ Bann-XDE integration notes
 Bann-XDE (level ``xde``) is one hard block in IHP SG13G2 that sits between
 the instruction-cache refill port and the octal-SPI flash controller. It is
 handed over in two revisions with the same outline, pins and clock tree
-(section 8). Its ports, registers and behaviour are specified in the
-interface reference, and its implementation in the design specification.
+(section 8), and in a 150 MHz speed grade of the base revision (level
+``xde_150``) on the same outline and pins (section 11). Its ports,
+registers and behaviour are specified in the interface reference, and its
+implementation in the design specification.
 
 2 Outline and pins
 ==================
@@ -23,7 +25,9 @@ The outline is a 3:2 rectangle with its long side east-west. The die is
 ``TAG_WAYS`` = 2. The outline was set at RTL freeze, at 48% starting
 utilization of the frozen netlist, and is an agreed interface with the chip
 since: the floorplan script takes it as a figure and fails when the netlist
-no longer fits it. Both revisions share it. Signals use Metal1 to Metal5.
+no longer fits it. Both revisions and the 150 MHz grade share it, and the
+grade's pins are those of the base, pin for pin. Signals use Metal1 to
+Metal5.
 The pin sides are given in the following table.
 
 .. table:: Pin sides
@@ -80,7 +84,8 @@ come from the tester and are timed together.
    Clock         Func    Shift  Notes
    ============  ======  =====  ======================================================
    ``core_clk``  7.5 ns  40 ns  three times the 44.4 MHz flash clock, insertion delay
-                                at most 3.0 ns, skew at most 0.6 ns
+                                at most 3.0 ns, skew at most 0.6 ns; 6.667 ns in the
+                                150 MHz grade, three times a 50 MHz flash clock
    ``ring_clk``  20 ns   40 ns  asynchronous to ``core_clk`` in func, timed with it in
                                 shift
    ============  ======  =====  ======================================================
@@ -89,20 +94,23 @@ The insertion delay of ``core_clk`` is given in the Liberty views, so the
 chip can balance its own tree against it. The port budgets are the share
 of the period that the chip uses outside the block. They count from the
 mean clock arrival at the block's registers and are given in the following
-table.
+table. Each core-clock budget is its share of the core period, rounded up
+to the picosecond, so the 150 MHz grade keeps the same shares. Outputs
+take the same budget as inputs, except that ``key_*`` and ``alarm`` are
+inputs only.
 
-.. table:: Port budgets
+.. table:: Port budgets, input and output delay from 0 to the figure
 
-   ====================  ============  ============  ============  =====
-   Ports                 Clock         Input delay   Output delay  Mode
-   ====================  ============  ============  ============  =====
-   ``refill_*``          ``core_clk``  0 to 3.0 ns   0 to 3.0 ns   func
-   ``flash_*``           ``core_clk``  0 to 3.75 ns  0 to 3.75 ns  func
-   ``key_*``, ``alarm``  ``core_clk``  0 to 4.1 ns   none          func
-   ``ring_*``            ``ring_clk``  0 to 9.0 ns   0 to 9.0 ns   func
-   ``scan_*``            both          0 to 25%      0 to 25%      func
-   all ports             both          0 to 25%      0 to 25%      shift
-   ====================  ============  ============  ============  =====
+   ====================  ============  ===========  ==========  ==========  =====
+   Ports                 Clock         Share        133.3 MHz   150 MHz     Mode
+   ====================  ============  ===========  ==========  ==========  =====
+   ``refill_*``          ``core_clk``  40%          3.000 ns    2.667 ns    func
+   ``flash_*``           ``core_clk``  50%          3.750 ns    3.334 ns    func
+   ``key_*``, ``alarm``  ``core_clk``  4.1 of 7.5   4.100 ns    3.645 ns    func
+   ``ring_*``            ``ring_clk``  9 of 20      9.0 ns      9.0 ns      func
+   ``scan_*``            both          25%          1.875 ns    1.667 ns    func
+   all ports             both          25%          10.0 ns     10.0 ns     shift
+   ====================  ============  ===========  ==========  ==========  =====
 
 Every input is driven by an ``sg13g2_buf_4`` and every output loads 20 fF
 in every mode. No output depends combinationally on an input.
@@ -120,12 +128,14 @@ asserted alone. The rules are given in the following table.
    Reset           Minimum length     Rule
    ==============  =================  ==================================================
    ``core_rst_n``  80 ns (4 ring,     also resets the flash controller and the
-                   10.7 core cycles)  instruction cache, whose queues must be empty
+                   10.7 core cycles,  instruction cache, whose queues must be empty
+                   12 at 150 MHz)
                                       afterwards. Ports refuse transfers until the
                                       directory clear of 256 core cycles after the
                                       release has ended.
    ``ring_rst_n``  80 ns (4 ring,     cuts a ring access off without a response. A write
-                   10.7 core cycles)  cut off this way may or may not have been
+                   10.7 core cycles,  cut off this way may or may not have been
+                   12 at 150 MHz)
                                       performed, so the ring master reads the register
                                       again.
    ==============  =================  ==================================================
@@ -195,7 +205,7 @@ points are the same to within 1 ps.
 ================
 
 The views are rebuilt by make from a clean checkout for each revision and
-come with their sign-off results and the port-trace comparison of the
+for the 150 MHz grade, and come with their sign-off results and the port-trace comparison of the
 sustained workload. They are listed in the following table.
 
 .. table:: Hand-off views, per revision
@@ -287,3 +297,71 @@ will firm them up.
    IR drop within the block share    no figure until the grid is built         static IR analysis of the routed
                                                                                block
    ================================  ========================================  =================================
+
+11 The 150 MHz grade
+====================
+
+The level ``xde_150`` is the base revision at a core clock of 6.667 ns
+(150 MHz), three times a 50 MHz octal DDR flash clock, for a chip that
+runs its flash faster. It is built from the same RTL, constraints and
+floorplan scripts as the base, and it takes the same place in the chip
+floorplan, as the following table shows.
+
+.. table:: The 150 MHz grade against the base
+
+   ==========================  ==============================================================
+   Item                        150 MHz grade
+   ==========================  ==============================================================
+   RTL, ports, registers       those of the base revision, unchanged
+   Outline                     the base's, 2,189.76 x 1,462.86 um
+   Pins                        the base's, pin for pin (layer, place, size and order), held by
+                               the sign-off's frozen check against the base's final DEF
+   Cycle counts at the ports   the base's: one line per 48 cycles on tag hits, the verdict at
+                               most 15 cycles after the line's last flash byte (13 measured)
+   Port budgets                the same shares of the period (section 4)
+   Ring and scan clocks        20 ns and 40 ns, as in the base
+   Core reset                  at least 80 ns, which is 12 core cycles (section 5)
+   Alarm behaviour             the base's only (section 7): no ``ALARM_STICKY``
+   Supplies and feed points    as in the base (section 3)
+   ==========================  ==============================================================
+
+The grade carries the base alarm behaviour only. The alarm ECO would need
+a closure of its own at 6.667 ns: its worst path, ``commit_q`` into the
+MAC state select through the alarm term, has +0.097 ns at 7.5 ns and would
+be about 0.74 ns short at 6.667 ns, more than a script of 200 added cells
+on a routed database can take. If the certification lab selects the ECO
+behaviour, only the 133.3 MHz ECO revision provides it.
+
+The grade's layout differs inside the block. Its flow puts each port's
+buffer at its pin, holds each SRAM's capture flops in a band at the
+macro's pins, and clocks each SRAM ahead of its capture flops
+(design specification, section 6.3). Its figures, from the sign-off and
+the project's checks of run 025, are given in the following table.
+
+.. table:: Figures of the 150 MHz grade (run 025)
+
+   ====================================  ======================  ========================
+   Figure                                150 MHz grade           base, 133.3 MHz
+   ====================================  ======================  ========================
+   Setup slack, slow corner              +0.129 ns               +0.188 ns
+   Hold slack, every corner and mode     +0.084 ns               +0.077 ns
+   ``core_clk`` insertion delay, slow    2.145 ns                2.161 ns
+   ``core_clk`` skew, SRAM pins counted  0.518 ns                0.448 ns
+   SRAM clock pins, slow                 1.628 to 1.789 ns,      1.714 to 2.064 ns
+                                         each ahead of every
+                                         flop (1.794 ns on)
+   Clock-pin slew, typical (sign-off)    58.2 ps                 68.1 ps
+   Power on the workload                 38.1 mW                 32.7 mW
+   Static IR drop, worst rail            0.064%                  0.063%
+   IR drop fed at the strap ends         0.192% VDD,             0.183% VDD, 0.162% VSS
+                                         0.183% VSS
+   Placed cells                          44,591                  42,715
+   Wire length                           3.28 m                  3.07 m
+   ====================================  ======================  ========================
+
+The clock figures come from the project's clock-tree check on the slow
+SPEF view. The chip balances its tree against the insertion delay of the
+grade that it takes, from that grade's Liberty views. The hand-off views
+of the grade are the same set as those of section 9, built in the grade's
+own folder (``make LEVEL=xde_150 views``), and were timed against its
+sign-off in the same way (``check-view-timing``, run 025).

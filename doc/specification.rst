@@ -660,11 +660,13 @@ A Python reference model is written before the RTL and checked against the
 known-answer vectors of the AES and CMAC standards. The self-checking
 testbench is written from this specification and the interface reference
 by an engineer other than the RTL author, and is described in "Bann-XDE
-testbench test plan". Its runs are given in the following table. None has
-passed on the RTL yet, so all are marked planned, and the table is updated
-as they land.
+testbench test plan". Its runs are given in the following table. The table
+was written before the RTL; every run now passes on the RTL and, in the
+sign-off's gate-level runs, on the final netlist of each level (run 025 of
+the run log). The 150 MHz grade runs the same locked bench at 6.667 ns,
+which the sign-off gives it as ``+period_ns``.
 
-.. table:: Testbench runs (planned)
+.. table:: Testbench runs
 
    ============  ======================================================================
    Run           Covers
@@ -702,8 +704,9 @@ netlists, coverage and mutants, equivalence, clock-domain crossings,
 timing in both modes at the slow and fast corners, port budgets, electrical
 rules, the power grid, DRC and LVS. The project's own scripts cover scan
 shift through every chain, a four-state reset simulation, the floorplan and
-scan rules, clock skew, insertion delay and slew, the absence of TopMetal2
-and the port-trace comparison.
+scan rules, clock skew and insertion delay, the absence of TopMetal2 and
+the port-trace comparison, on every level. Clock-pin slew is judged by the
+sign-off's clocks check.
 
 12 Protocol models
 ==================

@@ -40,12 +40,16 @@ is that of cells and macros over the core.
    023  ``023_alarm_eco.rst``                 ECO sign-off  +0.136  0.0     +0.091f  0         0    1,575,068
    024  ``024_release_1_1.rst``, base         sign-off      +0.188  0.0     +0.077f  0         0    1,568,899
    024  ``024_release_1_1.rst``, ECO          ECO sign-off  +0.097  0.0     +0.077f  0         0    1,569,154
+   025  ``025_speed_grade_150.rst``, A        sign-off      +0.068  0.0     +0.098f  0         0    1,584,256
+   025  ``025_speed_grade_150.rst``, F        sign-off      +0.129  0.0     +0.084f  0         0    1,588,187
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
-stopped on the overflow. Runs 013 to 015 give routed slack on extracted
+stopped on the overflow. Record 025 is the 150 MHz grade (6.667 ns):
+layout A is the release flow at that period, F the kept layout, and its
+clean ``make signoff`` repeated the base and ECO figures of run 024. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
-022, 023 and 024 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
+022, 023, 024 and 025 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that
 the run did not produce.
 

@@ -15,6 +15,22 @@ xde,setup_slack_ns,0.188049
 xde,synth_cells,33245
 xde,timed_endpoints,27954
 xde,wire_length_um,3.06854e+06
+xde_150,bench_cycles,16740
+xde_150,bench_line_interval_cycles,48
+xde_150,bench_verdict_latency_cycles,13
+xde_150,cell_area_um2,648584
+xde_150,core_area_um2,3.10388e+06
+xde_150,die_area_um2,3.20331e+06
+xde_150,excepted_endpoints,412
+xde_150,exceptions,16
+xde_150,hold_slack_ns,0.08381
+xde_150,max_delays_ns,6.667
+xde_150,period_ns,6.667
+xde_150,power_mw,38.1008
+xde_150,setup_slack_ns,0.129172
+xde_150,synth_cells,33442
+xde_150,timed_endpoints,27954
+xde_150,wire_length_um,3.28335e+06
 xde_eco,bench_cycles,16704
 xde_eco,bench_line_interval_cycles,48
 xde_eco,bench_verdict_latency_cycles,13

@@ -212,9 +212,22 @@ Every cycle count at the ports is the same in both speed grades. The core
 period is the one input of the constraints that differs: it is read from
 ``CORE_PERIOD_NS`` (7.5 ns when unset), and each core-clock port budget is
 its share of the period rounded up to the picosecond (refill 40%, flash
-50%, key and alarm 4.1 of 7.5). This gives 3.000, 3.750 and 4.100 ns at
-7.5 ns and 2.667, 3.334 and 3.645 ns at 6.667 ns. The budget tables of
-both grades are in the integration notes, section 4.
+50%, key and alarm 4.1 of 7.5), as the following table shows. The
+integration notes, section 4, give the same table with the ring and scan
+budgets.
+
+.. table:: Core-clock port budgets of both grades
+
+   ====================  ===========  =========  =========  ====================
+   Ports                 Share        7.5 ns     6.667 ns   Lock at 6.667 ns
+   ====================  ===========  =========  =========  ====================
+   ``refill_*``          40%          3.000 ns   2.667 ns   at least 2.666 ns
+   ``flash_*``           50%          3.750 ns   3.334 ns   at least 3.333 ns
+   ``key_*``, ``alarm``  4.1 of 7.5   4.100 ns   3.645 ns   at least 3.644 ns
+   ====================  ===========  =========  =========  ====================
+
+The locked limits of the 150 MHz grade give each budget to the picosecond
+below its share, so that a budget rounded up passes them.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold. The core clock tree
 has at most 3.0 ns of insertion delay and 0.6 ns of skew, including the

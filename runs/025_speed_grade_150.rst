@@ -316,3 +316,6 @@ drawn from the final DEF of this run by ``flow/picture.tcl``.
   on a line of its own, and on a ``set_max_delay`` crossing path, before
   those were read. Before the uncertainty of an ideal capture clock was
   taken out, it gave that clock a latency of -0.25 ns.
+* ``flow/floorplan.py --pins`` stops when the pin plan and the netlist's
+  ports differ. It was seen to do so on a copy of the plan without
+  ``scan_out[7]``.

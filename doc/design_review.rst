@@ -315,11 +315,11 @@ log; run 025 is the speed grade's record.
                   against 1.49 ns at 7.5 ns. Every release 1.1    ahead of them in the grade's flow       placed run of the grade; the SRAM clock
                   endpoint under +0.833 ns fails too.             (specification, section 6.3).           table of the final layout; sign-off
                                                                                                           setup at slow.
-   F2   major     A timing change in the shared RTL would         Implementation first: no RTL change.    ``make signoff`` of run 025: the
-                  rebuild the released 133.3 MHz base and its     The grade's steps are in its own flow   ``record`` check passes on ``xde`` and
-                  ECO on a new layout, and move the chip's clock  settings, and the base flow rebuilt     ``xde_eco``, and their layouts equal
-                  balancing against 2.161 ns without notice.      from the new files gives the same       those of release 1.1.
-                                                                  netlist, DEF and views.
+   F2   major     A timing change in the shared RTL would         Implementation first: no RTL change.    ``make signoff`` of run 025 rebuilt
+                  rebuild the released 133.3 MHz base and its     The grade's steps are in its own flow   ``xde`` and ``xde_eco`` with the final
+                  ECO on a new layout, and move the chip's clock  settings, and the base flow rebuilt     DEFs and figures of release 1.1, and
+                  balancing against 2.161 ns without notice.      from the new files gives the same       the ``record`` check passed on both in
+                                                                  netlist, DEF and views.                 the release 1.2 runs.
    F3   major     The ECO's worst path (+0.097 ns at 7.5 ns)      The grade carries the base alarm        Integration notes, section 11.
                   would be about -0.74 ns at 6.667 ns, so the     behaviour only.
                   150 MHz grade would have no alarm ECO.

@@ -327,9 +327,10 @@ floorplan, as the following table shows.
 
 The grade carries the base alarm behaviour only. The alarm ECO would need
 a closure of its own at 6.667 ns: its worst path, ``commit_q`` into the
-MAC state select through the alarm term, has +0.097 ns at 7.5 ns and would
-be about 0.74 ns short at 6.667 ns, more than a script of 200 added cells
-on a routed database can take. If the certification lab selects the ECO
+MAC state select through the alarm term, has +0.097 ns at 7.5 ns and, by
+the estimate of the grade's review, would be about 0.74 ns short at
+6.667 ns, more than a script of 200 added cells on a routed database can
+take. If the certification lab selects the ECO
 behaviour, only the 133.3 MHz ECO revision provides it.
 
 The grade's layout differs inside the block. Its flow puts each port's

@@ -1,0 +1,111 @@
+# ==========================================================================
+# xde_150_eco.toml : sign-off configuration of the alarm ECO revision of the
+#                    150 MHz speed grade
+# ==========================================================================
+
+# The alarm ECO applied to the routed 150 MHz grade, with the core period
+# at 6.667 ns, in a build folder of its own.
+include = ["signoff/xde_150_eco.limits.toml", "signoff/xde_150_power.toml"]
+design  = "designs/xde_150_eco.json"
+patience = 3
+
+[files]
+synth = "build/xde_150_eco/synth/xde.v"
+def   = "build/xde_150_eco/final/xde_eco_final.def"
+gds   = "build/xde_150_eco/final/xde_eco.gds"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xde_func.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xde_shift.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+# --------------------------------------------------------------------------
+# Inserted test logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q"]
+modes  = ["func"]
+reason = "request and acknowledge toggles of the ring register-access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q"]
+modes  = ["func"]
+reason = "payload set before its toggle and held until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q",
+          "u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q", "u_scan_ctrl.u_mode_seen", "u_scan_ctrl.u_mode_settled", "scan_lockup_*"]
+modes  = ["shift"]
+reason = "in shift both clocks come from one tester waveform, chains change clock only through lockup latches, and the scan-mode flop gates the shift enable of both domains"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# --------------------------------------------------------------------------
+# Frozen base
+# --------------------------------------------------------------------------
+
+[frozen]
+start  = "build/xde_150/final/xde_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.alarm_sticky_q$_DFF_PN0_"]
+reason = "the ECO is applied to the routed 150 MHz grade, whose pins, outline and clock tree are shared with the grade's base revision that also ships, and its one new flop joins an existing clock leaf"
+
+# --------------------------------------------------------------------------
+# ECO size
+# --------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 200
+
+[[goal]]
+figure = "cells_moved"
+max    = 400

@@ -344,6 +344,59 @@ proc substitute {label targets old_net new_net} {
         [plain [$old_net getName]], [dict size $keep] copied, $in_place rewired in place"
 }
 
+# The scan flop that the sticky flop goes in front of. It is commit_q,
+# unless ECO_SCAN_CHAINS names the base's chain list and commit_q's chain
+# is not one of the shortest: the flop then goes in front of the nearest
+# core-clock flop of a shortest chain, so that the chains stay within one
+# flop of each other. Synchronizer stages and handshake toggles are left
+# out, because the crossing checks name them.
+proc scan_successor {near} {
+  if {![info exists ::env(ECO_SCAN_CHAINS)] || $::env(ECO_SCAN_CHAINS) eq ""} {
+    return $near
+  }
+  set handle [open $::env(ECO_SCAN_CHAINS) r]
+  set chain ""
+  set members [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+)\s*$} $line -> chain]} continue
+    if {$chain ne "" && [regexp {^\s+\d+\s+(\S+)\s+(\S+)\s*$} $line -> clock flop]} {
+      dict lappend members $chain [list $clock $flop]
+    }
+  }
+  close $handle
+  if {[dict size $members] == 0} {
+    utl::error ECO 18 "no scan chains in $::env(ECO_SCAN_CHAINS)"
+  }
+  set shortest [tcl::mathfunc::min {*}[lmap {chain flops} $members {llength $flops}]]
+  set near_name [plain [$near getName]]
+  dict for {chain flops} $members {
+    if {[lsearch -exact -index 1 $flops $near_name] >= 0 && [llength $flops] == $shortest} {
+      return $near
+    }
+  }
+  set box [$near getBBox]
+  set best ""
+  set best_distance 0
+  dict for {chain flops} $members {
+    if {[llength $flops] != $shortest} continue
+    foreach entry $flops {
+      lassign $entry clock name
+      if {$clock ne "core_clk" || [string match *sync* $name] || [string match *toggle_q* $name]} continue
+      set inst [find_inst $name]
+      set other [$inst getBBox]
+      set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 19 "no core-clock flop on a shortest scan chain"
+  }
+  return $best
+}
+
 # The data pin of a flop reads the OR of its old value and a new term.
 proc or_into_data {label flop term} {
   set data [[$flop findITerm D] getNet]
@@ -434,9 +487,9 @@ set low_match  [gate eco_index_low sg13g2_nor3_1 [list A $index(3) B $index(2) C
 set status_hit [gate eco_status_hit sg13g2_and4_1 [list A $access B $high_zero C $low_match D $index(1)] X]
 
 # The sticky flop: set by the alarm, cleared by a STATUS write of bit 8,
-# the alarm winning. It shares clock leaf and scan position with
-# u_regs.commit_q, which the same RTL block writes, and takes reset and
-# shift enable from the same trees.
+# the alarm winning. It shares the clock leaf of u_regs.commit_q, which the
+# same RTL block writes, takes reset and shift enable from the same trees,
+# and goes in front of the flop that scan_successor picks in its chain.
 set commit_q  [find_register u_regs.commit_q]
 set sticky_q  [new_net u_regs.alarm_sticky_q]
 set keep_now  [gate eco_sticky_keep sg13g2_nand3_1 [list A $status_hit B $req_write C $wdata_8] Y]
@@ -448,11 +501,12 @@ set keep_n    [gate eco_sticky_keep_hold sg13g2_dlygate4sd3_1 [list A $keep_now]
 set sticky_d  [gate eco_sticky_next sg13g2_a21o_1 [list A1 $sticky_q A2 $keep_n B1 $alarm_q] X]
 set sticky_reset [net_with_room [pin_net $commit_q RESET_B] $commit_q]
 set sticky_shift [net_with_room [pin_net $commit_q SCE] $commit_q]
+set scan_next [scan_successor $commit_q]
 set sticky    [new_cell {u_regs.alarm_sticky_q$_DFF_PN0_} sg13g2_sdfrbpq_1 \
                  [list D $sticky_d Q $sticky_q CLK [pin_net $commit_q CLK] \
-                       RESET_B $sticky_reset SCE $sticky_shift SCD [pin_net $commit_q SCD]]]
-attach $commit_q SCD $sticky_q
-puts "ECO scan: [plain [$sticky getName]] before [plain [$commit_q getName]],\
+                       RESET_B $sticky_reset SCE $sticky_shift SCD [pin_net $scan_next SCD]]]
+attach $scan_next SCD $sticky_q
+puts "ECO scan: [plain [$sticky getName]] before [plain [$scan_next getName]],\
       clock [[pin_net $commit_q CLK] getName]"
 puts "ECO reset: [$sticky_reset getName], shift enable: [$sticky_shift getName]"
 

@@ -8,13 +8,25 @@ ECO_MK_READ := 1
 SHELL   := /bin/bash
 THREADS ?= 4
 
-ECO_BUILD   := build/eco
-BASE_BUILD  := build/xde
+# The ECO of a level is built from that level's routed database: xde_eco
+# from the 133.3 MHz base (LEVEL=xde, the default, in build/eco) and
+# xde_150_eco from the 150 MHz grade (LEVEL=xde_150, in build/xde_150_eco).
+# The same patches and edits serve both; only the grade's ECO has a timing
+# repair step of its own.
+ECO_BASE_LEVEL := $(or $(LEVEL),xde)
+ECO_LEVEL      := $(if $(filter xde,$(ECO_BASE_LEVEL)),xde_eco,$(ECO_BASE_LEVEL)_eco)
+ECO_BUILD      := $(if $(filter xde,$(ECO_BASE_LEVEL)),build/eco,build/$(ECO_LEVEL))
+BASE_BUILD     := build/$(ECO_BASE_LEVEL)
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/alarm_rtl.patch eco/alarm_tb.patch
 ECO_APPLIED := $(ECO_SRC)/applied
 ECO_LIST    := $(ECO_SRC)/files.f
-ECO_DESIGN  := designs/xde_eco.json
+ECO_DESIGN  := designs/$(ECO_LEVEL).json
+
+# The bench runs at the core period of the level's design description.
+ECO_PERIOD_NS := $(shell python3 -c 'import json, sys; \
+    print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"][0])' \
+    $(ECO_DESIGN) 2>/dev/null)
 
 include tools/eco.mk
 
@@ -72,6 +84,7 @@ $(ECO_BENCH_LIST): $(ECO_APPLIED)
 # bench here and the sign-off bench run the same list.
 eco-bench: $(ECO_BENCH_LIST)
 	@test -f $(ECO_DESIGN) || { echo "eco-bench: missing $(ECO_DESIGN)"; exit 1; }
+	@test -n "$(ECO_PERIOD_NS)" || { echo "eco-bench: no core_clk period in $(ECO_DESIGN)"; exit 1; }
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	    $(ECO_DESIGN) > $(ECO_BENCH_DIR)/runs.txt
 	@test -s $(ECO_BENCH_DIR)/runs.txt || { echo "eco-bench: no runs in $(ECO_DESIGN)"; exit 1; }
@@ -79,7 +92,7 @@ eco-bench: $(ECO_BENCH_LIST)
 	while read -r arguments; do \
 	    name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); \
 	    log=$(ECO_BENCH_DIR)/$$name.log; \
-	    timeout 300 $(ECO_SIM_CMD) -f $(ECO_BENCH_LIST) $$arguments +period_ns=7.5 > $$log 2>&1; \
+	    timeout 300 $(ECO_SIM_CMD) -f $(ECO_BENCH_LIST) $$arguments +period_ns=$(ECO_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
@@ -134,10 +147,24 @@ ECO_FILL_CELLS    := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 ECO_MAX_CELLS := 200
 
+# The edit step writes the final database of xde_eco. The 150 MHz grade's
+# ECO writes it to a folder of its own, and a repair step of that level
+# alone (eco/grade_repair.tcl) takes it on to the final database.
+ECO_GRADE_REPAIR := $(if $(filter xde,$(ECO_BASE_LEVEL)),,eco/grade_repair.tcl)
+ECO_EDIT_DIR     := $(if $(ECO_GRADE_REPAIR),$(ECO_BUILD)/edit,$(ECO_FINAL_DIR))
+ECO_EDIT_ODB     := $(ECO_EDIT_DIR)/xde_eco.odb
+ECO_EDIT_DEF     := $(ECO_EDIT_DIR)/xde_eco_final.def
+ECO_REPAIR_DIR   := $(ECO_BUILD)/repair
+ECO_REPAIR_LOG   := $(ECO_REPAIR_DIR)/repair.log
+ECO_COST_DIR     := $(ECO_BUILD)/cost
+
 eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
-	@grep -E "^ECO " $(ECO_LAYOUT_LOG)
+	@grep -E "^ECO " $(ECO_LAYOUT_LOG) $(if $(ECO_GRADE_REPAIR),$(ECO_REPAIR_LOG))
 	@added=$$(sed -n 's/^ECO cells: \([0-9]*\) added.*/\1/p' $(ECO_LAYOUT_LOG)); \
 	    test -n "$$added" || { echo "eco-layout: no cell count in $(ECO_LAYOUT_LOG)"; exit 1; }; \
+	    $(if $(ECO_GRADE_REPAIR),repair=$$(sed -n 's/^ECO repair cells: \([0-9]*\) added.*/\1/p' $(ECO_REPAIR_LOG)); \
+	    test -n "$$repair" || { echo "eco-layout: no cell count in $(ECO_REPAIR_LOG)"; exit 1; }; \
+	    added=$$((added + repair));) \
 	    test $$added -le $(ECO_MAX_CELLS) || { echo "eco-layout: $$added cells added, over $(ECO_MAX_CELLS)"; exit 1; }
 
 # The base is copied once, so that later base runs do not change the ECO.
@@ -149,17 +176,41 @@ $(ECO_BASE_ODB):
 	cp $(BASE_BUILD)/scan_chains.txt $(ECO_BASE_CHAINS)
 	cp $(BASE_OBJECTS)/klayout_tech.lef $(ECO_LAYOUT_DIR)/klayout_tech.lef
 
-$(ECO_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
-	mkdir -p $(ECO_FINAL_DIR)
-	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl \
+# The grade's ECO keeps its scan chains within one flop of each other, so
+# the edits read its chain list (ECO_SCAN_CHAINS); the 133.3 MHz ECO keeps
+# the scan position that it was released with.
+ECO_SCAN_CHAINS := $(if $(filter xde,$(ECO_BASE_LEVEL)),,$(ECO_BASE_CHAINS))
+
+$(ECO_EDIT_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
+	mkdir -p $(ECO_EDIT_DIR)
+	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl ECO_SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_CELLS)" \
-	    ECO_REPORTS=$(ECO_LAYOUT_DIR) ECO_ODB=$(ECO_ODB) ECO_DEF=$(ECO_DEF) \
+	    ECO_REPORTS=$(ECO_LAYOUT_DIR) ECO_ODB=$(ECO_EDIT_ODB) ECO_DEF=$(ECO_EDIT_DEF) \
 	    $(ECO_LAYOUT_CMD) eco/alarm_layout.tcl > $(ECO_LAYOUT_LOG) 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT_LOG); echo "eco-layout: layout script failed"; exit 1; }
 	@grep "Number of violations" $(ECO_LAYOUT_LOG) | tail -1 | grep -qE "= 0\.?$$" \
-	    || { rm -f $(ECO_DEF); echo "eco-layout: detailed route left violations, see $(ECO_LAYOUT_DIR)/drc.rpt"; exit 1; }
+	    || { rm -f $(ECO_EDIT_DEF); echo "eco-layout: detailed route left violations, see $(ECO_LAYOUT_DIR)/drc.rpt"; exit 1; }
 	@grep -q "Found 0 net violations" $(ECO_LAYOUT_LOG) && grep -q "Found 0 pin violations" $(ECO_LAYOUT_LOG) \
-	    || { rm -f $(ECO_DEF); echo "eco-layout: antenna violations, see $(ECO_LAYOUT_DIR)/antenna.rpt"; exit 1; }
+	    || { rm -f $(ECO_EDIT_DEF); echo "eco-layout: antenna violations, see $(ECO_LAYOUT_DIR)/antenna.rpt"; exit 1; }
+
+ifneq ($(ECO_GRADE_REPAIR),)
+# Timing repair of the grade's ECO on the routed ECO database, within the
+# ECO's cell counts; the clock tree, pins and the other base cells stay.
+$(ECO_DEF): $(ECO_EDIT_DEF) $(ECO_COST_DIR)/edit_slow.spef $(ECO_COST_DIR)/edit_fast.spef $(ECO_GRADE_REPAIR) \
+            flow/fastroute.tcl constraints/xde_func.sdc $(wildcard constraints/*.tcl)
+	mkdir -p $(ECO_FINAL_DIR) $(ECO_REPAIR_DIR)
+	env EDIT_ODB=$(ECO_EDIT_ODB) FASTROUTE_TCL=flow/fastroute.tcl FUNC_SDC=constraints/xde_func.sdc \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(ECO_PLATFORM) \
+	    SLOW_SPEF=$(ECO_COST_DIR)/edit_slow.spef FAST_SPEF=$(ECO_COST_DIR)/edit_fast.spef \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	    ECO_REPORTS=$(ECO_REPAIR_DIR) ECO_ODB=$(ECO_ODB) ECO_DEF=$(ECO_DEF) \
+	    $(ECO_LAYOUT_CMD) $(ECO_GRADE_REPAIR) > $(ECO_REPAIR_LOG) 2>&1 \
+	    || { tail -20 $(ECO_REPAIR_LOG); echo "eco-layout: repair script failed"; exit 1; }
+	@grep "Number of violations" $(ECO_REPAIR_LOG) | tail -1 | grep -qE "= 0\.?$$" \
+	    || { rm -f $(ECO_DEF); echo "eco-layout: detailed route left violations, see $(ECO_REPAIR_DIR)/drc.rpt"; exit 1; }
+	@grep -q "Found 0 net violations" $(ECO_REPAIR_LOG) && grep -q "Found 0 pin violations" $(ECO_REPAIR_LOG) \
+	    || { rm -f $(ECO_DEF); echo "eco-layout: antenna violations, see $(ECO_REPAIR_DIR)/antenna.rpt"; exit 1; }
+endif
 
 $(ECO_CHAINS): $(ECO_DEF) eco/alarm_chains.py
 	python3 eco/alarm_chains.py $(ECO_BASE_CHAINS) $(ECO_LAYOUT_LOG) $@
@@ -245,3 +296,75 @@ $(ECO_GDS): $(ECO_DEF) $(ECO_LYT) flow/gds_pins.py
 	tail -3 $(ECO_FINAL_DIR)/gds_pins.log
 
 endif
+
+# --------------------------------------------------------------------------
+# Cost of the ECO by endpoint
+# --------------------------------------------------------------------------
+
+# The ECO's endpoints timed on the base and on the ECO layout as edited,
+# setup at the slow corner and hold at the fast one, in both modes, and
+# the functional setup groups of the edited layout. The base is timed on
+# its own hand-off extraction.
+ECO_COST_CASES := func_slow_max shift_slow_max func_fast_min shift_fast_min
+ECO_COST_SPEF  := $(ECO_COST_DIR)/edit_typ.spef
+
+.PHONY: eco-cost
+eco-cost: $(ECO_COST_DIR)/cost.rpt
+	@cat $<
+
+$(ECO_COST_SPEF): $(ECO_EDIT_DEF) flow/write_spef.tcl
+	$(call extract_spef,$(ECO_EDIT_DEF),$@)
+
+$(ECO_COST_DIR)/edit_slow.spef $(ECO_COST_DIR)/edit_fast.spef: $(ECO_COST_DIR)/edit_%.spef: $(ECO_COST_SPEF)
+	$(call corner_spef,$<,$@,$*)
+
+# $(1) layout (base or edit), $(2) database, $(3) mode, $(4) corner, $(5) delay, $(6) SPEF
+define eco_cost_run
+	env ODB=$(2) SDC=constraints/xde_$(3).sdc LIBS="$(LIBS_$(4))" SPEF=$(6) DELAY=$(5) \
+	    ENDPOINTS=$(if $(filter edit,$(1)),,$(ECO_COST_DIR)/endpoints.txt) ENDPOINTS_OUT=$(ECO_COST_DIR)/endpoints.txt \
+	    REPORT=$(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5).rpt PATHS=$(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5)_paths.txt \
+	    PLATFORM_DIR=$(ECO_PLATFORM) $(ECO_LAYOUT_CMD) flow/eco_cost.tcl \
+	    > $(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5).log 2>&1 || { tail -20 $(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5).log; exit 1; }
+
+endef
+
+$(ECO_COST_DIR)/cost.rpt: GROUP_DIR := $(ECO_COST_DIR)/groups
+$(ECO_COST_DIR)/cost.rpt: $(ECO_COST_DIR)/edit_slow.spef $(ECO_COST_DIR)/edit_fast.spef flow/eco_cost.tcl \
+                          flow/eco_cost.py flow/report_groups.tcl flow/path_groups.py
+	$(foreach case,$(ECO_COST_CASES),$(call eco_cost_run,edit,$(ECO_EDIT_ODB),$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case))),$(word 3,$(subst _, ,$(case))),$(ECO_COST_DIR)/edit_$(word 2,$(subst _, ,$(case))).spef))
+	$(foreach case,$(ECO_COST_CASES),$(call eco_cost_run,base,$(ECO_BASE_ODB),$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case))),$(word 3,$(subst _, ,$(case))),$(BASE_BUILD)/views/xde_$(word 2,$(subst _, ,$(case))).spef))
+	$(call group_report,$(ECO_EDIT_ODB),spef,propagated,final,$(ECO_COST_DIR)/edit_slow.spef)
+	python3 flow/eco_cost.py --dir $(ECO_COST_DIR) --cases $(ECO_COST_CASES) > $@.tmp
+	sed -n '1,/^$$/p' $(ECO_COST_DIR)/groups/final.rpt >> $@.tmp
+	mv $@.tmp $@
+
+# The same endpoints on the final ECO layout, after the repair step
+.PHONY: eco-cost-final
+eco-cost-final: $(ECO_COST_DIR)/cost_final.rpt
+	@cat $<
+
+$(ECO_COST_DIR)/cost_final.rpt: GROUP_DIR := $(ECO_COST_DIR)/groups
+$(ECO_COST_DIR)/cost_final.rpt: $(ECO_COST_DIR)/cost.rpt $(ECO_VIEWS)/xde_slow.spef $(ECO_VIEWS)/xde_fast.spef
+	$(foreach case,$(ECO_COST_CASES),$(call eco_cost_run,final,$(ECO_ODB),$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case))),$(word 3,$(subst _, ,$(case))),$(ECO_VIEWS)/xde_$(word 2,$(subst _, ,$(case))).spef))
+	$(call group_report,$(ECO_ODB),spef,propagated,repaired,$(ECO_VIEWS)/xde_slow.spef)
+	python3 flow/eco_cost.py --dir $(ECO_COST_DIR) --cases $(ECO_COST_CASES) --after final > $@.tmp
+	sed -n '1,/^$$/p' $(ECO_COST_DIR)/groups/repaired.rpt >> $@.tmp
+	mv $@.tmp $@
+
+# --------------------------------------------------------------------------
+# Edge-fed supply drop
+# --------------------------------------------------------------------------
+
+# The ECO layout fed only at both ends of its TopMetal1 straps, as the
+# base's ir-edges target does, by the sign-off's drop analysis alone.
+ECO_IR_DIR := build/ir_edges_$(ECO_LEVEL)
+
+.PHONY: eco-ir-edges
+eco-ir-edges: $(ECO_DEF) flow/power_sources.py
+	mkdir -p $(ECO_IR_DIR)
+	python3 flow/power_sources.py --def $(ECO_DEF) --edges --out $(ECO_IR_DIR)/$(ECO_LEVEL)_power_edges.toml
+	sed 's#"signoff/$(ECO_BASE_LEVEL)_power.toml"#"$(ECO_IR_DIR)/$(ECO_LEVEL)_power_edges.toml"#' \
+	    signoff/$(ECO_LEVEL).toml > $(ECO_IR_DIR)/$(ECO_LEVEL)_edges.toml
+	@grep -q "$(ECO_IR_DIR)/$(ECO_LEVEL)_power_edges.toml" $(ECO_IR_DIR)/$(ECO_LEVEL)_edges.toml \
+	    || { echo "eco-ir-edges: no power include to replace in signoff/$(ECO_LEVEL).toml"; exit 1; }
+	signoff run $(ECO_IR_DIR)/$(ECO_LEVEL)_edges.toml --only ir --out build/signoff/ir_edges_$(ECO_LEVEL)

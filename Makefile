@@ -441,12 +441,54 @@ ECO_CHECKS = CHECK_NETLIST=$(ECO_VIEWS)/xde.v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(E
 # The 150 MHz grade's own checks: the same targets in its build folder.
 X150_CHECKS = LEVEL=xde_150 CHECK_DIR=build/checks_150 CHECK_SIGNOFF=build/signoff/xde_150/report.json
 
+# The grade's ECO revision: the checks of the 133.3 MHz ECO on its files,
+# with the grade's floorplan.
+X150_ECO_BUILD  := build/xde_150_eco
+X150_ECO_CHECKS = LEVEL=xde_150 CHECK_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
+                  CHECK_DEF=$(X150_ECO_BUILD)/final/xde_eco_final.def CHECK_GDS=$(X150_ECO_BUILD)/final/xde_eco.gds \
+                  CHECK_VIEWS=$(X150_ECO_BUILD)/views CHECK_CHAINS=$(X150_ECO_BUILD)/scan_chains.txt \
+                  LEAF_FANOUT_LIMIT=8 CHECK_SIGNOFF=build/signoff/xde_150_eco/report.json \
+                  CHECK_DIR=build/checks_150_eco
+
+# Alarm runs of the grade's ECO at its core clock, in folders of their own
+X150_ECO_TRACES = TRACE_PERIOD_NS=6.667 TRACE_RING_NS=20.004 TRACE_BUILD=build/trace_150_eco \
+                  TRACE_ECO_BUILD=build/trace_150_eco/eco TRACE_ECO_NETLIST=$(X150_ECO_BUILD)/views/xde.v
+
+# Released files rebuilt from the current sources, against the digests of
+# release 1.2, with date lines left out. The -bad target moves the first
+# placed cell of a copy of the grade's DEF and must see it fail.
+RELEASE_DIGESTS := runs/release_1_2_digests.txt
+
+.PHONY: release-compare release-compare-bad
+release-compare:
+	python3 scripts/release_digests.py compare --digests $(RELEASE_DIGESTS)
+
+release-compare-bad:
+	rm -rf build/release_bad && mkdir -p build/release_bad/xde_150/final
+	sed '0,/ PLACED ( /s/ PLACED ( / PLACED ( 9/' build/xde_150/final/xde_final.def \
+	    > build/release_bad/xde_150/final/xde_final.def
+	@! cmp -s build/xde_150/final/xde_final.def build/release_bad/xde_150/final/xde_final.def \
+	    || { echo "release-compare-bad: the copy was not changed"; exit 1; }
+	@python3 scripts/release_digests.py compare --digests $(RELEASE_DIGESTS) --build build/release_bad \
+	    --levels xde_150 --copies build > build/release_bad/result.txt 2>&1; status=$$?; \
+	cat build/release_bad/result.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "DIFFERS" build/release_bad/result.txt; then \
+	    echo "release-compare-bad: the changed DEF was not caught"; exit 1; fi
+	@echo "release-compare-bad: changed DEF caught"
+
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 build/checks build/checks_eco build/checks_150
+	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/checks build/checks_eco build/checks_150 \
+	    build/checks_150_eco build/trace_150_eco
 	$(MAKE) --no-print-directory gds views power
 	@status=0; \
 	$(MAKE) --no-print-directory eco-rtl eco-synth eco-layout eco-views; eco=$$?; \
 	$(MAKE) --no-print-directory LEVEL=xde_150 gds views power; grade=$$?; \
+	grade_eco=1; \
+	if [ $$grade -eq 0 ]; then \
+	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-rtl eco-synth eco-layout eco-views eco-cost eco-cost-final; \
+	    grade_eco=$$?; \
+	fi; \
+	$(MAKE) --no-print-directory release-compare release-compare-bad || status=1; \
 	signoff run signoff/xde.toml $(SIGNOFF_ARGS) || status=1; \
 	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
 	    test -f $$script || { echo "missing check $$script"; status=1; }; \
@@ -470,6 +512,17 @@ signoff:
 	        TRACE_BUILD=build/trace_150_netlist || status=1; \
 	else \
 	    echo "signoff: the 150 MHz grade did not build, so it is not signed off"; status=1; \
+	fi; \
+	if [ $$grade_eco -eq 0 ]; then \
+	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-equivalence || status=1; \
+	    signoff run signoff/xde_150_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks $(X150_ECO_CHECKS) || status=1; \
+	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
+	        TRACE_BUILD=build/trace_150_eco_netlist || status=1; \
+	    $(MAKE) --no-print-directory trace-alarm-bad trace-alarm-netlist-bad $(X150_ECO_TRACES) || status=1; \
+	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-ir-edges || status=1; \
+	else \
+	    echo "signoff: the 150 MHz grade's ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \

@@ -12,7 +12,7 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    signoff-early ci-150
+    signoff-early ci-150 ci-150-eco
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -25,6 +25,14 @@ ci-function:
 ci-150:
 	signoff run signoff/xde_150.toml --only lock,design,bench --out $(CI_OUT)/ci_150_function
 	$(MAKE) --no-print-directory LEVEL=xde_150 ci-flow signoff-early
+
+# The 150 MHz grade's ECO revision: its patched sources, the lock, design
+# and bench checks of the sign-off command, and the ECO bench at 6.667 ns
+.PHONY: ci-150-eco
+ci-150-eco:
+	$(MAKE) --no-print-directory -f eco/eco.mk LEVEL=xde_150 eco-rtl
+	signoff run signoff/xde_150_eco.toml --only lock,design,bench --out $(CI_OUT)/ci_150_eco_function
+	$(MAKE) --no-print-directory -f eco/eco.mk LEVEL=xde_150 eco-rtl eco-bench ECO_BUILD=$(ECO_CI_BUILD)_150
 
 # Reference model against the standards' known answers, and the committed cases
 ci-model:

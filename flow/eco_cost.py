@@ -15,7 +15,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-LINE = re.compile(r"^(\S+)\s+(-?\d+\.\d+|absent|untimed)\s+(\S+)\s+(\S+)\s*$")
+LINE = re.compile(r"^(\S+)\s+(-?\d+\.\d+|absent|untimed)\s+(-?\d+\.\d+|-)\s+(\S+)\s+(\S+)\s*$")
 HEADER = re.compile(r"^# (setup|hold), .*: design wns (-?\d+\.\d+) ns, tns (-?\d+\.\d+) ns, (\d+) failing endpoints$")
 
 
@@ -36,8 +36,9 @@ def read(path):
         match = LINE.match(line)
         if not match:
             fail(f"{path}: cannot read '{line}'")
-        group, slack, start, end = match.groups()
-        ends[end] = (group, None if slack in ("absent", "untimed") else float(slack), start, slack)
+        group, slack, via, start, end = match.groups()
+        ends[end] = (group, None if slack in ("absent", "untimed") else float(slack), start,
+                     None if via == "-" else float(via))
     return header, ends
 
 
@@ -63,10 +64,13 @@ def main():
         print(f"design wns/tns/failing: base {float(base_header[1]):.3f} / {float(base_header[2]):.3f} / "
               f"{base_header[3]}, ECO {float(edit_header[1]):.3f} / {float(edit_header[2]):.3f} / {edit_header[3]}")
         groups = {}
-        for end, (group, slack, start, _) in edit.items():
+        for end, (group, slack, start, via) in edit.items():
             before = base[end][1]
-            groups.setdefault(group, []).append((end, before, slack, start))
-        print(f"{'group':18s} {'ends':>5s} {'base':>6s} {'ECO':>6s} {'loss':>6s} {'fail':>5s}  worst ECO endpoint")
+            groups.setdefault(group, []).append((end, before, slack, start, via))
+        print("worst slack of each group's endpoints on the base and on the ECO layout, the largest loss at")
+        print("one endpoint, and the worst path through the ECO's own cells (via ECO)")
+        print(f"{'group':18s} {'ends':>5s} {'base':>6s} {'ECO':>6s} {'loss':>6s} {'viaECO':>6s} {'fail':>5s}  "
+              f"worst ECO endpoint")
         for group in sorted(groups, key=lambda g: min((e[2] for e in groups[g] if e[2] is not None),
                                                       default=1e9)):
             entries = groups[group]
@@ -78,8 +82,10 @@ def main():
             befores = [e[1] for e in entries if e[1] is not None]
             losses = [e[1] - e[2] for e in timed if e[1] is not None]
             failing = sum(1 for e in timed if e[2] < 0)
+            vias = [e[4] for e in timed if e[4] is not None]
             print(f"{group:18s} {len(entries):5d} {figure(min(befores) if befores else None)} {worst[2]:6.3f} "
-                  f"{figure(max(losses) if losses else None)} {failing:5d}  {worst[0]}")
+                  f"{figure(max(losses) if losses else None)} {figure(min(vias) if vias else None)} {failing:5d}  "
+                  f"{worst[0]}")
         paths = folder / f"{args.after}_{case}_paths.txt"
         if not paths.is_file():
             fail(f"missing {paths}")

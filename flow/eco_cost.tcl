@@ -11,8 +11,8 @@
 # with ENDPOINTS unset writes that list to ENDPOINTS_OUT; a run on the base
 # layout reads it as ENDPOINTS, so that both layouts are timed at the same
 # endpoints. REPORT gets one line for each endpoint: its group, slack,
-# startpoint and the pin itself, or "absent" where the layout has no such
-# pin. PATHS gets the full report of the worst path of each group, which
+# worst slack through the ECO's cells ("-" on the base), startpoint and the
+# pin itself, or "absent" where the layout has no such pin. PATHS gets the full report of the worst path of each group, which
 # flow/path_groups.py splits into skew, cells and wires.
 
 foreach lib $::env(LIBS) {
@@ -101,6 +101,14 @@ proc worst_path {paths} {
 # Slack of each endpoint
 # --------------------------------------------------------------------------
 
+# Output pins of the ECO's cells, for the worst path through them
+set eco_pins {}
+foreach cell [get_cells -quiet {eco_* u_regs.alarm_sticky_q*}] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    lappend eco_pins $pin
+  }
+}
+
 set report [open $::env(REPORT) w]
 set failing [llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max 0]]
@@ -115,18 +123,26 @@ foreach name $names {
     set pin [get_ports -quiet $name]
   }
   if {[llength $pin] == 0} {
-    puts $report [format "%-16s %9s  %-48s %s" $group absent - $name]
+    puts $report [format "%-16s %9s %9s  %-48s %s" $group absent - - $name]
     continue
   }
   set path [worst_path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 \
     -endpoint_path_count 1]]
   if {$path eq ""} {
-    puts $report [format "%-16s %9s  %-48s %s" $group untimed - $name]
+    puts $report [format "%-16s %9s %9s  %-48s %s" $group untimed - - $name]
     continue
   }
   set slack [get_property $path slack]
   set start [plain [get_full_name [get_property $path startpoint]]]
-  puts $report [format "%-16s %9.3f  %-48s %s" $group $slack $start $name]
+  set via -
+  if {[llength $eco_pins]} {
+    set through [worst_path [find_timing_paths -path_delay $delay -through $eco_pins -to $pin \
+      -group_path_count 1 -endpoint_path_count 1]]
+    if {$through ne ""} {
+      set via [format %.3f [get_property $through slack]]
+    }
+  }
+  puts $report [format "%-16s %9.3f %9s  %-48s %s" $group $slack $via $start $name]
   if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
     dict set worst $group [list $slack $path]
   }

@@ -502,6 +502,7 @@ signoff:
 	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(ECO_VIEWS)/xde.v \
 	        TRACE_BUILD=build/trace_eco_netlist || status=1; \
 	    $(MAKE) --no-print-directory trace-alarm-netlist-bad TRACE_ECO_NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
+	    $(MAKE) --no-print-directory eco-ir-edges || status=1; \
 	else \
 	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \

@@ -368,3 +368,20 @@ eco-ir-edges: $(ECO_DEF) flow/power_sources.py
 	@grep -q "$(ECO_IR_DIR)/$(ECO_LEVEL)_power_edges.toml" $(ECO_IR_DIR)/$(ECO_LEVEL)_edges.toml \
 	    || { echo "eco-ir-edges: no power include to replace in signoff/$(ECO_LEVEL).toml"; exit 1; }
 	signoff run $(ECO_IR_DIR)/$(ECO_LEVEL)_edges.toml --only ir --out build/signoff/ir_edges_$(ECO_LEVEL)
+
+# --------------------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------------------
+
+# The ECO layout with its own cells and nets highlighted
+ECO_PICTURE := runs/$(ECO_LEVEL)_layout.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_DEF) flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ HIGHLIGHT="eco_* u_regs.alarm_sticky_q*" \
+	    LEFS="$(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/lef/$(sram).lef)" \
+	    openroad -no_init -exit flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }

@@ -18,6 +18,14 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Blockages/*" visible false
 
+  # Cells and nets of an ECO, where HIGHLIGHT names them
+  if {[info exists ::env(HIGHLIGHT)]} {
+    foreach pattern $::env(HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+      select -type Net -name $pattern -highlight 0
+    }
+  }
+
   # About 800 pixels across the die
   set die [[ord::get_db_block] getDieArea]
   set microns [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]

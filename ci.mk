@@ -12,7 +12,7 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    signoff-early ci-150 ci-150-eco
+    signoff-early ci-150 ci-150-eco ci-eco-early
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -33,6 +33,15 @@ ci-150-eco:
 	$(MAKE) --no-print-directory -f eco/eco.mk LEVEL=xde_150 eco-rtl
 	signoff run signoff/xde_150_eco.toml --only lock,design,bench --out $(CI_OUT)/ci_150_eco_function
 	$(MAKE) --no-print-directory -f eco/eco.mk LEVEL=xde_150 eco-rtl eco-bench ECO_BUILD=$(ECO_CI_BUILD)_150
+
+# The early sign-off run of each ECO level, on its synthesized netlist,
+# since CI does not lay the ECOs out
+.PHONY: ci-eco-early
+ci-eco-early:
+	$(MAKE) --no-print-directory eco-rtl eco-synth
+	signoff run signoff/xde_eco.toml --early build/eco/synth/xde.v --out build/signoff_early_xde_eco
+	$(MAKE) --no-print-directory LEVEL=xde_150 eco-rtl eco-synth
+	signoff run signoff/xde_150_eco.toml --early build/xde_150_eco/synth/xde.v --out build/signoff_early_xde_150_eco
 
 # Reference model against the standards' known answers, and the committed cases
 ci-model:

@@ -321,8 +321,10 @@ log; run 025 is the speed grade's record.
                   balancing against 2.161 ns without notice.      from the new files gives the same       the ``record`` check passed on both in
                                                                   netlist, DEF and views.                 the release 1.2 runs.
    F3   major     The ECO's worst path (+0.097 ns at 7.5 ns)      The grade carries the base alarm        Integration notes, section 11.
-                  would be about -0.74 ns at 6.667 ns, so the     behaviour only.
-                  150 MHz grade would have no alarm ECO.
+                  would be about -0.74 ns at 6.667 ns, so the     behaviour only. Release 1.3 adds the    Measured in run 026 against that
+                  150 MHz grade would have no alarm ECO.          grade's ECO revision (section 7).       estimate: the first ECO layout of the
+                                                                                                          grade had +0.152 ns on its worst ECO
+                                                                                                          path, the MAC state +0.791 ns.
    F4   major     Fixed 3.0, 3.75 and 4.1 ns budgets gave the     Each budget is its share of the         ``signoff run signoff/xde_150.toml``
                   block less time than the plan at 6.667 ns, and  period rounded up to the picosecond     (timing checks) in run 025, and the
                   4.1/7.5 of 6.667 ns exactly (3.6446 ns)         (2.667, 3.334, 3.645 ns); the lock      133.3 MHz ``record`` check.
@@ -332,3 +334,38 @@ log; run 025 is the speed grade's record.
                                                                   ``xde_150`` are held to the base by     and ``xde_150`` in ``make signoff``
                                                                   the ``[frozen]`` check.                 of run 025.
    ===  ========  ==============================================  ======================================  ========================================
+
+7 Review of the 150 MHz alarm ECO
+=================================
+
+One reading of the plan for the grade's ECO revision (section 12 of the
+architecture plan) against the requirements, the locked limits of
+``xde_150_eco`` and the release 1.2 repository found three cases. Each is
+given in the following table with the run that covers it; run 026 is the
+record of the grade's ECO.
+
+.. table:: Review of the 150 MHz alarm ECO
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   E1   major     The ECO's cost was taken from two worst slacks  The cost is taken per endpoint, from    Run 026: the first ECO layout timed by
+                  that do not end at the same register, and only  the same endpoints before and after     group before any repair (setup at slow,
+                  two groups were to be timed. The ECO also ends  the edits, and every group that the     hold at fast, both modes), the 850
+                  in four fetch registers and adds a port path    ECO reaches is timed at slow, with      endpoints of the ECO's cone on the base
+                  from ``flash_cmd_ready`` into                   hold at fast in both modes.             and on the ECO layout, and each group's
+                  ``cmd_discard_q`` with 3.334 ns of budget.                                              worst path through the ECO's cells;
+                                                                                                          the final sign-off, both modes.
+   E2   major     The fallback laid the released ``xde_150`` out  No new base: after three attempts       ``make signoff`` of run 026: the grade's
+                  again to make room for the ECO, which would     within the counts and the frozen tree   final DEF equals that of release 1.2
+                  move a released placement and clock tree, and   the level would stay open in the        (digests with date lines left out), and
+                  a renewed ``runs/signoff.csv`` row would let    pending list. The first attempt         its ``runs/signoff.csv`` row is
+                  ``record`` pass on any new layout.              passed, so no fallback was taken.       unchanged.
+   E3   major     Putting the grade's repair into the shared ECO  The repair is a step of its own         ``make signoff`` of run 026: the
+                  layout step would also repair ``xde_eco`` and   (``eco/grade_repair.tcl``) that runs    133.3 MHz ECO rebuilt from the release
+                  change its files, which ``record`` would not    only for ``xde_150_eco``.               1.3 files gives the final DEF,
+                  show at a tolerance of 0.15 ns.                                                         synthesis netlist, netlist views, LEF,
+                                                                                                          Liberty, SPEF and SDC views of release
+                                                                                                          1.2.
+   ===  ========  ==============================================  ======================================  ========================================
+

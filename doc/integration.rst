@@ -11,9 +11,9 @@ Bann-XDE integration notes
 
 Bann-XDE (level ``xde``) is one hard block in IHP SG13G2 that sits between
 the instruction-cache refill port and the octal-SPI flash controller. It is
-handed over in two revisions with the same outline, pins and clock tree
-(section 8), and in a 150 MHz speed grade of the base revision (level
-``xde_150``) on the same outline and pins (section 11). Its ports,
+handed over at 133.3 MHz in two revisions with the same outline, pins and
+clock tree, and in a 150 MHz speed grade (level ``xde_150``) on the same
+outline and pins, also in both revisions (sections 8 and 11). Its ports,
 registers and behaviour are specified in the interface reference, and its
 implementation in the design specification.
 
@@ -189,17 +189,48 @@ the alarm are served.
 8 Revisions
 ===========
 
-Both revisions are handed over, and the chip selects one after the
-certification lab's review of the alarm behaviour. The ECO revision is the
-base with a script applied to its routed database. Its pins, outline,
-clock tree and base placement are those of the base. It adds 19 cells
-(at most 200 are allowed) and moves none, its routed netlist is proven
-equivalent to its own RTL, and it is signed off against the same limits
-(run 023). Its new flop, ``u_regs.alarm_sticky_q``, lengthens scan chain 2
-from 548 to 549 flops. The two revisions differ only in the alarm
-behaviour of section 7 and in STATUS bit 8 (``ALARM_STICKY``), which reads
-0 in the base. Their timing at the ports, clock latency and supply feed
-points are the same to within 1 ps.
+The block is handed over at two core clocks, each in two alarm
+behaviours, so there are four levels. The chip selects a grade by its
+flash clock and an alarm behaviour after the certification lab's review
+(section 7). The levels are given in the following table, with the
+insertion delay of ``core_clk`` from the project's clock-tree check on the
+slow SPEF view (runs 024 to 026).
+
+.. table:: Levels
+
+   ===============  ============  ===============  =============================  ===============
+   Level            ``core_clk``  Alarm behaviour  GDS and views                  Insertion, slow
+   ===============  ============  ===============  =============================  ===============
+   ``xde``          7.5 ns        base             ``build/xde/final/``,          2.161 ns
+                                                   ``build/xde/views/``
+   ``xde_eco``      7.5 ns        ECO              ``build/eco/final/``,          2.161 ns
+                                                   ``build/eco/views/``
+   ``xde_150``      6.667 ns      base             ``build/xde_150/final/``,      2.145 ns
+                                                   ``build/xde_150/views/``
+   ``xde_150_eco``  6.667 ns      ECO              ``build/xde_150_eco/final/``,  2.157 ns
+                                                   ``build/xde_150_eco/views/``
+   ===============  ============  ===============  =============================  ===============
+
+Each ECO revision is its grade's base with a script applied to the routed
+database. Its pins, outline, clock tree and base placement are those of
+that base, it adds 19 cells (at most 200 are allowed) and moves no base
+cell, its routed netlist is proven equivalent to the revised RTL, and it
+is signed off against the same limits as its base (runs 023, 024 and
+026). The new flop, ``u_regs.alarm_sticky_q``, joins an existing scan
+chain: chain 2 of ``xde_eco`` grows from 548 to 549 flops, and chain 0 of
+``xde_150_eco`` from 547 to 548, so that the grade's chains stay within
+one flop of each other. Within a grade the two revisions differ only in
+the alarm behaviour of section 7 and in STATUS bit 8 (``ALARM_STICKY``),
+which reads 0 in the base.
+
+All four levels share the outline and the pins, pin for pin, so nothing
+changes at the chip's floorplan or routing when one is swapped for
+another. The chip takes the new level's GDS and views (section 9), and
+balances its ``core_clk`` tree against the new insertion delay: within a
+grade the two revisions differ by at most 12 ps, between grades by 16 ps
+at most. A swap between grades also changes the core and flash clocks
+that the chip supplies (section 11). Software reads ``ALARM_STICKY`` only
+in an ECO revision.
 
 9 Hand-off views
 ================
@@ -325,44 +356,51 @@ floorplan, as the following table shows.
    Supplies and feed points    as in the base (section 3)
    ==========================  ==============================================================
 
-The grade carries the base alarm behaviour only. The alarm ECO would need
-a closure of its own at 6.667 ns: its worst path, ``commit_q`` into the
-MAC state select through the alarm term, has +0.097 ns at 7.5 ns and, by
-the estimate of the grade's review, would be about 0.74 ns short at
-6.667 ns, more than a script of 200 added cells on a routed database can
-take. If the certification lab selects the ECO
-behaviour, only the 133.3 MHz ECO revision provides it.
+The grade ships in both alarm behaviours. Its ECO revision
+``xde_150_eco`` is the same late change as that of the 133.3 MHz grade,
+applied to a copy of the routed ``xde_150``, and is signed off at
+6.667 ns (run 026). The grade's review had put the ECO's worst path at
+about 0.74 ns short of 6.667 ns. Timed on the first ECO layout, it was
+the new port path from ``flash_cmd_ready`` into
+``u_fetch.cmd_discard_q``, at +0.152 ns, and every other path through the
+ECO's cells had +0.163 ns or more at slow and fast; the MAC state select
+through the abort had +0.791 ns. A repair step of the grade's ECO alone
+sized the one weak ECO inverter on the port path, after which that path
+has +0.869 ns, and the grade's worst paths are those of its base
+(``flash_rd_valid`` into ``u_fetch.fin_tag_q``, +0.129 ns).
 
 The grade's layout differs inside the block. Its flow puts each port's
 buffer at its pin, holds each SRAM's capture flops in a band at the
 macro's pins, and clocks each SRAM ahead of its capture flops
-(design specification, section 6.3). Its figures, from the sign-off and
-the project's checks of run 025, are given in the following table.
+(design specification, section 6.3). Its figures and those of its ECO
+revision, from the sign-off and the project's checks of runs 025 and 026,
+are given in the following table.
 
-.. table:: Figures of the 150 MHz grade (run 025)
+.. table:: Figures of the 150 MHz grade (runs 025 and 026)
 
-   ====================================  ======================  ========================
-   Figure                                150 MHz grade           base, 133.3 MHz
-   ====================================  ======================  ========================
-   Setup slack, slow corner              +0.129 ns               +0.188 ns
-   Hold slack, every corner and mode     +0.084 ns               +0.077 ns
-   ``core_clk`` insertion delay, slow    2.145 ns                2.161 ns
-   ``core_clk`` skew, SRAM pins counted  0.518 ns                0.448 ns
-   SRAM clock pins, slow                 1.628 to 1.789 ns,      1.714 to 2.064 ns
-                                         each ahead of every
-                                         flop (1.794 ns on)
-   Clock-pin slew, typical (sign-off)    58.2 ps                 68.1 ps
-   Power on the workload                 38.1 mW                 32.7 mW
-   Static IR drop, worst rail            0.064%                  0.063%
-   IR drop fed at the strap ends         0.192% VDD,             0.183% VDD, 0.162% VSS
-                                         0.183% VSS
-   Placed cells                          44,591                  42,715
-   Wire length                           3.28 m                  3.07 m
-   ====================================  ======================  ========================
+   ====================================  ===================  ===================  ========================
+   Figure                                150 MHz grade        150 MHz ECO          base, 133.3 MHz
+   ====================================  ===================  ===================  ========================
+   Setup slack, slow corner              +0.129 ns            +0.129 ns            +0.188 ns
+   Hold slack, every corner and mode     +0.084 ns            +0.084 ns            +0.077 ns
+   ``core_clk`` insertion delay, slow    2.145 ns             2.157 ns             2.161 ns
+   ``core_clk`` skew, SRAM pins counted  0.518 ns             0.529 ns             0.448 ns
+   SRAM clock pins, slow                 1.628 to 1.789 ns,   1.628 to 1.792 ns,   1.714 to 2.064 ns
+                                         each ahead of every  each ahead of every
+                                         flop (1.794 ns on)   flop (1.794 ns on)
+   Clock-pin slew, typical (sign-off)    58.2 ps              58.2 ps              68.1 ps
+   Power on the workload                 38.1 mW              38.1 mW              32.7 mW
+   Static IR drop, worst rail            0.064%               0.064%               0.063%
+   IR drop fed at the strap ends         0.192% VDD,          0.192% VDD,          0.183% VDD, 0.162% VSS
+                                         0.183% VSS           0.184% VSS
+   Placed cells                          44,591               44,610               42,715
+   Wire length                           3.28 m               3.29 m               3.07 m
+   ====================================  ===================  ===================  ========================
 
 The clock figures come from the project's clock-tree check on the slow
 SPEF view. The chip balances its tree against the insertion delay of the
-grade that it takes, from that grade's Liberty views. The hand-off views
-of the grade are the same set as those of section 9, built in the grade's
-own folder (``make LEVEL=xde_150 views``), and were timed against its
-sign-off in the same way (``check-view-timing``, run 025).
+level that it takes, from that level's Liberty views. The hand-off views
+of the grade and of its ECO revision are the same set as those of
+section 9, built in folders of their own (``make LEVEL=xde_150 views`` and
+``make LEVEL=xde_150 eco-views``), and were timed against their sign-off
+in the same way (``check-view-timing``, runs 025 and 026).

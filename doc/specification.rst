@@ -203,7 +203,8 @@ port names.
                                         clock, pin at the southwest corner
                                         (``xde`` and its ECO revision)
    ``core_clk``  6.667 ns (150 MHz)     three times a 50 MHz flash clock, the
-                                        speed grade ``xde_150`` (section 6.3)
+                                        speed grade ``xde_150`` and its ECO
+                                        revision (section 6.3)
    ``ring_clk``  20 ns (50 MHz)         asynchronous to ``core_clk``
    both, shift   40 ns (25 MHz)         from the tester, timed together
    ============  =====================  ==========================================
@@ -665,6 +666,14 @@ and 400 moved. The change is applied by a script on the routed database of
 the base, with the RTL change as a patch that make applies to a copy. The
 ECO netlist is proven equivalent to the patched RTL and signed off again
 against the same limits, with a frozen table of its own.
+
+The 150 MHz grade takes the same change on its own routed database
+(``xde_150_eco``), with the same patches and edits. Two steps differ, and
+both run for that level alone. The sticky flop joins the shortest scan
+chain, so that the grade's chains stay within one flop of each other, and
+a repair step sizes or buffers the ECO's own cells, with every base cell
+held, before the changed nets are routed again (``eco/README.rst``,
+section 6).
 
 11 Verification
 ===============

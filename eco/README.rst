@@ -350,3 +350,57 @@ sources of both events, and the routed netlist with the edits then differed
 from the patched RTL in the tag write enables. Holding the drivers of the
 event nets in layout removed that. The figures of the ECO layout are in the
 run records (``runs/``).
+
+6 The 150 MHz grade
+===================
+
+The same patches and edits make ``xde_150_eco`` from a copy of the routed
+``xde_150``. Every target of section 3 takes ``LEVEL=xde_150`` and then
+builds in ``build/xde_150_eco/`` with the design description
+``designs/xde_150_eco.json`` and the configuration
+``signoff/xde_150_eco.toml``; the testbench runs at the grade's period of
+that description (6.667 ns). Without ``LEVEL`` the targets build
+``xde_eco`` exactly as before.
+
+The edits differ in one choice. The sticky flop keeps the clock leaf,
+reset and shift enable of ``u_regs.commit_q``, but on the grade
+``commit_q`` lies on a chain of 548 flops while chains 0 and 4 have 547,
+so a flop in front of it would leave the chains two flops apart. The
+grade's edits therefore read its chain list (``ECO_SCAN_CHAINS``) and put
+the flop in front of the nearest core-clock flop of a shortest chain,
+leaving out synchronizer stages and handshake toggles, which the
+crossing checks name. On the grade this is
+``u_tag_cache.g_way[1].g_macro[2].cap_q[51]`` on chain 0, 370 um
+from ``commit_q``. The 133.3 MHz ECO is built without the chain list and
+keeps its released scan position in front of ``commit_q``.
+
+The edited layout goes through a repair step of its own,
+``eco/grade_repair.tcl``, which runs for the grade alone. Every base cell
+and every net without an ECO pin is held, so only the ECO's own cells can
+be sized and only nets that reach them can take buffers. The step repairs
+slew and capacitance with 20% in hand and setup towards 0.2 ns at both
+corners (the margins of the grade's routed repair), moves each changed
+cell into the nearest run of fill wide enough, and routes only the nets
+of changed cells. The targets of the grade's ECO beyond section 3 are
+given in the following table.
+
+.. table:: Targets of the grade's ECO
+
+   ==================  ==============================================================
+   Target              Action
+   ==================  ==============================================================
+   ``eco-cost``        times the ECO's endpoints on the base and on the edited layout
+                       before repair, setup at slow and hold at fast in both modes,
+                       with the functional setup groups of the edited layout
+                       (``build/xde_150_eco/cost/cost.rpt``)
+   ``eco-cost-final``  the same endpoints on the final layout after the repair step
+                       (``cost_final.rpt``)
+   ``eco-ir-edges``    static drop of the ECO layout fed at the ends of its straps
+   ==================  ==============================================================
+
+With ``LEVEL=xde_150`` all 12 runs of ``eco-bench`` pass at 6.667 ns, which
+the testbench runs as 6.668 ns because it rounds the half period to 1 ps.
+
+``eco-cost`` and ``eco-ir-edges`` also run for the 133.3 MHz ECO, whose
+edited layout is its final one. The results of the grade's ECO are in
+run 026.

@@ -42,14 +42,18 @@ is that of cells and macros over the core.
    024  ``024_release_1_1.rst``, ECO          ECO sign-off  +0.097  0.0     +0.077f  0         0    1,569,154
    025  ``025_speed_grade_150.rst``, A        sign-off      +0.068  0.0     +0.098f  0         0    1,584,256
    025  ``025_speed_grade_150.rst``, F        sign-off      +0.129  0.0     +0.084f  0         0    1,588,187
+   026  ``026_grade_alarm_eco.rst``           ECO sign-off  +0.129  0.0     +0.084f  0         0    1,588,445
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
 stopped on the overflow. Record 025 is the 150 MHz grade (6.667 ns):
 layout A is the release flow at that period, F the kept layout, and its
-clean ``make signoff`` repeated the base and ECO figures of run 024. Runs 013 to 015 give routed slack on extracted
+clean ``make signoff`` repeated the base and ECO figures of run 024.
+Record 026 is the alarm ECO of the grade (``xde_150_eco``), whose clean
+``make signoff`` repeated the figures of runs 024 and 025 for the other
+three levels. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
-022, 023, 024 and 025 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
+022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that
 the run did not produce.
 

@@ -31,6 +31,22 @@ xde_150,setup_slack_ns,0.129172
 xde_150,synth_cells,33442
 xde_150,timed_endpoints,27954
 xde_150,wire_length_um,3.28335e+06
+xde_150_eco,bench_cycles,16740
+xde_150_eco,bench_line_interval_cycles,48
+xde_150_eco,bench_verdict_latency_cycles,13
+xde_150_eco,cell_area_um2,648842
+xde_150_eco,core_area_um2,3.10388e+06
+xde_150_eco,die_area_um2,3.20331e+06
+xde_150_eco,excepted_endpoints,414
+xde_150_eco,exceptions,16
+xde_150_eco,hold_slack_ns,0.083816
+xde_150_eco,max_delays_ns,6.667
+xde_150_eco,period_ns,6.667
+xde_150_eco,power_mw,38.1189
+xde_150_eco,setup_slack_ns,0.12875
+xde_150_eco,synth_cells,33334
+xde_150_eco,timed_endpoints,27960
+xde_150_eco,wire_length_um,3.28914e+06
 xde_eco,bench_cycles,16704
 xde_eco,bench_line_interval_cycles,48
 xde_eco,bench_verdict_latency_cycles,13

@@ -215,7 +215,10 @@ the 19 file lines are shown)::
 
 ``signoff run`` passed on each with ``--record``, and the rows of the
 three levels in ``runs/signoff.csv`` did not change; the run added the
-rows of ``xde_150_eco``.
+rows of ``xde_150_eco``. On commit ``3c4b46b``, which holds those rows,
+``signoff run --release`` gave SIGNOFF PASS for the four levels (30, 31,
+31 and 31 checks, 9.0, 9.8, 7.1 and 8.6 minutes), the record check
+included and the kit's extra DRC rules left out.
 
 7 Not checked
 =============

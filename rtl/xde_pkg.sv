@@ -8,7 +8,12 @@ package xde_pkg;
   // Sizing
   // --------------------------------------------------------------------------
 
+  // A level picks its way count with XDE_TAG_WAYS; two ways without it.
+`ifdef XDE_TAG_WAYS
+  parameter int TAG_WAYS = `XDE_TAG_WAYS;
+`else
   parameter int TAG_WAYS = 2;
+`endif
 
   localparam int GTAG_W    = 17;
   localparam int RANK_W    = 2;

@@ -401,4 +401,38 @@ module xde_tag_cache
     @(posedge clk) disable iff (!rst_n) state_q == ST_COMPARE |-> one_group_per_set
   );
 
+  // Ranks of valid ways
+  logic ranks_distinct;
+  always_comb begin
+    ranks_distinct = 1'b1;
+    for (int a = 0; a < WAYS; a++) begin
+      for (int b = a + 1; b < WAYS; b++) begin
+        if (way_valid[a] && way_valid[b] && way_rank[a] == way_rank[b]) begin
+          ranks_distinct = 1'b0;
+        end
+      end
+    end
+  end
+
+  a_ranks_distinct: assert property (
+    @(posedge clk) disable iff (!rst_n) state_q == ST_COMPARE |-> ranks_distinct
+  );
+
+  // Victim choice
+  logic victim_oldest;
+  always_comb begin
+    victim_oldest = 1'b1;
+    if (way_valid[victim]) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (!way_valid[w] || way_rank[w] > way_rank[victim]) begin
+          victim_oldest = 1'b0;
+        end
+      end
+    end
+  end
+
+  a_victim_oldest: assert property (
+    @(posedge clk) disable iff (!rst_n) state_q == ST_COMPARE |-> victim_oldest
+  );
+
 endmodule

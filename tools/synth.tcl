@@ -45,11 +45,18 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 set sources {}
 set includes {}
+set defines {}
 set list_dir [file dirname $::env(RTL_FILE_LIST)]
 set handle [open $::env(RTL_FILE_LIST) r]
 foreach line [split [read $handle] "\n"] {
   set line [string trim [regsub {//.*$|#.*$} $line ""]]
   if {$line eq ""} {
+    continue
+  }
+  if {[regexp {^\+define\+(.+)$} $line -> value]} {
+    foreach part [split [string trimright $value +] +] {
+      lappend defines $part
+    }
     continue
   }
   if {[regexp {^\+incdir\+(.+)$} $line -> dir]} {
@@ -69,6 +76,10 @@ close $handle
 # The resolved list serves the reference for the equivalence check.
 set include_args {}
 set listing [open $out/sources.f w]
+foreach value $defines {
+  lappend include_args -define $value
+  puts $listing "+define+$value"
+}
 foreach dir $includes {
   lappend include_args -include $dir
   puts $listing "+incdir+$dir"

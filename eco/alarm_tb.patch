@@ -27,7 +27,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  4 Runs
  ======
-@@ -176,12 +182,29 @@
+@@ -177,12 +183,29 @@
                   buffered; core reset alone at 80 ns in each of 181 cycles
                   of a line with ``key_valid`` high; ``key_valid`` rising in
                   each cycle of the reset and its clear
@@ -63,7 +63,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                   resets; forwarding during a core reset; frames sent during
                   a ring reset; an access right after each reset
     ``scan``      port keys changed while a key is held, ``scan_en`` alone,
-@@ -194,10 +217,46 @@
+@@ -195,10 +218,46 @@
                   response stalls, flash gaps and ``STATUS`` reads
     ============  ===========================================================  ==========
  
@@ -137,7 +137,7 @@ diff -ruN a/tb/xde_flash_model.sv b/tb/xde_flash_model.sv
 diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
 --- a/tb/xde_tb.sv
 +++ b/tb/xde_tb.sv
-@@ -1660,16 +1660,97 @@
+@@ -1689,16 +1689,97 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -237,7 +237,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
        offer(line + 27'(i));
      wait_idle();
  
-@@ -1679,9 +1760,9 @@
+@@ -1708,9 +1789,9 @@
        base = cycle + 10;
        offer(line + 27'(offset + 6), base + offset);
        wait_until(base);
@@ -250,7 +250,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
        wait_idle();
      end
  
-@@ -1692,11 +1773,11 @@
+@@ -1721,11 +1802,11 @@
        offer(line + 27'(offset + 6), base + offset);
        offer(line + 27'(offset + 7), base + offset);
        wait_until(base);
@@ -265,7 +265,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
  
      // Alarm over the life of two lines in flight
      for (int offset = 0; offset <= 150; offset += 3) begin
-@@ -1705,13 +1786,313 @@
+@@ -1734,13 +1815,313 @@
        offer(line + 27'(offset % 20), base + 1);
        offer(line + 27'(offset % 20 + 1), base + 1);
        wait_until(base + 1 + offset);
@@ -583,7 +583,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
      for (int i = 0; i < 16; i++)
        offer(line + 27'(40 + i));
      wait_idle();
-@@ -1747,6 +2128,13 @@
+@@ -1776,6 +2157,13 @@
      logic [31:0] expected_ctrl;
      int          base;
      int          error_answers = 0;
@@ -597,7 +597,7 @@ diff -ruN a/tb/xde_tb.sv b/tb/xde_tb.sv
      int          status;
      int          seen;
      int          first;
-@@ -1818,6 +2206,186 @@
+@@ -1847,6 +2235,186 @@
      end
      ring_write(REG_CTRL, 32'h1);
  

@@ -214,12 +214,15 @@ class Image:
     tag_base: int
     first_line: int
     line_count: int
+    extra_first: int = 0
+    extra_count: int = 0
 
     def params_words(self):
         words = [int.from_bytes(self.key_enc[4 * i:4 * i + 4], "big") for i in range(4)]
         words += [int.from_bytes(self.key_mac[4 * i:4 * i + 4], "big") for i in range(4)]
         words += [self.nonce >> 32, self.nonce & 0xFFFFFFFF,
-                  self.data_base, self.tag_base, self.first_line, self.line_count, 0, 0]
+                  self.data_base, self.tag_base, self.first_line, self.line_count,
+                  self.extra_first, self.extra_count]
         return words
 
     @classmethod
@@ -228,7 +231,12 @@ class Image:
                    key_mac=b"".join(w.to_bytes(4, "big") for w in words[4:8]),
                    nonce=(words[8] << 32) | words[9],
                    data_base=words[10], tag_base=words[11],
-                   first_line=words[12], line_count=words[13])
+                   first_line=words[12], line_count=words[13],
+                   extra_first=words[14], extra_count=words[15])
+
+    def lines(self):
+        return (list(range(self.first_line, self.first_line + self.line_count))
+                + list(range(self.extra_first, self.extra_first + self.extra_count)))
 
     def data_block(self, line):
         return (self.data_base + line) & ADDRESS_MASK
@@ -293,7 +301,7 @@ def main(argv=None):
     offset = 0 if args.image == "a" else 16
     image = Image.from_params_words(params[offset:offset + 16])
 
-    if not image.first_line <= args.line < image.first_line + image.line_count:
+    if args.line not in image.lines():
         print(f"note: line {args.line:#x} is outside image {args.image}", file=sys.stderr)
     for index, beat in enumerate(refill_response(window, image, args.line)):
         print(f"beat {index} {beat}")

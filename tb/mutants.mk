@@ -1,5 +1,5 @@
 # ==========================================================================
-# mutants.mk : equivalence proofs of the surviving mutants
+# mutants.mk : proofs of surviving mutants, eviction mutant runs
 # ==========================================================================
 
 ifndef MUTANTS_MK_READ
@@ -440,5 +440,94 @@ mutant-proof-one: $(MUTANT_UNIT_FILES)
 mutant-edit-one: $(MUTANT_UNIT_FILES)
 	@test -n "$(MUTANT_FILE_$(MUTANT))" || { echo "mutant-proofs: no mutant $(MUTANT)"; exit 1; }
 	$(mutant_sources)
+
+# --------------------------------------------------------------------------
+# Eviction mutants
+# --------------------------------------------------------------------------
+
+# Mutants of the victim choice and rank order of the tag cache, each in a
+# copy of the RTL under build/tb_mutant, run on the misses run with three
+# ways. A run named _bare also has the cache's rank and victim assertions
+# taken out, so that only a check of the bench can fail it. The unchanged
+# copy must pass, and every mutant must end in the bench's own verdict with
+# a failed eviction step.
+EVICT_DIR  := build/tb_mutant
+EVICT_KIT   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EVICT_ARGS := +define+XDE_TAG_WAYS=3 +test=misses +period_ns=7.5
+EVICT_RUNS := unchanged lowest_rank way_zero lowest_rank_bare way_zero_bare hit_order_bare \
+              miss_order_bare invalid_rank_bare
+
+# Edits of rtl/xde_tag_cache.sv, each of one line
+EVICT_EDIT_unchanged    :=
+EVICT_EDIT_lowest_rank  := s/if (w == 0 || way_rank\[w\] > top_rank) begin/if (w == 0 || way_rank[w] < top_rank) begin/
+EVICT_EDIT_way_zero     := s/if (w == 0 || way_rank\[w\] > top_rank) begin/if (w == 0) begin/
+EVICT_EDIT_hit_order    := s/end else if (way_rank\[w\] < way_rank\[hit_way\]) begin/end else if (way_rank[w] > way_rank[hit_way]) begin/
+EVICT_EDIT_miss_order   := s/end else if (way_rank\[w\] < victim_rank) begin/end else if (way_rank[w] > victim_rank) begin/
+EVICT_EDIT_invalid_rank := s/\(RANK_W.\)(WAYS - 1);/\1(1);/
+
+EVICT_OUT    = $(EVICT_DIR)/$(EVICT_RUN)
+EVICT_MUTANT = $(patsubst %_bare,%,$(EVICT_RUN))
+EVICT_CACHE  = $(EVICT_OUT)/rtl/xde_tag_cache.sv
+
+.PHONY: eviction-mutant-bad eviction-mutant-one
+
+# Every run goes ahead, so that one result does not hide the others.
+eviction-mutant-bad:
+	@test -n "$(PDK_ROOT)" || { echo "eviction-mutant-bad: PDK_ROOT is not set"; exit 1; }
+	@failed=0; \
+	for run in $(EVICT_RUNS); do \
+	    $(MAKE) --no-print-directory -f $(MUTANTS_MK) eviction-mutant-one EVICT_RUN=$$run || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eviction-mutant-bad: FAIL"; exit 1; fi; \
+	echo "eviction-mutant-bad: every mutant failed an eviction step of the misses run"
+
+# One run: EVICT_RUN=name
+eviction-mutant-one:
+	@test "$(origin EVICT_EDIT_$(EVICT_MUTANT))" = file || { echo "eviction-mutant-bad: no mutant $(EVICT_RUN)"; exit 1; }
+	@rm -rf $(EVICT_OUT)
+	@mkdir -p $(EVICT_OUT)
+	@cp -r rtl $(EVICT_OUT)/rtl
+	@if [ -n "$(EVICT_EDIT_$(EVICT_MUTANT))" ]; then \
+	    sed -i -e '$(EVICT_EDIT_$(EVICT_MUTANT))' $(EVICT_CACHE); \
+	    test "$$(diff rtl/xde_tag_cache.sv $(EVICT_CACHE) | grep -c '^>')" = 1 \
+	        || { echo "eviction-mutant-bad: the $(EVICT_MUTANT) edit did not change exactly one line"; exit 1; }; \
+	fi
+	@if [ -n "$(filter %_bare,$(EVICT_RUN))" ]; then \
+	    sed -i -e '/^  a_ranks_distinct: assert property (/,/^  );/d' \
+	        -e '/^  a_victim_oldest: assert property (/,/^  );/d' $(EVICT_CACHE); \
+	    ! grep -qE '^  a_(ranks_distinct|victim_oldest):' $(EVICT_CACHE) \
+	        || { echo "eviction-mutant-bad: assertions left in $(EVICT_CACHE)"; exit 1; }; \
+	fi
+	@{ sed 's#^rtl/#$(EVICT_OUT)/rtl/#' rtl/files.f | grep -v '^[[:space:]]*$$'; \
+	  echo $(EVICT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
+	  echo $(EVICT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
+	  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+	               RM_IHPSG13_1P_64x64_c2_bm_bist; do \
+	      echo $(EVICT_KIT)/sg13g2_sram/verilog/$$model.v; \
+	  done; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
+	} > $(EVICT_OUT)/files.f
+	@while read -r file; do \
+	    test -f $$file || { echo "eviction-mutant-bad: missing $$file"; exit 1; }; \
+	done < $(EVICT_OUT)/files.f
+	@status=0; \
+	timeout 300 tools/trace_sim.sh $(EVICT_OUT)/files.f $(EVICT_ARGS) > $(EVICT_OUT)/run.log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(EVICT_OUT)/run.log | tail -1); \
+	step=$$(grep -m 1 '^ERROR cycle [0-9]*: eviction step' $(EVICT_OUT)/run.log); \
+	if [ $(EVICT_RUN) = unchanged ]; then \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	        echo "$(EVICT_RUN): pass"; \
+	    else \
+	        echo "$(EVICT_RUN): FAIL (exit $$status) $${verdict:-no verdict}, see $(EVICT_OUT)/run.log"; exit 1; \
+	    fi; \
+	else \
+	    case "$$verdict" in "BENCH FAIL "*) ;; *) step= ;; esac; \
+	    if [ $$status -ne 0 ] && [ -n "$$step" ]; then \
+	        echo "$(EVICT_RUN): caught, $$verdict"; \
+	        grep '^ERROR cycle [0-9]*: eviction step' $(EVICT_OUT)/run.log | sed 's/^/    /'; \
+	    else \
+	        echo "$(EVICT_RUN): NOT CAUGHT (exit $$status) $${verdict:-no verdict}, see $(EVICT_OUT)/run.log"; exit 1; \
+	    fi; \
+	fi
 
 endif

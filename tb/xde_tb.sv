@@ -147,11 +147,13 @@ module xde_tb;
     logic [26:0]  tag_base;
     logic [26:0]  first;
     int           count;
+    logic [26:0]  extra_first;
+    int           extra_count;
   } image_t;
 
   logic [31:0] params  [0:31];
-  logic [31:0] plain_a [0:27647];
-  logic [31:0] plain_b [0:27647];
+  logic [31:0] plain_a [0:27791];
+  logic [31:0] plain_b [0:27791];
   image_t      images  [2];
 
   initial begin
@@ -160,13 +162,15 @@ module xde_tb;
     $readmemh("tests/cases/plain_a.hex", plain_a);
     $readmemh("tests/cases/plain_b.hex", plain_b);
     for (int image = 0; image < 2; image++) begin
-      images[image].key_enc   = {params[16*image+0], params[16*image+1], params[16*image+2], params[16*image+3]};
-      images[image].key_mac   = {params[16*image+4], params[16*image+5], params[16*image+6], params[16*image+7]};
-      images[image].nonce     = {params[16*image+8], params[16*image+9]};
-      images[image].data_base = params[16*image+10][26:0];
-      images[image].tag_base  = params[16*image+11][26:0];
-      images[image].first     = params[16*image+12][26:0];
-      images[image].count     = int'(params[16*image+13]);
+      images[image].key_enc     = {params[16*image+0], params[16*image+1], params[16*image+2], params[16*image+3]};
+      images[image].key_mac     = {params[16*image+4], params[16*image+5], params[16*image+6], params[16*image+7]};
+      images[image].nonce       = {params[16*image+8], params[16*image+9]};
+      images[image].data_base   = params[16*image+10][26:0];
+      images[image].tag_base    = params[16*image+11][26:0];
+      images[image].first       = params[16*image+12][26:0];
+      images[image].count       = int'(params[16*image+13]);
+      images[image].extra_first = params[16*image+14][26:0];
+      images[image].extra_count = int'(params[16*image+15]);
     end
   end
 
@@ -174,7 +178,10 @@ module xde_tb;
     return (image == 0) ? plain_a[index] : plain_b[index];
   endfunction
 
+  // The extra lines follow the main range in the plain files
   function automatic int line_index(input int image, input logic [26:0] line);
+    if (line >= images[image].extra_first && line < images[image].extra_first + 27'(images[image].extra_count))
+      return images[image].count + int'(line - images[image].extra_first);
     return int'(line) - int'(images[image].first);
   endfunction
 
@@ -640,8 +647,10 @@ module xde_tb;
 
   function automatic bit is_tag_block(input int image, input logic [26:0] block);
     logic [26:0] offset = block - images[image].tag_base;
-    return offset >= (images[image].first >> 2) &&
-           offset < ((images[image].first + 27'(images[image].count)) >> 2);
+    return (offset >= (images[image].first >> 2) &&
+            offset < ((images[image].first + 27'(images[image].count)) >> 2)) ||
+           (offset >= (images[image].extra_first >> 2) &&
+            offset < ((images[image].extra_first + 27'(images[image].extra_count)) >> 2));
   endfunction
 
   function automatic void trace_cycle();
@@ -963,6 +972,8 @@ module xde_tb;
       fail($sformatf("bench decryption of line %h disagrees with the expected plaintext", line));
     if (images[0].count != 3072 || images[0].first != 27'h0C00)
       fail("unexpected line range in tests/cases/params.hex");
+    if (images[0].extra_count != 16 || images[0].extra_first != 27'h1B00)
+      fail("unexpected extra line range in tests/cases/params.hex");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1017,6 +1028,8 @@ module xde_tb;
   task automatic test_misses();
     logic [26:0] set_lines [$] = '{27'h0C13, 27'h1013, 27'h1413, 27'h0C12, 27'h1011, 27'h1410,
                                    27'h0C13, 27'h1012, 27'h1413, 27'h0C10};
+    int evict_groups [$] = '{3, 4, 3, 5, 6, 4, 6, 3, 5, 4};
+    int evict_reads  [$] = '{1, 1, 0, 1, 1, 1, 0, 1, 1, 1};
     logic [26:0] line;
     int since;
     int count;
@@ -1079,6 +1092,22 @@ module xde_tb;
       offer(27'h1000 + 27'(delay % 3), cycle + delay);
       wait_idle();
       tick(100);
+    end
+
+    // Four groups in set C0, one line at a time. No group comes back after
+    // exactly two others, so every step hits or misses alike with two ways
+    // or three, while another victim or rank order with three ways changes
+    // a count.
+    foreach (evict_groups[i]) begin
+      line  = 27'(1024 * evict_groups[i]) + 27'h0300 + 27'(i % 3);
+      since = cycle;
+      offer(line);
+      wait_idle();
+      tick(120);
+      count = count_commands(tag_block(0, line), since);
+      if (count != evict_reads[i])
+        fail($sformatf("eviction step %0d, line %h issued %0d tag-group commands for group %h, expected %0d",
+                       i, line, count, line >> 2, evict_reads[i]));
     end
     check_counters();
   endtask

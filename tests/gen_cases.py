@@ -20,6 +20,13 @@ FIRST_LINE = 0x0C00
 LINE_COUNT = 3072
 GROUP_COUNT = LINE_COUNT // 4
 
+# Group 6 of sets 0xC0 to 0xC3 gives those sets a fourth group, for eviction
+# tests. Under the fixed bases its data and tag blocks land in window blocks
+# that the main range leaves free. Its lines are drawn after the main range,
+# so the main range keeps its contents.
+EXTRA_FIRST = 0x1B00
+EXTRA_COUNT = 16
+
 # Each image has its own PRNG stream, so changing one leaves the other intact.
 SEEDS = {"a": 0x58444541, "b": 0x58444542}
 DATA_BLOCKS = {"a": 0, "b": 4096}
@@ -59,11 +66,12 @@ def build_image(name, window):
     image = xde.Image(key_enc=key_enc, key_mac=key_mac, nonce=nonce,
                       data_base=(data_block - FIRST_LINE) & xde.ADDRESS_MASK,
                       tag_base=(tag_block - (FIRST_LINE >> 2)) & xde.ADDRESS_MASK,
-                      first_line=FIRST_LINE, line_count=LINE_COUNT)
+                      first_line=FIRST_LINE, line_count=LINE_COUNT,
+                      extra_first=EXTRA_FIRST, extra_count=EXTRA_COUNT)
 
     lines = []
     tag_groups = {}
-    for line in range(FIRST_LINE, FIRST_LINE + LINE_COUNT):
+    for line in image.lines():
         plaintext = rng.getrandbits(256).to_bytes(32, "little")
         status = line_status(line)
         ciphertext, line_tag = xde.encrypt_line(key_enc, key_mac, nonce, line, plaintext)
@@ -81,7 +89,7 @@ def build_image(name, window):
 
     for address, group in tag_groups.items():
         put_block(window, address, bytes(group))
-    assert len(tag_groups) == GROUP_COUNT
+    assert len(tag_groups) == GROUP_COUNT + EXTRA_COUNT // 4
     return image, lines
 
 
@@ -99,8 +107,7 @@ def put_block(window, address, block):
 def cross_check(window, image, lines):
     """Decrypt every line from the window as the block does and compare."""
     errors = 0
-    for index, (plaintext, status) in enumerate(lines):
-        line = image.first_line + index
+    for line, (plaintext, status) in zip(image.lines(), lines):
         if xde.refill_response(window, image, line) != xde.expected_response(plaintext, status):
             errors += 1
             print(f"error: line {line:#x} (status {status}) does not decrypt as expected",

@@ -5,16 +5,18 @@
 SHELL   := /bin/bash
 THREADS ?= 4
 
-# Levels: xde, the 133.3 MHz base, and xde_150, its 150 MHz speed grade on
-# the same RTL, outline and pins. The core period is the one input of the
+# Levels: xde, the 133.3 MHz base, xde_150, its 150 MHz speed grade on
+# the same RTL, outline and pins, and xde_3w, the three-way derivative on
+# an outline of its own. The core period is the one input of the
 # constraints that differs; each level builds in a folder of its own, and
 # its flow settings beyond config.mk stand in flow/LEVEL.mk.
 LEVEL ?= xde
 CORE_PERIOD_NS_xde     := 7.5
 CORE_PERIOD_NS_xde_150 := 6.667
+CORE_PERIOD_NS_xde_3w  := 7.5
 CORE_PERIOD_NS := $(CORE_PERIOD_NS_$(LEVEL))
 ifeq ($(CORE_PERIOD_NS),)
-  $(error LEVEL=$(LEVEL) is not a level of this project (xde, xde_150))
+  $(error LEVEL=$(LEVEL) is not a level of this project (xde, xde_150, xde_3w))
 endif
 export CORE_PERIOD_NS
 LEVEL_MK := $(wildcard flow/$(LEVEL).mk)
@@ -23,15 +25,31 @@ LEVEL_HOOKS_xde_150 := flow/post_global_place_150.tcl flow/port_places.tcl flow/
 LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 
 # The speed grade places its pins from the pin plan of the base's release
-# layout, since pin placement follows the netlist it is given.
+# layout, since pin placement follows the netlist it is given. The
+# derivative sizes its own outline at 48% and maps that plan onto it, and
+# the mapped plan is held to the base layout's pin order where that layout
+# has been built.
 PIN_PLAN_xde_150 := flow/xde_pins.txt
+PIN_PLAN_xde_3w  := flow/xde_pins.txt
 PIN_PLAN := $(PIN_PLAN_$(LEVEL))
+PIN_ORDER_REF ?= build/xde/final/xde_final.def
+FLOORPLAN_ARGS_xde_3w = --utilization 0.48 --column-gap 140 --map-pins \
+                        $(if $(wildcard $(PIN_ORDER_REF)),--pin-order $(PIN_ORDER_REF))
+FLOORPLAN_ARGS = $(FLOORPLAN_ARGS_$(LEVEL))
 
 BUILD    := build/$(LEVEL)
 STAMPS   := $(BUILD)/stamps
 RUNS     := runs
 
 RTL_LIST ?= rtl/files.f
+
+# The derivative's way count is a define on the one RTL, so its sources
+# are rtl/files.f behind that define.
+RTL_DEFINES_xde_3w := XDE_TAG_WAYS=3
+RTL_DEFINES        := $(RTL_DEFINES_$(LEVEL))
+ifneq ($(RTL_DEFINES),)
+  RTL_LIST := $(BUILD)/rtl_files.f
+endif
 FLOW_SDC ?= constraints/xde_flow.sdc
 SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl)
 
@@ -111,7 +129,12 @@ $(STAMPS)/level.txt: FORCE
 	@echo "$(LEVEL) core period $(CORE_PERIOD_NS) ns" | cmp -s - $@ \
 	    || echo "$(LEVEL) core period $(CORE_PERIOD_NS) ns" > $@
 
-$(STAMPS)/synth.sha: $(STAMPS)/level.txt FORCE
+$(BUILD)/rtl_files.f: rtl/files.f FORCE
+	@mkdir -p $(BUILD)
+	@{ for define in $(RTL_DEFINES); do echo "+define+$$define"; done; cat rtl/files.f; } > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+$(STAMPS)/synth.sha: $(STAMPS)/level.txt $(if $(RTL_DEFINES),$(BUILD)/rtl_files.f) FORCE
 	@python3 flow/stamp.py $@ $(STAMPS)/level.txt $(RTL_LIST) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
 	    flow/event_nets.tcl
 
@@ -132,7 +155,8 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	python3 flow/floorplan.py --cells $(CELL_REPORT) --netlist $(NETLIST) \
-	    --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) --out $(FLOORPLAN) $(if $(PIN_PLAN),--pins $(PIN_PLAN))
+	    --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) --out $(FLOORPLAN) $(if $(PIN_PLAN),--pins $(PIN_PLAN)) \
+	    $(FLOORPLAN_ARGS)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
@@ -165,9 +189,14 @@ $(STAMPS)/place.sha: $(RESULTS)/3_3_place_gp.odb FORCE
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# The derivative's outline is its own, sized at 48% within 0.5%, under the
+# specification's die area bound.
+CHECK_FLOORPLAN_ARGS_xde_3w := --utilization 0.48 --die-area-max 4.15e6
+CHECK_FLOORPLAN_ARGS := $(CHECK_FLOORPLAN_ARGS_$(LEVEL))
+
 define check_floorplan
 	python3 scripts/check_floorplan.py --def $(1) --config flow/config.mk --lef $(SRAM_LEFS) \
-	    --floorplan $(FLOORPLAN)/floorplan.txt --chains $(BUILD)/scan_chains.txt $(2)
+	    --floorplan $(FLOORPLAN)/floorplan.txt --chains $(BUILD)/scan_chains.txt $(CHECK_FLOORPLAN_ARGS) $(2)
 endef
 
 place: $(PLACE_DIR)/timing.rpt $(PLACED_DEF)
@@ -216,7 +245,11 @@ define group_report
 	python3 flow/path_groups.py $(GROUP_DIR)/$(4)_paths.txt >> $(GROUP_DIR)/$(4).rpt
 endef
 
-.PHONY: groups groups-release-at-150
+.PHONY: groups groups-place groups-release-at-150
+groups-place: $(RESULTS)/3_place.odb
+	$(call group_report,$(RESULTS)/3_place.odb,placement,ideal,place)
+	sed -n '1,/^$$/p' $(GROUP_DIR)/place.rpt
+
 groups: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(VIEWS_DIR)/xde_slow.spef
 	$(call group_report,$(RESULTS)/3_place.odb,placement,ideal,place)
 	$(call group_report,$(RESULTS)/4_cts.odb,placement,propagated,cts)
@@ -450,14 +483,39 @@ X150_ECO_CHECKS = LEVEL=xde_150 CHECK_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
                   LEAF_FANOUT_LIMIT=8 CHECK_SIGNOFF=build/signoff/xde_150_eco/report.json \
                   CHECK_DIR=build/checks_150_eco
 
+# The three-way derivative's own checks, on its layout and floorplan
+X3W_CHECKS = LEVEL=xde_3w CHECK_DIR=build/checks_3w CHECK_SIGNOFF=build/signoff/xde_3w/report.json
+
 # Alarm runs of the grade's ECO at its core clock, in folders of their own
 X150_ECO_TRACES = TRACE_PERIOD_NS=6.667 TRACE_RING_NS=20.004 TRACE_BUILD=build/trace_150_eco \
                   TRACE_ECO_BUILD=build/trace_150_eco/eco TRACE_ECO_NETLIST=$(X150_ECO_BUILD)/views/xde.v
 
 # Released files rebuilt from the current sources, against the digests of
-# release 1.2, with date lines left out. The -bad target moves the first
+# release 1.3, with date lines left out. The -bad target moves the first
 # placed cell of a copy of the grade's DEF and must see it fail.
-RELEASE_DIGESTS := runs/release_1_2_digests.txt
+RELEASE_DIGESTS := runs/release_1_3_digests.txt
+
+# The derivative's pin mapping on a copy of the pin plan with two north
+# pins swapped: the order check against the base layout must stop it.
+PIN_MAP_BAD := build/pin_map_bad
+
+.PHONY: pin-map-bad
+pin-map-bad: $(NETLIST)
+	@test "$(LEVEL)" = xde_3w || { echo "pin-map-bad: run with LEVEL=xde_3w"; exit 1; }
+	@test -f $(PIN_ORDER_REF) || { echo "pin-map-bad: $(PIN_ORDER_REF) is missing"; exit 1; }
+	rm -rf $(PIN_MAP_BAD) && mkdir -p $(PIN_MAP_BAD)
+	awk '$$1 == "refill_req_addr[0]" { first = NR } $$1 == "refill_req_addr[10]" { second = NR } \
+	    { line[NR] = $$0; x[NR] = $$3 } END { for (i = 1; i <= NR; i++) { \
+	    if (i == first) sub(x[first], x[second], line[i]); else if (i == second) sub(x[second], x[first], line[i]); \
+	    print line[i] } }' $(PIN_PLAN) > $(PIN_MAP_BAD)/pins_swapped.txt
+	@! cmp -s $(PIN_PLAN) $(PIN_MAP_BAD)/pins_swapped.txt || { echo "pin-map-bad: the copy was not changed"; exit 1; }
+	@python3 flow/floorplan.py --cells $(CELL_REPORT) --netlist $(NETLIST) --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) \
+	    --out $(PIN_MAP_BAD)/floorplan --pins $(PIN_MAP_BAD)/pins_swapped.txt --utilization 0.48 --map-pins \
+	    --pin-order $(PIN_ORDER_REF) > $(PIN_MAP_BAD)/result.txt 2>&1; status=$$?; \
+	cat $(PIN_MAP_BAD)/result.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "pin order on the top edge differs" $(PIN_MAP_BAD)/result.txt; then \
+	    echo "pin-map-bad: the swapped pins were not caught"; exit 1; fi
+	@echo "pin-map-bad: swapped pins caught"
 
 .PHONY: release-compare release-compare-bad
 release-compare:
@@ -477,8 +535,8 @@ release-compare-bad:
 	@echo "release-compare-bad: changed DEF caught"
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/checks build/checks_eco build/checks_150 \
-	    build/checks_150_eco build/trace_150_eco
+	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/xde_3w build/checks build/checks_eco \
+	    build/checks_150 build/checks_150_eco build/checks_3w build/trace_150_eco build/trace_3w
 	$(MAKE) --no-print-directory gds views power
 	@status=0; \
 	$(MAKE) --no-print-directory eco-rtl eco-synth eco-layout eco-views; eco=$$?; \
@@ -488,6 +546,7 @@ signoff:
 	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-rtl eco-synth eco-layout eco-views eco-cost eco-cost-final; \
 	    grade_eco=$$?; \
 	fi; \
+	$(MAKE) --no-print-directory LEVEL=xde_3w gds views power; three=$$?; \
 	$(MAKE) --no-print-directory release-compare release-compare-bad || status=1; \
 	signoff run signoff/xde.toml $(SIGNOFF_ARGS) || status=1; \
 	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
@@ -525,8 +584,18 @@ signoff:
 	else \
 	    echo "signoff: the 150 MHz grade's ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \
+	if [ $$three -eq 0 ]; then \
+	    signoff run signoff/xde_3w.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks $(X3W_CHECKS) || status=1; \
+	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=build/xde_3w/views/xde.v \
+	        TRACE_BUILD=build/trace_3w_netlist || status=1; \
+	    $(MAKE) --no-print-directory LEVEL=xde_3w pin-map-bad ir-edges || status=1; \
+	else \
+	    echo "signoff: the three-way derivative did not build, so it is not signed off"; status=1; \
+	fi; \
+	$(MAKE) --no-print-directory trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -33,6 +33,7 @@ HALO = 5.0
 WEST_BAND = 60.0                  # least height left for ring node and registers
 PIN_EDGE_CLEARANCE = 20.0
 PIN_PITCH = 2.0                   # least pin spacing that place_pins keeps
+TRACK_PITCH_Y = 0.42              # Metal3 pins on the west and east edges
 
 TAG_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 PLAIN_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -163,13 +164,31 @@ def outline():
     }
 
 
+def derived_outline(area, utilization):
+    """A 3:2 core holding the area at the utilization, in whole rows and
+    sites; the width takes up the rounding of the height."""
+    margin_x = snap_up(MARGIN_X, SITE_WIDTH)
+    margin_y = MARGIN_Y
+    core_area = area / utilization
+    height = round(math.sqrt(core_area / ASPECT) / ROW_HEIGHT) * ROW_HEIGHT
+    width = round(core_area / height / SITE_WIDTH) * SITE_WIDTH
+    die = (round(width + 2 * margin_x, 3), round(height + 2 * margin_y, 3))
+    return {
+        "core": (margin_x, margin_y, margin_x + width, margin_y + height),
+        "die": (0.0, 0.0, die[0], die[1]),
+    }
+
+
 def tag_rows(ways, way_count, directory):
-    """Slots from the south, west first; the directory takes the east slot
-    of the top row, beside the compare logic at the channel mouths."""
+    """Slots from the south, west first, each way on the two rows of one
+    channel. At two ways the directory takes the east slot of the top row,
+    beside the compare logic at the channel mouths."""
     order = [ways[(way, macro)] for way in range(way_count) for macro in range(4)]
     slots = []
     for name in order:
         slots.append(name)
+    if way_count > 2:
+        return mid_directory_rows(slots, directory)
     if len(slots) % 2:
         slots.append(directory)
     else:
@@ -177,11 +196,24 @@ def tag_rows(ways, way_count, directory):
     return [slots[index:index + 2] for index in range(0, len(slots), 2)]
 
 
-def place_tag_block(rows, core, tag_size):
+def mid_directory_rows(slots, directory):
+    """Stacked at the top, the directory would be about 975 um from way 0's
+    channel at three ways. It takes the east slot of the middle row instead,
+    and the way macro there moves to the east slot of a top row of its own,
+    so that no capture channel is more than about 650 um from the compare."""
+    rows = [slots[index:index + 2] for index in range(0, len(slots), 2)]
+    middle = len(rows) // 2
+    moved = rows[middle][1]
+    rows[middle][1] = directory
+    rows.append([None, moved])
+    return rows
+
+
+def place_tag_block(rows, core, tag_size, column_gap=COLUMN_GAP):
     width, height = tag_size
     llx, lly = core[0], core[1]
     x_west = snap_up(llx + WEST_CHANNEL, SITE_WIDTH)
-    x_east = snap_up(x_west + width + COLUMN_GAP, SITE_WIDTH)
+    x_east = snap_up(x_west + width + column_gap, SITE_WIDTH)
     placements = []
     y = snap_up(lly + SOUTH_STRIP, ROW_HEIGHT)
     top = y
@@ -278,6 +310,107 @@ def read_pin_plan(path, ports):
     return pins
 
 
+def pin_edge(pin, die):
+    """Edge of a plan pin, by its layer and the die it was planned on."""
+    name, layer, x, y = pin[:4]
+    if layer == "Metal2":
+        return "bottom" if y < die[1] / 2 else "top"
+    if layer == "Metal3":
+        return "left" if x < die[0] / 2 else "right"
+    fail(f"pin {name} is on {layer}, not on Metal2 or Metal3")
+
+
+def map_pins(pins, old_die, die):
+    """Each pin moved along its edge in proportion to the edge's length and
+    snapped to the routing tracks, so the order along every edge is kept.
+    The south strip has the same height on both outlines, so the scan pins
+    in it stay in place and the west edge above it scales."""
+    strip_top = MARGIN_Y + SOUTH_STRIP
+    mapped = []
+    for pin_name, layer, x, y, width, height in pins:
+        edge = pin_edge((pin_name, layer, x, y), old_die)
+        if edge in ("top", "bottom"):
+            pitch = SITE_WIDTH
+            along = x * die[0] / old_die[0]
+        elif edge == "right":
+            pitch = TRACK_PITCH_Y
+            along = y * die[1] / old_die[1]
+        elif y > strip_top:
+            pitch = TRACK_PITCH_Y
+            along = strip_top + (y - strip_top) * (die[1] - strip_top) / (old_die[1] - strip_top)
+        else:
+            pitch = TRACK_PITCH_Y
+            along = y
+        along = round(round(along / pitch) * pitch, 3)
+        if edge == "bottom":
+            x = along
+        elif edge == "top":
+            x, y = along, die[1] - (old_die[1] - y)
+        elif edge == "left":
+            y = along
+        else:
+            x, y = die[0] - (old_die[0] - x), along
+        mapped.append((pin_name, layer, x, y, width, height))
+
+    # Order and spacing along each edge
+    new = {pin[0]: pin for pin in mapped}
+    for edge in ("top", "bottom", "left", "right"):
+        along = 2 if edge in ("top", "bottom") else 3
+        old = sorted((pin for pin in pins if pin_edge(pin, old_die) == edge), key=lambda pin: pin[along])
+        positions = [new[pin[0]][along] for pin in old]
+        for first, second, name in zip(positions, positions[1:], (pin[0] for pin in old[1:])):
+            if second - first < PIN_PITCH - 1e-6:
+                fail(f"pin {name} is {second - first:.2f} um from its neighbour on the {edge} edge")
+    return mapped
+
+
+def read_def_pin_order(path):
+    """Signal pins of a DEF by edge, in order along it."""
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    size = (int(die.group(3)) / units, int(die.group(4)) / units)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    pins = []
+    for match in re.finditer(r"^\s*- (\S+) \+ NET \S+(.*?);", section, re.S | re.M):
+        body = match.group(2)
+        if "+ SPECIAL" in body or re.search(r"\+ USE (POWER|GROUND)", body):
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", body).group(1)
+        x, y = (int(value) / units for value in re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", body).groups())
+        pins.append((match.group(1).replace("\\", ""), layer, x, y))
+    order = {}
+    for pin in pins:
+        edge = pin_edge(pin, size)
+        order.setdefault(edge, []).append(pin)
+    return {edge: [pin[0] for pin in sorted(items, key=lambda pin: pin[2] if edge in ("top", "bottom") else pin[3])]
+            for edge, items in order.items()}
+
+
+def check_pin_order(pins, die, reference):
+    """The mapped plan against the pin order of a reference layout."""
+    expected = read_def_pin_order(reference)
+    for edge in ("top", "bottom", "left", "right"):
+        along = 2 if edge in ("top", "bottom") else 3
+        names = [pin[0] for pin in sorted((pin for pin in pins if pin_edge(pin, die) == edge),
+                                          key=lambda pin: pin[along])]
+        if names != expected.get(edge, []):
+            place = next((index for index, (a, b) in enumerate(zip(names, expected.get(edge, []))) if a != b),
+                         min(len(names), len(expected.get(edge, []))))
+            fail(f"pin order on the {edge} edge differs from {reference} at position {place}: "
+                 f"{names[place] if place < len(names) else '-'} where "
+                 f"{expected[edge][place] if place < len(expected.get(edge, [])) else '-'} stands")
+    print(f"floorplan: pin order of {len(pins)} pins equal to {reference} on every edge")
+
+
+def write_pin_plan(path, pins, label):
+    lines = [f"# Generated by flow/floorplan.py from {label}; do not edit.",
+             "# pin layer x_um y_um width_um height_um (centre of the pin shape)"]
+    for name, layer, x, y, width, height in sorted(pins):
+        lines.append(f"{name} {layer} {x:.3f} {y:.3f} {width:.3f} {height:.3f}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def write_tcl(path, placements, groups, sizes, macros, pins=None):
     lines = [
         "# Generated by flow/floorplan.py; do not edit.",
@@ -360,7 +493,16 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="SRAM LEF files")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--pins", help="pin plan of flow/pin_plan.py, in place of placing the pins")
+    parser.add_argument("--utilization", type=float,
+                        help="derive the outline at this starting utilization, in place of the fixed one")
+    parser.add_argument("--column-gap", type=float, default=COLUMN_GAP,
+                        help="gap between the tag block's two macro columns (um)")
+    parser.add_argument("--map-pins", action="store_true",
+                        help="map the --pins plan from the fixed outline onto this one, group by group")
+    parser.add_argument("--pin-order", help="layout whose pin order along each edge the mapped plan must keep")
     args = parser.parse_args()
+    if args.map_pins and not (args.pins and args.utilization):
+        fail("--map-pins needs --pins and --utilization")
 
     usage = read_cell_report(args.cells)
     macros, ports = read_netlist(args.netlist)
@@ -379,16 +521,16 @@ def main():
     scan_area = cell_area + flops * (areas[SCAN_FLOP] - areas[PLAIN_FLOP]) \
         + LOCKUP_ALLOWANCE * areas[LOCKUP_LATCH]
 
-    plan = outline()
+    plan = derived_outline(scan_area + macro_area, args.utilization) if args.utilization else outline()
     core = plan["core"]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     utilization = (scan_area + macro_area) / (core_width * core_height)
     if utilization > MAX_UTILIZATION:
-        fail(f"the netlist needs {utilization:.3f} of the fixed core, at most {MAX_UTILIZATION:.2f}")
+        fail(f"the netlist needs {utilization:.3f} of the core, at most {MAX_UTILIZATION:.2f}")
 
     ways, way_count, directory, banks = classify_macros(macros)
     rows = tag_rows(ways, way_count, directory)
-    tag_placements, tag_right, tag_top = place_tag_block(rows, core, sizes[TAG_MACRO])
+    tag_placements, tag_right, tag_top = place_tag_block(rows, core, sizes[TAG_MACRO], args.column_gap)
     bank_placements, bank_channel = place_banks(banks, core, sizes[PLAIN_MACRO])
     bank_right = max(x + sizes[PLAIN_MACRO][0] for _, x, _, _ in bank_placements)
 
@@ -402,6 +544,10 @@ def main():
 
     groups = pin_groups(ports, plan["die"], tag_right, tag_top, bank_right, bank_channel)
     pins = read_pin_plan(args.pins, ports) if args.pins else None
+    if args.map_pins:
+        pins = map_pins(pins, outline()["die"][2:], plan["die"][2:])
+        if args.pin_order:
+            check_pin_order(pins, plan["die"][2:], args.pin_order)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -418,6 +564,8 @@ def main():
         "block_height": tag_top - core[1],
     }
     write_summary(out / "floorplan.txt", plan, figures, placements)
+    if args.map_pins:
+        write_pin_plan(out / "pins.txt", pins, f"{args.pins}, mapped onto this outline")
     print((out / "floorplan.txt").read_text(), end="")
 
 

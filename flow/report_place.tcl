@@ -105,4 +105,52 @@ if {[llength $state] > 0} {
   both "no u_mac.state* registers"
 }
 
+# --------------------------------------------------------------------------
+# Tag block by macro row
+# --------------------------------------------------------------------------
+
+# Worst setup path from the capture flops of each tag macro, the way macros
+# into result_tag_q and the directory into the compare, rank and victim
+# logic. Rows count from the south by the macros' places.
+set tag_macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_256x64*"]
+set block [ord::get_db_block]
+set rows [lsort -real -unique [lmap macro $tag_macros {
+  lindex [[$block findInst [get_full_name $macro]] getLocation] 1
+}]]
+both "tag block by macro row, slow corner (ns)"
+both [format "%3s %-44s %s" row macro $header]
+set tag_lines {}
+set tag_ends [get_pins -quiet u_tag_cache.*/D]
+foreach macro $tag_macros {
+  set name [get_full_name $macro]
+  set y [lindex [[$block findInst $name] getLocation] 1]
+  set row [lsearch -exact -real $rows $y]
+  if {[string match *u_dir* $name]} {
+    set flops [get_cells -quiet u_tag_cache.dir_cap_q*]
+  } else {
+    set flops [get_cells -quiet "[regsub {\.u_sram\.u_macro$} $name {}].cap_q*"]
+  }
+  if {[llength $flops] == 0} {
+    error "report_place: no capture flops found for $name"
+  }
+  set worst [lindex [find_timing_paths -corner slow -path_delay max -from $flops -to $tag_ends] 0]
+  if {$worst eq ""} {
+    error "report_place: no timed path from the capture flops of $name"
+  }
+  lappend tag_lines [list $row $name [path_line $worst]]
+}
+foreach entry [lsort -integer -index 0 $tag_lines] {
+  lassign $entry row name line
+  both [format "%3d %-44s %s" $row [regsub {^u_tag_cache\.} [regsub {\.u_sram\.u_macro$|\.u_macro$} $name {}] {}] $line]
+}
+if {[llength $tag_macros] > 0} {
+  set all_flops [get_cells -quiet {u_tag_cache.dir_cap_q* u_tag_cache.g_way*cap_q*}]
+  set worst [lindex [find_timing_paths -corner slow -path_delay max -from $all_flops -to $tag_ends] 0]
+  puts $report ""
+  sta::redirect_string_begin
+  report_checks -corner slow -path_delay max -from [get_property $worst startpoint] \
+    -to [get_property $worst endpoint] -fields {slew cap fanout} -digits 3
+  puts $report [sta::redirect_string_end]
+}
+
 close $report

@@ -12,6 +12,7 @@ from pathlib import Path
 DIE = (2189.76, 1462.86)          # fixed at RTL freeze
 DIE_AREA_MAX = 3.21e6
 MAX_UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.005     # of a derived outline's starting utilization
 ASPECT = (1.485, 1.515)
 HALO = 5.0
 CHANNEL = 40.0
@@ -417,6 +418,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="SRAM LEF files")
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is from global placement, before legalization")
+    parser.add_argument("--utilization", type=float,
+                        help="outline derived at this starting utilization, in place of the fixed one")
+    parser.add_argument("--die-area-max", type=float, default=DIE_AREA_MAX)
     args = parser.parse_args()
 
     for lef in args.lef:
@@ -437,10 +441,11 @@ def main():
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         problem(f"die aspect {aspect:.3f}, expected 3:2")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    if abs(die_width - DIE[0]) > 0.005 or abs(die_height - DIE[1]) > 0.005:
-        problem(f"die {die_width:.2f} x {die_height:.2f} um, the fixed outline is {DIE[0]} x {DIE[1]} um")
-    if die_width * die_height > DIE_AREA_MAX:
-        problem(f"die area {die_width * die_height:.4g} um2, at most {DIE_AREA_MAX:.4g}")
+    outline = plan["die_um"] if args.utilization else DIE
+    if abs(die_width - outline[0]) > 0.005 or abs(die_height - outline[1]) > 0.005:
+        problem(f"die {die_width:.2f} x {die_height:.2f} um, the outline is {outline[0]} x {outline[1]} um")
+    if die_width * die_height > args.die_area_max:
+        problem(f"die area {die_width * die_height:.4g} um2, at most {args.die_area_max:.4g}")
     rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", design["text"], re.M)
     if not rows:
         problem("no rows in the DEF")
@@ -457,6 +462,9 @@ def main():
     utilization = (plan["scan_area_um2"][0] + plan["macro_area_um2"][0]) / (core_width * core_height)
     if utilization > MAX_UTILIZATION:
         problem(f"starting utilization {utilization:.3f}, at most {MAX_UTILIZATION:.2f} in the fixed core")
+    if args.utilization and abs(utilization / args.utilization - 1.0) > UTILIZATION_TOLERANCE:
+        problem(f"starting utilization {utilization:.4f}, not within {100 * UTILIZATION_TOLERANCE:.1f}% "
+                f"of {args.utilization}")
 
     macros = check_macros(design, core_box, not args.global_placement)
     check_pins(design, macros)

@@ -108,7 +108,7 @@ check-tm2:
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --lef $(SRAM_LEFS) \
-	    --floorplan $(CHECK_PLAN) --chains $(CHECK_CHAINS)
+	    --floorplan $(CHECK_PLAN) --chains $(CHECK_CHAINS) $(CHECK_FLOORPLAN_ARGS)
 
 # Four-state reset check of the final netlist
 check-xcheck:

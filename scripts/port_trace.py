@@ -206,6 +206,8 @@ def kit_models(build, sources):
     srams = kit / "sg13g2_sram" / "verilog"
     used = set()
     for source in sources:
+        if source.startswith("+define+"):
+            continue
         path = Path(source) if Path(source).is_absolute() else ROOT / source
         if not path.is_file():
             fail(f"missing source {source}")
@@ -335,7 +337,8 @@ def record(arguments):
 def compare(arguments):
     masked = NETLIST_MASKED if arguments.source == "netlist" else ()
     expected = parse_trace(read_reference(Path(arguments.reference), arguments.period_ns), masked)
-    lines, passed, verdict = run_trace(design_sources(arguments), WORKLOAD_ARGS + core_clock(arguments),
+    defines = [f"+define+{define}" for define in arguments.define]
+    lines, passed, verdict = run_trace(defines + design_sources(arguments), WORKLOAD_ARGS + core_clock(arguments),
                                        Path(arguments.build), f"{arguments.source}_workload")
     found = parse_trace(lines, masked)
     span = f"cycles {expected[0][0]} to {max(expected[-1][0], found[-1][0])}"
@@ -1089,6 +1092,8 @@ def main():
     comparer.add_argument("--eco-src", default=str(ROOT / "build" / "trace_eco" / "src"),
                           help="patched sources written by eco-rtl")
     comparer.add_argument("--netlist", help="gate-level netlist, for --source netlist")
+    comparer.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                          help="define for the RTL sources, such as the way count of a level")
     comparer.add_argument("--build", default=str(BUILD))
 
     differ = commands.add_parser("alarm", help="compare the alarm runs of the base and the ECO revision")

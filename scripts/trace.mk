@@ -24,8 +24,12 @@ TRACE_ECO_NETLIST ?= build/eco/views/xde.v
 # Workload against the reference trace
 # --------------------------------------------------------------------------
 
+# The three-way derivative runs the RTL with its way count defined.
+TRACE_DEFINES ?=
+
 trace-rtl:
-	python3 scripts/port_trace.py compare --source rtl --build $(TRACE_BUILD)/rtl --period-ns $(TRACE_PERIOD_NS)
+	python3 scripts/port_trace.py compare --source rtl --build $(TRACE_BUILD)/rtl --period-ns $(TRACE_PERIOD_NS) \
+	    $(addprefix --define ,$(TRACE_DEFINES))
 
 trace-eco-rtl:
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD)

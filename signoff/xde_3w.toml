@@ -1,0 +1,105 @@
+# ==========================================================================
+# xde_3w.toml : sign-off configuration of the three-way derivative
+# ==========================================================================
+
+# The base revision's RTL with three tag-cache ways, chosen by a define of
+# the design description, and the base's bench and constraints, on an
+# outline of its own.
+include = ["signoff/xde_3w.limits.toml", "signoff/xde_3w_power.toml"]
+design  = "designs/xde_3w.json"
+patience = 3
+
+# CI holds the placed DEF to the pin order of the base's placed DEF, with
+# -D layout=... -D pin_reference=... and --only frozen.
+[vars]
+layout        = "build/xde_3w/final/xde_final.def"
+pin_reference = "build/xde/final/xde_final.def"
+
+[files]
+synth = "build/xde_3w/synth/xde.v"
+def   = "$layout"
+gds   = "build/xde_3w/final/xde.gds"
+
+# --------------------------------------------------------------------------
+# Pin order of the base revision
+# --------------------------------------------------------------------------
+
+# The derivative's die is larger, so its pins are the base's pin plan
+# scaled along each edge. Each port keeps its edge and its place in the
+# order along that edge.
+[frozen]
+start  = "$pin_reference"
+keep   = ["ports", "pin_order"]
+reason = "the derivative takes the base's place in the chip's signal plan, so its ports and the order of pins along each edge are the base's"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xde_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Inserted test logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q"]
+modes  = ["func"]
+reason = "request and acknowledge toggles of the ring register-access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q"]
+modes  = ["func"]
+reason = "payload set before its toggle and held until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two-flop reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.req_toggle_q", "u_regs.ack_toggle_q",
+          "u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
+          "u_regs.ack_rdata_q", "u_regs.ack_error_q", "u_scan_ctrl.u_mode_seen", "u_scan_ctrl.u_mode_settled", "scan_lockup_*"]
+modes  = ["shift"]
+reason = "in shift both clocks come from one tester waveform, chains change clock only through lockup latches, and the scan-mode flop gates the shift enable of both domains"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"

@@ -1,6 +1,6 @@
 #!/bin/sh
 # ==========================================================================
-# trace_sim.sh : simulator command of the port-trace runs
+# trace_sim.sh : simulator command of the bench runs
 # ==========================================================================
 
 # Usage: tools/trace_sim.sh FILES.f [MODULE ...] [PLUSARGS]

@@ -12,7 +12,7 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    signoff-early ci-150 ci-150-eco ci-eco-early
+    signoff-early ci-150 ci-150-eco ci-eco-early ci-3w
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -25,6 +25,19 @@ ci-function:
 ci-150:
 	signoff run signoff/xde_150.toml --only lock,design,bench --out $(CI_OUT)/ci_150_function
 	$(MAKE) --no-print-directory LEVEL=xde_150 ci-flow signoff-early
+
+# The three-way derivative: its lock, design and bench, then its flow
+# through global placement with the placement checks and the early
+# sign-off run. The pin order of its placed DEF is held to that of the
+# base's placed DEF of ci-flow, whose pins are those of the base's final
+# layout, both in the floorplan script and by the sign-off's frozen check.
+.PHONY: ci-3w
+ci-3w:
+	signoff run signoff/xde_3w.toml --only lock,design,bench --out $(CI_OUT)/ci_3w_function
+	test -f $(GP_DEF) || $(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory LEVEL=xde_3w PIN_ORDER_REF=$(GP_DEF) ci-flow signoff-early
+	signoff run signoff/xde_3w.toml --only frozen -D layout=build/xde_3w/place/xde_gp.def \
+	    -D pin_reference=$(GP_DEF) --out $(CI_OUT)/ci_3w_frozen
 
 # The 150 MHz grade's ECO revision: its patched sources, the lock, design
 # and bench checks of the sign-off command, and the ECO bench at 6.667 ns

@@ -34,9 +34,11 @@ check-scan:
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	    --reference $(CHECK_REFERENCE) --scratch $(CHECK_DIR)/scan_shift
 
-# Passes only when each cut copy of the netlist fails its case with a leak
-# or a capture mismatch. Any other failure, a crash included, fails the
-# target.
+# Passes only when each cut copy of the netlist fails its case with a leak,
+# a capture mismatch or, for the cut output gates, scan_out away from 0
+# before the shift enable. That is what a missing gate shows wherever no
+# chain ends on a secret flop that holds a one then, as in the three-way
+# derivative. Any other failure, a crash included, fails the target.
 SCAN_CUTS    := clear shift fall capture output
 SCAN_CUT_DIR := $(CHECK_DIR)/scan_cut
 
@@ -47,6 +49,7 @@ check-scan-bad:
 	    case $$cut in \
 	        fall)    scan_case=fall;    marker='SECRET LEAK' ;; \
 	        capture) scan_case=capture; marker='CAPTURE MISMATCH' ;; \
+	        output)  scan_case=secret;  marker='(SECRET LEAK|secret case: chain [0-9]+: scan_out\[[0-9]+\] is not 0 in [0-9]+ of [0-9]+ functional cycles with scan_en low)' ;; \
 	        *)       scan_case=secret;  marker='SECRET LEAK' ;; \
 	    esac; \
 	    log=$(SCAN_CUT_DIR)/$$cut.log; \
@@ -58,7 +61,7 @@ check-scan-bad:
 	    code=$$?; \
 	    grep -E '^scan_cut: [a-z]+ cut|^register|^u_|SECRET LEAK|CAPTURE MISMATCH|capture case: chain|is not 0 in|FAIL' \
 	        $$log; \
-	    if [ $$code -ne 0 ] && grep -q "^scan_shift: $$marker" $$log; then \
+	    if [ $$code -ne 0 ] && grep -qE "^scan_shift: $$marker" $$log; then \
 	        echo "check-scan-bad: $$cut cut caught"; \
 	    else \
 	        echo "check-scan-bad: FAIL, the $$cut cut was not caught (exit $$code, see $$log)"; status=1; \

@@ -14,14 +14,22 @@ MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
 MUTANTS_BASE := 19 20 27 96 103 109
 MUTANTS_ECO  := 20 27 103 109
 
+# Of the three-way derivative's survivors, 20, 27, 103 and 109 lie in units
+# that do not read the way count, so the base's proofs hold for them.
+# Mutant 98 there is the base's 96 in the three-way tag cache.
+MUTANTS_3W   := 98
+
 .PHONY: mutant-proofs
 
 # Every proof runs, so that one failure does not hide the others.
 mutant-proofs: mutant-proofs-eco-rtl
 	@failed=0; \
-	for revision in base eco; do \
-	    if [ $$revision = base ]; then numbers="$(MUTANTS_BASE)"; rtl=rtl; \
-	    else numbers="$(MUTANTS_ECO)"; rtl=$(MUTANT_ECO_SRC); fi; \
+	for revision in base eco 3w; do \
+	    case $$revision in \
+	        base) numbers="$(MUTANTS_BASE)"; rtl=rtl ;; \
+	        eco)  numbers="$(MUTANTS_ECO)"; rtl=$(MUTANT_ECO_SRC) ;; \
+	        3w)   numbers="$(MUTANTS_3W)"; rtl=rtl ;; \
+	    esac; \
 	    for number in $$numbers; do \
 	        $(MAKE) --no-print-directory -f Makefile -f $(MUTANTS_MK) mutant-proof-one \
 	            MUTANT=$$number MUTANT_REVISION=$$revision MUTANT_RTL=$$rtl \
@@ -296,6 +304,7 @@ MUTANT_METHOD_19  := equivalence
 MUTANT_METHOD_20  := shadow
 MUTANT_METHOD_27  := shadow
 MUTANT_METHOD_96  := equivalence
+MUTANT_METHOD_98  := equivalence
 MUTANT_METHOD_103 := miter
 MUTANT_METHOD_109 := equivalence
 
@@ -304,6 +313,7 @@ MUTANT_FILE_20  := xde_fetch.sv
 MUTANT_FILE_27  := xde_pt_buffer.sv
 MUTANT_FILE_28  := xde_fetch.sv
 MUTANT_FILE_96  := xde_tag_cache.sv
+MUTANT_FILE_98  := xde_tag_cache.sv
 MUTANT_FILE_103 := xde_ring_node.sv
 MUTANT_FILE_109 := xde_fetch.sv
 
@@ -311,6 +321,7 @@ MUTANT_TOP_19  := xde_fetch
 MUTANT_TOP_20  := xde_fetch
 MUTANT_TOP_27  := xde_line_path
 MUTANT_TOP_96  := xde_tag_cache
+MUTANT_TOP_98  := xde_tag_cache
 MUTANT_TOP_103 := xde_ring_miter
 MUTANT_TOP_109 := xde_line_path
 
@@ -326,11 +337,12 @@ MUTANT_EDIT_20  := s/(    always_ff \@\(posedge gclk_c1 or negedge rst_n\) begin
 MUTANT_EDIT_27  := s/(        pass_q\[alloc_slot\]    <= 1\x27b0;\n)        error_q\[alloc_slot\]   <= 1\x27b0;\n      end\n/$$1      end\n      if (!line_alloc) begin\n        error_q[alloc_slot]   <= 1\x27b0;\n      end\n/
 MUTANT_EDIT_28  := s/ && !lq_discard_q\[lqh\] && !kill;/ \&\& !lq_discard_q[lqh];/
 MUTANT_EDIT_96  := s/read_q <= enable && !write;/read_q <= enable \&\& ((w == 0 \&\& m == 0) || !write);/
+MUTANT_EDIT_98  := $(MUTANT_EDIT_96)
 MUTANT_EDIT_103 := s/      launch_q     <= 1\x27b0;\n//; $$n += s/      launch_q <= frame_done;\n//; $$n += s/(  \/\/ -+\n  \/\/ Output\n)/  always_ff \@(posedge clk) launch_q <= frame_done;\n\n$$1/; $$n -= 2
 MUTANT_EDIT_109 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
 
 MUTANT_OUT    = $(MUTANT_PROOF_DIR)/$(MUTANT_REVISION)_$(MUTANT)
-MUTANT_DEFINE = $(if $(filter eco,$(MUTANT_REVISION)),ALARM_ECO)
+MUTANT_DEFINE = $(if $(filter eco,$(MUTANT_REVISION)),ALARM_ECO)$(if $(filter 3w,$(MUTANT_REVISION)),XDE_TAG_WAYS=3)
 
 $(MUTANT_UNITS):
 	mkdir -p $@
@@ -426,7 +438,7 @@ endef
 
 .PHONY: mutant-proof-one mutant-edit-one
 
-# One proof: MUTANT=number MUTANT_REVISION=base|eco MUTANT_RTL=folder
+# One proof: MUTANT=number MUTANT_REVISION=base|eco|3w MUTANT_RTL=folder
 mutant-proof-one: $(MUTANT_UNIT_FILES)
 	@test -n "$(MUTANT_METHOD_$(MUTANT))" || { echo "mutant-proofs: no proof for mutant $(MUTANT)"; exit 1; }
 	@test -d $(MUTANT_RTL) || { echo "mutant-proofs: missing $(MUTANT_RTL)"; exit 1; }

@@ -63,12 +63,13 @@ foreach macro $macros {
   lappend sinks {*}[get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
 }
 
-both "clock tree at $corner (ns, late arrival at the sinks)"
-both [format "%-10s %6s %8s %8s %8s %8s" clock sinks earliest latest skew macros]
+both "clock tree at $corner (ns, late arrival and worst slew at the sinks)"
+both [format "%-10s %6s %8s %8s %8s %8s %s" clock sinks earliest latest skew slew macros]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals {}
   set macro_arrivals {}
+  set worst_slew 0.0
   foreach pin $sinks {
     if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $name] < 0} {
       continue
@@ -78,6 +79,7 @@ foreach clock [all_clocks] {
       continue
     }
     lappend arrivals $arrival
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
     if {[get_property [get_property $pin liberty_port] name] eq "A_CLK"} {
       lappend macro_arrivals $arrival
     }
@@ -92,8 +94,8 @@ foreach clock [all_clocks] {
   if {[llength $macro_arrivals] > 0} {
     set macro_range [format "%.3f-%.3f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
   }
-  both [format "%-10s %6d %8.3f %8.3f %8.3f %s" $name [llength $arrivals] $low $high \
-    [expr {$high - $low}] $macro_range]
+  both [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %s" $name [llength $arrivals] $low $high \
+    [expr {$high - $low}] $worst_slew $macro_range]
 }
 both ""
 

@@ -369,3 +369,48 @@ record of the grade's ECO.
                                                                                                           1.2.
    ===  ========  ==============================================  ======================================  ========================================
 
+
+8 Review of the three-way derivative
+====================================
+
+One reading of the plan for the three-way derivative (section 13 of the
+architecture plan) against the requirements, the locked limits of
+``xde_3w`` and the release 1.3 repository found five cases. Each is given
+in the following table with the run that covers it; run 027 is the record
+of the derivative.
+
+.. table:: Review of the three-way derivative
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   G1   major     Over the four values of ``L[1:0]`` every one    Directory, compare and                  Run 027: placed timing by macro row at
+                  of the 12 way macros feeds ``result_tag_q``.    ``result_tag_q`` at mid-height, no      slow (ways +4.08 ns or more, directory
+                  Stacked as in the base, seven rows are about    capture channel more than about 650 um  +1.678 ns), the final tag-block path
+                  1,236 um high and the directory would sit       from them; a placed-timing gate on the  (+0.221 ns in the flow, +0.220 ns at
+                  about 975 um from way 0's channel, on paths     tag block by macro row; an RTL fix      sign-off). No RTL change was needed.
+                  that had +0.29 ns in the base.                  only where no layout lever is left.
+   G2   critical  The testbench image covers groups 3 to 5        The misses run gains a four-group       ``signoff run signoff/xde_3w.toml
+                  only, so at three ways nothing is evicted and   eviction test with image lines of       --only design,bench,coverage,mutants``
+                  a mutant in the victim choice, the rank         group 6, with counts equal at two and   on the first passing three-way RTL
+                  ageing or the invalid-victim arm survives.      three ways; the tag cache asserts       (28 of 30, 17 of 20); ``make
+                                                                  distinct ranks and the LRU victim.      eviction-mutant-bad``: six mutants, each
+                                                                                                          failing an eviction step.
+   G3   major     The plan quoted the base's skew but asked for   The base's clock settings; capture      Run 027: insertion, skew with SRAM pins
+                  the grade's early macro clocks, which measured  flops at the macro pins; early macro    and clock-pin slew at the first tree
+                  0.518 ns and would come to about 0.56 to        clocks only where a path calls for      and on the final layout at every corner
+                  0.58 ns on the larger die.                      them.                                   (0.425 ns at slow, final); own
+                                                                                                          clock-tree check in ``make signoff``.
+   G4   major     The router's pin placement reorders pins, and   The base's pin plan mapped onto the     ``[frozen]`` ``pin_order`` in
+                  the base's coordinates would leave east and     new edges in proportion, order kept,    ``signoff/xde_3w.toml`` on the final
+                  north pins inside the larger die.               placed by script.                       layout, and in CI on the placed DEF;
+                                                                                                          ``make LEVEL=xde_3w pin-map-bad``.
+   G5   minor     A workload trace that differs from the          The three-way RTL and netlist traces    ``make signoff``: the three-way RTL and
+                  two-way reference was allowed, but the          equal the reference exactly.            final netlist give the reference trace
+                  workload keeps one group per set.                                                       in all 16,676 cycles.
+   ===  ========  ==============================================  ======================================  ========================================
+
+The global route of the first three-way layout found one case that the
+review had not worked: the vertical wires that cross the macro rows to the
+middle channel overflowed the base's 60 um column gap. The gap is 140 um
+at three ways (run 027, section 3).

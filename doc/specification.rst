@@ -508,6 +508,45 @@ repair at the grade's period met them. The figures of each step are in
 run 025 of the run log. No RTL changed, so the 133.3 MHz revisions are
 built from the same files as in release 1.1.
 
+6.4 The three-way derivative
+----------------------------
+
+The derivative ``xde_3w`` is the base RTL with ``XDE_TAG_WAYS=3``, which
+the package reads as the way count (two when it is not defined). It has
+12 way macros, the directory (three 20-bit entries, 60 of its 64 bits)
+and the two banks, and it keeps the base's ports, cycle counts,
+constraints, clock settings and alarm behaviour. It is built with
+``LEVEL=xde_3w`` in a folder of its own. Its floorplan differs from the
+base's as the following table shows.
+
+.. table:: Floorplan of the three-way derivative
+
+   ========================  ================================================================
+   Item                      xde_3w
+   ========================  ================================================================
+   Outline                   derived at 48% from the area with scan and the macros, 3:2 in
+                             whole rows and sites: core 2,427.36 x 1,617.84 um, die
+                             2,461.92 x 1,640.52 um (4.039e6 um2)
+   Tag block                 two macros wide, seven rows high (1,236.06 um), each way on the
+                             two rows of one channel
+   Directory                 east slot of the middle row, pins onto the channel of rows 2 and
+                             3; way 1's macro 3 moves to a top row of its own, so no capture
+                             channel is more than about 650 um from the compare
+   Column gap                140 um between the two macro columns, for the wires that cross
+                             the rows to the middle channel (60 um in the base)
+   Pins                      the base's pin plan, each pin moved along its edge in proportion
+                             to the edge's length (the scan pins of the south strip stay),
+                             order along every edge held to the base's final DEF
+   ========================  ================================================================
+
+Metal5 runs east-west and the macros block Metal1 to Metal4, so a wire
+that crosses a macro row north-south can use only the column gap and the
+west channel. At three ways about 290 wires cross each row boundary (the
+captured tags of three macro groups, the fill data and the lookup
+controls), against about 250 tracks on Metal2 and Metal4 in the base's
+100 um of gaps. Global route with the 60 um gap overflowed and read
+-1.92 ns, and with 140 um it read +0.545 ns with no overflow (run 027).
+
 7 Power grid
 ============
 

@@ -43,6 +43,8 @@ is that of cells and macros over the core.
    025  ``025_speed_grade_150.rst``, A        sign-off      +0.068  0.0     +0.098f  0         0    1,584,256
    025  ``025_speed_grade_150.rst``, F        sign-off      +0.129  0.0     +0.084f  0         0    1,588,187
    026  ``026_grade_alarm_eco.rst``           ECO sign-off  +0.129  0.0     +0.084f  0         0    1,588,445
+   027  ``027_three_way.rst``, 60 um gap      global route  -1.919  -22.74  +0.232   0         ..   ..
+   027  ``027_three_way.rst``, 140 um gap     sign-off      +0.220  0.0     +0.098f  0         0    2,005,957
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -51,7 +53,10 @@ layout A is the release flow at that period, F the kept layout, and its
 clean ``make signoff`` repeated the base and ECO figures of run 024.
 Record 026 is the alarm ECO of the grade (``xde_150_eco``), whose clean
 ``make signoff`` repeated the figures of runs 024 and 025 for the other
-three levels. Runs 013 to 015 give routed slack on extracted
+three levels. Record 027 is the three-way derivative (``xde_3w``) on its
+own outline: the first layout with the base's 60 um column gap, whose
+global route overflowed before its final passes, and the layout with a
+140 um gap. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that

@@ -13,7 +13,10 @@ Bann-XDE (level ``xde``) is one hard block in IHP SG13G2 that sits between
 the instruction-cache refill port and the octal-SPI flash controller. It is
 handed over at 133.3 MHz in two revisions with the same outline, pins and
 clock tree, and in a 150 MHz speed grade (level ``xde_150``) on the same
-outline and pins, also in both revisions (sections 8 and 11). Its ports,
+outline and pins, also in both revisions (sections 8 and 11). A three-way
+derivative (level ``xde_3w``) for a chip with a larger code image has an
+outline and pin places of its own, with the base's pin order (section 12).
+Its ports,
 registers and behaviour are specified in the interface reference, and its
 implementation in the design specification.
 
@@ -190,7 +193,8 @@ the alarm are served.
 ===========
 
 The block is handed over at two core clocks, each in two alarm
-behaviours, so there are four levels. The chip selects a grade by its
+behaviours, and as a three-way derivative in the base alarm behaviour, so
+there are five levels. The chip selects a grade by its
 flash clock and an alarm behaviour after the certification lab's review
 (section 7). The levels are given in the following table, with the
 insertion delay of ``core_clk`` from the project's clock-tree check on the
@@ -209,7 +213,13 @@ slow SPEF view (runs 024 to 026).
                                                    ``build/xde_150/views/``
    ``xde_150_eco``  6.667 ns      ECO              ``build/xde_150_eco/final/``,  2.157 ns
                                                    ``build/xde_150_eco/views/``
+   ``xde_3w``       7.5 ns        base             ``build/xde_3w/final/``,       2.296 ns
+                                                   ``build/xde_3w/views/``
    ===============  ============  ===============  =============================  ===============
+
+The three-way derivative ``xde_3w`` is not a drop-in replacement for the
+other four: its outline is larger and its pins stand elsewhere along the
+same edges (section 12).
 
 Each ECO revision is its grade's base with a script applied to the routed
 database. Its pins, outline, clock tree and base placement are those of
@@ -235,9 +245,9 @@ in an ECO revision.
 9 Hand-off views
 ================
 
-The views are rebuilt by make from a clean checkout for each revision and
-for the 150 MHz grade, and come with their sign-off results and the port-trace comparison of the
-sustained workload. They are listed in the following table.
+The views are rebuilt by make from a clean checkout for each of the five
+levels, and come with their sign-off results and the port-trace comparison
+of the sustained workload. They are listed in the following table.
 
 .. table:: Hand-off views, per revision
 
@@ -404,3 +414,60 @@ of the grade and of its ECO revision are the same set as those of
 section 9, built in folders of their own (``make LEVEL=xde_150 views`` and
 ``make LEVEL=xde_150 eco-views``), and were timed against their sign-off
 in the same way (``check-view-timing``, runs 025 and 026).
+
+12 The three-way derivative
+===========================
+
+The level ``xde_3w`` is the base revision with three tag-cache ways
+instead of two, for a chip whose code image has a larger working set. It
+has 15 SRAM macros. Its ports, registers, protocols, reset lengths and
+cycle counts are those of the base: one line per 48 cycles on tag hits and
+the verdict at most 15 cycles after a line's last flash byte (13
+measured). Only the pattern of hits and misses differs, where a third way
+keeps a group that two ways would have evicted, and the ``TAG_READS``
+counter counts fewer tag-group reads then. It ships with the base alarm
+behaviour only (section 7): there is no ECO revision of ``xde_3w``, and
+STATUS bit 8 reads 0.
+
+The outline is 3:2, long side east-west, sized at 48% starting
+utilization of its own netlist: the die is 2,461.92 x 1,640.52 um
+(4.039e6 um2) and the core 2,427.36 x 1,617.84 um, 17.28 um in from the
+west and east edges and 11.34 um from the south and north edges. Every
+pin keeps the edge and the order along it of the base (section 2). Each
+pin's place along its edge is the base's in proportion to the edge's
+length, except the scan pins of the 60 um south strip, which keep the
+base's places. The pins by edge are given in the following table, as
+centres along the edge from the die's southwest corner.
+
+.. table:: Pins of xde_3w by edge
+
+   ======  =================================================  =====  ====================
+   Edge    Ports                                              Pins   Along the edge (um)
+   ======  =================================================  =====  ====================
+   south   ``core_clk``                                       1      41.76
+   south   ``flash_*``                                        63     1,919.52 to 2,087.04
+   north   ``refill_*``                                       97     1,876.32 to 2,135.52
+   east    ``key_*``                                          257    574.56 to 1,410.78
+   east    ``alarm``                                          1      1,094.94
+   west    ``scan_*``                                         18     12.60 to 69.30
+   west    ``core_rst_n``, ``ring_*``                         21     1,241.10 to 1,314.60
+   ======  =================================================  =====  ====================
+
+The ``core_clk`` tree of the final layout has an insertion delay of
+2.296 ns at slow, 1.461 ns at typical and 1.005 ns at fast, with a skew of
+0.425, 0.281 and 0.214 ns, SRAM clock pins counted (run 027). The chip
+balances its tree against these figures from the level's Liberty views.
+
+The supplies are those of section 3: the TopMetal1 straps over the core
+are the supply pins, and the sign-off's IR-drop figure assumes the same
+chip TopMetal2 grid (544 VDD and 513 VSS crossings,
+``signoff/xde_3w_power.toml``). The static drop is 0.059% at the
+workload's activity, with 36.58 mW at the typical corner (run 027).
+Fed only at both ends of its own TopMetal1 straps, with no chip grid over
+it, the drop is 0.204% on VDD and 0.220% on VSS (``make LEVEL=xde_3w
+ir-edges``, run 027). The views were timed in a plain session against the
+sign-off, every slack within 5 ps (``check-view-timing``, run 027).
+
+The hand-off views are the set of section 9, in ``build/xde_3w/views/``,
+with the GDS in ``build/xde_3w/final/``.
+

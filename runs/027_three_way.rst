@@ -197,7 +197,18 @@ with all five cuts caught, the clock tree at every corner and mode, 78
 clock leaves of at most six sinks, TopMetal2 absent, the floorplan and
 chains, and the four-state reset. The workload port trace of the
 three-way RTL and of the final netlist equals the reference in all 16,676
-cycles (G5). The Murphi tag-cache model is parameterized and already runs at
+cycles (G5). Fed only at the ends of its own straps, the layout drops 0.204% on
+VDD and 0.220% on VSS (``make LEVEL=xde_3w ir-edges``), and the hand-off
+views give every slack within 5 ps of the sign-off's (``check-view-timing``).
+
+The clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``a202635``
+(150 minutes) rebuilt all five levels and gave SIGNOFF PASS for ``xde``,
+``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w``, with every
+project check passing on each layout, the mutant proofs (98 at three ways
+included) and ``eviction-mutant-bad``. ``make release-compare`` found all
+36 files of release 1.3 equal, ``release-compare-bad`` and
+``pin-map-bad`` failed as they must, and ``runs/signoff.csv`` was left
+unchanged, the rows of ``xde_3w`` included. The Murphi tag-cache model is parameterized and already runs at
 three ways (``make model-tag_cache_3way``): no error in 2,956,744 states,
 in 120 s on 4 threads.
 

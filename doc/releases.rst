@@ -1,0 +1,159 @@
+.. ==========================================================================
+.. releases.rst : Bann-XDE releases
+.. ==========================================================================
+
+=================
+Bann-XDE releases
+=================
+
+1 Releases
+==========
+
+A release is a commit of this repository whose ``runs/signoff.csv`` holds
+the figures of a clean ``make signoff`` and on which ``signoff run
+--release`` passed for every level. The releases are given in the
+following table, with the commit whose clean ``make signoff`` built the
+layouts.
+
+.. table:: Releases
+
+   =======  ========  ==========================  ================================================
+   Release  Commit    Layouts from                Levels
+   =======  ========  ==========================  ================================================
+   1.4      ..        a202635 (run 027)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``,
+                                                  ``xde_3w``
+   1.3      3c4b46b   2cae7b5 (run 026)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``
+   1.2      b3d8acf   08ce151 (run 025)           ``xde``, ``xde_eco``, ``xde_150``
+   1.1      44079cb   3c2b728 (run 024)           ``xde``, ``xde_eco``
+   1.0      937376f   68588ca                     ``xde``, ``xde_eco``
+   =======  ========  ==========================  ================================================
+
+RTL freeze was declared at commit ``cc8f833``. The RTL of the four
+two-way levels is unchanged since. Release 1.4 reads the tag-cache way
+count from a define that only ``xde_3w`` sets, and adds two assertions to
+the tag cache, so the two-way netlists are those of release 1.3.
+
+2 Release 1.4
+=============
+
+Release 1.4 is prepared on the layouts of the clean ``make
+signoff`` of commit ``a202635`` (run 027). It adds ``xde_3w``, the
+three-way derivative: the base RTL with ``XDE_TAG_WAYS=3`` set in its
+design description, 15 SRAM macros, an outline of its own at 48% (die
+2,461.92 x 1,640.52 um, 4.039e6 um2 against the limit of 4.15e6 um2), the
+directory at mid-height of a seven-row tag block with a 140 um column gap,
+and the base's pin plan mapped onto its edges in the base's order. It
+signed off at 7.5 ns with +0.220 ns setup and +0.098 ns hold on its first
+routed layout with that gap, with no RTL change for timing.
+
+The testbench and its cases were unlocked for this release. The misses run
+gained an eviction test with four groups in one set and the image lines
+of group 6 that it needs, whose tag-group command counts are the same at
+two and three ways, and the tag cache gained assertions on distinct ranks
+and the LRU victim. ``make eviction-mutant-bad`` shows six mutants of the
+victim choice and rank order failing an eviction step at three ways. The
+extended bench changed the figures of the earlier levels' function
+checks as the following table shows (sign-off runs of run 027). The
+mutant figures and the survivors of the four earlier levels are those of
+release 1.3. The workload run is unchanged, so
+``bench_cycles`` and the other recorded figures are unchanged.
+
+.. table:: Function figures before and after the eviction test
+
+   ===============  ==========  ==========  ==================  ==================
+   Level            Lines, 1.3  Lines, 1.4  Mutants, 1.3        Mutants, 1.4
+   ===============  ==========  ==========  ==================  ==================
+   ``xde``          99.69%      99.28%      27 of 30, 17 of 20  27 of 30, 17 of 20
+   ``xde_eco``      99.69%      99.28%      28 of 30, 18 of 20  28 of 30, 18 of 20
+   ``xde_150``      99.37%      98.97%      27 of 30, 17 of 20  27 of 30, 17 of 20
+   ``xde_150_eco``  99.69%      99.28%      28 of 30, 18 of 20  28 of 30, 18 of 20
+   ``xde_3w``       ..          99.28%      ..                  28 of 30, 17 of 20
+   ===============  ==========  ==========  ==================  ==================
+
+Line coverage fell because the new assertions are computed by loops whose
+failing branch never runs on a correct design, so its lines stay
+uncovered at every level.
+
+The four earlier levels rebuilt from the release 1.4 files gave the files
+of release 1.3 (``make release-compare``: the final DEFs of all four and
+the synthesis netlists, netlist views, LEF, Liberty, SPEF and SDC views of
+both ECO levels, 36 files, with the date lines left out), and their rows
+in ``runs/signoff.csv`` are unchanged.
+
+3 Release 1.3
+=============
+
+Release 1.3 is commit ``3c4b46b``, on the layouts of the clean ``make
+signoff`` of commit ``2cae7b5`` (run 026). It adds
+``xde_150_eco``, the alarm ECO revision of the 150 MHz grade: the same
+revised RTL and ECO edits as ``xde_eco``, applied to a copy of the routed
+``xde_150``, whose pins, clock tree and base placement stay (held by the
+sign-off's frozen check against the grade's final DEF). The ECO adds 19
+cells and moves no base cell, and its netlist view is proved equivalent to
+the revised RTL. A repair step of the grade's ECO alone resized one of the
+ECO's own inverters, on the new port path from ``flash_cmd_ready``, which
+had +0.152 ns on the first ECO layout and +0.869 ns after it. That run
+gave SIGNOFF PASS for ``xde``, ``xde_eco``, ``xde_150`` and
+``xde_150_eco``, and every project check passed on each layout. The RTL
+did not change, and the three released levels rebuilt from the release
+1.3 files gave the files of release 1.2 (``make release-compare``: the
+final DEFs of ``xde``, ``xde_150`` and ``xde_eco``, and the synthesis
+netlist, netlist views, LEF, Liberty, SPEF and SDC views of ``xde_eco``,
+with the date lines left out) and the same sign-off figures in
+``runs/signoff.csv``. On commit ``3c4b46b``, which holds those records,
+``signoff run --release`` gave SIGNOFF PASS for ``xde``, ``xde_eco``,
+``xde_150`` and ``xde_150_eco`` (30, 31, 31 and 31 checks), the record
+check included. The release runs left out the kit's extra DRC rules, as
+for the earlier releases; ``make signoff`` ran them.
+
+4 Release 1.2
+=============
+
+Release 1.2 is commit ``b3d8acf``, on the layouts of the clean ``make
+signoff`` of commit ``08ce151`` (run 025). It adds the 150 MHz
+speed grade ``xde_150`` of the base revision: ``core_clk`` at 6.667 ns,
+the same RTL, ports, cycle counts, outline and pins (held to the base's
+final layout by the sign-off's frozen check), and the base alarm
+behaviour only. That run gave SIGNOFF PASS for ``xde``, ``xde_eco`` and
+``xde_150``, and every project check passed on each layout. No RTL
+changed, and the 133.3 MHz revisions rebuilt from the release 1.2 files
+are those of release 1.1: the same final DEFs (and for the base the same
+synthesis netlist and views), compared with the date lines left out, and
+the same sign-off figures in ``runs/signoff.csv``. The grade closed without an RTL change, by three
+steps of its own flow (port buffers at their pins, SRAM capture flops in a
+band at the macro pins, SRAM clocks ahead of their capture flops) and a
+larger margin in the routed repair (design specification, section 6.3;
+run 025). On commit ``b3d8acf``,
+which holds those records, ``signoff run --release`` gave SIGNOFF PASS for
+``xde``, ``xde_eco`` and ``xde_150`` (30, 31 and 31 checks), the record
+check included. The release runs left out the kit's extra DRC rules, as
+for release 1.1; ``make signoff`` ran them.
+
+5 Release 1.1
+=============
+
+Release 1.1 is commit ``44079cb``, on the layouts of the clean ``make
+signoff`` of commit ``3c2b728`` (run 024). That run gave SIGNOFF PASS for
+``xde`` and for ``xde_eco``, and every project check passed on both
+layouts. Release 1.1
+was to change only the hand-off views and the checks, but the new netlist
+scan check found that four scan outputs showed K1 and keystream bits in
+functional mode on the release 1.0 layout. The chain stitching now gates
+every ``scan_out`` with the shift enable, so the base was closed again and
+the ECO applied to the new routed base. Both layouts therefore differ from
+release 1.0, and their figures were recorded again in
+``runs/signoff.csv``. On commit ``44079cb``, which records them,
+``signoff run signoff/xde.toml --release`` and ``signoff run
+signoff/xde_eco.toml --release`` both gave SIGNOFF PASS (30 and 31
+checks), the record check included. The release runs left out the kit's
+extra DRC rules, as the sign-off command does for a release of over 10,000
+cells, and no run checked density. The whole runs of ``make signoff`` ran
+those rules.
+
+6 Release 1.0
+=============
+
+Release 1.0 is commit ``937376f``, on the layouts of the clean ``make
+signoff`` of commit ``68588ca``. Its hand-off SPEF views carried typical
+wires at every corner, its ECO netlist view listed physical cells, and its
+scan outputs showed key material in functional mode (run 024).

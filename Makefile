@@ -27,14 +27,13 @@ LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 # The speed grade places its pins from the pin plan of the base's release
 # layout, since pin placement follows the netlist it is given. The
 # derivative sizes its own outline at 48% and maps that plan onto it, and
-# the mapped plan is held to the base layout's pin order where that layout
-# has been built.
+# the mapped plan is held to the pin order of the base's layout, which
+# must have been built (CI gives its placed DEF).
 PIN_PLAN_xde_150 := flow/xde_pins.txt
 PIN_PLAN_xde_3w  := flow/xde_pins.txt
 PIN_PLAN := $(PIN_PLAN_$(LEVEL))
 PIN_ORDER_REF ?= build/xde/final/xde_final.def
-FLOORPLAN_ARGS_xde_3w = --utilization 0.48 --column-gap 140 --map-pins \
-                        $(if $(wildcard $(PIN_ORDER_REF)),--pin-order $(PIN_ORDER_REF))
+FLOORPLAN_ARGS_xde_3w = --utilization 0.48 --column-gap 140 --map-pins --pin-order $(PIN_ORDER_REF)
 FLOORPLAN_ARGS = $(FLOORPLAN_ARGS_$(LEVEL))
 
 BUILD    := build/$(LEVEL)

@@ -366,6 +366,8 @@ def map_pins(pins, old_die, die):
 
 def read_def_pin_order(path):
     """Signal pins of a DEF by edge, in order along it."""
+    if not Path(path).is_file():
+        fail(f"no layout {path} to hold the pin order to; build the base first")
     text = Path(path).read_text()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)

@@ -20,7 +20,7 @@ layouts.
    =======  ========  ==========================  ================================================
    Release  Commit    Layouts from                Levels
    =======  ========  ==========================  ================================================
-   1.4      ..        a202635 (run 027)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``,
+   1.4      6a3c422   a202635 (run 027)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``,
                                                   ``xde_3w``
    1.3      3c4b46b   2cae7b5 (run 026)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``
    1.2      b3d8acf   08ce151 (run 025)           ``xde``, ``xde_eco``, ``xde_150``
@@ -36,7 +36,7 @@ the tag cache, so the two-way netlists are those of release 1.3.
 2 Release 1.4
 =============
 
-Release 1.4 is prepared on the layouts of the clean ``make
+Release 1.4 is commit ``6a3c422``, on the layouts of the clean ``make
 signoff`` of commit ``a202635`` (run 027). It adds ``xde_3w``, the
 three-way derivative: the base RTL with ``XDE_TAG_WAYS=3`` set in its
 design description, 15 SRAM macros, an outline of its own at 48% (die
@@ -78,7 +78,11 @@ The four earlier levels rebuilt from the release 1.4 files gave the files
 of release 1.3 (``make release-compare``: the final DEFs of all four and
 the synthesis netlists, netlist views, LEF, Liberty, SPEF and SDC views of
 both ECO levels, 36 files, with the date lines left out), and their rows
-in ``runs/signoff.csv`` are unchanged.
+in ``runs/signoff.csv`` are unchanged. On commit ``6a3c422``, which holds those records, ``signoff run
+--release`` gave SIGNOFF PASS for ``xde``, ``xde_eco``, ``xde_150``,
+``xde_150_eco`` and ``xde_3w`` (30, 31, 31, 31 and 31 checks), the record
+check included. The release runs left out the kit's extra DRC rules, as
+for the earlier releases; ``make signoff`` ran them.
 
 3 Release 1.3
 =============

@@ -86,9 +86,8 @@ max    = 48
 figure = "bench_verdict_latency_cycles"
 max    = 15
 
-# Outline: 3:2 at 48% starting utilization. About 575,000 um2 of cells and
-# 1,312,300 um2 of macros give a die of about 4.05e6 um2; the bound allows
-# 2.5% for the synthesized area.
+# Outline, fixed at the first layout: the 3:2 die at 48% starting
+# utilization of the three-way netlist measured 4.039e6 um2
 [[goal]]
 figure = "die_area_um2"
-max    = 4.15e6
+max    = 4.04e6

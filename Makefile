@@ -22,6 +22,7 @@ export CORE_PERIOD_NS
 LEVEL_MK := $(wildcard flow/$(LEVEL).mk)
 LEVEL_HOOKS_xde_150 := flow/post_global_place_150.tcl flow/port_places.tcl flow/pre_global_place_150.tcl \
                        flow/capture_regions.tcl flow/post_cts_150.tcl flow/macro_clocks.tcl
+LEVEL_HOOKS_xde_3w  := flow/post_global_place_3w.tcl flow/spare_cells.tcl
 LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 
 # The speed grade places its pins from the pin plan of the base's release
@@ -190,7 +191,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 
 # The derivative's outline is its own, sized at 48% within 0.5%, under the
 # specification's die area bound.
-CHECK_FLOORPLAN_ARGS_xde_3w := --utilization 0.48 --die-area-max 4.15e6
+CHECK_FLOORPLAN_ARGS_xde_3w := --utilization 0.48 --die-area-max 4.04e6
 CHECK_FLOORPLAN_ARGS := $(CHECK_FLOORPLAN_ARGS_$(LEVEL))
 
 define check_floorplan

@@ -1,0 +1,25 @@
+# ==========================================================================
+# xde_3w.mk : flow settings of the three-way derivative
+# ==========================================================================
+
+# Read by flow/config.mk after its own settings, for XDE_LEVEL = xde_3w.
+# Its base layers are fixed with spare cells in them, so that the alarm
+# revision changes metal and vias only.
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Groups of one mix on a triangular lattice after the first global
+# placement, and extra groups where a sampled place of the standard-cell
+# area is still farther than the reach (um). The tag block's channels
+# need most of the extra groups. Groups beside the cones of the alarm
+# change are counted per cone.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place_3w.tcl
+export SPARE_MIX    = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 \
+                      sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_4 \
+                      sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1 sg13g2_antennanp
+export SPARE_PITCH  = 240
+export SPARE_REACH  = 150
+export SPARE_CONES  = fetch 3 mac 1 status 5
+export SPARE_REPORT = $(XDE_BUILD)/spares/sites.txt

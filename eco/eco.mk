@@ -17,6 +17,11 @@ ECO_BASE_LEVEL := $(or $(LEVEL),xde)
 ECO_LEVEL      := $(if $(filter xde,$(ECO_BASE_LEVEL)),xde_eco,$(ECO_BASE_LEVEL)_eco)
 ECO_BUILD      := $(if $(filter xde,$(ECO_BASE_LEVEL)),build/eco,build/$(ECO_LEVEL))
 BASE_BUILD     := build/$(ECO_BASE_LEVEL)
+
+# The derivative's ECO is metal-only: its gates are the spare cells of the
+# routed derivative, and its sources carry the derivative's defines.
+ECO_SPARES  := $(filter xde_3w,$(ECO_BASE_LEVEL))
+ECO_DEFINES := $(RTL_DEFINES_$(ECO_BASE_LEVEL))
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/alarm_rtl.patch eco/alarm_tb.patch
 ECO_APPLIED := $(ECO_SRC)/applied
@@ -52,7 +57,8 @@ $(ECO_APPLIED): $(ECO_PATCHES) rtl/files.f $(wildcard rtl/*.sv tb/*)
 	        cat $$log; echo "eco-rtl: $$patch does not apply cleanly"; exit 1; \
 	    fi; \
 	done
-	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $(ECO_LIST)
+	{ for define in $(ECO_DEFINES); do echo "+define+$$define"; done; \
+	  sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f; } > $(ECO_LIST)
 	touch $@
 
 # --------------------------------------------------------------------------
@@ -76,6 +82,7 @@ $(ECO_BENCH_LIST): $(ECO_APPLIED)
 	  done; \
 	  for file in $(ECO_TB_FILES); do echo $(ECO_SRC)/tb/$$file; done; } > $@.tmp
 	@while read -r file; do \
+	    case $$file in +define+*) continue ;; esac; \
 	    test -f $$file || { echo "eco-bench: missing $$file"; exit 1; }; \
 	done < $@.tmp
 	mv $@.tmp $@
@@ -150,7 +157,7 @@ ECO_MAX_CELLS := 200
 # The edit step writes the final database of xde_eco. The 150 MHz grade's
 # ECO writes it to a folder of its own, and a repair step of that level
 # alone (eco/grade_repair.tcl) takes it on to the final database.
-ECO_GRADE_REPAIR := $(if $(filter xde,$(ECO_BASE_LEVEL)),,eco/grade_repair.tcl)
+ECO_GRADE_REPAIR := $(if $(filter xde $(ECO_SPARES),$(ECO_BASE_LEVEL)),,eco/grade_repair.tcl)
 ECO_EDIT_DIR     := $(if $(ECO_GRADE_REPAIR),$(ECO_BUILD)/edit,$(ECO_FINAL_DIR))
 ECO_EDIT_ODB     := $(ECO_EDIT_DIR)/xde_eco.odb
 ECO_EDIT_DEF     := $(ECO_EDIT_DIR)/xde_eco_final.def
@@ -158,6 +165,7 @@ ECO_REPAIR_DIR   := $(ECO_BUILD)/repair
 ECO_REPAIR_LOG   := $(ECO_REPAIR_DIR)/repair.log
 ECO_COST_DIR     := $(ECO_BUILD)/cost
 
+ifeq ($(ECO_SPARES),)
 eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
 	@grep -E "^ECO " $(ECO_LAYOUT_LOG) $(if $(ECO_GRADE_REPAIR),$(ECO_REPAIR_LOG))
 	@added=$$(sed -n 's/^ECO cells: \([0-9]*\) added.*/\1/p' $(ECO_LAYOUT_LOG)); \
@@ -166,6 +174,14 @@ eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
 	    test -n "$$repair" || { echo "eco-layout: no cell count in $(ECO_REPAIR_LOG)"; exit 1; }; \
 	    added=$$((added + repair));) \
 	    test $$added -le $(ECO_MAX_CELLS) || { echo "eco-layout: $$added cells added, over $(ECO_MAX_CELLS)"; exit 1; }
+else
+# The derivative's ECO must leave every cell as in the base and route its
+# changed nets cleanly around held wiring.
+eco-layout: $(ECO_GDS) $(ECO_DEF) $(ECO_CHAINS)
+	@grep -E "^ECO " $(ECO_LAYOUT_LOG) $(ECO_ROUTE_DIR)/held_route.log $(ECO_FINAL_LOG)
+	@grep -q "^ECO base layers: .* each master and place as in the base" $(ECO_LAYOUT_LOG) \
+	    || { echo "eco-layout: no base-layer record in $(ECO_LAYOUT_LOG)"; exit 1; }
+endif
 
 # The base is copied once, so that later base runs do not change the ECO.
 $(ECO_BASE_ODB):
@@ -181,6 +197,7 @@ $(ECO_BASE_ODB):
 # the scan position that it was released with.
 ECO_SCAN_CHAINS := $(if $(filter xde,$(ECO_BASE_LEVEL)),,$(ECO_BASE_CHAINS))
 
+ifeq ($(ECO_SPARES),)
 $(ECO_EDIT_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
 	mkdir -p $(ECO_EDIT_DIR)
 	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl ECO_SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
@@ -214,6 +231,74 @@ endif
 
 $(ECO_CHAINS): $(ECO_DEF) eco/alarm_chains.py
 	python3 eco/alarm_chains.py $(ECO_BASE_CHAINS) $(ECO_LAYOUT_LOG) $@
+else
+
+# --------------------------------------------------------------------------
+# Metal-only ECO of the derivative
+# --------------------------------------------------------------------------
+
+# The edits are rebuilt from the base's spare cells and the changed nets
+# lose their wires (eco/spare_layout.tcl). A scratch session routes them
+# with every other net held as special wiring (eco/held_route.tcl), and
+# their routes are spliced into the patched DEF (eco/splice_routes.py).
+ECO_PATCHED_DEF  := $(ECO_LAYOUT_DIR)/patched.def
+ECO_CHANGED_NETS := $(ECO_LAYOUT_DIR)/changed_nets.txt
+ECO_SPARE_USES   := $(ECO_LAYOUT_DIR)/spares.txt
+ECO_ROUTE_DIR    := $(ECO_LAYOUT_DIR)/route
+ECO_ROUTED_DEF   := $(ECO_ROUTE_DIR)/routed.def
+ECO_FINAL_LOG    := $(ECO_FINAL_DIR)/final.log
+ECO_LEFS         := $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
+                    $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/lef/$(sram).lef)
+
+# A spare output that other wiring shuts in has no access point. Such
+# spares go on the list of ECO_SPARE_EXCLUDE, and the edits are mapped and
+# routed again without them, at most four times.
+ECO_SPARE_EXCLUDE := $(ECO_LAYOUT_DIR)/spares_shut_in.txt
+
+$(ECO_ROUTED_DEF) $(ECO_PATCHED_DEF) &: $(ECO_BASE_ODB) $(ECO_EDITS) eco/spare_map.tcl eco/spare_layout.tcl \
+                                      eco/held_route.tcl flow/fastroute.tcl
+	mkdir -p $(ECO_ROUTE_DIR)
+	: > $(ECO_SPARE_EXCLUDE)
+	@for attempt in 1 2 3 4; do \
+	    env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) SPARE_MAP=eco/spare_map.tcl \
+	        SPARE_EXCLUDE=$(ECO_SPARE_EXCLUDE) CHANGED_NETS=$(ECO_CHANGED_NETS) SPARE_USES=$(ECO_SPARE_USES) \
+	        ECO_EDIT_ODB=$(ECO_LAYOUT_DIR)/edit.odb PATCHED_DEF=$(ECO_PATCHED_DEF) \
+	        $(ECO_LAYOUT_CMD) eco/spare_layout.tcl > $(ECO_LAYOUT_LOG) 2>&1 \
+	        || { tail -20 $(ECO_LAYOUT_LOG); rm -f $(ECO_PATCHED_DEF); echo "eco-layout: edit script failed"; exit 1; }; \
+	    env LEFS="$(ECO_LEFS)" PATCHED_DEF=$(ECO_PATCHED_DEF) CHANGED_NETS=$(ECO_CHANGED_NETS) \
+	        ROUTED_DEF=$(ECO_ROUTED_DEF) REPORTS=$(ECO_ROUTE_DIR) FASTROUTE_TCL=flow/fastroute.tcl \
+	        MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	        $(ECO_LAYOUT_CMD) eco/held_route.tcl > $(ECO_ROUTE_DIR)/held_route.log 2>&1 && break; \
+	    rm -f $(ECO_ROUTED_DEF); \
+	    shut=$$(sed -n 's/.*No access point for \(spare_[^/ ]*\)\/.*/\1/p' $(ECO_ROUTE_DIR)/held_route.log | sort -u); \
+	    if [ -z "$$shut" ]; then tail -20 $(ECO_ROUTE_DIR)/held_route.log; echo "eco-layout: held route failed"; exit 1; fi; \
+	    echo "eco-layout: attempt $$attempt, spares shut in:" $$shut; \
+	    echo "$$shut" >> $(ECO_SPARE_EXCLUDE); \
+	done
+	@test -f $(ECO_ROUTED_DEF) || { echo "eco-layout: no clean held route in four attempts"; exit 1; }
+	@for count in "route violations on changed nets" "rule check violations" "antenna violations" \
+	              "unrouted changed nets"; do \
+	    grep -q "^ECO $$count: 0$$" $(ECO_ROUTE_DIR)/held_route.log \
+	        || { rm -f $(ECO_ROUTED_DEF); echo "eco-layout: no clean '$$count' in $(ECO_ROUTE_DIR)/held_route.log"; exit 1; }; \
+	done
+
+# The final database is read back from the spliced DEF, and the router's
+# antenna check runs on it once more.
+$(ECO_DEF) $(ECO_ODB) &: $(ECO_ROUTED_DEF) eco/splice_routes.py eco/spare_final.tcl
+	mkdir -p $(ECO_FINAL_DIR)
+	env LEFS="$(ECO_LEFS)" PATCHED_DEF=$(ECO_PATCHED_DEF) ROUTED_DEF=$(ECO_ROUTED_DEF) \
+	    CHANGED_NETS=$(ECO_CHANGED_NETS) FINAL_DEF=$(ECO_DEF).tmp \
+	    python3 eco/splice_routes.py > $(ECO_ROUTE_DIR)/splice.log 2>&1 \
+	    || { cat $(ECO_ROUTE_DIR)/splice.log; rm -f $(ECO_DEF).tmp; echo "eco-layout: splice failed"; exit 1; }
+	env LEFS="$(ECO_LEFS)" DEF=$(ECO_DEF).tmp ODB=$(ECO_ODB) REPORTS=$(ECO_FINAL_DIR) \
+	    $(ECO_LAYOUT_CMD) eco/spare_final.tcl > $(ECO_FINAL_LOG) 2>&1 \
+	    || { tail -20 $(ECO_FINAL_LOG); rm -f $(ECO_DEF).tmp; echo "eco-layout: final check failed"; exit 1; }
+	mv $(ECO_DEF).tmp $(ECO_DEF)
+
+# The spare flops are in the base's chains already.
+$(ECO_CHAINS): $(ECO_DEF)
+	sed '1s/$$/, unchanged by the metal-only alarm ECO/' $(ECO_BASE_CHAINS) > $@
+endif
 
 # --------------------------------------------------------------------------
 # Hand-off views of the ECO revision
@@ -323,7 +408,7 @@ define eco_cost_run
 	env ODB=$(2) SDC=constraints/xde_$(3).sdc LIBS="$(LIBS_$(4))" SPEF=$(6) DELAY=$(5) \
 	    ENDPOINTS=$(if $(filter edit,$(1)),,$(ECO_COST_DIR)/endpoints.txt) ENDPOINTS_OUT=$(ECO_COST_DIR)/endpoints.txt \
 	    REPORT=$(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5).rpt PATHS=$(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5)_paths.txt \
-	    PLATFORM_DIR=$(ECO_PLATFORM) $(ECO_LAYOUT_CMD) flow/eco_cost.tcl \
+	    PLATFORM_DIR=$(ECO_PLATFORM) SPARE_USES=$(if $(ECO_SPARES),$(ECO_SPARE_USES)) $(ECO_LAYOUT_CMD) flow/eco_cost.tcl \
 	    > $(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5).log 2>&1 || { tail -20 $(ECO_COST_DIR)/$(1)_$(3)_$(4)_$(5).log; exit 1; }
 
 endef

@@ -38,63 +38,30 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
-if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
-  set handle [open $::env(ENDPOINTS) r]
-  set names [split [string trim [read $handle]] "\n"]
-  close $handle
-} else {
-  set sources {}
-  foreach cell [get_cells -quiet {eco_* u_regs.alarm_sticky_q*}] {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      lappend sources $pin
+# A metal-only ECO lists the spare cells that it took in SPARE_USES (edit
+# cell, function, spare), the spare flop of the sticky alarm among them.
+set spare_cells {}
+set sticky_spare ""
+if {[info exists ::env(SPARE_USES)] && $::env(SPARE_USES) ne ""} {
+  set handle [open $::env(SPARE_USES) r]
+  foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+    lassign $line edit kind spare
+    lappend spare_cells $spare
+    if {$kind eq "FLOP"} {
+      set sticky_spare $spare
     }
   }
-  if {[llength $sources] == 0} {
-    error "eco_cost: no ECO cells in $::env(ODB)"
-  }
-  set names {}
-  foreach pin [get_fanout -from $sources -endpoints_only -flat] {
-    lappend names [plain [get_full_name $pin]]
-  }
-  set names [lsort -unique $names]
-  set handle [open $::env(ENDPOINTS_OUT) w]
-  puts $handle [join $names "\n"]
   close $handle
-}
-puts "eco_cost: [llength $names] endpoints"
-
-# The group of an endpoint: the registers that the ECO plan names, then the
-# unit of any other register or port.
-proc group_of {name} {
-  set rules {
-    u_regs.alarm_sticky_q*   alarm_sticky_q
-    u_regs.ack_rdata_q?8?*   ack_rdata_q_8
-    u_fetch.job_abandon_q*   job_abandon_q
-    u_fetch.pf_want_q*       pf_want_q
-    u_fetch.cmd_discard_q*   cmd_discard_q
-    u_fetch.cq_discard_q*    cq_discard_q
-    u_mac.*                  mac
+  if {[llength $spare_cells] == 0} {
+    error "eco_cost: no spare cells in $::env(SPARE_USES)"
   }
-  foreach {pattern group} $rules {
-    if {[string match $pattern $name]} {
-      return $group
-    }
-  }
-  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
-    return "other_$unit"
-  }
-  return other
 }
 
-# Each path group gives its own worst path.
-proc worst_path {paths} {
-  set worst ""
-  foreach path $paths {
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-      set worst $path
-    }
+proc eco_cells {} {
+  if {[llength $::spare_cells] > 0} {
+    return [get_cells $::spare_cells]
   }
-  return $worst
+  return [get_cells -quiet {eco_* u_regs.alarm_sticky_q*}]
 }
 
 # --------------------------------------------------------------------------
@@ -103,7 +70,7 @@ proc worst_path {paths} {
 
 # Output pins of the ECO's cells, for the worst path through them
 set eco_pins {}
-foreach cell [get_cells -quiet {eco_* u_regs.alarm_sticky_q*}] {
+foreach cell [eco_cells] {
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     lappend eco_pins $pin
   }

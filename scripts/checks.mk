@@ -30,9 +30,13 @@ own-checks:
 # The capture case compares with the unscanned netlist of synthesis.
 CHECK_REFERENCE ?= $(dir $(CHECK_NETLIST))../synth/xde.v
 
+# A layout with spare flops names them, and any that carry a register of
+# the reference, in CHECK_SCAN_ARGS.
+CHECK_SCAN_ARGS ?=
+
 check-scan:
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-	    --reference $(CHECK_REFERENCE) --scratch $(CHECK_DIR)/scan_shift
+	    --reference $(CHECK_REFERENCE) --scratch $(CHECK_DIR)/scan_shift $(CHECK_SCAN_ARGS)
 
 # Passes only when each cut copy of the netlist fails its case with a leak,
 # a capture mismatch or, for the cut output gates, scan_out away from 0
@@ -56,7 +60,7 @@ check-scan-bad:
 	    python3 scripts/scan_cut.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --cut $$cut \
 	        --output $(SCAN_CUT_DIR)/xde_$$cut.v > $$log 2>&1 \
 	    && python3 scripts/scan_shift.py $(SCAN_CUT_DIR)/xde_$$cut.v --chains $(CHECK_CHAINS) \
-	        --case $$scan_case --reference $(CHECK_REFERENCE) \
+	        --case $$scan_case --reference $(CHECK_REFERENCE) $(CHECK_SCAN_ARGS) \
 	        --scratch $(SCAN_CUT_DIR)/$$cut >> $$log 2>&1; \
 	    code=$$?; \
 	    grep -E '^scan_cut: [a-z]+ cut|^register|^u_|SECRET LEAK|CAPTURE MISMATCH|capture case: chain|is not 0 in|FAIL' \

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -970,16 +971,26 @@ def reference_models(models, reference_cells, scratch):
     return [copy if path.name == "sg13g2_stdcell_q_delay.v" else path for path in models]
 
 
-def reference_flops(chains, reference_cells):
+# Spare flops of the layout have no register in the reference. Their data
+# input is tied low, so each captures 0, unless an alias names the register
+# of the reference that the spare carries after a metal-only change.
+def reference_flops(chains, reference_cells, spares=None, aliases=None):
     by_base = {}
     for name, cell in reference_cells.items():
         if EDGE_FLOP.fullmatch(cell):
             by_base.setdefault(name.split("$")[0], []).append(name)
+    aliases = aliases or {}
     mapped = {}
     missing = []
     for names in chains.values():
         for name in names:
-            found = by_base.get(name.split("$")[0], [])
+            if name in aliases:
+                found = by_base.get(aliases[name].split("$")[0], [])
+            elif spares and fnmatch.fnmatchcase(name, spares) and name.split("$")[0] not in by_base:
+                mapped[name] = None
+                continue
+            else:
+                found = by_base.get(name.split("$")[0], [])
             if len(found) == 1:
                 mapped[name] = found[0]
             else:
@@ -1083,7 +1094,8 @@ def write_reference_bench(path, ports, reference_cells, chains, mapped, loaded, 
              "scan_mode": "1'b1", "scan_en": "1'b0", "scan_in": "8'h00"}
     lines = capture_header("scan_capture_ref", ports, fixed, ["  integer dump;"])
     for chain, flops in chains.items():
-        state = ", ".join(f"dut.{escaped(mapped[name])}.state" for name in reversed(flops))
+        state = ", ".join(f"dut.{escaped(mapped[name])}.state" if mapped[name] else "1'b0"
+                          for name in reversed(flops))
         lines.append(f"  wire [{len(flops) - 1}:0] chain_{chain} = {{{state}}};")
     lines += ["", "  initial begin", f"    dump = $fopen(\"{dump}\", \"w\");"]
     for pattern in range(CAPTURE_PATTERNS):
@@ -1091,8 +1103,9 @@ def write_reference_bench(path, ports, reference_cells, chains, mapped, loaded, 
                   *set_inputs(ports, pattern), *macro_forces(reference_cells, "dut", pattern)]
         for chain, flops in chains.items():
             for position, name in enumerate(flops):
-                lines.append(f"    dut.{escaped(mapped[name])}.state = "
-                             f"1'b{loaded[pattern][chain][position]};")
+                if mapped[name]:
+                    lines.append(f"    dut.{escaped(mapped[name])}.state = "
+                                 f"1'b{loaded[pattern][chain][position]};")
         lines += [f"    dut.{escaped(name)}.state = 1'b1;" for name in MODE_FLOPS]
         lines += [f"    #{PERIOD_NS // 4};"]
         lines += [f"    $fdisplay(dump, \"loaded {pattern} {chain} %b\", chain_{chain});"
@@ -1158,7 +1171,12 @@ def capture_case(netlist, ports, cells, summary, chains, models, scratch, option
     macros = sorted(n for n, c in cells.items() if c.startswith("RM_IHPSG13_"))
     if macros != sorted(n for n, c in reference_cells.items() if c.startswith("RM_IHPSG13_")):
         fail(f"the macros of {relative(reference)} differ from those of {relative(netlist)}")
-    mapped = reference_flops(chains, reference_cells)
+    aliases = dict(alias.split("=", 1) for alias in options.alias)
+    mapped = reference_flops(chains, reference_cells, options.spares, aliases)
+    spare_positions = {chain: [position for position, name in enumerate(flops) if not mapped[name]]
+                       for chain, flops in chains.items()}
+    print(f"scan_shift: {sum(map(len, spare_positions.values()))} spare flops expected to capture 0, "
+          f"{len(aliases)} carried by an alias")
 
     # Loaded patterns, and the scan_in bits that put each in place while the
     # previous one is unloaded
@@ -1212,6 +1230,13 @@ def capture_case(netlist, ports, cells, summary, chains, models, scratch, option
                                  reference_bench]))
     seconds += simulate(reference_files, "scan_capture_ref", [], reference_log, options.timeout)
     expected = read_states(reference_dump, chains, ("loaded", "next"))
+    for pattern in range(CAPTURE_PATTERNS):
+        for chain, positions in spare_positions.items():
+            for label, value in (("loaded", None), ("next", "0")):
+                bits = list(expected[label][pattern][chain])
+                for position in positions:
+                    bits[position] = value or loaded[pattern][chain][position]
+                expected[label][pattern][chain] = "".join(bits)
 
     # Pattern p shifts out while pattern p + 1 goes in, and scan_in must
     # follow after the last unload.
@@ -1358,6 +1383,9 @@ def main():
     parser.add_argument("--scratch", default="build/checks/scan_shift")
     parser.add_argument("--reference", help="unscanned netlist of the capture case, by default "
                         "synth/xde.v beside the netlist's folder")
+    parser.add_argument("--spares", help="name pattern of spare flops that the reference lacks")
+    parser.add_argument("--alias", action="append", default=[],
+                        help="SPARE=REGISTER, a spare flop that carries a register of the reference")
     parser.add_argument("--margin", type=int, default=16)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
     args = parser.parse_args()

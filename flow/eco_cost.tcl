@@ -64,6 +64,68 @@ proc eco_cells {} {
   return [get_cells -quiet {eco_* u_regs.alarm_sticky_q*}]
 }
 
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+  set handle [open $::env(ENDPOINTS) r]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+} else {
+  set sources {}
+  foreach cell [eco_cells] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      lappend sources $pin
+    }
+  }
+  if {[llength $sources] == 0} {
+    error "eco_cost: no ECO cells in $::env(ODB)"
+  }
+  set names {}
+  foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+    lappend names [plain [get_full_name $pin]]
+  }
+  set names [lsort -unique $names]
+  set handle [open $::env(ENDPOINTS_OUT) w]
+  puts $handle [join $names "\n"]
+  close $handle
+}
+puts "eco_cost: [llength $names] endpoints"
+
+# The group of an endpoint: the registers that the ECO plan names, then the
+# unit of any other register or port.
+proc group_of {name} {
+  set rules {
+    u_regs.alarm_sticky_q*   alarm_sticky_q
+    u_regs.ack_rdata_q?8?*   ack_rdata_q_8
+    u_fetch.job_abandon_q*   job_abandon_q
+    u_fetch.pf_want_q*       pf_want_q
+    u_fetch.cmd_discard_q*   cmd_discard_q
+    u_fetch.cq_discard_q*    cq_discard_q
+    u_mac.*                  mac
+  }
+  if {$::sticky_spare ne ""} {
+    set rules [concat [list $::sticky_spare* alarm_sticky_q] $rules]
+  }
+  foreach {pattern group} $rules {
+    if {[string match $pattern $name]} {
+      return $group
+    }
+  }
+  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+    return "other_$unit"
+  }
+  return other
+}
+
+# Each path group gives its own worst path.
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 # --------------------------------------------------------------------------
 # Slack of each endpoint
 # --------------------------------------------------------------------------

@@ -460,6 +460,7 @@ SIGNOFF_SCRIPTS := scripts/scan_shift.py scripts/clock_tree.sh scripts/leaf_fano
                    scripts/check_no_tm2.py
 
 -include scripts/checks.mk
+-include scripts/clock_wires.mk
 
 # Both revisions from a clean build: the base to GDS and its views, then
 # the ECO on a copy of the routed base. Each sign-off run and every check
@@ -483,8 +484,76 @@ X150_ECO_CHECKS = LEVEL=xde_150 CHECK_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
                   LEAF_FANOUT_LIMIT=8 CHECK_SIGNOFF=build/signoff/xde_150_eco/report.json \
                   CHECK_DIR=build/checks_150_eco
 
-# The three-way derivative's own checks, on its layout and floorplan
-X3W_CHECKS = LEVEL=xde_3w CHECK_DIR=build/checks_3w CHECK_SIGNOFF=build/signoff/xde_3w/report.json
+# The three-way derivative's own checks, on its layout and floorplan. Its
+# spare flops capture 0 in the scan capture case.
+X3W_CHECKS = LEVEL=xde_3w CHECK_DIR=build/checks_3w CHECK_SIGNOFF=build/signoff/xde_3w/report.json \
+             CHECK_SCAN_ARGS="--spares 'spare_*'"
+
+# The derivative's metal-only ECO: the same checks on its files, with the
+# spare flop that holds the sticky alarm named for the capture case. No
+# clock sink is added, so the leaves keep the base's limit.
+X3W_ECO_BUILD  := build/xde_3w_eco
+X3W_ECO_STICKY  = $(shell awk '$$2 == "FLOP" { print $$3 }' $(X3W_ECO_BUILD)/layout/spares.txt 2>/dev/null)
+X3W_ECO_CHECKS  = LEVEL=xde_3w CHECK_NETLIST=$(X3W_ECO_BUILD)/views/xde.v \
+                  CHECK_DEF=$(X3W_ECO_BUILD)/final/xde_eco_final.def CHECK_GDS=$(X3W_ECO_BUILD)/final/xde_eco.gds \
+                  CHECK_VIEWS=$(X3W_ECO_BUILD)/views CHECK_CHAINS=$(X3W_ECO_BUILD)/scan_chains.txt \
+                  CHECK_REFERENCE=$(X3W_ECO_BUILD)/synth/xde.v \
+                  CHECK_SCAN_ARGS="--spares 'spare_*' --alias $(X3W_ECO_STICKY)=u_regs.alarm_sticky_q" \
+                  CHECK_SIGNOFF=build/signoff/xde_3w_eco/report.json CHECK_DIR=build/checks_3w_eco
+X3W_ECO_TRACES  = TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w_eco \
+                  TRACE_ECO_BUILD=build/trace_3w_eco/eco TRACE_ECO_NETLIST=$(X3W_ECO_BUILD)/views/xde.v
+
+# The sticky flop's spare is read from the ECO's spare list, so the checks
+# run in a make of their own once the ECO is built.
+.PHONY: own-checks-3w-eco
+own-checks-3w-eco:
+	@test -n "$(X3W_ECO_STICKY)" || { echo "own-checks-3w-eco: no spare flop in $(X3W_ECO_BUILD)/layout/spares.txt"; exit 1; }
+	$(MAKE) --no-print-directory own-checks $(X3W_ECO_CHECKS)
+
+# Spare cell inventory of the derivative, and of its ECO against it
+SPARE_MIX := $(shell sed -n '/^export SPARE_MIX/,/[^\\]$$/p' flow/xde_3w.mk | sed 's/.*=//; s/\\//' | tr '\n' ' ')
+SPARE_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: spare-inventory
+spare-inventory:
+	@test -n "$(strip $(SPARE_MIX))" || { echo "spare-inventory: no SPARE_MIX in flow/xde_3w.mk"; exit 1; }
+	mkdir -p build/checks_3w build/checks_3w_eco
+	python3 scripts/spare_inventory.py --def build/xde_3w/final/xde_final.def --lef $(SPARE_LEF) \
+	    --mix "$(SPARE_MIX)" --out build/checks_3w/spare_inventory.txt
+	python3 scripts/spare_inventory.py --def $(X3W_ECO_BUILD)/final/xde_eco_final.def --lef $(SPARE_LEF) \
+	    --mix "$(SPARE_MIX)" --base build/xde_3w/final/xde_final.def --out build/checks_3w_eco/spare_inventory.txt
+
+# The base's inventory on a copy with one spare flop moved onto a clock
+# gate's leaf, which the check must reject
+.PHONY: spare-inventory-bad
+spare-inventory-bad:
+	mkdir -p build/checks_3w/spare_bad
+	python3 scripts/spare_inventory.py --def build/xde_3w/final/xde_final.def --lef $(SPARE_LEF) \
+	    --mix "$(SPARE_MIX)" --out build/checks_3w/spare_bad/unused.txt \
+	    --bad-clock build/checks_3w/spare_bad/gated.def
+	@python3 scripts/spare_inventory.py --def build/checks_3w/spare_bad/gated.def --lef $(SPARE_LEF) \
+	    --mix "$(SPARE_MIX)" --out build/checks_3w/spare_bad/inventory.txt > build/checks_3w/spare_bad/result.txt 2>&1; \
+	    status=$$?; cat build/checks_3w/spare_bad/result.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "clock passes .*sg13g2_slgcp_1" build/checks_3w/spare_bad/result.txt; then \
+	    echo "spare-inventory-bad: the gated spare flop was not caught"; exit 1; fi
+	@echo "spare-inventory-bad: gated spare flop caught"
+
+# Clock wiring of each ECO against its base. The derivative's ECO must
+# hold every clock wire; the released ECO routes are listed only.
+.PHONY: clock-wires
+clock-wires:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock-wires CLOCK_WIRES_MODE=strict CHECK_DIR=build/checks_3w_eco \
+	    CLOCK_WIRES_BASE=build/xde_3w/final/xde_final.def \
+	    CLOCK_WIRES_DEF=$(X3W_ECO_BUILD)/final/xde_eco_final.def || status=1; \
+	$(MAKE) --no-print-directory clock-wires-bad CHECK_DIR=build/checks_3w_eco \
+	    CLOCK_WIRES_DEF=$(X3W_ECO_BUILD)/final/xde_eco_final.def || status=1; \
+	$(MAKE) --no-print-directory check-clock-wires CLOCK_WIRES_MODE=report CHECK_DIR=build/checks_eco \
+	    CLOCK_WIRES_BASE=build/xde/final/xde_final.def CLOCK_WIRES_DEF=$(ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-clock-wires CLOCK_WIRES_MODE=report CHECK_DIR=build/checks_150_eco \
+	    CLOCK_WIRES_BASE=build/xde_150/final/xde_final.def \
+	    CLOCK_WIRES_DEF=$(X150_ECO_BUILD)/final/xde_eco_final.def || status=1; \
+	exit $$status
 
 # Alarm runs of the grade's ECO at its core clock, in folders of their own
 X150_ECO_TRACES = TRACE_PERIOD_NS=6.667 TRACE_RING_NS=20.004 TRACE_BUILD=build/trace_150_eco \
@@ -535,8 +604,9 @@ release-compare-bad:
 	@echo "release-compare-bad: changed DEF caught"
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/xde_3w build/checks build/checks_eco \
-	    build/checks_150 build/checks_150_eco build/checks_3w build/trace_150_eco build/trace_3w
+	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/xde_3w $(X3W_ECO_BUILD) build/checks \
+	    build/checks_eco build/checks_150 build/checks_150_eco build/checks_3w build/checks_3w_eco \
+	    build/trace_150_eco build/trace_3w build/trace_3w_eco build/trace_3w_eco_netlist
 	$(MAKE) --no-print-directory gds views power
 	@status=0; \
 	$(MAKE) --no-print-directory eco-rtl eco-synth eco-layout eco-views; eco=$$?; \
@@ -547,6 +617,10 @@ signoff:
 	    grade_eco=$$?; \
 	fi; \
 	$(MAKE) --no-print-directory LEVEL=xde_3w gds views power; three=$$?; \
+	three_eco=1; \
+	if [ $$three -eq 0 ]; then \
+	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-rtl eco-synth eco-layout eco-views eco-cost; three_eco=$$?; \
+	fi; \
 	$(MAKE) --no-print-directory release-compare release-compare-bad || status=1; \
 	signoff run signoff/xde.toml $(SIGNOFF_ARGS) || status=1; \
 	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
@@ -592,6 +666,18 @@ signoff:
 	    $(MAKE) --no-print-directory LEVEL=xde_3w pin-map-bad ir-edges || status=1; \
 	else \
 	    echo "signoff: the three-way derivative did not build, so it is not signed off"; status=1; \
+	fi; \
+	if [ $$three_eco -eq 0 ]; then \
+	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-equivalence || status=1; \
+	    signoff run signoff/xde_3w_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks-3w-eco || status=1; \
+	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(X3W_ECO_BUILD)/views/xde.v \
+	        TRACE_BUILD=build/trace_3w_eco_netlist || status=1; \
+	    $(MAKE) --no-print-directory trace-alarm-netlist-bad $(X3W_ECO_TRACES) || status=1; \
+	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-ir-edges || status=1; \
+	    $(MAKE) --no-print-directory spare-inventory spare-inventory-bad clock-wires || status=1; \
+	else \
+	    echo "signoff: the derivative's ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \

@@ -12,7 +12,7 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    signoff-early ci-150 ci-150-eco ci-eco-early ci-3w
+    signoff-early ci-150 ci-150-eco ci-eco-early ci-3w ci-3w-eco
 	@echo "CI PASS"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
@@ -39,6 +39,15 @@ ci-3w:
 	signoff run signoff/xde_3w.toml --only frozen -D layout=build/xde_3w/place/xde_gp.def \
 	    -D pin_reference=$(GP_DEF) --out $(CI_OUT)/ci_3w_frozen
 
+# The derivative's metal-only ECO: its patched sources at three ways, the
+# lock, design and bench checks of the sign-off command, and the ECO bench.
+# Its layout needs the routed derivative, so it runs in make signoff.
+.PHONY: ci-3w-eco
+ci-3w-eco:
+	$(MAKE) --no-print-directory LEVEL=xde_3w eco-rtl
+	signoff run signoff/xde_3w_eco.toml --only lock,design,bench --out $(CI_OUT)/ci_3w_eco_function
+	$(MAKE) --no-print-directory LEVEL=xde_3w eco-rtl eco-bench ECO_BUILD=$(ECO_CI_BUILD)_3w
+
 # The 150 MHz grade's ECO revision: its patched sources, the lock, design
 # and bench checks of the sign-off command, and the ECO bench at 6.667 ns
 .PHONY: ci-150-eco
@@ -55,6 +64,8 @@ ci-eco-early:
 	signoff run signoff/xde_eco.toml --early build/eco/synth/xde.v --out build/signoff_early_xde_eco
 	$(MAKE) --no-print-directory LEVEL=xde_150 eco-rtl eco-synth
 	signoff run signoff/xde_150_eco.toml --early build/xde_150_eco/synth/xde.v --out build/signoff_early_xde_150_eco
+	$(MAKE) --no-print-directory LEVEL=xde_3w eco-rtl eco-synth
+	signoff run signoff/xde_3w_eco.toml --early build/xde_3w_eco/synth/xde.v --out build/signoff_early_xde_3w_eco
 
 # Reference model against the standards' known answers, and the committed cases
 ci-model:

@@ -24,7 +24,8 @@ TRACE_ECO_NETLIST ?= build/eco/views/xde.v
 # Workload against the reference trace
 # --------------------------------------------------------------------------
 
-# The three-way derivative runs the RTL with its way count defined.
+# The three-way derivative runs the RTL, and the ECO RTL of its alarm
+# revision, with its way count defined.
 TRACE_DEFINES ?=
 
 trace-rtl:
@@ -32,7 +33,7 @@ trace-rtl:
 	    $(addprefix --define ,$(TRACE_DEFINES))
 
 trace-eco-rtl:
-	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD)
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD) ECO_DEFINES="$(TRACE_DEFINES)"
 	python3 scripts/port_trace.py compare --source eco --eco-src $(TRACE_ECO_BUILD)/src \
 	    --build $(TRACE_BUILD)/eco --period-ns $(TRACE_PERIOD_NS)
 
@@ -45,7 +46,7 @@ trace-netlist:
 # --------------------------------------------------------------------------
 
 trace-alarm:
-	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD)
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD) ECO_DEFINES="$(TRACE_DEFINES)"
 	python3 scripts/port_trace.py alarm --eco-src $(TRACE_ECO_BUILD)/src --build $(TRACE_BUILD)/alarm \
 	    --period-ns $(TRACE_PERIOD_NS)
 
@@ -71,7 +72,7 @@ trace-alarm-bad: trace-alarm
 # Both benches run at the 20 ns ring clock, the ECO revision's own and the
 # base bench, and each comparison runs even after the other fails.
 trace-alarm-netlist:
-	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD)
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(TRACE_ECO_BUILD) ECO_DEFINES="$(TRACE_DEFINES)"
 	@status=0; \
 	for bench in eco base; do \
 	    python3 scripts/port_trace.py alarm-netlist --bench $$bench --eco-src $(TRACE_ECO_BUILD)/src \

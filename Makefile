@@ -719,6 +719,12 @@ $(RUNS)/$(LEVEL)_layout.png: $(FINAL_DEF) flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 
+# The derivative's spare cells, highlighted on its final layout
+$(RUNS)/xde_3w_spares.png: build/xde_3w/final/xde_final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ HIGHLIGHT_CELLS="spare_*" LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    openroad -no_init -exit flow/picture.tcl > build/xde_3w/final/spares_picture.log 2>&1
+
 $(RUNS)/$(LEVEL)_place.png: $(PLACED_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \

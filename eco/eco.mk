@@ -464,8 +464,13 @@ ECO_PICTURE := runs/$(ECO_LEVEL)_layout.png
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
 
+# The derivative's ECO highlights the spares that it took and its changed
+# nets.
+ECO_HIGHLIGHT = $(if $(ECO_SPARES),$$(awk 'NR > 1 { print $$3 }' $(ECO_SPARE_USES)) $$(cat $(ECO_CHANGED_NETS)),\
+                eco_* u_regs.alarm_sticky_q*)
+
 $(ECO_PICTURE): $(ECO_DEF) flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ HIGHLIGHT="eco_* u_regs.alarm_sticky_q*" \
+	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ HIGHLIGHT="$(ECO_HIGHLIGHT)" \
 	    LEFS="$(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/lef/$(sram).lef)" \
 	    openroad -no_init -exit flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \

@@ -18,11 +18,17 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Blockages/*" visible false
 
-  # Cells and nets of an ECO, where HIGHLIGHT names them
+  # Cells and nets of an ECO, where HIGHLIGHT names them, and cells alone
+  # where HIGHLIGHT_CELLS does
   if {[info exists ::env(HIGHLIGHT)]} {
     foreach pattern $::env(HIGHLIGHT) {
       select -type Inst -name $pattern -highlight 0
       select -type Net -name $pattern -highlight 0
+    }
+  }
+  if {[info exists ::env(HIGHLIGHT_CELLS)]} {
+    foreach pattern $::env(HIGHLIGHT_CELLS) {
+      select -type Inst -name $pattern -highlight 0
     }
   }
 

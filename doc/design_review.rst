@@ -414,3 +414,51 @@ The global route of the first three-way layout found one case that the
 review had not worked: the vertical wires that cross the macro rows to the
 middle channel overflowed the base's 60 um column gap. The gap is 140 um
 at three ways (run 027, section 3).
+
+9 Review of the derivative's metal-only ECO
+===========================================
+
+One reading of the plan for the derivative's alarm ECO (section 14 of the
+architecture plan) against the requirements, the locked limits of
+``xde_3w`` and ``xde_3w_eco`` and the release 1.4 repository found five
+cases. Each is given in the following table with the run that covers it;
+run 028 is the record of both derivative layouts.
+
+.. table:: Review of the derivative's metal-only ECO
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   M1   major     The spare-cell layout changes ``xde_3w``'s      A new revision of ``xde_3w``: its       Run 028: ``xde_3w`` signed off again
+                  DEF, netlist, parasitics, views and released    ``runs/signoff.csv`` row renewed with   and its row renewed; integration notes,
+                  figures, and the record check allows 0.15 ns    the reason, views issued again, the     section 12; ``make release-compare`` of
+                  at 7.5 ns, so nothing would show the change.    integration notes restated; the four    the four two-way levels in ``make
+                                                                  two-way levels compared with release    signoff``.
+                                                                  1.3.
+   M2   major     Holding clock wires in the released ECO         The held route is a step of             ``make clock-wires`` in ``make
+                  routes would change their released files.       ``xde_3w_eco`` alone; on the released   signoff``: strict on ``xde_3w_eco``
+                                                                  ECO levels the clock-wire check lists   (1,103 clock nets equal), report on
+                                                                  each changed clock net.                 ``xde_eco`` (1 net) and ``xde_150_eco``
+                                                                                                          (3 nets); ``clock-wires-bad``.
+   M3   major     A size-1 spare far from the alarm cones adds    Groups beside the cones from a trial    Run 028: trial ECO on the routed
+                  wire that cannot be mended once the base        of the edits on the derivative's own    derivative, slack per endpoint before
+                  layers are fixed.                               routed layout, timed per endpoint;      and after at slow and hold at fast in
+                                                                  size-2 gates and ``buf_4`` in the mix.  both modes; sign-off of ``xde_3w_eco``.
+   M4   major     A spare flop on a clock-gate leaf misses the    Spare flops on the ungated core clock   ``make spare-inventory`` and
+                  alarm, and a reset pin tied inactive cannot     root before the tree, reset and shift   ``spare-inventory-bad``; equivalence of
+                  reach the reset tree in metal only.             enable on their trees within the        the ECO netlist with the alarm RTL; the
+                                                                  fanout limit; the ECO rewires data and  ECO alarm bench on RTL and netlist; the
+                                                                  output only.                            sign-off's fanout check.
+   M5   major     Antenna repair inserts diodes, which fail the   A spare diode in every group; repair    The held route's and the final
+                  base-layer check, and rerouted nets can break   by layer changes and spare diodes       session's antenna checks (0 net and 0
+                  the antenna rules again.                        only; the router's check and the kit's  pin violations); the sign-off's antenna
+                                                                  deck both run.                          and DRC checks with the kit's extra
+                                                                                                          rules on ``xde_3w_eco``.
+   ===  ========  ==============================================  ======================================  ========================================
+
+The held route met one case that the review had not worked. A spare's
+output is open in the base, so the base's router runs other nets over it,
+and with every other wire held some spare outputs have no access point.
+The ECO passes over each such spare and maps its edits again (five spares
+in run 028). Keeping Metal2 clear over the spare outputs in the base was
+tried first and left the base route with 1,302 violations.

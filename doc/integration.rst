@@ -426,8 +426,8 @@ the verdict at most 15 cycles after a line's last flash byte (13
 measured). Only the pattern of hits and misses differs, where a third way
 keeps a group that two ways would have evicted, and the ``TAG_READS``
 counter counts fewer tag-group reads then. It ships with the base alarm
-behaviour only (section 7): there is no ECO revision of ``xde_3w``, and
-STATUS bit 8 reads 0.
+behaviour (section 7), and STATUS bit 8 reads 0. Its alarm revision
+``xde_3w_eco`` is made from the same base-layer masks (section 13).
 
 The outline is 3:2, long side east-west, sized at 48% starting
 utilization of its own netlist: the die is 2,461.92 x 1,640.52 um
@@ -453,21 +453,78 @@ centres along the edge from the die's southwest corner.
    west    ``core_rst_n``, ``ring_*``                         21     1,241.10 to 1,314.60
    ======  =================================================  =====  ====================
 
-The ``core_clk`` tree of the final layout has an insertion delay of
-2.296 ns at slow, 1.461 ns at typical and 1.005 ns at fast, with a skew of
-0.425, 0.281 and 0.214 ns, SRAM clock pins counted (run 027). The chip
-balances its tree against these figures from the level's Liberty views.
+Release 1.5 issues a new revision of ``xde_3w``, laid out again with 97
+groups of spare cells in its base layers (section 13, run 028). Its RTL,
+outline, pins, pin order and clock settings are those of release 1.4, but
+its DEF, netlist, parasitics and views are new, and its figures below
+replace those of release 1.4. The ``core_clk`` tree has an insertion
+delay of 2.128 ns at slow, 1.379 ns at typical and 0.951 ns at fast, with
+a skew of 0.362, 0.251 and 0.185 ns, SRAM clock pins counted (2.296 ns
+and 0.425 ns at slow in release 1.4). The eight scan chains hold 592 or
+593 flops (580 or 581 in release 1.4), the 97 spare flops included. The
+chip balances its tree against these figures from the level's Liberty
+views.
 
 The supplies are those of section 3: the TopMetal1 straps over the core
 are the supply pins, and the sign-off's IR-drop figure assumes the same
 chip TopMetal2 grid (544 VDD and 513 VSS crossings,
-``signoff/xde_3w_power.toml``). The static drop is 0.059% at the
-workload's activity, with 36.58 mW at the typical corner (run 027).
+``signoff/xde_3w_power.toml``). The power is 37.27 mW at the typical
+corner on the workload (36.58 mW in release 1.4), and the static drop is
+0.110% (0.059%), both in run 028.
 Fed only at both ends of its own TopMetal1 straps, with no chip grid over
-it, the drop is 0.204% on VDD and 0.220% on VSS (``make LEVEL=xde_3w
-ir-edges``, run 027). The views were timed in a plain session against the
-sign-off, every slack within 5 ps (``check-view-timing``, run 027).
+it, the drop is 0.229% on VDD and 0.280% on VSS (``make LEVEL=xde_3w
+ir-edges``, run 028). The views were timed in a plain session against the
+sign-off, every slack within 5 ps (``check-view-timing``, run 028).
 
 The hand-off views are the set of section 9, in ``build/xde_3w/views/``,
 with the GDS in ``build/xde_3w/final/``.
 
+13 Both revisions of the derivative
+===================================
+
+The derivative ships in two revisions from one set of base-layer masks:
+``xde_3w``, with the base alarm behaviour, and ``xde_3w_eco``, with the
+alarm change of section 7 (the alarm aborts the lines in flight and sets
+``ALARM_STICKY``, STATUS bit 8). Every cell and its place, fill included,
+is the same in both, and so are the ports, pins, outline, clock tree and
+scan chains. The alarm revision differs in the wiring of 81 nets on
+Metal1 to Metal5 and Via1 to Via4, 7,019 um of wire in all. No other net
+and no clock wire changes, and TopMetal1 is untouched. Its figures at the
+interface are given in the following table, with those of ``xde_3w``.
+
+.. table:: The two revisions of the derivative (run 028)
+
+   ==============================  ==============  ==============
+   Figure                          xde_3w          xde_3w_eco
+   ==============================  ==============  ==============
+   Insertion delay, slow           2.128 ns        2.130 ns
+   Skew, slow, SRAM pins counted   0.362 ns        0.362 ns
+   Insertion delay, typical        1.379 ns        1.380 ns
+   Scan chains                     592 or 593      592 or 593
+   Power, typical, workload        37.27 mW        37.28 mW
+   Setup, slow corner              +0.166 ns       +0.131 ns
+   Hold, fast corner               +0.099 ns       +0.099 ns
+   ==============================  ==============  ==============
+
+The base layers hold 97 groups of spare cells, 1,552 cells in all. Each
+group contains one two-input NAND, NOR, AND (size 2), OR (size 2) and XOR,
+an inverter (size 2), an AOI, an OAI, a 2:1 multiplexer, a ``buf_4``, a
+delay cell, a scan flop with reset and an antenna diode, with three tie
+cells. The groups stand at a 240 um pitch over the standard-cell area, so
+that no sampled place of it is farther than 142 um from a group, with
+nine more
+beside the fetch sequencer, the MAC state select and the STATUS read.
+``runs/xde_3w_spare_inventory.txt`` lists every group and its place. In
+``xde_3w`` every spare gate has its inputs tied low and its output open,
+and every spare flop sits on an ungated ``core_clk`` leaf, in a scan chain,
+with its data input tied low and its reset on the core reset tree. In
+``xde_3w_eco`` 34 spares carry the alarm change, the sticky flop among
+them (``spare_058_11_sdfrbpq_1``, in its place in chain 2). The other
+1,227 spares remain for a later metal-only change of either revision.
+
+The views of each revision lie in ``build/xde_3w/views/`` and
+``build/xde_3w_eco/views/``, under the names of section 9, with the GDS in
+the ``final/`` folder beside them. The sign-off's frozen check of
+``xde_3w_eco`` found every cell, its place and the fill equal to
+``xde_3w``'s, so the layers below Metal1 are shared, and the chip may take
+either revision.

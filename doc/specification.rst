@@ -547,6 +547,27 @@ controls), against about 250 tracks on Metal2 and Metal4 in the base's
 100 um of gaps. Global route with the 60 um gap overflowed and read
 -1.92 ns, and with 140 um it read +0.545 ns with no overflow (run 027).
 
+6.5 Spare cells and the metal-only alarm revision
+-------------------------------------------------
+
+From release 1.5 the derivative's base layers hold 97 groups of spare
+cells, so that its alarm revision ``xde_3w_eco`` (the change of section
+10 at three ways) is made in metal and vias alone. The groups are created
+after the first global placement, before the clock tree, on a 240 um
+triangular lattice with further groups until every sampled place of the
+standard-cell area is within 150 um of one, and beside the fetch events,
+the MAC state select and the STATUS read (run 028). A spare gate's inputs
+are tied low and its output is open. A spare flop's clock joins the
+``core_clk`` root before the tree, so it sits on an ungated leaf, its reset
+and shift enable join their trees under the fanout limit, and the scan
+stitch takes it into a chain.
+
+The alarm revision runs the edits of ``xde_eco`` and rebuilds each new
+gate from the nearest free spares of its function, from two-input
+functions where the mix lacks it. No cell is added, removed, moved or
+resized. Only the nets whose pins changed are routed again, with every
+other wire held, clock wires included.
+
 7 Power grid
 ============
 

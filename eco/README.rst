@@ -404,3 +404,45 @@ the testbench runs as 6.668 ns because it rounds the half period to 1 ps.
 ``eco-cost`` and ``eco-ir-edges`` also run for the 133.3 MHz ECO, whose
 edited layout is its final one. The results of the grade's ECO are in
 run 026.
+
+7 The three-way derivative, metal only
+======================================
+
+The same patches and edits make ``xde_3w_eco`` from a copy of the routed
+``xde_3w``, whose base layers hold spare cells (``flow/spare_cells.tcl``,
+run 028). The targets of section 3 take ``LEVEL=xde_3w`` and build in
+``build/xde_3w_eco/``. The patched sources carry the derivative's
+``+define+XDE_TAG_WAYS=3``, and the design description is
+``designs/xde_3w_eco.json``. Here the layout step adds, removes, moves and
+resizes no cell, and the sign-off configuration holds the base layers,
+clock tree, ports, pins, pin order and outline of the routed ``xde_3w``.
+
+``eco/spare_layout.tcl`` runs the edits of ``eco/alarm_edits.tcl``
+unchanged, so the logic is that of ``xde_eco``. Each cell that they create
+is then rebuilt from spare cells by ``eco/spare_map.tcl`` and deleted. A
+cell whose function the mix holds takes the nearest free spare of that
+function, by Manhattan distance to the centre of its pins. Other cells are
+rebuilt from two-input functions (``and4_1`` as two NAND2 and a NOR2, for
+example). The sticky flop takes the nearest spare flop as it stands in its
+chain, so its clock leaf, reset and shift enable are those of the base and
+only its data input and output are rewired. The step then checks every
+cell's master, place, orientation and status against the base, and lists
+each net whose pins changed.
+
+The changed nets are routed in a scratch session (``eco/held_route.tcl``)
+that reads the patched DEF and makes every other net a special net with
+its wires as special shapes. Nets with a non-default rule also get
+blockages at the rule's spacing for the time of the route. Only violations
+that name a changed net are counted, and the router's rule and antenna
+checks run at the end. ``eco/splice_routes.py`` copies the changed nets'
+routes into the patched DEF and fails unless every held net's wiring is
+the same shape for shape. ``eco/spare_final.tcl`` reads the result back,
+runs the antenna check once more and writes the final database.
+
+A spare output is open in the base, so the base's router may run other
+nets over it. Where the held route finds no access point on a spare's pin,
+the spare goes on ``build/xde_3w_eco/layout/spares_shut_in.txt`` and the
+edits are mapped and routed again, at most four times. The spares taken,
+their functions and the reach to their farthest pin are listed in
+``build/xde_3w_eco/layout/spares.txt``. Their endpoints, before and after,
+are timed by ``eco-cost`` with that list. The results are in run 028.

@@ -45,6 +45,8 @@ is that of cells and macros over the core.
    026  ``026_grade_alarm_eco.rst``           ECO sign-off  +0.129  0.0     +0.084f  0         0    1,588,445
    027  ``027_three_way.rst``, 60 um gap      global route  -1.919  -22.74  +0.232   0         ..   ..
    027  ``027_three_way.rst``, 140 um gap     sign-off      +0.220  0.0     +0.098f  0         0    2,005,957
+   028  ``028_spare_eco.rst``, base           sign-off      +0.166  0.0     +0.099f  0         0    2,013,145
+   028  ``028_spare_eco.rst``, ECO            ECO sign-off  +0.131  0.0     +0.099f  0         0    2,013,145
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -56,7 +58,8 @@ Record 026 is the alarm ECO of the grade (``xde_150_eco``), whose clean
 three levels. Record 027 is the three-way derivative (``xde_3w``) on its
 own outline: the first layout with the base's 60 um column gap, whose
 global route overflowed before its final passes, and the layout with a
-140 um gap. Runs 013 to 015 give routed slack on extracted
+140 um gap. Record 028 is ``xde_3w`` laid out again with spare cells, in
+the first row, and its metal-only alarm revision ``xde_3w_eco``. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that

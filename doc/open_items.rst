@@ -1,0 +1,279 @@
+.. ==========================================================================
+.. open_items.rst : Bann-XDE open items
+.. ==========================================================================
+
+===================
+Bann-XDE open items
+===================
+
+1 Block
+=======
+
+Bann-XDE is handed over as the base at 133.3 MHz (``xde``) and its alarm
+ECO revision (``xde_eco``), the 150 MHz speed grade in both revisions
+(``xde_150``, ``xde_150_eco``) and the three-way tag-cache derivative
+(``xde_3w``). Release 1.4 signed off these five levels. Release 1.5 adds
+``xde_3w_eco``, the metal-only alarm ECO revision of the derivative, and is
+in progress.
+
+2 Timing and margins
+====================
+
+2.1 Margin of the 150 MHz grade
+-------------------------------
+
+The 150 MHz grade closes with +0.129 ns at the slow corner, on the
+``flash_rd_valid`` fan-out into ``u_fetch.fin_tag_q``. Its trial layouts
+moved by up to 0.2 ns between builds that differed in one step (run 025,
+layouts D to F), so a later change to its flow can lose the margin.
+
+The router's own routed repair read a high-fanout path 0.18 ns more
+optimistic than the slow corner of the sign-off. The grade therefore asks
+the repair for 0.2 ns in hand ("Bann-XDE tool set", section 3).
+
+2.2 Port buffers of the grade
+-----------------------------
+
+The flow of the grade puts each port buffer at its pin after global
+placement, and later repair moves some of them again. 44 of 458 lie more
+than 100 um from their pins (at most 694 um, ``refill_rsp_ready``),
+against 189 in the base.
+
+2.3 Clocks of the grade's testbench
+-----------------------------------
+
+The 150 MHz testbench runs ``core_clk`` at 6.668 ns, because its half
+period is rounded to its 1 ps precision. The power check of the sign-off
+notes the same. Against that clock the 20 ns ring clock of the testbench
+drifts onto core edges. The netlist alarm comparison of the grade
+therefore runs the ring at 20.004 ns, three core periods, and not at the
+ring clock of the testbench.
+
+2.4 Worst path of the derivative
+--------------------------------
+
+The worst path of ``xde_3w``, +0.220 ns, runs through the tag compare into
+``result_tag_q``. It keeps an ``sg13g2_a221oi_1`` at 1.86 ns slew into
+94 fF, which is within the electrical limits.
+
+3 ECO revisions
+===============
+
+3.1 Scan chain of the grade's ECO
+---------------------------------
+
+The ECO of the grade puts the sticky flop in front of a tag-cache capture
+flop on scan chain 0, 370 um from ``u_regs.commit_q``, to keep the chains
+within one flop. That scan wire is the longest of the ECO.
+Its shift hold has +0.299 ns at the fast corner.
+
+3.2 Repair of the grade's ECO
+-----------------------------
+
+The repair step of the grade's ECO may change only the cells of the ECO.
+It met its 0.2 ns setup target on every ECO path. It did not meet it on
+the 8 base endpoints under 0.2 ns (the +0.129 ns paths of the grade),
+which it leaves as they are.
+
+3.3 Clock of the sticky flop
+----------------------------
+
+The sticky flop of the ECO joins the free core clock leaf of
+``u_regs.commit_q`` and not a leaf of a clock gate of ``xde_regs``.
+No gate there is enabled by an alarm or a ``STATUS`` write.
+
+3.4 Cut points and proof
+------------------------
+
+The cut points of the ECO are the held event nets and register outputs.
+The whole ECO netlist view is proved equivalent to the revised RTL, but no
+separate proof was run for each cone.
+
+4 Verification and proofs
+=========================
+
+4.1 Mutant proofs
+-----------------
+
+The mutant proofs of the sign-off command give up on the mutants listed in
+the following table, and its mutant figures still count them as
+survivors.
+
+.. table:: Mutants given up by the sign-off command
+
+   ====================================  ==========================
+   Mutant set                            Mutants
+   ====================================  ==========================
+   Base                                  19, 20, 27, 96, 103, 109
+   ECO                                   20, 27, 103, 109
+   ``xde_150_eco`` (RTL of ``xde_eco``)  20, 27, 103, 109
+   ``xde_3w``                            20, 27, 98, 103, 109
+   ====================================  ==========================
+
+``make mutant-proofs`` proves each of them equal to the design at the
+ports of its unit from reset, with every unit input free. At three ways it
+proves only 98, the tag-cache mutant. The other four lie in units that do
+not read the way count, and their base proofs were not run again on
+``xde_3w``.
+
+The proofs of 20 and 27 compare a shadow copy of the mutated register.
+They rest on a reading of the RTL that no tool checked, namely that the
+copy is the register of the mutant and that the assertion covers every
+read of it. The proof of 103 holds inputs to the ring clock edges
+(testbench test plan, section 8).
+
+4.2 Random starts
+-----------------
+
+The two-state simulator cannot turn a drawn start value into an edge. Its
+runs from seeds 1, 2, 5 and 6, which start the core reset synchronizer
+low, therefore stay as listed misses in ``scripts/random_start.sh``. That
+low start is covered by the Verilator and netlist starts of the same seeds
+(testbench test plan, section 9). The netlist runs carry no RTL
+assertions.
+
+4.3 ECO alarm comparison
+------------------------
+
+The ECO alarm run is compared cycle by cycle between RTL and netlist at a
+ring clock of 20 ns. At the 19.97 ns of the alarm run of the testbench,
+the ring edges come within the 0.1 ns clock-to-output of the cell models,
+and a crossing takes a different, legal value in the two simulations
+(``scripts/README.rst``, section 8). The comparison of the base against
+the ECO pairs flash commands by address only, and accepts a waiting
+command taken any number of cycles later.
+
+4.4 Netlist scan check
+----------------------
+
+The netlist scan check judges ``scan_out`` in functional mode with the
+test keys. Their last chain flops hold 1 on chains 3 and 5 only, so the
+other gates are seen closed on a 1 only in the capture case. The check
+runs without delays and does not look for glitches.
+
+The output cut of the scan check passes on ``scan_out`` away from 0
+before the clear as well as on a secret leak. The chains of ``xde_3w`` end
+on no secret flop that holds a one in that window, so there the missing
+gate shows only as the former (run 027).
+
+4.5 Review of the alarm rules
+-----------------------------
+
+The review of the alarm rules (design review, section 5) did not work an
+alarm with ``scan_mode`` high, in the same cycle as a key fall or a
+commit, or with ``PREFETCH_EN`` clear. The specification sets no
+requirement that an alarm be kept across a core reset. The ECO clears
+``ALARM_STICKY`` with ``core_rst_n`` and records no alarm while that
+reset is low, as the interface reference, section 7, now states.
+
+4.6 Eviction test
+-----------------
+
+The eviction test of the misses run gives the same tag-group counts at two
+and three ways. It therefore cannot hit the rank-2 way of a full set,
+which is where two and three ways differ, and its counts would not hold at
+four ways. Two changes of the rank logic behave as the design from a
+cleared directory, and no black-box test can show them: ageing every way
+on a fill, and a victim choice that ignores invalid ways (testbench test
+plan, section 11).
+
+5 Floorplan and integration
+===========================
+
+5.1 Supply feed points
+----------------------
+
+The IR-drop figure rests on feed points that assume the TopMetal2 grid of
+the chip given in ``doc/integration.rst`` (east-west lines every 100 um).
+The drops of the levels fed only at the ends of their own straps are given
+in the following table.
+
+.. table:: Static IR drop, fed at the strap ends only
+
+   ==============================  ========  ==================================  ===
+   Level                           Drop      Command                             Run
+   ==============================  ========  ==================================  ===
+   Base                            0.183%    ``make ir-edges``                   024
+   133.3 MHz ECO                   0.183%    ``make eco-ir-edges``               026
+   150 MHz ECO                     0.192%    ``make eco-ir-edges``               026
+   Three-way derivative            0.220%    ``make LEVEL=xde_3w ir-edges``      027
+   ==============================  ========  ==================================  ===
+
+5.2 Ring node and register block
+--------------------------------
+
+The ring node and the register block are not at the west edge as the
+first floorplan suggested. A region there cost 0.11 ns and 6% routing
+demand with no gain in congestion (run 021), and the choice of the placer
+stands.
+
+5.3 Pins of the derivative
+--------------------------
+
+The floorplan step of ``xde_3w`` holds the mapped pin order to the final
+DEF of the base (in CI, to its placed DEF, whose pins are the same). The
+base must be built first, and without that layout the step stops.
+
+``xde_3w`` is not a drop-in replacement for the other levels. Its die is
+larger and its pins stand elsewhere along the same edges, in the order of
+the base (integration notes, section 12).
+
+6 Sign-off coverage
+===================
+
+The release sign-off runs leave out the extra DRC rules of the kit, as the
+sign-off command does for a release of over 10,000 cells. No run checks
+density.
+
+7 Alarm ECO of the derivative
+=============================
+
+7.1 Spare cells
+---------------
+
+The spare cells of ``xde_3w`` come to 1,552 cells, which are 97 groups of a
+13-cell mix and 291 tie cells (20,944 um2). That is 3.3% of the 47,400
+logic cells of the layout and 4.5% of the 34,569 synthesized cells, above
+the aim of about 1 to 2%. To hold every place of the standard-cell area
+within 150 um of a group, the channels of the tag block needed groups of
+their own.
+
+7.2 Spare outputs under base wiring
+-----------------------------------
+
+A spare output is open in the base, so the router of the base runs
+other nets over it. Because the ECO holds every other wire, some spare
+outputs are left with no access point. The ECO passes over each such spare
+and maps its edits again. Five spares were passed over in the trial.
+Keeping Metal2 clear over the spare outputs in the base was tried. It left
+the base route with about 1,300 violations and was dropped.
+
+7.3 Cost of the change
+----------------------
+
+The alarm change moves the tag-word and tag-command cones of the fetch
+sequencer from ``u_fetch.kill`` onto ``discard_event``, whose driver then
+carries 194 fF against 113 fF. The worst path of ``xde_3w_eco``, from
+``u_scan_ctrl.u_mode_seen`` to ``A_MEN`` of a tag macro, keeps +0.131 ns
+at the slow corner against +0.488 ns on the same endpoint in ``xde_3w``.
+Two fetch-cone groups had their ``or2_2`` outputs shut in, so the abort OR
+sits in a lattice group 362 um from its farthest pin (run 028).
+
+7.4 Spares of a later change
+----------------------------
+
+The groups beside the cones were sized for the known alarm change. A
+later change elsewhere has the lattice groups only, one of each function
+within about 142 um, and its timing is not known until it is tried.
+
+7.5 Clock wires of the released ECO levels
+------------------------------------------
+
+The ECO routes of ``xde_eco`` and ``xde_150_eco`` are released, and they
+changed one clock net and three clock nets of their bases
+(``clknet_leaf_326_core_clk``; ``clknet_5_7_0_core_clk``,
+``clknet_leaf_46_core_clk`` and ``clknet_leaf_162_core_clk``). The
+insertion delay moved from 2.161 to 2.161 ns on ``xde_eco`` and from 2.145
+to 2.157 ns on ``xde_150_eco`` at the slow corner, with skew 0.448 to
+0.447 ns and 0.518 to 0.529 ns (``make clock-wires``). Holding those clock
+wires would be a release of those levels of its own.

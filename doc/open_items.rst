@@ -259,14 +259,22 @@ at the slow corner against +0.488 ns on the same endpoint in ``xde_3w``.
 Two fetch-cone groups had their ``or2_2`` outputs shut in, so the abort OR
 sits in a lattice group 362 um from its farthest pin (run 028).
 
-7.4 Spares of a later change
+7.4 Antenna repair of the change
+--------------------------------
+
+The ECO's route and its final session both check antennas and stop on a
+violation, but neither repairs one. Run 028 had none. A later change that
+breaks the rule needs a layer change of its net or a spare diode joined
+to it, scripted at that time.
+
+7.5 Spares of a later change
 ----------------------------
 
 The groups beside the cones were sized for the known alarm change. A
 later change elsewhere has the lattice groups only, one of each function
 within about 142 um, and its timing is not known until it is tried.
 
-7.5 Clock wires of the released ECO levels
+7.6 Clock wires of the released ECO levels
 ------------------------------------------
 
 The ECO routes of ``xde_eco`` and ``xde_150_eco`` are released, and they

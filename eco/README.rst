@@ -437,7 +437,10 @@ that name a changed net are counted, and the router's rule and antenna
 checks run at the end. ``eco/splice_routes.py`` copies the changed nets'
 routes into the patched DEF and fails unless every held net's wiring is
 the same shape for shape. ``eco/spare_final.tcl`` reads the result back,
-runs the antenna check once more and writes the final database.
+runs the antenna check once more and writes the final database. The
+step repairs no antenna by itself. A violation in either check stops it,
+and the repair would then be a layer change of the changed net or a spare
+diode joined to it by hand. Run 028 needed neither.
 
 A spare output is open in the base, so the base's router may run other
 nets over it. Where the held route finds no access point on a spare's pin,

@@ -107,14 +107,22 @@ survivors.
    Base                                  19, 20, 27, 96, 103, 109
    ECO                                   20, 27, 103, 109
    ``xde_150_eco`` (RTL of ``xde_eco``)  20, 27, 103, 109
-   ``xde_3w``                            20, 27, 98, 103, 109
+   ``xde_3w``, release 1.4               20, 27, 98, 103, 109
+   ``xde_3w``, run 028                   20, 27, 103, 109
+   ``xde_3w_eco``                        20, 27, 98, 103, 109
    ====================================  ==========================
 
 ``make mutant-proofs`` proves each of them equal to the design at the
 ports of its unit from reset, with every unit input free. At three ways it
 proves only 98, the tag-cache mutant. The other four lie in units that do
 not read the way count, and their base proofs were not run again on
-``xde_3w``.
+``xde_3w``. On ``xde_3w_eco`` the five survivors are the same changes of
+the same lines of the same unit sources as the ECO's 20, 27, 103 and 109
+(the patched fetch sequencer, plaintext buffer and ring node are those of
+``xde_eco``, and none reads the way count) and the derivative's 98 (the
+unpatched tag cache at three ways). This was checked by comparing the
+files and the mutant lists, and no proof was run on ``xde_3w_eco``'s own
+build. The sign-off run of ``xde_3w`` in run 028 proved 98 itself.
 
 The proofs of 20 and 27 compare a shadow copy of the mutated register.
 They rest on a reading of the RTL that no tool checked, namely that the

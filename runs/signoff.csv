@@ -50,19 +50,35 @@ xde_150_eco,wire_length_um,3.28914e+06
 xde_3w,bench_cycles,16704
 xde_3w,bench_line_interval_cycles,48
 xde_3w,bench_verdict_latency_cycles,13
-xde_3w,cell_area_um2,693632
+xde_3w,cell_area_um2,700817
 xde_3w,core_area_um2,3.92708e+06
 xde_3w,die_area_um2,4.03883e+06
 xde_3w,excepted_endpoints,412
 xde_3w,exceptions,16
-xde_3w,hold_slack_ns,0.097918
+xde_3w,hold_slack_ns,0.098559
 xde_3w,max_delays_ns,7.5
 xde_3w,period_ns,7.5
-xde_3w,power_mw,36.5845
-xde_3w,setup_slack_ns,0.220083
+xde_3w,power_mw,37.2672
+xde_3w,setup_slack_ns,0.165664
 xde_3w,synth_cells,34554
-xde_3w,timed_endpoints,30120
-xde_3w,wire_length_um,3.50358e+06
+xde_3w,timed_endpoints,30508
+xde_3w,wire_length_um,3.52099e+06
+xde_3w_eco,bench_cycles,16704
+xde_3w_eco,bench_line_interval_cycles,48
+xde_3w_eco,bench_verdict_latency_cycles,13
+xde_3w_eco,cell_area_um2,700817
+xde_3w_eco,core_area_um2,3.92708e+06
+xde_3w_eco,die_area_um2,4.03883e+06
+xde_3w_eco,excepted_endpoints,414
+xde_3w_eco,exceptions,16
+xde_3w_eco,hold_slack_ns,0.098904
+xde_3w_eco,max_delays_ns,7.5
+xde_3w_eco,period_ns,7.5
+xde_3w_eco,power_mw,37.2765
+xde_3w_eco,setup_slack_ns,0.131253
+xde_3w_eco,synth_cells,34667
+xde_3w_eco,timed_endpoints,30510
+xde_3w_eco,wire_length_um,3.52877e+06
 xde_eco,bench_cycles,16704
 xde_eco,bench_line_interval_cycles,48
 xde_eco,bench_verdict_latency_cycles,13

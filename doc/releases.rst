@@ -20,6 +20,8 @@ layouts.
    =======  ========  ==========================  ================================================
    Release  Commit    Layouts from                Levels
    =======  ========  ==========================  ================================================
+   1.5      829e50b   5ceb62e (run 028)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``,
+                                                  ``xde_3w``, ``xde_3w_eco``
    1.4      6a3c422   a202635 (run 027)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``,
                                                   ``xde_3w``
    1.3      3c4b46b   2cae7b5 (run 026)           ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``
@@ -33,7 +35,34 @@ two-way levels is unchanged since. Release 1.4 reads the tag-cache way
 count from a define that only ``xde_3w`` sets, and adds two assertions to
 the tag cache, so the two-way netlists are those of release 1.3.
 
-2 Release 1.4
+2 Release 1.5
+=============
+
+Release 1.5 is commit ``829e50b``, on the layouts of the clean ``make
+signoff`` of commit ``5ceb62e`` (run 028). It lays ``xde_3w`` out again with 97
+groups of spare cells in its base layers, a new revision of that level
+with the RTL, outline, pins, pin order and clock settings of release 1.4,
+and adds ``xde_3w_eco``, the alarm revision of the derivative made from
+those spares in metal and vias alone. Both revisions of the derivative
+come from one set of base-layer masks. ``xde_3w`` signed off at 7.5 ns
+with +0.166 ns setup and +0.099 ns hold, and ``xde_3w_eco`` with +0.131 ns
+and +0.099 ns, no cell added, removed, resized or moved, and every clock
+wire of its base held.
+
+The row of ``xde_3w`` in ``runs/signoff.csv`` is renewed, because the
+spare cells change its layout and figures (37.27 mW against 36.58 mW,
+700,820 um2 of cells against 693,632 um2, insertion delay 2.128 ns against
+2.296 ns at slow), and ``xde_3w_eco`` has a row of its own. The four
+two-way levels rebuilt from the release 1.5 files gave the files of
+release 1.3 (``make release-compare``, 36 files), and their rows are
+unchanged. On commit ``829e50b``, which holds those records, ``signoff run
+--release`` gave SIGNOFF PASS for ``xde``, ``xde_eco``, ``xde_150``,
+``xde_150_eco``, ``xde_3w`` and ``xde_3w_eco`` (30, 31, 31, 31, 31 and 31
+checks), the lock and record checks included. The release runs left out
+the kit's extra DRC rules, as the sign-off command does for a release of
+over 10,000 cells; the clean ``make signoff`` ran them on all six levels.
+
+3 Release 1.4
 =============
 
 Release 1.4 is commit ``6a3c422``, on the layouts of the clean ``make
@@ -84,7 +113,7 @@ in ``runs/signoff.csv`` are unchanged. On commit ``6a3c422``, which holds those 
 check included. The release runs left out the kit's extra DRC rules, as
 for the earlier releases; ``make signoff`` ran them.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is commit ``3c4b46b``, on the layouts of the clean ``make
@@ -110,7 +139,7 @@ with the date lines left out) and the same sign-off figures in
 check included. The release runs left out the kit's extra DRC rules, as
 for the earlier releases; ``make signoff`` ran them.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit ``b3d8acf``, on the layouts of the clean ``make
@@ -133,7 +162,7 @@ which holds those records, ``signoff run --release`` gave SIGNOFF PASS for
 check included. The release runs left out the kit's extra DRC rules, as
 for release 1.1; ``make signoff`` ran them.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit ``44079cb``, on the layouts of the clean ``make
@@ -154,7 +183,7 @@ extra DRC rules, as the sign-off command does for a release of over 10,000
 cells, and no run checked density. The whole runs of ``make signoff`` ran
 those rules.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit ``937376f``, on the layouts of the clean ``make

@@ -10,8 +10,11 @@ its alarm revision ``xde_3w_eco`` changes metal and vias only. The RTL,
 outline, pins, pin order and clock settings are those of release 1.4.
 This record covers the spare mix and its placement, the trial of the alarm
 edits on the routed layout with spares, and the sign-off of both layouts.
-The figures come from ``build/xde_3w`` and ``build/xde_3w_eco`` of
-commit ``7ea4582`` and the sign-off runs named below.
+The figures come from the layouts in ``build/xde_3w`` and
+``build/xde_3w_eco``, built from layout sources that are those of commit
+``5ceb62e``, and from the sign-off runs named below. The clean ``make
+signoff`` of ``5ceb62e`` in a fresh clone rebuilt both DEFs and netlist
+views with the same content (section 5).
 
 1 Spare cells
 =============
@@ -197,8 +200,8 @@ the clock-wire check (``make clock-wires``) found all 1,103 clock nets of
 ==========
 
 ``signoff run signoff/xde_3w.toml`` and ``signoff run
-signoff/xde_3w_eco.toml`` gave the figures of the following table on the
-layouts of commit ``7ea4582``, with those of release 1.4 for comparison.
+signoff/xde_3w_eco.toml`` gave the figures of the following table, with
+those of release 1.4 for comparison.
 Both runs passed every check but one: the record check of ``xde_3w_eco``
 failed, because ``runs/signoff.csv`` had no row for it yet, and the row was
 written by the clean ``make signoff SIGNOFF_ARGS=--record`` of section 5.
@@ -242,3 +245,65 @@ cycle). The workload trace of the ECO netlist equals the reference in all
 16,676 cycles. The scan checks passed on both layouts with the spare flops
 in the chains, each capturing 0, and the sticky flop's spare carrying
 ``u_regs.alarm_sticky_q``.
+
+5 Clean make signoff
+====================
+
+``make signoff SIGNOFF_ARGS=--record`` ran on commit ``5ceb62e`` in a fresh
+clone with an empty build folder, in 196 minutes at four threads a step,
+and exited 0. It gave the results of the following table.
+
+.. table:: Clean make signoff of 5ceb62e
+
+   ===========================================  ================================================
+   Step                                         Result
+   ===========================================  ================================================
+   ``signoff run`` of the six levels            SIGNOFF PASS for ``xde``, ``xde_eco``,
+                                                ``xde_150``, ``xde_150_eco``, ``xde_3w`` and
+                                                ``xde_3w_eco``
+   ``make release-compare``                     36 files of the four two-way levels equal to
+                                                release 1.3, and the moved cell of
+                                                ``release-compare-bad`` caught
+   Equivalence of the three ECO netlist views   proved
+   Own checks of every layout                   passed (scan, clock tree, leaves, TopMetal2,
+                                                floorplan, four-state reset, view timing)
+   ``make clock-wires``                         1,103 of 1,103 clock nets of ``xde_3w_eco``
+                                                equal; 1 of 1,179 changed on ``xde_eco`` and 3
+                                                of 1,359 on ``xde_150_eco``, as listed
+   ``make spare-inventory``, ``-bad``           passed on both derivative layouts; the gated
+                                                spare flop caught
+   Workload traces of every final netlist       equal to the reference in 16,676 cycles
+   Alarm runs of the three ECO netlists         equal to their RTL in every cycle
+   Edge-fed drop of every layout                under 3%
+   ``make mutant-proofs``                       all proved
+   ===========================================  ================================================
+
+The clone has no lock to compare, so the lock check of those runs read
+N/A, and the record check wrote ``runs/signoff.csv``: the ``xde_3w`` row
+is renewed and ``xde_3w_eco`` has a row of its own, while the rows of the
+four two-way levels came out unchanged. The layouts, netlists and views of
+the clone equal those of the working build (both derivative DEFs and
+netlist views compared with date lines left out), so the release runs ran
+on the working build with the lock in place.
+
+6 Release
+=========
+
+The records of section 5 were committed as ``829e50b``. On that commit,
+in the working checkout with the lock in place, ``signoff run
+--release`` gave SIGNOFF PASS for all six levels, as the following table
+shows. The release runs left out the kit's extra DRC rules, as the
+sign-off command does for a release of over 10,000 cells.
+
+.. table:: Release runs of 829e50b
+
+   ===============  ======  ============
+   Level            Checks  Time (s)
+   ===============  ======  ============
+   ``xde``          30      497
+   ``xde_eco``      31      555
+   ``xde_150``      31      577
+   ``xde_150_eco``  31      459
+   ``xde_3w``       31      527
+   ``xde_3w_eco``   31      659
+   ===============  ======  ============

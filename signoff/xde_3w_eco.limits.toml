@@ -22,6 +22,11 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# Data transition at every pin, mode and corner, inside the standard
+# cells' 1.263 ns table index
+[timing]
+max_slew_ns = 1.25
+
 # Clocks by mode
 [[timing.clock]]
 name           = ["core_clk"]

@@ -11,7 +11,7 @@ CI_OUT         := build/signoff
 # CI sequence
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-model ci-trace ci-xcheck ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
+ci: ci-function ci-model ci-trace ci-xcheck ci-eviction-ways ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
     signoff-early ci-150 ci-150-eco ci-eco-early ci-3w ci-3w-eco
 	@echo "CI PASS"
 
@@ -86,6 +86,12 @@ ci-xcheck:
 .PHONY: ci-random-start
 ci-random-start:
 	NETLIST=$(firstword $(wildcard $(GP_NETLIST)) build/xde/views/xde.v) scripts/random_start.sh
+
+# The way step of the misses run at two and three ways, and its failure
+# when the bench is given the other way count
+.PHONY: ci-eviction-ways
+ci-eviction-ways:
+	$(MAKE) --no-print-directory eviction-ways eviction-ways-bad
 
 # Scan run of the testbench with the kit's cell models, and its failure
 # with the models as shipped

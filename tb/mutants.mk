@@ -477,6 +477,22 @@ EVICT_EDIT_hit_order    := s/end else if (way_rank\[w\] < way_rank\[hit_way\]) b
 EVICT_EDIT_miss_order   := s/end else if (way_rank\[w\] < victim_rank) begin/end else if (way_rank[w] > victim_rank) begin/
 EVICT_EDIT_invalid_rank := s/\(RANK_W.\)(WAYS - 1);/\1(1);/
 
+# File list of a bench run: RTL folder, list, name for messages
+define bench_file_list
+	@{ sed 's#^rtl/#$(1)/#' rtl/files.f | grep -v '^[[:space:]]*$$'; \
+	  echo $(EVICT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
+	  echo $(EVICT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
+	  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+	               RM_IHPSG13_1P_64x64_c2_bm_bist; do \
+	      echo $(EVICT_KIT)/sg13g2_sram/verilog/$$model.v; \
+	  done; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
+	} > $(2)
+	@while read -r file; do \
+	    test -f $$file || { echo "$(3): missing $$file"; exit 1; }; \
+	done < $(2)
+endef
+
 EVICT_OUT    = $(EVICT_DIR)/$(EVICT_RUN)
 EVICT_MUTANT = $(patsubst %_bare,%,$(EVICT_RUN))
 EVICT_CACHE  = $(EVICT_OUT)/rtl/xde_tag_cache.sv
@@ -510,18 +526,7 @@ eviction-mutant-one:
 	    ! grep -qE '^  a_(ranks_distinct|victim_oldest):' $(EVICT_CACHE) \
 	        || { echo "eviction-mutant-bad: assertions left in $(EVICT_CACHE)"; exit 1; }; \
 	fi
-	@{ sed 's#^rtl/#$(EVICT_OUT)/rtl/#' rtl/files.f | grep -v '^[[:space:]]*$$'; \
-	  echo $(EVICT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v; \
-	  echo $(EVICT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
-	  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
-	               RM_IHPSG13_1P_64x64_c2_bm_bist; do \
-	      echo $(EVICT_KIT)/sg13g2_sram/verilog/$$model.v; \
-	  done; \
-	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
-	} > $(EVICT_OUT)/files.f
-	@while read -r file; do \
-	    test -f $$file || { echo "eviction-mutant-bad: missing $$file"; exit 1; }; \
-	done < $(EVICT_OUT)/files.f
+	$(call bench_file_list,$(EVICT_OUT)/rtl,$(EVICT_OUT)/files.f,eviction-mutant-bad)
 	@status=0; \
 	timeout 300 tools/trace_sim.sh $(EVICT_OUT)/files.f $(EVICT_ARGS) > $(EVICT_OUT)/run.log 2>&1 || status=$$?; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(EVICT_OUT)/run.log | tail -1); \
@@ -539,6 +544,75 @@ eviction-mutant-one:
 	        grep '^ERROR cycle [0-9]*: eviction step' $(EVICT_OUT)/run.log | sed 's/^/    /'; \
 	    else \
 	        echo "$(EVICT_RUN): NOT CAUGHT (exit $$status) $${verdict:-no verdict}, see $(EVICT_OUT)/run.log"; exit 1; \
+	    fi; \
+	fi
+
+# --------------------------------------------------------------------------
+# Way count
+# --------------------------------------------------------------------------
+
+# The way step of the misses run on the RTL with two and three ways. The
+# bench takes its count from the define unless WAYS_BENCH gives it with
+# +tag_ways, and eviction-ways-bad gives each width the other count.
+WAYS_DIR    := build/tb_evict_ways
+WAYS_RUN     = rtl$(WAYS_RTL)$(if $(WAYS_BENCH),_told$(WAYS_BENCH))
+WAYS_OUT     = $(WAYS_DIR)/$(WAYS_RUN)
+WAYS_EXPECT  = $(or $(WAYS_BENCH),$(WAYS_RTL))
+WAYS_ARGS    = $(if $(filter 3,$(WAYS_RTL)),+define+XDE_TAG_WAYS=3) \
+               $(if $(WAYS_BENCH),+tag_ways=$(WAYS_BENCH)) +test=misses +period_ns=7.5
+
+.PHONY: eviction-ways eviction-ways-bad eviction-ways-one
+
+eviction-ways:
+	@test -n "$(PDK_ROOT)" || { echo "eviction-ways: PDK_ROOT is not set"; exit 1; }
+	@failed=0; \
+	for ways in 2 3; do \
+	    $(MAKE) --no-print-directory -f $(MUTANTS_MK) eviction-ways-one WAYS_RTL=$$ways || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eviction-ways: FAIL"; exit 1; fi; \
+	echo "eviction-ways: way step passed with two and three ways"
+
+eviction-ways-bad:
+	@test -n "$(PDK_ROOT)" || { echo "eviction-ways-bad: PDK_ROOT is not set"; exit 1; }
+	@failed=0; \
+	for ways in 2 3; do \
+	    $(MAKE) --no-print-directory -f $(MUTANTS_MK) eviction-ways-one WAYS_RTL=$$ways \
+	        WAYS_BENCH=$$((5 - ways)) || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eviction-ways-bad: FAIL"; exit 1; fi; \
+	echo "eviction-ways-bad: wrong way count caught"
+
+# One run: WAYS_RTL=2|3, and WAYS_BENCH=2|3 for a count other than the define's.
+# A run with the right count must pass. One with the wrong count must end in
+# the bench's own verdict with the way step 3 error as its only error.
+eviction-ways-one:
+	@case "$(WAYS_RTL):$(WAYS_BENCH)" in 2:|3:|2:3|3:2) ;; \
+	    *) echo "eviction-ways: no run with WAYS_RTL=$(WAYS_RTL) WAYS_BENCH=$(WAYS_BENCH)"; exit 1 ;; esac
+	@rm -rf $(WAYS_OUT)
+	@mkdir -p $(WAYS_OUT)
+	$(call bench_file_list,rtl,$(WAYS_OUT)/files.f,eviction-ways)
+	@status=0; \
+	timeout 300 tools/trace_sim.sh $(WAYS_OUT)/files.f $(WAYS_ARGS) > $(WAYS_OUT)/run.log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(WAYS_OUT)/run.log | tail -1); \
+	if ! grep -q '^NOTE way count: $(WAYS_EXPECT) ways$$' $(WAYS_OUT)/run.log; then \
+	    echo "$(WAYS_RUN): FAIL (exit $$status), no way step with $(WAYS_EXPECT) ways, see $(WAYS_OUT)/run.log"; exit 1; \
+	fi; \
+	if [ -z "$(WAYS_BENCH)" ]; then \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	        echo "$(WAYS_RUN): pass"; \
+	    else \
+	        echo "$(WAYS_RUN): FAIL (exit $$status) $${verdict:-no verdict}, see $(WAYS_OUT)/run.log"; exit 1; \
+	    fi; \
+	else \
+	    errors=$$(grep -c '^ERROR' $(WAYS_OUT)/run.log); \
+	    step=$$(grep -c '^ERROR cycle [0-9]*: way step 3, .* expected [01] with $(WAYS_BENCH) ways$$' $(WAYS_OUT)/run.log); \
+	    case "$$verdict" in "BENCH FAIL "*) ;; *) step=0 ;; esac; \
+	    if [ $$status -ne 0 ] && [ $$step -eq 1 ] && [ $$errors -eq 1 ]; then \
+	        echo "$(WAYS_RUN): caught, $$verdict"; \
+	        grep '^ERROR' $(WAYS_OUT)/run.log | sed 's/^/    /'; \
+	    else \
+	        echo "$(WAYS_RUN): NOT CAUGHT (exit $$status) $${verdict:-no verdict}, $$errors errors, see $(WAYS_OUT)/run.log"; \
+	        exit 1; \
 	    fi; \
 	fi
 

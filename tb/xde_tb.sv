@@ -2124,6 +2124,53 @@ module xde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: way count of the tag cache
+  // --------------------------------------------------------------------------
+
+  // The way count is declared and read here, not with the run settings, so
+  // that the alarm revision's bench patch still applies with no offset.
+`ifdef XDE_TAG_WAYS
+  int tag_ways = `XDE_TAG_WAYS;
+`else
+  int tag_ways = 2;
+`endif
+
+  // Groups 3, 4 and 5 fill set E0, then group 3 returns after exactly two
+  // others. Every line is in slot 0 to 2 of its group, so the prefetch of
+  // the next line stays in the group and reads no tag.
+  task automatic test_way_count();
+    logic [26:0] lines [$] = '{27'h0F80, 27'h1381, 27'h1782, 27'h0F82};
+    int          reads [$] = '{1, 1, 1, 1};
+    int since;
+    int region;
+    int group;
+
+    void'($value$plusargs("tag_ways=%d", tag_ways));
+    if (tag_ways != 2 && tag_ways != 3) begin
+      fail($sformatf("tag_ways %0d, the design takes 2 or 3 ways", tag_ways));
+      return;
+    end
+    $display("NOTE way count: %0d ways", tag_ways);
+    reads[3] = (tag_ways == 2) ? 1 : 0;
+
+    foreach (lines[i]) begin
+      since = cycle;
+      offer(lines[i]);
+      wait_idle();
+      tick(120);
+      region = 0;
+      foreach (command_addr[k])
+        if (command_cycle[k] >= since && is_tag_block(0, command_addr[k]))
+          region++;
+      group = count_commands(tag_block(0, lines[i]), since);
+      if (region != reads[i] || group != reads[i])
+        fail($sformatf("way step %0d, line %h issued %0d tag-region commands, %0d for group %h, expected %0d with %0d ways",
+                       i, lines[i], region, group, lines[i] >> 2, reads[i], tag_ways));
+    end
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
 
@@ -2154,6 +2201,7 @@ module xde_tb;
     tick(2);
     if (test_name == "misses") begin
       test_misses();
+      test_way_count();
       test_done = 1'b1;
     end
   end

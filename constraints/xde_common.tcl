@@ -26,6 +26,18 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load         0.020                         [all_outputs]
 
 # --------------------------------------------------------------------------
+# Data transition limit
+# --------------------------------------------------------------------------
+
+# Every pin of the design, at every corner and in every mode, is held to
+# 1.25 ns: inside the standard cells' 1.263 ns table index, so that no
+# delay is read across the coarse 1.263 to 2.507 ns step of the tables,
+# and one sixth of the 7.5 ns period. Each mode's constraints apply it on
+# the design (constraints README, section "Data transition limit"). The
+# SRAM pins keep their own lower Liberty limits.
+set max_data_transition 1.25
+
+# --------------------------------------------------------------------------
 # Sign-off SDC procedures
 # --------------------------------------------------------------------------
 

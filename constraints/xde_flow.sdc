@@ -8,6 +8,10 @@
 # the flow covers shift.
 source [file join [file dirname [file normalize [info script]]] xde_functional.tcl]
 
+# Data transition limit on the design, no net excepted and no clock-path
+# limit of its own (xde_common.tcl sets the value)
+set_max_transition $max_data_transition [current_design]
+
 # --------------------------------------------------------------------------
 # Scan controls into the ring domain
 # --------------------------------------------------------------------------

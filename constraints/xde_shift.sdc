@@ -32,6 +32,10 @@ set_case_analysis 1 [get_ports ring_rst_n]
 
 source [file join $constraints_dir xde_common.tcl]
 
+# Data transition limit on the design, no net excepted and no clock-path
+# limit of its own (xde_common.tcl sets the value)
+set_max_transition $max_data_transition [current_design]
+
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------

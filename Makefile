@@ -20,16 +20,19 @@ ifeq ($(CORE_PERIOD_NS),)
 endif
 export CORE_PERIOD_NS
 LEVEL_MK := $(wildcard flow/$(LEVEL).mk)
-LEVEL_HOOKS_xde_150 := flow/post_global_place_150.tcl flow/port_places.tcl flow/pre_global_place_150.tcl \
+LEVEL_HOOKS_xde_150 := flow/pre_global_place_150.tcl \
                        flow/capture_regions.tcl flow/post_cts_150.tcl flow/macro_clocks.tcl
 LEVEL_HOOKS_xde_3w  := flow/post_global_place_3w.tcl flow/spare_cells.tcl
 LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 
-# The speed grade places its pins from the pin plan of the base's release
-# layout, since pin placement follows the netlist it is given. The
+# Every level places its pins from the pin plan of the base's release
+# layout, since pin placement follows the netlist it is given: the
+# transition limit changed the synthesized netlist of release 1.6, and
+# with its own pin placement the base moved flash_rd_data[11] and [12]. The
 # derivative sizes its own outline at 48% and maps that plan onto it, and
 # the mapped plan is held to the pin order of the base's layout, which
 # must have been built (CI gives its placed DEF).
+PIN_PLAN_xde     := flow/xde_pins.txt
 PIN_PLAN_xde_150 := flow/xde_pins.txt
 PIN_PLAN_xde_3w  := flow/xde_pins.txt
 PIN_PLAN := $(PIN_PLAN_$(LEVEL))
@@ -177,7 +180,7 @@ pin-plan: build/xde/final/xde_final.def flow/pin_plan.py
 $(STAMPS)/global_place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/2_floorplan.odb flow/config.mk $(LEVEL_MK) \
 	    flow/eco_padding.tcl flow/pre_global_place.tcl flow/placement_blockages.tcl flow/scan_stitch.tcl \
-	    flow/port_buffers.tcl flow/post_global_place.tcl $(LEVEL_HOOKS)
+	    flow/port_buffers.tcl flow/port_places.tcl flow/post_global_place.tcl $(LEVEL_HOOKS)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -317,7 +320,8 @@ route: $(RESULTS)/5_route.odb
 	grep -E "Total number of violations|violations =" $(ORFS_LOGS)/5_2_route.log | tail -1
 
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb $(GRT_DIR)/judged FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk $(LEVEL_MK) tools/tools.mk tools/post_route.tcl
+	@python3 flow/stamp.py $@ $(RESULTS)/5_1_grt.odb flow/config.mk $(LEVEL_MK) tools/tools.mk tools/post_route.tcl \
+	    flow/slew_eco.tcl
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -449,6 +453,44 @@ $(VIEWS_DIR)/xde_func_%.sdc: constraints/xde_func.sdc $(VIEWS_DIR)/xde_%.spef fl
 
 $(VIEWS_DIR)/xde_shift_%.sdc: constraints/xde_shift.sdc $(VIEWS_DIR)/xde_%.spef flow/write_abstract.tcl
 	$(call mode_sdc,$(RESULTS)/6_final.odb,shift,$*,$@,$(LAYOUT_CMD))
+
+# --------------------------------------------------------------------------
+# Data transition
+# --------------------------------------------------------------------------
+
+# Worst slew against its own limit, and the nets above the 1.25 ns limit
+# and above the repair target, at each saved stage (slow corner, scan
+# ports free) and on the final layout in each mode at each corner.
+SLEW_DIR    ?= $(BUILD)/slew
+SLEW_LIMIT  := $(shell sed -n 's/^export SLEW_LIMIT *= *//p' flow/config.mk)
+SLEW_MARGIN := $(shell sed -n 's/^export SLEW_MARGIN *= *//p' flow/config.mk)
+
+# $(1) database, $(2) constraints, $(3) parasitics, $(4) report, $(5) corner, $(6) SPEF
+define slew_report
+	@mkdir -p $(dir $(4))
+	@env ODB=$(1) SDC=$(2) PARASITICS=$(3) SPEF="$(6)" REPORT=$(4) CORNER=$(5) LIBS="$(LIBS_$(5))" \
+	    SLEW_LIMIT=$(SLEW_LIMIT) SLEW_MARGIN=$(SLEW_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) $(SLEW_ENV) \
+	    $(LAYOUT_CMD) flow/report_slew.tcl > $(4:.rpt=.log) 2>&1 || (tail -20 $(4:.rpt=.log); exit 1)
+	@echo "$(notdir $(4:.rpt=)): $$(sed -n 1p $(4) | cut -d' ' -f2-) | $$(sed -n 3p $(4) | cut -d' ' -f2-)"
+endef
+
+.PHONY: slew slew-stages
+slew-stages: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb flow/report_slew.tcl
+	$(call slew_report,$(RESULTS)/3_place.odb,$(FLOW_SDC),placement,$(SLEW_DIR)/place_slow.rpt,slow)
+	$(call slew_report,$(RESULTS)/4_cts.odb,$(FLOW_SDC),placement,$(SLEW_DIR)/cts_slow.rpt,slow)
+	$(call slew_report,$(RESULTS)/5_1_grt.odb,$(FLOW_SDC),global_routing,$(SLEW_DIR)/grt_slow.rpt,slow)
+
+SLEW_ODB   ?= $(RESULTS)/6_final.odb
+SLEW_VIEWS ?= $(VIEWS_DIR)
+
+slew: views flow/report_slew.tcl
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) --no-print-directory slew-final SLEW_MODE=$$mode SLEW_CORNER=$$corner || exit 1; \
+	done; done
+
+.PHONY: slew-final
+slew-final:
+	$(call slew_report,$(SLEW_ODB),$(SLEW_VIEWS)/xde_$(SLEW_MODE)_$(SLEW_CORNER).sdc,spef,$(SLEW_DIR)/final_$(SLEW_MODE)_$(SLEW_CORNER).rpt,$(SLEW_CORNER),$(SLEW_VIEWS)/xde_$(SLEW_CORNER).spef)
 
 # --------------------------------------------------------------------------
 # Sign-off from a clean build

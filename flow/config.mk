@@ -118,6 +118,11 @@ export TNS_END_PERCENT    = 100
 export CAP_MARGIN  = 20
 export SLEW_MARGIN = 20
 
+# The data transition limit of every mode's constraints (ns). After the
+# routed repair, a net still over the repair target takes a buffer on its
+# extracted wire (flow/slew_eco.tcl).
+export SLEW_LIMIT  = 1.25
+
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------

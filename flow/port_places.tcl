@@ -8,9 +8,14 @@
 # the port hold of port_buffers.tcl keeps from repair. On the first route
 # of the 150 MHz grade that broke the antenna rule on scan_in[7] (ratio
 # 746 on Metal5) and the capacitance limit of the buffer of
-# refill_rsp_data[16] (305 fF of 300). Here each buffer that is the one
+# refill_rsp_data[16] (305 fF of 300), and in the base of release 1.5 a
+# port buffer drove refill_rsp_data[29] at 1.82 ns, which the held port
+# net kept from repair. On every level each buffer that is the one
 # cell on a port net goes to its pin, just inside the core; detailed
 # placement then makes it legal. The clock ports keep their tree.
+# Timing-driven placement repairs the long port wires of the 1.25 ns
+# transition limit with inverter pairs, so the one cell on a port net
+# may be an inverter, which goes to the pin in the same way.
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set moved  0
@@ -22,13 +27,18 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
+  set cells {}
+  foreach iterm $iterms {
+    lappend cells [[$iterm getInst] getName]:[[[$iterm getInst] getMaster] getName]
+  }
   if {[llength $iterms] != 1} {
-    lappend skipped $name
+    lappend skipped "$name ([join $cells { }])"
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    lappend skipped $name
+  set master_name [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+    lappend skipped "$name ([join $cells { }])"
     continue
   }
   set pin [lindex [$bterm getBPins] 0]
@@ -44,5 +54,5 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 9410 "$moved port buffers moved to their pins"
 if {[llength $skipped] > 0} {
-  utl::error FLW 9411 "ports without a single buffer on their net: [join $skipped { }]"
+  utl::error FLW 9411 "ports without a single buffer on their net: [join $skipped {, }]"
 }

@@ -9,8 +9,11 @@ set ::clock_tree_built 1
 source $::env(XDE_SDC)
 set_propagated_clock [all_clocks]
 
-# Setup and hold at both corners
+# Transition and capacitance on the built tree, then setup and hold at
+# both corners. Clock buffers on long leaves load their drivers harder
+# than the placement estimate did.
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 
 # The padding is not kept in the database

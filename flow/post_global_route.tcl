@@ -4,15 +4,20 @@
 
 # The incremental route after the step's own repair sends some nets of the
 # tag way select round the macros, and a fresh reading of the guides then
-# lies up to 0.5 ns below what the repair saw. A second pass aims past
-# that margin, and its moved cells are routed again.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+# lies up to 0.5 ns below what the repair saw. Two more passes aim past
+# that margin, each on the guides that the one before left, and their
+# moved cells are routed again. With the 1.25 ns transition limit one
+# pass left the 150 MHz grade at -0.26 ns on such a detour.
+foreach pass {second third} {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${pass}_repair.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 9440 "setup after the $pass repair: [format %.3f [worst_slack -max]] ns"
+}
 
 # A margin of 30% below the ratios leaves room for the detailed routes,
 # which run longer than their guides.

@@ -435,3 +435,35 @@ foreach net $tie_nets {
 
 puts "spare cells: $group_index groups, $spare_count cells and $tie_count tie cells,\
       [format %.0f $spare_area] um2, every sampled place within [format %.1f $worst_um] um of a group"
+
+# --------------------------------------------------------------------------
+# Base drivers that the alarm change loads
+# --------------------------------------------------------------------------
+
+# The metal-only change adds loads to these nets and can't resize their
+# drivers, so each driver is at least of drive SPARE_LOADED_DRIVE in the
+# base and held there. In release 1.6 the first trial left u_fetch.kill
+# on an or2_1 at 119 fF and 0.75 ns, on a path that missed by 0.5 ns.
+set tech_db [ord::get_db]
+foreach name $::env(SPARE_LOADED_NETS) {
+  set driver [spare_driver [spare_net $name]]
+  if {$driver eq "NULL"} {
+    utl::error FLW 9413 "net $name has no driver"
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> family drive]} {
+    utl::error FLW 9414 "driver [$inst getName] of $name has no drive in $master_name"
+  }
+  if {$drive < $::env(SPARE_LOADED_DRIVE)} {
+    set stronger [$tech_db findMaster "${family}_$::env(SPARE_LOADED_DRIVE)"]
+    if {$stronger eq "NULL"} {
+      utl::error FLW 9415 "no ${family}_$::env(SPARE_LOADED_DRIVE) for the driver of $name"
+    }
+    # The event nets' drivers are held from the floorplan on
+    $inst setDoNotTouch 0
+    $inst swapMaster $stronger
+  }
+  $inst setDoNotTouch 1
+  puts "spare cells: $name driven by [$inst getName] ([[$inst getMaster] getName]), held"
+}

@@ -6,12 +6,6 @@
 # The outline, macro places and pins come from the same floorplan script
 # as the base; only what follows differs from the base revision's flow.
 
-# The first route of this grade broke the antenna rule on scan_in[7] and
-# the capacitance limit of the buffer of refill_rsp_data[16], both on port
-# nets that ran about a millimetre from pin to buffer. After the stitch,
-# each port's buffer goes to its pin (flow/port_places.tcl).
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place_150.tcl
-
 # The worst read path of that layout ended in a capture flop 650 um from
 # its SRAM pin. Each SRAM's capture flops are held in a band of rows along
 # its pin edge, outside the 5 um halo (flow/capture_regions.tcl).

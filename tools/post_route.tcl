@@ -24,3 +24,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin 0.1 -fill_share 0.012 \
   -design_args {-cap_margin 20 -slew_margin 20} \
   -extract_args [list -ext_model_file $rules]
+
+# Nets that the repair leaves over the slew target get a buffer on their
+# extracted wire, with plain router commands.
+source [file join [file dirname [info script]] .. flow slew_eco.tcl]

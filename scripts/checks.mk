@@ -16,13 +16,13 @@ CHECK_SIGNOFF ?= build/signoff/xde/report.json
 LEAF_FANOUT_LIMIT ?= 6
 
 .PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan check-xcheck \
-        check-view-timing own-checks
+        check-view-timing check-constant-nets check-constant-nets-bad own-checks
 
 # Every check runs, so one miss does not hide another.
 own-checks:
 	@status=0; \
 	for target in check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan \
-	              check-xcheck check-view-timing; do \
+	              check-xcheck check-view-timing check-constant-nets check-constant-nets-bad; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -126,3 +126,46 @@ check-xcheck:
 check-view-timing:
 	python3 scripts/view_timing.py --views $(CHECK_VIEWS) --netlist $(CHECK_NETLIST) \
 	    --signoff $(CHECK_SIGNOFF) --scratch $(CHECK_DIR)/view_timing
+
+# Slew of the scan_en and scan_mode trees at each corner, with the case
+# analysis of the functional views taken off. Sign-off holds both ports
+# constant in every mode, so its own slew check reads none of these pins.
+CONSTANT_NET_CORNERS ?= slow typ fast
+CONSTANT_NET_LIMIT   ?= 1.25
+CONSTANT_NET_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+# $(1) corner, $(2) log, $(3) damage
+define constant_nets
+	env DEF=$(CHECK_DEF) LEFS="$(CONSTANT_NET_LEFS)" LIBS="$(LIBS_$(1))" CORNER=$(1) \
+	    SPEF=$(CHECK_VIEWS)/xde_$(1).spef SDC=$(CHECK_VIEWS)/xde_func_$(1).sdc SLEW_LIMIT=$(CONSTANT_NET_LIMIT) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DAMAGE=$(3) timeout 900 $(LAYOUT_CMD) scripts/constant_nets.tcl > $(2) 2>&1
+endef
+
+check-constant-nets:
+	@mkdir -p $(CHECK_DIR)/constant_nets
+	@status=0; \
+	for corner in $(CONSTANT_NET_CORNERS); do \
+	    log=$(CHECK_DIR)/constant_nets/$$corner.log; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets-corner \
+	        CONSTANT_NET_CORNER=$$corner CONSTANT_NET_LOG=$$log; code=$$?; \
+	    grep -E "^(constant_nets|CONSTANT_NETS)" $$log || tail -3 $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^CONSTANT_NETS PASS $$corner$$" $$log; then \
+	        echo "constant_nets: FAIL at $$corner (exit $$code)"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: constant-nets-corner
+constant-nets-corner:
+	$(call constant_nets,$(CONSTANT_NET_CORNER),$(CONSTANT_NET_LOG),)
+
+# The same check on the slow corner with the shift-enable tree collapsed
+# onto one of its drivers, which must fail
+check-constant-nets-bad:
+	@mkdir -p $(CHECK_DIR)/constant_nets
+	@log=$(CHECK_DIR)/constant_nets/bad.log; \
+	$(call constant_nets,slow,$$log,collapse); code=$$?; \
+	grep -E "^(constant_nets|CONSTANT_NETS)" $$log | head -14 || tail -3 $$log; \
+	if [ $$code -eq 0 ] || ! grep -q "^CONSTANT_NETS FAIL slow$$" $$log \
+	        || ! grep -q "^constant_nets: damage moved" $$log; then \
+	    echo "constant-nets-bad: the collapsed tree was not caught (exit $$code)"; exit 1; fi
+	@echo "constant-nets-bad: collapsed shift-enable tree caught"

@@ -205,6 +205,76 @@ def read_nets(path):
 
 
 # --------------------------------------------------------------------------
+# Clock net of a sink
+# --------------------------------------------------------------------------
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def matches(name, wanted):
+    # A register's name also stands for its synthesized flop, so that
+    # u_regs.alarm_sticky_q finds u_regs.alarm_sticky_q$_DFF_PN0_.
+    return name == wanted or name.startswith(wanted + "$")
+
+
+def component_names(path, wanted):
+    found = {name: set() for name in wanted}
+    inside = False
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        for text in handle:
+            words = text.split()
+            if not inside:
+                inside = words[:1] == ["COMPONENTS"]
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                return found
+            if words[:1] == ["-"] and len(words) > 1:
+                name = plain(words[1])
+                for sink in wanted:
+                    if matches(name, sink):
+                        found[sink].add(name)
+    raise CannotRun(f"{path} has no complete COMPONENTS section")
+
+
+def sink_nets(path, wanted):
+    # Returns, for each sink, its instance and the net on its CLK pin.
+    instances = component_names(path, wanted)
+    chosen = {}
+    for sink in wanted:
+        names = instances[sink]
+        if sink in names:
+            chosen[sink] = sink
+        elif len(names) == 1:
+            chosen[sink] = next(iter(names))
+        elif names:
+            raise CannotRun(f"sink {sink} matches {len(names)} components of {path}: "
+                            f"{' '.join(sorted(names)[:4])}")
+        else:
+            raise CannotRun(f"sink {sink} is no component of {path}")
+    pins = {instance: [] for instance in chosen.values()}
+    for tokens in statements(path):
+        texts = [token for _, token in tokens]
+        depth = 0
+        for index in range(2, len(texts) - 3):
+            token = texts[index]
+            if token == "(":
+                depth += 1
+                if texts[index + 2] == "CLK" and plain(texts[index + 1]) in pins:
+                    pins[plain(texts[index + 1])].append(texts[1])
+            elif token == ")":
+                depth -= 1
+            elif token == "+" and depth == 0:
+                break
+    result = {}
+    for sink, instance in chosen.items():
+        if len(pins[instance]) != 1:
+            raise CannotRun(f"{instance} has {len(pins[instance])} nets on its CLK pin in {path}")
+        result[sink] = (instance, pins[instance][0])
+    return result
+
+
+# --------------------------------------------------------------------------
 # Comparison
 # --------------------------------------------------------------------------
 
@@ -214,7 +284,7 @@ def show(element):
     return f"{prefix}{layer} {body}"
 
 
-def compare(base, eco, shown):
+def compare(base, eco, shown, allowed=()):
     names = sorted({name for name, net in base.items() if net.clock} |
                    {name for name, net in eco.items() if net.clock})
     results = []
@@ -249,6 +319,8 @@ def compare(base, eco, shown):
         if not old.wires and not new.wires:
             row["notes"].append("no wiring in either DEF")
         row["result"] = "changed" if removed or added or old.rule != new.rule else "equal"
+        if row["result"] == "changed" and plain(name) in allowed:
+            row["result"] = "allowed"
         results.append(row)
     return results
 
@@ -342,10 +414,12 @@ def net_lines(results, every):
         counts = [".." if row[key] is None else row[key] for key in ("base", "eco")]
         lines.append(f"{row['net']:<{width}}  {row['result']:<7} {counts[0]:>5} {counts[1]:>5} "
                      f"{row['removed']:>7} {row['added']:>5}")
-    changed = [row for row in rows if row["result"] != "equal"]
-    if changed:
-        lines += ["", "Changed nets", ""]
-        for row in changed:
+    for title, result in (("Changed nets", "changed"), ("Allowed nets", "allowed")):
+        listed = [row for row in rows if row["result"] == result]
+        if not listed:
+            continue
+        lines += ["", title, ""]
+        for row in listed:
             if row["base"] is None or row["eco"] is None:
                 lines.append(f"{row['net']}: {row['notes'][0]}")
                 continue
@@ -354,6 +428,23 @@ def net_lines(results, every):
                          f"(base {row['base']}, ECO {row['eco']})")
             lines += [f"  {note}" for note in row["notes"]]
     return lines + [""]
+
+
+def allow_lines(results, allowed):
+    # An allowed net must be a clock net of both DEFs. One that did not
+    # change is only noted, because the ECO may have kept its route.
+    rows = {plain(row["net"]): row for row in results}
+    errors = []
+    notes = []
+    for name in sorted(allowed):
+        row = rows.get(name)
+        if row is None:
+            errors.append(f"allowed net {name} is no clock net of either DEF")
+        elif row["base"] is None or row["eco"] is None:
+            errors.append(f"allowed net {name} is {row['notes'][0]}")
+        elif row["result"] == "equal":
+            notes.append(f"note, allowed net {name} is equal in both DEFs")
+    return errors, notes
 
 
 def main():
@@ -369,12 +460,23 @@ def main():
     parser.add_argument("--tree-log", action="append", default=[], help="output of the clock_tree check")
     parser.add_argument("--base-netlist", help="netlist of the base views (report mode)")
     parser.add_argument("--netlist", help="netlist of the ECO views (report mode)")
+    parser.add_argument("--allow", action="append", default=[], metavar="NET",
+                        help="clock net that may differ (strict mode)")
+    parser.add_argument("--allow-sink", action="append", default=[], metavar="INSTANCE",
+                        help="allow the clock net on this instance's CLK pin in the ECO DEF (strict mode)")
     args = parser.parse_args()
+    if args.report and (args.allow or args.allow_sink):
+        parser.error("--allow and --allow-sink apply to strict mode")
 
     try:
         base = read_nets(args.base)
         eco = read_nets(args.eco)
-        results = compare(base, eco, args.shown)
+        sinks = sink_nets(args.eco, args.allow_sink) if args.allow_sink else {}
+        for instance, net in sinks.values():
+            if not eco[net].clock:
+                raise CannotRun(f"{instance} is clocked by {net}, which is not marked USE CLOCK in {args.eco}")
+        allowed = {plain(name) for name in args.allow} | {plain(net) for _, net in sinks.values()}
+        results = compare(base, eco, args.shown, allowed)
         if not results:
             raise CannotRun(f"no net of {args.base} or {args.eco} is marked USE CLOCK")
         if args.report:
@@ -386,10 +488,16 @@ def main():
         print(f"clock_wires: FAIL {error}")
         return 2
 
-    changed = [row for row in results if row["result"] != "equal"]
-    lines = [f"clock_wires: base {args.base}", f"clock_wires: ECO  {args.eco}",
-             f"clock_wires: {len(results)} clock nets, {len(results) - len(changed)} equal, "
-             f"{len(changed)} changed", ""]
+    changed = [row for row in results if row["result"] == "changed"]
+    passed = [row for row in results if row["result"] == "allowed"]
+    equal = len(results) - len(changed) - len(passed)
+    errors, notes = allow_lines(results, allowed)
+    lines = [f"clock_wires: base {args.base}", f"clock_wires: ECO  {args.eco}"]
+    lines += [f"clock_wires: sink {instance} is clocked by {net} in the ECO DEF"
+              for instance, net in sinks.values()]
+    counts = f"{equal} equal, {len(passed)} allowed, " if allowed else f"{equal} equal, "
+    lines += [f"clock_wires: {len(results)} clock nets, {counts}{len(changed)} changed"]
+    lines += [f"clock_wires: {note}" for note in notes] + [""]
     if args.report:
         lines += tree_lines(base_tree, eco_tree) + [""]
 
@@ -402,11 +510,16 @@ def main():
     if args.out:
         print(f"clock_wires: every net is listed in {args.out}")
 
+    for error in errors:
+        print(f"clock_wires: FAIL, {error}")
     if args.strict and changed:
         print(f"clock_wires: FAIL, {len(changed)} of {len(results)} clock nets differ from the base")
+    if errors or (args.strict and changed):
         return 1
     if changed:
         print(f"clock_wires: listed, {len(changed)} of {len(results)} clock nets differ from the base")
+    elif passed:
+        print(f"clock_wires: PASS, every clock net is equal but the {len(passed)} allowed")
     else:
         print("clock_wires: PASS, every clock net is equal")
     return 0

@@ -193,6 +193,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells: [llength $eco_new] added to $base_count"
+set ::movable_cells [dict create]
+foreach inst $eco_new {
+  dict set ::movable_cells [$inst getName] 1
+}
 
 # --------------------------------------------------------------------------
 # Routing of the touched nets
@@ -212,10 +216,12 @@ puts "ECO nets: $rerouted rerouted"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-               -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-               -output_drc $::env(ECO_REPORTS)/drc.rpt \
-               -droute_end_iter 64 -verbose 1
+# Every clock wire but the rerouted leaf is held (eco/held_clocks.tcl)
+source [file join [file dirname [info script]] held_clocks.tcl]
+route_with_held_clocks [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                             -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                             -output_drc $::env(ECO_REPORTS)/drc.rpt \
+                             -droute_end_iter 64 -verbose 1] 4
 
 check_antennas -report_file $::env(ECO_REPORTS)/antenna.rpt
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# grade_repair.tcl : timing repair of the 150 MHz grade's ECO
+# grade_repair.tcl : repair of the two-way ECOs' own cells
 # ==========================================================================
 
 read_db $::env(EDIT_ODB)
@@ -73,7 +73,7 @@ report_state before
 global_route -start_incremental
 
 # The limits keep 20% in hand, as the routed repair of the base flow does,
-# and setup aims at the grade's routed margin of 0.2 ns.
+# and setup aims at the grade's routed margin of 0.2 ns on both levels.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp
@@ -185,6 +185,10 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 puts "ECO repair cells: $added added, $resized resized"
+set ::movable_cells [dict create]
+foreach inst $changed {
+  dict set ::movable_cells [$inst getName] 1
+}
 
 # --------------------------------------------------------------------------
 # Routing of the changed nets
@@ -208,10 +212,12 @@ puts "ECO repair nets: [dict size $rerouted] rerouted"
 source $::env(FASTROUTE_TCL)
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-               -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-               -output_drc $::env(ECO_REPORTS)/drc.rpt \
-               -droute_end_iter 64 -verbose 1
+# Every clock wire but the rerouted leaf is held (eco/held_clocks.tcl)
+source [file join [file dirname [info script]] held_clocks.tcl]
+route_with_held_clocks [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                             -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                             -output_drc $::env(ECO_REPORTS)/drc.rpt \
+                             -droute_end_iter 64 -verbose 1] 4
 
 check_antennas -report_file $::env(ECO_REPORTS)/antenna.rpt
 

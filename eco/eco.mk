@@ -154,10 +154,11 @@ ECO_FILL_CELLS    := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 ECO_MAX_CELLS := 200
 
-# The edit step writes the final database of xde_eco. The 150 MHz grade's
-# ECO writes it to a folder of its own, and a repair step of that level
-# alone (eco/grade_repair.tcl) takes it on to the final database.
-ECO_GRADE_REPAIR := $(if $(filter xde $(ECO_SPARES),$(ECO_BASE_LEVEL)),,eco/grade_repair.tcl)
+# The edit step of both two-way ECOs writes to a folder of its own, and a
+# repair step of the ECO's own cells (eco/grade_repair.tcl) takes it on to
+# the final database. The edits are size 1 as written, and the repair
+# sizes and buffers them to the transition limit.
+ECO_GRADE_REPAIR := $(if $(ECO_SPARES),,eco/grade_repair.tcl)
 ECO_EDIT_DIR     := $(if $(ECO_GRADE_REPAIR),$(ECO_BUILD)/edit,$(ECO_FINAL_DIR))
 ECO_EDIT_ODB     := $(ECO_EDIT_DIR)/xde_eco.odb
 ECO_EDIT_DEF     := $(ECO_EDIT_DIR)/xde_eco_final.def
@@ -198,7 +199,7 @@ $(ECO_BASE_ODB):
 ECO_SCAN_CHAINS := $(if $(filter xde,$(ECO_BASE_LEVEL)),,$(ECO_BASE_CHAINS))
 
 ifeq ($(ECO_SPARES),)
-$(ECO_EDIT_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastroute.tcl
+$(ECO_EDIT_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl eco/held_clocks.tcl flow/fastroute.tcl
 	mkdir -p $(ECO_EDIT_DIR)
 	env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) FASTROUTE_TCL=flow/fastroute.tcl ECO_SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -213,7 +214,7 @@ $(ECO_EDIT_DEF): $(ECO_BASE_ODB) $(ECO_EDITS) eco/alarm_layout.tcl flow/fastrout
 ifneq ($(ECO_GRADE_REPAIR),)
 # Timing repair of the grade's ECO on the routed ECO database, within the
 # ECO's cell counts; the clock tree, pins and the other base cells stay.
-$(ECO_DEF): $(ECO_EDIT_DEF) $(ECO_COST_DIR)/edit_slow.spef $(ECO_COST_DIR)/edit_fast.spef $(ECO_GRADE_REPAIR) \
+$(ECO_DEF): $(ECO_EDIT_DEF) $(ECO_COST_DIR)/edit_slow.spef $(ECO_COST_DIR)/edit_fast.spef $(ECO_GRADE_REPAIR) eco/held_clocks.tcl \
             flow/fastroute.tcl constraints/xde_func.sdc $(wildcard constraints/*.tcl)
 	mkdir -p $(ECO_FINAL_DIR) $(ECO_REPAIR_DIR)
 	env EDIT_ODB=$(ECO_EDIT_ODB) FASTROUTE_TCL=flow/fastroute.tcl FUNC_SDC=constraints/xde_func.sdc \
@@ -475,3 +476,25 @@ $(ECO_PICTURE): $(ECO_DEF) flow/picture.tcl
 	    $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/lef/$(sram).lef)" \
 	    openroad -no_init -exit flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Transition of the changed nets
+# --------------------------------------------------------------------------
+
+# Each net that the metal-only ECO drives or loads, base drivers included,
+# with its slew and load in the base and in the ECO, at every corner. A
+# net that the ECO creates is listed as new on the base side.
+ECO_SLEW_DIR := $(ECO_BUILD)/slew
+
+.PHONY: eco-slew
+eco-slew: $(ECO_VIEWS)/xde_slow.spef $(ECO_VIEWS)/xde_typ.spef $(ECO_VIEWS)/xde_fast.spef flow/report_slew.tcl
+	@test -n "$(ECO_SPARES)" || { echo "eco-slew: run with LEVEL=xde_3w"; exit 1; }
+	@test -s $(ECO_CHANGED_NETS) || { echo "eco-slew: no changed nets in $(ECO_CHANGED_NETS)"; exit 1; }
+	@for corner in slow typ fast; do \
+	    $(MAKE) --no-print-directory eco-slew-corner ECO_SLEW_CORNER=$$corner || exit 1; done
+
+.PHONY: eco-slew-corner
+eco-slew-corner: SLEW_ENV = NETS=$(ECO_CHANGED_NETS) NETS_NEW=skip
+eco-slew-corner:
+	$(call slew_report,$(BASE_RESULTS)/6_final.odb,$(BASE_BUILD)/views/xde_func_$(ECO_SLEW_CORNER).sdc,spef,$(ECO_SLEW_DIR)/base_$(ECO_SLEW_CORNER).rpt,$(ECO_SLEW_CORNER),$(BASE_BUILD)/views/xde_$(ECO_SLEW_CORNER).spef)
+	$(call slew_report,$(ECO_ODB),$(ECO_VIEWS)/xde_func_$(ECO_SLEW_CORNER).sdc,spef,$(ECO_SLEW_DIR)/eco_$(ECO_SLEW_CORNER).rpt,$(ECO_SLEW_CORNER),$(ECO_VIEWS)/xde_$(ECO_SLEW_CORNER).spef)

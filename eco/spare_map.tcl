@@ -238,8 +238,16 @@ proc rebuild_flop {inst} {
 
 proc rebuild_gate {inst} {
   set master [[$inst getMaster] getName]
+
+  # Synthesis at the transition limit takes stronger sizes (inv_4 in the
+  # tag word cone), which are rebuilt as the function of size 1
   if {![dict exists $::rebuild $master]} {
-    utl::error ECO 34 "no spare rebuild for [$inst getName] ($master)"
+    set function [regsub {_[0-9]+$} $master _1]
+    if {![dict exists $::rebuild $function]} {
+      utl::error ECO 34 "no spare rebuild for [$inst getName] ($master)"
+    }
+    puts "ECO rebuild: [$inst getName] ($master) as $function"
+    set master $function
   }
   if {![dict exists $::aims $inst]} {
     utl::error ECO 35 "[$inst getName] has no placed neighbour"

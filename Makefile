@@ -488,6 +488,20 @@ slew: views flow/report_slew.tcl
 	    $(MAKE) --no-print-directory slew-final SLEW_MODE=$$mode SLEW_CORNER=$$corner || exit 1; \
 	done; done
 
+# Every final layout of the release, each into a folder of its own
+.PHONY: slew-levels
+slew-levels:
+	@status=0; \
+	for level in xde xde_150 xde_3w; do \
+	    $(MAKE) --no-print-directory LEVEL=$$level slew SLEW_DIR=build/slew/$$level || status=1; \
+	done; \
+	for eco in xde:eco xde_150:xde_150_eco xde_3w:xde_3w_eco; do \
+	    level=$${eco%%:*}; folder=build/$${eco#*:}; \
+	    $(MAKE) --no-print-directory LEVEL=$$level slew SLEW_ODB=$$folder/final/xde_eco.odb \
+	        SLEW_VIEWS=$$folder/views SLEW_DIR=build/slew/$${level}_eco || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: slew-final
 slew-final:
 	$(call slew_report,$(SLEW_ODB),$(SLEW_VIEWS)/xde_$(SLEW_MODE)_$(SLEW_CORNER).sdc,spef,$(SLEW_DIR)/final_$(SLEW_MODE)_$(SLEW_CORNER).rpt,$(SLEW_CORNER),$(SLEW_VIEWS)/xde_$(SLEW_CORNER).spef)
@@ -580,21 +594,19 @@ spare-inventory-bad:
 	    echo "spare-inventory-bad: the gated spare flop was not caught"; exit 1; fi
 	@echo "spare-inventory-bad: gated spare flop caught"
 
-# Clock wiring of each ECO against its base. The derivative's ECO must
-# hold every clock wire; the released ECO routes are listed only.
+# Clock wiring of each ECO against its base, strict on all three with the
+# leaf of the sticky flop allowed by name, and that leaf's sink arrivals,
+# insertion delay and skew before and after
 .PHONY: clock-wires
 clock-wires:
 	@status=0; \
-	$(MAKE) --no-print-directory check-clock-wires CLOCK_WIRES_MODE=strict CHECK_DIR=build/checks_3w_eco \
-	    CLOCK_WIRES_BASE=build/xde_3w/final/xde_final.def \
-	    CLOCK_WIRES_DEF=$(X3W_ECO_BUILD)/final/xde_eco_final.def || status=1; \
-	$(MAKE) --no-print-directory clock-wires-bad CHECK_DIR=build/checks_3w_eco \
-	    CLOCK_WIRES_DEF=$(X3W_ECO_BUILD)/final/xde_eco_final.def || status=1; \
-	$(MAKE) --no-print-directory check-clock-wires CLOCK_WIRES_MODE=report CHECK_DIR=build/checks_eco \
-	    CLOCK_WIRES_BASE=build/xde/final/xde_final.def CLOCK_WIRES_DEF=$(ECO_DEF) || status=1; \
-	$(MAKE) --no-print-directory check-clock-wires CLOCK_WIRES_MODE=report CHECK_DIR=build/checks_150_eco \
-	    CLOCK_WIRES_BASE=build/xde_150/final/xde_final.def \
-	    CLOCK_WIRES_DEF=$(X150_ECO_BUILD)/final/xde_eco_final.def || status=1; \
+	$(MAKE) --no-print-directory check-clock-wires $(CLOCK_WIRES_X3W_ECO) || status=1; \
+	$(MAKE) --no-print-directory clock-wires-bad $(CLOCK_WIRES_X3W_ECO) || status=1; \
+	$(MAKE) --no-print-directory clock-leaf $(CLOCK_WIRES_X3W_ECO) || status=1; \
+	$(MAKE) --no-print-directory check-clock-wires $(CLOCK_WIRES_XDE_ECO) || status=1; \
+	$(MAKE) --no-print-directory clock-leaf $(CLOCK_WIRES_XDE_ECO) || status=1; \
+	$(MAKE) --no-print-directory check-clock-wires $(CLOCK_WIRES_X150_ECO) || status=1; \
+	$(MAKE) --no-print-directory clock-leaf $(CLOCK_WIRES_X150_ECO) || status=1; \
 	exit $$status
 
 # Alarm runs of the grade's ECO at its core clock, in folders of their own
@@ -717,13 +729,16 @@ signoff:
 	        TRACE_BUILD=build/trace_3w_eco_netlist || status=1; \
 	    $(MAKE) --no-print-directory trace-alarm-netlist-bad $(X3W_ECO_TRACES) || status=1; \
 	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-ir-edges || status=1; \
-	    $(MAKE) --no-print-directory spare-inventory spare-inventory-bad clock-wires || status=1; \
+	    $(MAKE) --no-print-directory spare-inventory spare-inventory-bad || status=1; \
+	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-slew || status=1; \
 	else \
 	    echo "signoff: the derivative's ECO revision did not build, so it is not signed off"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory clock-wires || status=1; \
 	$(MAKE) --no-print-directory trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
+	$(MAKE) --no-print-directory slew-levels || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -292,19 +292,13 @@ $(CTS_DIR)/timing_%.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 # --------------------------------------------------------------------------
 
 # The design is judged here: detailed routing should start only without
-# overflow and with slow setup no worse than -0.1 ns. The derivative with
-# padded spare gates read one SRAM capture path at -0.112 ns at global
-# route in release 1.6, every other endpoint above +0.29 ns, so its bound
-# is -0.15 ns; the routed repair on extracted wires takes that path on.
-GRT_WORST_SLACK_xde_3w := -0.15
-GRT_WORST_SLACK := $(or $(GRT_WORST_SLACK_$(LEVEL)),-0.1)
-
+# overflow and with slow setup no worse than -0.1 ns.
 grt: $(GRT_DIR)/judged
 
 $(GRT_DIR)/judged: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt flow/judge_route.py
 	python3 flow/judge_route.py --log $(ORFS_LOGS)/5_1_grt.log \
 	    --reports $(wildcard $(ORFS_REPORTS)/congestion_post_*.rpt) \
-	    --timing $(GRT_DIR)/timing_slow.rpt --worst-slack $(GRT_WORST_SLACK) > $@.tmp; \
+	    --timing $(GRT_DIR)/timing_slow.rpt --worst-slack -0.1 > $@.tmp; \
 	    status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE

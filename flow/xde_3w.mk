@@ -32,7 +32,3 @@ export SPARE_REPORT = $(XDE_BUILD)/spares/sites.txt
 # least and held (flow/spare_cells.tcl)
 export SPARE_LOADED_NETS  = u_fetch.kill u_fetch.abandon discard_event
 export SPARE_LOADED_DRIVE = 2
-
-# Free sites on either side of each spare gate, so that the group's tie
-# nets leave its outputs reachable (flow/eco_padding.tcl)
-export SPARE_PAD_SITES = 1

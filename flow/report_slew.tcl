@@ -88,6 +88,8 @@ if {[dict size $listed] > 0} {
     }
   }
 }
+set cell_worst 0.0
+set cell_worst_net "-"
 foreach net $nets {
   set type [$net getSigType]
   if {$type eq "POWER" || $type eq "GROUND"} {
@@ -131,6 +133,10 @@ foreach net $nets {
       set master "port"
     }
   }
+  if {$type ne "CLOCK" && $worst > $cell_worst} {
+    set cell_worst $worst
+    set cell_worst_net [$net getName]
+  }
   if {$worst <= $target && [dict size $listed] == 0} {
     continue
   }
@@ -152,6 +158,7 @@ foreach net $nets {
   lappend rows [list $worst [$net getName] $driver $master $loads $span [expr {1000.0 * $load}]]
 }
 puts $report [format "%-5s nets_over_limit %d nets_over_target %d target %.3f" $corner $over_limit $over_target $target]
+puts $report [format "%-5s worst_data_net_slew %.3f net %s" $corner $cell_worst $cell_worst_net]
 puts $report ""
 puts $report [format "%-8s %-44s %-22s %6s %8s %8s  %s" slew_ns driver cell loads load_fF span_um net]
 foreach row [lsort -real -decreasing -index 0 $rows] {

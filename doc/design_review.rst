@@ -462,3 +462,47 @@ and with every other wire held some spare outputs have no access point.
 The ECO passes over each such spare and maps its edits again (five spares
 in run 028). Keeping Metal2 clear over the spare outputs in the base was
 tried first and left the base route with 1,302 violations.
+
+10 Review of the data transition limit
+======================================
+
+One reading of the plan for release 1.6 (section 15 of the architecture
+plan) against the requirements and the locked limits of all six levels
+found six cases. Each is given in the following table with the run or
+test that covers it; run 029 is the record of release 1.6.
+
+.. table:: Review of the data transition limit
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   T1   major     ``xde_eco`` was built by a step that locks      The ECO-only repair of the grade        Sign-off's electrical check of
+                  every base cell and repairs nothing, and its    (``eco/grade_repair.tcl``: ECO cells    ``xde_eco`` at every corner; the ECO's
+                  ECO cells are size 1 (the ``flash_cmd_ready``   sized and buffered, base held) runs     cell counts in ``eco-layout`` and the
+                  inverter drove 259 fF at 1.62 ns on the         for ``xde_eco`` too, within 200 added   sign-off goals (run 029).
+                  grade in run 026).                              and 400 moved.
+   T2   medium    The sticky flop joins an existing clock leaf,   Both routes of the two-way ECOs hold    ``make clock-wires``: strict on
+                  which the route takes again whole, and held     every clock wire but that leaf          ``xde_eco``, ``xde_150_eco`` and
+                  base wiring can shut in a new cell's pin.       (``eco/held_clocks.tcl``), which is     ``xde_3w_eco`` with the leaf allowed by
+                                                                  allowed by name in a strict check; a    name, ``clock-wires-bad`` on a moved
+                                                                  shut-in new cell is placed again.       segment, and ``clock-leaf`` before and
+                                                                                                          after (run 029).
+   T3   medium    Case analysis holds ``scan_en`` and             The flow repairs with both ports free   ``check-constant-nets`` in
+                  ``scan_mode`` constant in both modes, so the    (``xde_flow.sdc``); a check of the      ``own-checks`` on all six layouts at
+                  sign-off's slew check reads no pin of the       project reads every pin of both trees   three corners, and
+                  shift-enable tree or the scan-mode net.         on each final layout, ports free.       ``check-constant-nets-bad`` on a
+                                                                                                          collapsed tree.
+   T4   major     A new ``xde_3w`` base changes its base layers,  Release 1.6 replaces every level, the   Integration notes, section 14; release
+                  so no metal set of 1.6 fits masks made from     derivative's base-layer masks           notes of 1.6; ``make signoff`` of the
+                  the 1.5 base.                                   included; 1.5 is not signed off         release commit.
+                                                                  against the limits of 1.6.
+   T5   minor     The SRAM input limits fall with the corner      The run record gives the worst slew     Run 029, section 2 (``make
+                  (0.595 ns slow, 0.38 ns fast), so the slow      against its own limit at each corner    slew-levels``).
+                  corner is not the worst at an SRAM pin.         and mode.
+   T6   minor     The metal-only ECO cannot resize a base         The trial reads the slew and load of    Run 029, section 4 (``make LEVEL=xde_3w
+                  driver whose load the change raises             every net that the change drives or     eco-slew``); sign-off of
+                  (``discard_event``, 113 to 194 fF in run        loads. The drivers of                   ``xde_3w_eco``.
+                  028).                                           ``u_fetch.kill``, ``u_fetch.abandon``
+                                                                  and ``discard_event`` are size 2 and
+                                                                  held in the base.
+   ===  ========  ==============================================  ======================================  ========================================

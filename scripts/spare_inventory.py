@@ -203,7 +203,10 @@ def main():
     table = []
     for group in sorted(groups):
         members = groups[group]
-        masters = sorted(cells[name][0] for name in members if "_tie" not in name)
+        # Timing repair may give a spare flop a larger drive on its scan
+        # path (two of 99 in release 1.6); it stays a spare of the mix.
+        masters = sorted(re.sub(r"^sg13g2_sdfrbpq_\d+$", "sg13g2_sdfrbpq_1", cells[name][0])
+                         for name in members if "_tie" not in name)
         if sorted(mix) != masters:
             errors.append(f"{group} holds {' '.join(masters)}, not the mix")
         xs = [cells[name][1] for name in members]
@@ -218,7 +221,7 @@ def main():
             hooked = {pin: net for (inst, pin), net in PINS.items() if inst == name}
             outs = [pin for pin in outputs[master] if pin in hooked]
             ins = {pin: net for pin, net in hooked.items() if pin not in outputs[master]}
-            if master == "sg13g2_sdfrbpq_1":
+            if re.match(r"sg13g2_sdfrbpq_\d+$", master):
                 path, problem = clock_path(hooked.get("CLK", ""), connections, cells, outputs)
                 if problem:
                     errors.append(f"{name} clock {problem}")

@@ -33,7 +33,7 @@ set_load         0.020                         [all_outputs]
 # 1.25 ns: inside the standard cells' 1.263 ns table index, so that no
 # delay is read across the coarse 1.263 to 2.507 ns step of the tables,
 # and one sixth of the 7.5 ns period. Each mode's constraints apply it on
-# the design (constraints README, section "Data transition limit"). The
+# the design ("Bann-XDE timing constraints", section 7). The
 # SRAM pins keep their own lower Liberty limits.
 set max_data_transition 1.25
 

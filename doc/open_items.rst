@@ -177,10 +177,13 @@ reset is low, as the interface reference, section 7, now states.
 4.6 Eviction test
 -----------------
 
-The eviction test of the misses run gives the same tag-group counts at two
-and three ways. It therefore cannot hit the rank-2 way of a full set,
-which is where two and three ways differ, and its counts would not hold at
-four ways. Two changes of the rank logic behave as the design from a
+The way-count step of the misses run fills one tag set with three groups
+and touches the first again, and it passes at two ways (one tag-region
+read) and at three (none). It fails with the other way count in both
+directions (``eviction-ways-bad``), so the bench now tells two ways from
+three. The step starts from an empty set, so it never makes the design
+choose a victim from a full set, and none of the seven eviction mutants
+fails it. Two changes of the rank logic still behave as the design from a
 cleared directory, and no black-box test can show them: ageing every way
 on a fill, and a victim choice that ignores invalid ways (testbench test
 plan, section 11).
@@ -239,10 +242,9 @@ density.
 7.1 Spare cells
 ---------------
 
-The spare cells of ``xde_3w`` come to 1,552 cells, which are 97 groups of a
-13-cell mix and 291 tie cells (20,944 um2). That is 3.3% of the 47,400
-logic cells of the layout and 4.5% of the 34,569 synthesized cells, above
-the aim of about 1 to 2%. To hold every place of the standard-cell area
+The spare cells of ``xde_3w`` come to 1,584 cells, which are 99 groups of a
+13-cell mix and 297 tie cells (21,375 um2) in release 1.6. That is 3.2% of
+the 49,194 cells of the layout, above the aim of about 1 to 2%. To hold every place of the standard-cell area
 within 150 um of a group, the channels of the tag block needed groups of
 their own.
 
@@ -251,21 +253,23 @@ their own.
 
 A spare output is open in the base, so the router of the base runs
 other nets over it. Because the ECO holds every other wire, some spare
-outputs are left with no access point. The ECO passes over each such spare
-and maps its edits again. Five spares were passed over in the trial.
-Keeping Metal2 clear over the spare outputs in the base was tried. It left
-the base route with about 1,300 violations and was dropped.
+outputs are left with no access point, and the ECO passes over each such
+spare and maps its edits again. In release 1.6 six of the seven ``or2_2``
+outputs of the fetch groups were shut in, which is what makes
+``xde_3w_eco`` miss setup (section 8.1). Keeping Metal2 clear over the
+spare outputs in the base left the base route with about 1,300 violations
+(release 1.5), and a free site beside every spare gate left the
+``or2_2`` outputs shut in all the same (run 029).
 
 7.3 Cost of the change
 ----------------------
 
 The alarm change moves the tag-word and tag-command cones of the fetch
-sequencer from ``u_fetch.kill`` onto ``discard_event``, whose driver then
-carries 194 fF against 113 fF. The worst path of ``xde_3w_eco``, from
-``u_scan_ctrl.u_mode_seen`` to ``A_MEN`` of a tag macro, keeps +0.131 ns
-at the slow corner against +0.488 ns on the same endpoint in ``xde_3w``.
-Two fetch-cone groups had their ``or2_2`` outputs shut in, so the abort OR
-sits in a lattice group 362 um from its farthest pin (run 028).
+sequencer from ``u_fetch.kill`` onto ``discard_event``, whose driver now
+carries 62.5 fF against 10.9 fF in the base, at 0.211 ns. The drivers of
+``u_fetch.kill``, ``u_fetch.abandon`` and ``discard_event`` are size 2 and
+held in the base of release 1.6, and no changed net is over 1.0 ns at any
+corner (run 029, ``make LEVEL=xde_3w eco-slew``).
 
 7.4 Antenna repair of the change
 --------------------------------
@@ -282,14 +286,53 @@ The groups beside the cones were sized for the known alarm change. A
 later change elsewhere has the lattice groups only, one of each function
 within about 142 um, and its timing is not known until it is tried.
 
-7.6 Clock wires of the released ECO levels
-------------------------------------------
+7.6 Clock wires of the two-way ECOs
+-----------------------------------
 
-The ECO routes of ``xde_eco`` and ``xde_150_eco`` are released, and they
-changed one clock net and three clock nets of their bases
-(``clknet_leaf_326_core_clk``; ``clknet_5_7_0_core_clk``,
-``clknet_leaf_46_core_clk`` and ``clknet_leaf_162_core_clk``). The
-insertion delay moved from 2.161 to 2.161 ns on ``xde_eco`` and from 2.145
-to 2.157 ns on ``xde_150_eco`` at the slow corner, with skew 0.448 to
-0.447 ns and 0.518 to 0.529 ns (``make clock-wires``). Holding those clock
-wires would be a release of those levels of its own.
+Both routes of ``xde_eco`` and ``xde_150_eco`` hold every clock wire as a
+special wire, except the leaf that receives the sticky flop, so the
+clock-wire check is strict on all three ECOs. A new wire may then pass a
+clock trunk at the kit's own spacing rather than at the doubled spacing of
+the trunk's non-default rule: blockages at the rule's spacing made the
+router count each held shape inside one as a violation, and were dropped.
+
+8 Data transition limit
+=======================
+
+8.1 Setup of the derivative's ECO
+---------------------------------
+
+``xde_3w_eco`` misses setup by 0.257 ns at the slow corner (4 endpoints,
+the ``A_MEN`` pins of tag macros, from ``u_scan_ctrl.u_mode_seen`` through
+``u_fetch.kill``). With the fetch groups' ``or2_2`` outputs shut in
+(section 7.2), the abort OR of the change goes to a group 110 um off and
+the paths lose up to 1.03 ns. Nine fetch groups, seven groups 16 um apart,
+a free site beside every spare gate and an OR2 built as NOR2 and inverter
+were tried (run 029), and each left the ECO unrouted, the base short of
+its global-route bound, or the slack worse. ``xde_3w_eco`` is therefore not
+signed off in release 1.6, and ``xde_3w``, whose base layers it shares, is
+final only on that condition.
+
+8.2 Routed slew stage
+---------------------
+
+``flow/slew_eco.tcl`` buffers a routed net only where the extraction of the
+views reads it over 1.0 ns, and it does not run a second pass. The
+router's own extraction read one net of the grade with 40% of the
+resistance that the views' extraction gave, so the router's repair alone
+cannot be trusted with a long net across the tag block.
+
+8.3 Constant-net check
+----------------------
+
+``check-constant-nets`` follows each scan port through every
+combinational cell, so the ``scan_mode`` tree holds the reset trees behind
+the bypass and the secret clear as well. A pin that a bypass mux selects
+away in function is judged with the port free all the same.
+
+8.4 Spare flops resized
+-----------------------
+
+Timing repair gave two spare flops of ``xde_3w`` a larger drive
+(``sg13g2_sdfrbpq_2``) on their scan path. They stay spares of the mix,
+and ``make spare-inventory`` takes them as such.

@@ -375,7 +375,9 @@ from ``commit_q``. The 133.3 MHz ECO is built without the chain list and
 keeps its released scan position in front of ``commit_q``.
 
 The edited layout goes through a repair step of its own,
-``eco/grade_repair.tcl``, which runs for the grade alone. Every base cell
+``eco/grade_repair.tcl``, which runs for both two-way ECOs (for the grade
+alone until release 1.5, when the 133.3 MHz ECO's size-1 cells were left
+as written). Every base cell
 and every net without an ECO pin is held, so only the ECO's own cells can
 be sized and only nets that reach them can take buffers. The step repairs
 slew and capacitance with 20% in hand and setup towards 0.2 ns at both
@@ -401,9 +403,19 @@ given in the following table.
 With ``LEVEL=xde_150`` all 12 runs of ``eco-bench`` pass at 6.667 ns, which
 the testbench runs as 6.668 ns because it rounds the half period to 1 ps.
 
-``eco-cost`` and ``eco-ir-edges`` also run for the 133.3 MHz ECO, whose
-edited layout is its final one. The results of the grade's ECO are in
-run 026.
+``eco-cost`` and ``eco-ir-edges`` also run for the 133.3 MHz ECO. The
+results of the grade's ECO are in run 026, and those of both two-way ECOs
+of release 1.6 in run 029.
+
+The detailed routes of the edit step and of the repair step hold every
+clock wire (``eco/held_clocks.tcl``): each clock net that still has its
+wire becomes special for the route, with its shapes as special wires, and
+its wire is attached again afterwards. The leaf that receives the sticky
+flop has lost its wire, since its pins changed, and is routed again whole.
+Where the held wires shut in a pin of a new cell (DRT-0073), that cell
+moves to the next run of fill that fits it and the route is tried again,
+up to four times. ``make clock-wires`` then finds every clock net equal to
+the base's but that leaf.
 
 7 The three-way derivative, metal only
 ======================================
@@ -449,3 +461,10 @@ edits are mapped and routed again, at most four times. The spares taken,
 their functions and the reach to their farthest pin are listed in
 ``build/xde_3w_eco/layout/spares.txt``. Their endpoints, before and after,
 are timed by ``eco-cost`` with that list. The results are in run 028.
+
+Synthesis at the 1.25 ns transition limit takes stronger sizes in the
+alarm cones (``inv_4``), and such a cell is rebuilt from spares of its
+function as for size 1. ``make LEVEL=xde_3w eco-slew`` lists the slew and
+load of every changed net at each corner, in the base and in the ECO,
+with the nets that the ECO creates marked new on the base side
+(``build/xde_3w_eco/slew/``). The results of release 1.6 are in run 029.

@@ -26,9 +26,10 @@ LEVEL_HOOKS_xde_3w  := flow/post_global_place_3w.tcl flow/spare_cells.tcl
 LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 
 # Every level places its pins from the pin plan of the base's release
-# layout, since pin placement follows the netlist it is given: the
-# transition limit changed the synthesized netlist of release 1.6, and
-# with its own pin placement the base moved flash_rd_data[11] and [12]. The
+# layout, since pin placement follows the netlist it is given: with the
+# transition limit in its constraints, the floorplan step's timing repair
+# gave pin placement another netlist, and the base swapped
+# flash_rd_data[11] and [12] (the synthesized netlist is unchanged). The
 # derivative sizes its own outline at 48% and maps that plan onto it, and
 # the mapped plan is held to the pin order of the base's layout, which
 # must have been built (CI gives its placed DEF).

@@ -2,96 +2,96 @@ name,figure,value
 xde,bench_cycles,16704
 xde,bench_line_interval_cycles,48
 xde,bench_verdict_latency_cycles,13
-xde,cell_area_um2,629296
+xde,cell_area_um2,644185
 xde,core_area_um2,3.10388e+06
 xde,die_area_um2,3.20331e+06
 xde,excepted_endpoints,412
 xde,exceptions,16
-xde,hold_slack_ns,0.077352
+xde,hold_slack_ns,0.09076
 xde,max_delays_ns,7.5
 xde,period_ns,7.5
-xde,power_mw,32.6915
-xde,setup_slack_ns,0.188049
+xde,power_mw,32.8386
+xde,setup_slack_ns,0.253485
 xde,synth_cells,33245
 xde,timed_endpoints,27954
-xde,wire_length_um,3.06854e+06
+xde,wire_length_um,3.05915e+06
 xde_150,bench_cycles,16740
 xde_150,bench_line_interval_cycles,48
 xde_150,bench_verdict_latency_cycles,13
-xde_150,cell_area_um2,648584
+xde_150,cell_area_um2,655454
 xde_150,core_area_um2,3.10388e+06
 xde_150,die_area_um2,3.20331e+06
 xde_150,excepted_endpoints,412
 xde_150,exceptions,16
-xde_150,hold_slack_ns,0.08381
+xde_150,hold_slack_ns,0.097942
 xde_150,max_delays_ns,6.667
 xde_150,period_ns,6.667
-xde_150,power_mw,38.1008
-xde_150,setup_slack_ns,0.129172
+xde_150,power_mw,36.9898
+xde_150,setup_slack_ns,0.119977
 xde_150,synth_cells,33442
 xde_150,timed_endpoints,27954
-xde_150,wire_length_um,3.28335e+06
+xde_150,wire_length_um,3.29562e+06
 xde_150_eco,bench_cycles,16740
 xde_150_eco,bench_line_interval_cycles,48
 xde_150_eco,bench_verdict_latency_cycles,13
-xde_150_eco,cell_area_um2,648842
+xde_150_eco,cell_area_um2,655768
 xde_150_eco,core_area_um2,3.10388e+06
 xde_150_eco,die_area_um2,3.20331e+06
 xde_150_eco,excepted_endpoints,414
 xde_150_eco,exceptions,16
-xde_150_eco,hold_slack_ns,0.083816
+xde_150_eco,hold_slack_ns,0.059034
 xde_150_eco,max_delays_ns,6.667
 xde_150_eco,period_ns,6.667
-xde_150_eco,power_mw,38.1189
-xde_150_eco,setup_slack_ns,0.12875
+xde_150_eco,power_mw,37.0177
+xde_150_eco,setup_slack_ns,0.114253
 xde_150_eco,synth_cells,33334
 xde_150_eco,timed_endpoints,27960
-xde_150_eco,wire_length_um,3.28914e+06
+xde_150_eco,wire_length_um,3.30206e+06
 xde_3w,bench_cycles,16704
 xde_3w,bench_line_interval_cycles,48
 xde_3w,bench_verdict_latency_cycles,13
-xde_3w,cell_area_um2,700817
+xde_3w,cell_area_um2,720792
 xde_3w,core_area_um2,3.92708e+06
 xde_3w,die_area_um2,4.03883e+06
 xde_3w,excepted_endpoints,412
 xde_3w,exceptions,16
-xde_3w,hold_slack_ns,0.098559
+xde_3w,hold_slack_ns,0.117285
 xde_3w,max_delays_ns,7.5
 xde_3w,period_ns,7.5
-xde_3w,power_mw,37.2672
-xde_3w,setup_slack_ns,0.165664
+xde_3w,power_mw,39.3309
+xde_3w,setup_slack_ns,0.297561
 xde_3w,synth_cells,34554
-xde_3w,timed_endpoints,30508
-xde_3w,wire_length_um,3.52099e+06
+xde_3w,timed_endpoints,30516
+xde_3w,wire_length_um,3.51019e+06
 xde_3w_eco,bench_cycles,16704
 xde_3w_eco,bench_line_interval_cycles,48
 xde_3w_eco,bench_verdict_latency_cycles,13
-xde_3w_eco,cell_area_um2,700817
+xde_3w_eco,cell_area_um2,720792
 xde_3w_eco,core_area_um2,3.92708e+06
 xde_3w_eco,die_area_um2,4.03883e+06
 xde_3w_eco,excepted_endpoints,414
 xde_3w_eco,exceptions,16
-xde_3w_eco,hold_slack_ns,0.098904
+xde_3w_eco,hold_slack_ns,0.117652
 xde_3w_eco,max_delays_ns,7.5
 xde_3w_eco,period_ns,7.5
-xde_3w_eco,power_mw,37.2765
-xde_3w_eco,setup_slack_ns,0.131253
+xde_3w_eco,power_mw,39.3456
+xde_3w_eco,setup_slack_ns,-0.257218
 xde_3w_eco,synth_cells,34667
-xde_3w_eco,timed_endpoints,30510
-xde_3w_eco,wire_length_um,3.52877e+06
+xde_3w_eco,timed_endpoints,30518
+xde_3w_eco,wire_length_um,3.51703e+06
 xde_eco,bench_cycles,16704
 xde_eco,bench_line_interval_cycles,48
 xde_eco,bench_verdict_latency_cycles,13
-xde_eco,cell_area_um2,629551
+xde_eco,cell_area_um2,644462
 xde_eco,core_area_um2,3.10388e+06
 xde_eco,die_area_um2,3.20331e+06
 xde_eco,excepted_endpoints,414
 xde_eco,exceptions,16
-xde_eco,hold_slack_ns,0.077351
+xde_eco,hold_slack_ns,0.090767
 xde_eco,max_delays_ns,7.5
 xde_eco,period_ns,7.5
-xde_eco,power_mw,32.7031
-xde_eco,setup_slack_ns,0.096656
+xde_eco,power_mw,32.8486
+xde_eco,setup_slack_ns,0.253279
 xde_eco,synth_cells,33284
 xde_eco,timed_endpoints,27960
-xde_eco,wire_length_um,3.0722e+06
+xde_eco,wire_length_um,3.06176e+06

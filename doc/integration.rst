@@ -528,3 +528,52 @@ the ``final/`` folder beside them. The sign-off's frozen check of
 ``xde_3w_eco`` found every cell, its place and the fill equal to
 ``xde_3w``'s, so the layers below Metal1 are shared, and the chip may take
 either revision.
+
+14 Release 1.6
+==============
+
+Release 1.6 holds every pin of every level to a data transition of
+1.25 ns at every corner and in both modes: each mode's constraints set
+``set_max_transition 1.25`` on the design, and the chip's own constraints
+for the block's ports should do the same. The SRAM pins keep their own,
+lower limits. All six levels are new revisions, laid out again to the
+limit, and their views are issued again. The RTL, outline, pins, pin
+order, floorplan, power grid and clock settings are those of release 1.5.
+
+No metal set of release 1.6 fits a base of release 1.5. The two
+revisions of the derivative share the base layers of the 1.6 ``xde_3w``,
+and ``xde_3w_eco`` of 1.6 must not be put onto masks made from the 1.5
+``xde_3w``.
+
+The figures of each level at the interface are given in the following
+table, from the sign-off runs and the project's clock-tree check of the
+clean ``make signoff`` of release 1.6 (run 029).
+
+.. table:: Release 1.6 at the interface (run 029)
+
+   ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
+   Level            Insertion,   Skew, slow   Insertion,   Chains      Power,       Setup,      Hold
+                    slow                      typical                  typical      slow
+   ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
+   ``xde``          1.871 ns     0.436 ns     1.231 ns     547 or 548  32.84 mW     +0.253 ns   +0.091 ns
+   ``xde_eco``      1.871 ns     0.436 ns     1.231 ns     547 to 549  32.85 mW     +0.253 ns   +0.091 ns
+   ``xde_150``      2.181 ns     0.488 ns     1.392 ns     547 or 548  36.99 mW     +0.120 ns   +0.098 ns
+   ``xde_150_eco``  2.181 ns     0.488 ns     1.393 ns     547 or 548  37.02 mW     +0.114 ns   +0.059 ns
+   ``xde_3w``       2.089 ns     0.375 ns     1.342 ns     592 or 593  39.33 mW     +0.298 ns   +0.117 ns
+   ``xde_3w_eco``   2.089 ns     0.375 ns     1.342 ns     592 or 593  39.35 mW     -0.257 ns   +0.118 ns
+   ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
+
+Skew counts the SRAM clock pins. The tree is built again in every level,
+and the insertion delays of release 1.5 were 2.161 ns (``xde``), 2.145 ns
+(``xde_150``) and 2.128 ns (``xde_3w``) at slow. The chains of
+``xde_3w`` hold its 99 spare flops. Power is that of the workload at the
+typical corner (32.69, 38.10 and 37.27 mW for the three bases in release
+1.5). The static drop stays under 0.08% on every level with the chip grid
+of section 3. ``xde_3w_eco`` misses setup by 0.257 ns at the slow corner
+and is not signed off in release 1.6 (run 029), so the derivative is
+handed over in its base revision only until a later release closes it.
+
+The chip balances its ``core_clk`` tree against these insertion delays
+from each level's Liberty views. In each ECO revision the leaf that
+receives the sticky flop is routed again and every other clock wire is
+the base's (``make clock-wires``).

@@ -47,6 +47,14 @@ is that of cells and macros over the core.
    027  ``027_three_way.rst``, 140 um gap     sign-off      +0.220  0.0     +0.098f  0         0    2,005,957
    028  ``028_spare_eco.rst``, base           sign-off      +0.166  0.0     +0.099f  0         0    2,013,145
    028  ``028_spare_eco.rst``, ECO            ECO sign-off  +0.131  0.0     +0.099f  0         0    2,013,145
+   029  ``029_transition_limit.rst``, xde     sign-off      +0.253  0.0     +0.091f  0         0    1,583,788
+   029  ``029_transition_limit.rst``, ECO     ECO sign-off  +0.253  0.0     +0.091f  0         0    1,584,065
+   029  ``029_transition_limit.rst``, 150     sign-off      +0.120  0.0     +0.098f  0         0    1,595,057
+   029  ``029_transition_limit.rst``, 150     ECO sign-off  +0.114  0.0     +0.059f  0         0    1,595,371
+        ECO
+   029  ``029_transition_limit.rst``, 3w      sign-off      +0.298  0.0     +0.117f  0         0    2,033,117
+   029  ``029_transition_limit.rst``, 3w      ECO sign-off  -0.257  -0.520  +0.118f  0         0    2,033,117
+        ECO
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -59,7 +67,9 @@ three levels. Record 027 is the three-way derivative (``xde_3w``) on its
 own outline: the first layout with the base's 60 um column gap, whose
 global route overflowed before its final passes, and the layout with a
 140 um gap. Record 028 is ``xde_3w`` laid out again with spare cells, in
-the first row, and its metal-only alarm revision ``xde_3w_eco``. Runs 013 to 015 give routed slack on extracted
+the first row, and its metal-only alarm revision ``xde_3w_eco``. Record
+029 lays all six levels out again to the 1.25 ns data transition limit of
+release 1.6. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that

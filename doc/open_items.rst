@@ -11,10 +11,10 @@ Bann-XDE open items
 
 Bann-XDE is handed over as the base at 133.3 MHz (``xde``) and its alarm
 ECO revision (``xde_eco``), the 150 MHz speed grade in both revisions
-(``xde_150``, ``xde_150_eco``) and the three-way tag-cache derivative
-(``xde_3w``). Release 1.4 signed off these five levels. Release 1.5 adds
-``xde_3w_eco``, the metal-only alarm ECO revision of the derivative, and is
-in progress.
+(``xde_150``, ``xde_150_eco``), the three-way tag-cache derivative
+(``xde_3w``) and its metal-only alarm revision (``xde_3w_eco``). Release 1.6
+lays all six out again to a 1.25 ns data transition limit. Five sign off,
+``xde_3w_eco`` does not (section 8.1), and release 1.6 is not marked.
 
 2 Timing and margins
 ====================
@@ -22,8 +22,9 @@ in progress.
 2.1 Margin of the 150 MHz grade
 -------------------------------
 
-The 150 MHz grade closes with +0.129 ns at the slow corner, on the
-``flash_rd_valid`` fan-out into ``u_fetch.fin_tag_q``. Its trial layouts
+The 150 MHz grade closes with +0.120 ns at the slow corner in release 1.6
+(+0.129 ns on the ``flash_rd_valid`` fan-out into ``u_fetch.fin_tag_q`` in
+release 1.5). Its trial layouts
 moved by up to 0.2 ns between builds that differed in one step (run 025,
 layouts D to F), so a later change to its flow can lose the margin.
 
@@ -52,9 +53,10 @@ ring clock of the testbench.
 2.4 Worst path of the derivative
 --------------------------------
 
-The worst path of ``xde_3w``, +0.220 ns, runs through the tag compare into
-``result_tag_q``. It keeps an ``sg13g2_a221oi_1`` at 1.86 ns slew into
-94 fF, which is within the electrical limits.
+In release 1.5 the worst path of ``xde_3w`` ran through the tag compare
+into ``result_tag_q`` and kept an ``sg13g2_a221oi_1`` at 1.86 ns slew into
+94 fF. Release 1.6 holds it under the 1.25 ns limit, and ``xde_3w`` closes
+with +0.298 ns.
 
 3 ECO revisions
 ===============
@@ -67,13 +69,13 @@ flop on scan chain 0, 370 um from ``u_regs.commit_q``, to keep the chains
 within one flop. That scan wire is the longest of the ECO.
 Its shift hold has +0.299 ns at the fast corner.
 
-3.2 Repair of the grade's ECO
------------------------------
+3.2 Repair of the two-way ECOs
+------------------------------
 
-The repair step of the grade's ECO may change only the cells of the ECO.
-It met its 0.2 ns setup target on every ECO path. It did not meet it on
-the 8 base endpoints under 0.2 ns (the +0.129 ns paths of the grade),
-which it leaves as they are.
+The repair step of the two-way ECOs may change only the cells of the ECO,
+and it aims at 0.2 ns of setup on both levels. It leaves the base
+endpoints under that target as they are: on the grade the base itself
+closes with +0.120 ns, so ``xde_150_eco`` signs off with +0.114 ns.
 
 3.3 Clock of the sticky flop
 ----------------------------

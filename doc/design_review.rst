@@ -496,7 +496,7 @@ test that covers it; run 029 is the record of release 1.6.
                   so no metal set of 1.6 fits masks made from     derivative's base-layer masks           notes of 1.6; ``make signoff`` of the
                   the 1.5 base.                                   included; 1.5 is not signed off         release commit.
                                                                   against the limits of 1.6.
-   T5   minor     The SRAM input limits fall with the corner      The run record gives the worst slew     Run 029, section 2 (``make
+   T5   minor     The SRAM input limits fall with the corner      The run record gives the worst slew     Run 029, sections 1 and 3 (``make
                   (0.595 ns slow, 0.38 ns fast), so the slow      against its own limit at each corner    slew-levels``).
                   corner is not the worst at an SRAM pin.         and mode.
    T6   minor     The metal-only ECO cannot resize a base         The trial reads the slew and load of    Run 029, section 4 (``make LEVEL=xde_3w

@@ -35,7 +35,49 @@ two-way levels is unchanged since. Release 1.4 reads the tag-cache way
 count from a define that only ``xde_3w`` sets, and adds two assertions to
 the tag cache, so the two-way netlists are those of release 1.3.
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Release 1.6 sets a data transition limit of 1.25 ns on the design in the
+constraints of both modes and of the flow, and lays all six levels out
+again to it (run 029). No level of release 1.5 has gone to mask, so every
+level of 1.6 is a new revision and replaces its 1.5 counterpart, the
+derivative's base-layer masks included. The RTL, outline, pins, pin order,
+floorplan, power grid and clock settings are those of release 1.5. A metal
+set of 1.6 fits no base of 1.5: the alarm revision ``xde_3w_eco`` of 1.6
+must go onto the ``xde_3w`` base layers of 1.6.
+
+The clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``6c0b61c``
+in a fresh clone rebuilt every level, and its files equalled the 54
+recorded digests (``make release-compare``). It gave SIGNOFF PASS for
+``xde`` (+0.253 ns setup, +0.091 ns hold), ``xde_eco`` (+0.253, +0.091 ns),
+``xde_150`` (+0.120, +0.098 ns), ``xde_150_eco`` (+0.114, +0.059 ns) and
+``xde_3w`` (+0.298, +0.117 ns), each at its period with the 1.25 ns limit
+in every mode's constraints. It gave SIGNOFF FAIL for ``xde_3w_eco``: setup -0.257 ns at the slow
+corner on four tag macro enables, and the parasitics check found one spare
+tie net (``spare_003_tie1_lo``) read with partial parasitics, where LVS
+passed (run 029). The commits after ``6c0b61c``
+change documents and comments only, one of them in the constraints
+(``xde_common.tcl``).
+
+Every row of ``runs/signoff.csv`` is renewed from that run, because the
+new limit changes every layout and its figures. The two-way ECOs keep
+their counts (22 and 26 cells added, none moved), their proofs and their
+clock wires but the sticky flop's leaf. On commit ``2b3ddd2``, which holds those records, ``signoff
+run --release`` gave SIGNOFF PASS for ``xde``, ``xde_eco``, ``xde_150``,
+``xde_150_eco`` and ``xde_3w`` (30, 31, 31, 31 and 31 checks). It was not
+run on ``xde_3w_eco``, whose clean sign-off failed, so release 1.6 is not
+marked, and ``xde_3w`` stays short of final until its alarm revision
+signs off on the same base layers.
+
+Release 1.5 still builds from its own commit, ``829e50b``, but it is not
+signed off against the limits of release 1.6, whose locked limits add
+``timing.max_slew_ns = 1.25`` to every level and fail any constraints
+that omit or loosen it. The release comparison now reads the digests of
+release 1.6 (``runs/release_1_6_digests.txt``, 54 files of all six
+levels), and the comparison with release 1.3 ends.
+
+3 Release 1.5
 =============
 
 Release 1.5 is commit ``829e50b``, on the layouts of the clean ``make
@@ -62,7 +104,7 @@ checks), the lock and record checks included. The release runs left out
 the kit's extra DRC rules, as the sign-off command does for a release of
 over 10,000 cells; the clean ``make signoff`` ran them on all six levels.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is commit ``6a3c422``, on the layouts of the clean ``make
@@ -113,7 +155,7 @@ in ``runs/signoff.csv`` are unchanged. On commit ``6a3c422``, which holds those 
 check included. The release runs left out the kit's extra DRC rules, as
 for the earlier releases; ``make signoff`` ran them.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is commit ``3c4b46b``, on the layouts of the clean ``make
@@ -139,7 +181,7 @@ with the date lines left out) and the same sign-off figures in
 check included. The release runs left out the kit's extra DRC rules, as
 for the earlier releases; ``make signoff`` ran them.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit ``b3d8acf``, on the layouts of the clean ``make
@@ -162,7 +204,7 @@ which holds those records, ``signoff run --release`` gave SIGNOFF PASS for
 check included. The release runs left out the kit's extra DRC rules, as
 for release 1.1; ``make signoff`` ran them.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ``44079cb``, on the layouts of the clean ``make
@@ -183,7 +225,7 @@ extra DRC rules, as the sign-off command does for a release of over 10,000
 cells, and no run checked density. The whole runs of ``make signoff`` ran
 those rules.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``937376f``, on the layouts of the clean ``make

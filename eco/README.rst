@@ -430,10 +430,16 @@ resizes no cell, and the sign-off configuration holds the base layers,
 clock tree, ports, pins, pin order and outline of the routed ``xde_3w``.
 
 ``eco/spare_layout.tcl`` runs the edits of ``eco/alarm_edits.tcl``
-unchanged, so the logic is that of ``xde_eco``. Each cell that they create
-is then rebuilt from spare cells by ``eco/spare_map.tcl`` and deleted. A
-cell whose function the mix holds takes the nearest free spare of that
-function, by Manhattan distance to the centre of its pins. Other cells are
+unchanged, so the logic is that of ``xde_eco``, with one copy added: the
+abort OR is split in two. The copy (``eco_abort_far``) reads the same two
+nets and takes the loads of the abort that lie over 100 um from the base's
+abort gate, so that the OR on the worst path, into the kill term of the
+fetch sequencer, drives only its near loads. Each cell that the edits
+create is then rebuilt from spare cells by ``eco/spare_map.tcl`` and
+deleted. A cell whose function the mix holds takes the nearest free spare
+of that function, by Manhattan distance to the median of its pins' cells
+in x and in y (the centre, that is the mean, until the first build of
+release 1.6, when far loads pulled the abort OR over 100 um off its path). Other cells are
 rebuilt from two-input functions (``and4_1`` as two NAND2 and a NOR2, for
 example). The sticky flop takes the nearest spare flop as it stands in its
 chain, so its clock leaf, reset and shift enable are those of the base and
@@ -455,9 +461,18 @@ and the repair would then be a layer change of the changed net or a spare
 diode joined to it by hand. Run 028 needed neither.
 
 A spare output is open in the base, so the base's router may run other
-nets over it. Where the held route finds no access point on a spare's pin,
-the spare goes on ``build/xde_3w_eco/layout/spares_shut_in.txt`` and the
-edits are mapped and routed again, at most four times. The spares taken,
+nets over it. A Metal1 output pin of a spare is reached only from the
+Metal2 track above it, and in release 1.6 a base net ran along that track
+over each fetch-group OR2 output. Each base signal net with a Metal1,
+Via1 or Metal2 shape over a taken spare's open pin (the pin's box, 0.4 um
+longer at each end along Metal2) is therefore released: its wire goes, and
+it is routed again with the changed nets, with the pins of the base. The
+released nets and the pins that they covered are listed in
+``build/xde_3w_eco/layout/released_nets.txt``; clock nets, nets with a
+non-default rule and special nets are never released. Where the held
+route still finds no access point on a spare's pin, the spare goes on
+``build/xde_3w_eco/layout/spares_shut_in.txt`` and the edits are mapped
+and routed again, at most four times. The spares taken,
 their functions and the reach to their farthest pin are listed in
 ``build/xde_3w_eco/layout/spares.txt``. Their endpoints, before and after,
 are timed by ``eco-cost`` with that list. The results are in run 028.

@@ -244,6 +244,7 @@ else
 # their routes are spliced into the patched DEF (eco/splice_routes.py).
 ECO_PATCHED_DEF  := $(ECO_LAYOUT_DIR)/patched.def
 ECO_CHANGED_NETS := $(ECO_LAYOUT_DIR)/changed_nets.txt
+ECO_RELEASED_NETS := $(ECO_LAYOUT_DIR)/released_nets.txt
 ECO_SPARE_USES   := $(ECO_LAYOUT_DIR)/spares.txt
 ECO_ROUTE_DIR    := $(ECO_LAYOUT_DIR)/route
 ECO_ROUTED_DEF   := $(ECO_ROUTE_DIR)/routed.def
@@ -251,9 +252,11 @@ ECO_FINAL_LOG    := $(ECO_FINAL_DIR)/final.log
 ECO_LEFS         := $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
                     $(foreach sram,$(ECO_SRAMS),$(ECO_SRAM)/lef/$(sram).lef)
 
-# A spare output that other wiring shuts in has no access point. Such
-# spares go on the list of ECO_SPARE_EXCLUDE, and the edits are mapped and
-# routed again without them, at most four times.
+# A base net that runs over a taken spare's open pin is released and routed
+# again with the changed nets (ECO_RELEASED_NETS). A spare output that other
+# wiring still shuts in has no access point. Such spares go on the list of
+# ECO_SPARE_EXCLUDE, and the edits are mapped and routed again without them,
+# at most four times.
 ECO_SPARE_EXCLUDE := $(ECO_LAYOUT_DIR)/spares_shut_in.txt
 
 $(ECO_ROUTED_DEF) $(ECO_PATCHED_DEF) &: $(ECO_BASE_ODB) $(ECO_EDITS) eco/spare_map.tcl eco/spare_layout.tcl \
@@ -263,6 +266,7 @@ $(ECO_ROUTED_DEF) $(ECO_PATCHED_DEF) &: $(ECO_BASE_ODB) $(ECO_EDITS) eco/spare_m
 	@for attempt in 1 2 3 4; do \
 	    env BASE_ODB=$(ECO_BASE_ODB) EDITS=$(ECO_EDITS) SPARE_MAP=eco/spare_map.tcl \
 	        SPARE_EXCLUDE=$(ECO_SPARE_EXCLUDE) CHANGED_NETS=$(ECO_CHANGED_NETS) SPARE_USES=$(ECO_SPARE_USES) \
+	        RELEASED_NETS=$(ECO_RELEASED_NETS) \
 	        ECO_EDIT_ODB=$(ECO_LAYOUT_DIR)/edit.odb PATCHED_DEF=$(ECO_PATCHED_DEF) \
 	        $(ECO_LAYOUT_CMD) eco/spare_layout.tcl > $(ECO_LAYOUT_LOG) 2>&1 \
 	        || { tail -20 $(ECO_LAYOUT_LOG); rm -f $(ECO_PATCHED_DEF); echo "eco-layout: edit script failed"; exit 1; }; \

@@ -33,11 +33,74 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [cell_record $inst]
 }
 
+# The open pins of each spare (a gate's output): the base's router was
+# free to run other nets over them.
+set open_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict lappend open_pins [$inst getName] [[$iterm getMTerm] getName]
+    }
+  }
+}
+
 # --------------------------------------------------------------------------
 # Edits, rebuilt from spares
 # --------------------------------------------------------------------------
 
 source $::env(EDITS)
+
+# The abort OR drives the kill term of the fetch sequencer, on the worst
+# path and 20 um from the base's abort gate, and loads up to 530 um away.
+# From one spare it drove 184 fF on that path (setup -0.104 ns in the first
+# build with median aims), so a copy of it takes the loads farther than
+# split_reach from the base's abort gate, which then drives both copies.
+# The logic is that of the edits: both copies read the same two nets.
+set split_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set split_cells {eco_abort}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach name $split_cells {
+  set cell [$block findInst $name]
+  if {$cell eq "NULL"} {
+    utl::error ECO 42 "the edits made no $name to split"
+  }
+  set output [$cell findITerm X]
+  set net [$output getNet]
+  set base_driver ""
+  foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set base_driver [$iterm getInst]
+    }
+  }
+  if {$base_driver eq "" || ![$base_driver isPlaced]} {
+    utl::error ECO 43 "$name has no placed driver on its A input"
+  }
+  lassign [inst_centre $base_driver] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    lassign [inst_centre [$iterm getInst]] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $split_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    utl::error ECO 44 "$name has no load farther than the split reach"
+  }
+  set far_net [new_net ${name}_far_net]
+  set copy [new_cell ${name}_far [[$cell getMaster] getName] \
+                [list A [[$cell findITerm A] getNet] B [[$cell findITerm B] getNet] X $far_net]]
+  foreach iterm $far {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $far_net
+  }
+  puts "ECO split: ${name}_far takes [llength $far] of [expr {[llength $far] + [llength [$net getITerms]] - 1}] loads of $name,\
+        those over [expr {$split_reach / [$block getDbUnitsPerMicron]}] um from [$base_driver getName]"
+}
+
 source $::env(SPARE_MAP)
 
 # --------------------------------------------------------------------------
@@ -95,6 +158,85 @@ foreach name [dict keys $base_pins] {
   }
 }
 
+# --------------------------------------------------------------------------
+# Base nets over the spares' open pins
+# --------------------------------------------------------------------------
+
+# A spare output pin on Metal1 is reached only from the Metal2 track right
+# above it, and the base's router may have run a net along that track over
+# the open pin (one net over each of five fetch-group OR2 outputs in the
+# first build of release 1.6). Such a net is released: its wire goes, and
+# it is routed again with the changed nets, with its pins as in the base.
+# Clock nets, nets with a non-default rule and special nets are never
+# released, and a spare that only such a net shuts in is still passed over
+# by the held route. The window is the pin's box, widened along Metal2 by
+# that layer's spacing and a via pad.
+set micron [$block getDbUnitsPerMicron]
+set window_margin [expr {round(0.4 * $micron)}]
+set windows {}
+foreach use $spare_uses {
+  set name [lindex $use 2]
+  if {![dict exists $open_pins $name]} continue
+  set inst [$block findInst $name]
+  foreach pin [dict get $open_pins $name] {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    lappend windows [list $name/$pin [$box xMin] [expr {[$box yMin] - $window_margin}] \
+                                     [$box xMax] [expr {[$box yMax] + $window_margin}]]
+  }
+}
+set blocking_layers {Metal1 Via1 Metal2}
+proc shape_boxes {shape} {
+  if {![$shape isVia]} {
+    return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  lassign [$shape getViaXY] x y
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                                                       [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $boxes
+}
+set released [dict create]
+set shape    [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+  if {$name in $changed} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    foreach box [shape_boxes $shape] {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ni $blocking_layers} continue
+      foreach window $windows {
+        lassign $window pin wx0 wy0 wx1 wy1
+        if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
+          dict lappend released $name $pin
+        }
+      }
+    }
+  }
+}
+set handle [open $::env(RELEASED_NETS) w]
+dict for {name pins} $released {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  lappend changed $name
+  puts $handle "$name [lsort -unique $pins]"
+  puts "ECO nets: $name released from over [join [lsort -unique $pins] {, }]"
+}
+close $handle
+puts "ECO nets: [dict size $released] base nets released from over [llength $windows] open spare pins"
+
 set handle [open $::env(CHANGED_NETS) w]
 foreach name [lsort $changed] {
   set net [$block findNet $name]
@@ -107,7 +249,7 @@ foreach name [lsort $changed] {
   puts $handle $name
 }
 close $handle
-puts "ECO nets: [llength $changed] changed, to be routed again"
+puts "ECO nets: [llength $changed] changed or released, to be routed again"
 
 # --------------------------------------------------------------------------
 # Spares taken

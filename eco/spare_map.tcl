@@ -153,8 +153,22 @@ proc move_pin {inst pin net} {
 # Places of the new gates
 # --------------------------------------------------------------------------
 
-# Each new gate aims at the centre of the cells on its nets. New gates on
-# the same nets take the aims of earlier passes.
+# Each new gate aims at the median of the cells on its nets, in x and in y,
+# which gives the least sum of Manhattan distances to them. The mean, used
+# up to the first build of release 1.6, was pulled by far loads: the abort
+# OR aimed over 100 um west of the abort's driver and of its nearest load,
+# both on the worst path, because three of its loads lie 500 um away. New
+# gates on the same nets take the aims of earlier passes.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  set count  [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2 == 1} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2}]
+}
+
 set aims [dict create]
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $eco_new {
@@ -178,8 +192,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
     if {[llength $xs] > 0} {
-      dict set aims $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      dict set aims $inst [list [median $xs] [median $ys]]
     }
   }
 }

@@ -244,7 +244,8 @@ seven groups 16 um apart (the base then missed -0.165 ns at global route on
 a ``scan_mode`` path), a free site beside every spare gate (the ``or2_2``
 outputs stayed shut in, and the base lost 0.19 ns of setup and 0.09 ns of
 hold), and the OR2 built as NOR2 and inverter (the pair went to the same
-far group, -0.348 ns).
+far group, -0.348 ns). Run 030 reads the causes again and closes the miss
+on the same base.
 
 5 Timing and power
 ==================

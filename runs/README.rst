@@ -55,6 +55,8 @@ is that of cells and macros over the core.
    029  ``029_transition_limit.rst``, 3w      sign-off      +0.298  0.0     +0.117f  0         0    2,033,117
    029  ``029_transition_limit.rst``, 3w      ECO sign-off  -0.257  -0.520  +0.118f  0         0    2,033,117
         ECO
+   030  ``030_spare_eco_closure.rst``, 1      ECO route     -0.104  -0.129  ..       ..        0    2,033,117
+   030  ``030_spare_eco_closure.rst``, 2      ECO sign-off  +0.263  0.0     +0.123f  0         0    2,033,117
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -69,7 +71,11 @@ global route overflowed before its final passes, and the layout with a
 140 um gap. Record 028 is ``xde_3w`` laid out again with spare cells, in
 the first row, and its metal-only alarm revision ``xde_3w_eco``. Record
 029 lays all six levels out again to the 1.25 ns data transition limit of
-release 1.6. Runs 013 to 015 give routed slack on extracted
+release 1.6. Record 030 builds ``xde_3w_eco`` again on the routed
+``xde_3w`` of run 029: trial 1 with spares aimed at the median of their
+pins and base nets released from over their outputs, whose figures are
+those of the ECO's cost report, and trial 2, which also splits the abort
+OR and is the released layout. Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that

@@ -469,7 +469,7 @@ tried first and left the base route with 1,302 violations.
 One reading of the plan for release 1.6 (section 15 of the architecture
 plan) against the requirements and the locked limits of all six levels
 found six cases. Each is given in the following table with the run or
-test that covers it; run 029 is the record of release 1.6.
+test that covers it; runs 029 and 030 are the records of release 1.6.
 
 .. table:: Review of the data transition limit
 
@@ -499,10 +499,12 @@ test that covers it; run 029 is the record of release 1.6.
    T5   minor     The SRAM input limits fall with the corner      The run record gives the worst slew     Run 029, sections 1 and 3 (``make
                   (0.595 ns slow, 0.38 ns fast), so the slow      against its own limit at each corner    slew-levels``).
                   corner is not the worst at an SRAM pin.         and mode.
-   T6   minor     The metal-only ECO cannot resize a base         The trial reads the slew and load of    Run 029, section 4 (``make LEVEL=xde_3w
-                  driver whose load the change raises             every net that the change drives or     eco-slew``); sign-off of
-                  (``discard_event``, 113 to 194 fF in run        loads. The drivers of                   ``xde_3w_eco``.
-                  028).                                           ``u_fetch.kill``, ``u_fetch.abandon``
+   T6   minor     The metal-only ECO cannot resize a base         The trial reads the slew and load of    Run 029, section 4, and run 030,
+                  driver whose load the change raises             every net that the change drives or     section 5 (``make LEVEL=xde_3w
+                  (``discard_event``, 113 to 194 fF in run        loads. The drivers of                   eco-slew``); sign-off of
+                  028).                                           ``u_fetch.kill``, ``u_fetch.abandon``   ``xde_3w_eco`` (run 030).
                                                                   and ``discard_event`` are size 2 and
-                                                                  held in the base.
+                                                                  held in the base; the abort OR is
+                                                                  split so that the copy on the kill
+                                                                  path drives its near loads only.
    ===  ========  ==============================================  ======================================  ========================================

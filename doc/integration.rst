@@ -547,9 +547,9 @@ and ``xde_3w_eco`` of 1.6 must not be put onto masks made from the 1.5
 
 The figures of each level at the interface are given in the following
 table, from the sign-off runs and the project's clock-tree check of the
-clean ``make signoff`` of release 1.6 (run 029).
+clean ``make signoff`` of release 1.6 (runs 029 and 030).
 
-.. table:: Release 1.6 at the interface (run 029)
+.. table:: Release 1.6 at the interface (runs 029 and 030)
 
    ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
    Level            Insertion,   Skew, slow   Insertion,   Chains      Power,       Setup,      Hold
@@ -560,7 +560,7 @@ clean ``make signoff`` of release 1.6 (run 029).
    ``xde_150``      2.181 ns     0.488 ns     1.392 ns     547 or 548  36.99 mW     +0.120 ns   +0.098 ns
    ``xde_150_eco``  2.181 ns     0.488 ns     1.393 ns     547 or 548  37.02 mW     +0.114 ns   +0.059 ns
    ``xde_3w``       2.089 ns     0.375 ns     1.342 ns     592 or 593  39.33 mW     +0.298 ns   +0.117 ns
-   ``xde_3w_eco``   2.089 ns     0.375 ns     1.342 ns     592 or 593  39.35 mW     -0.257 ns   +0.118 ns
+   ``xde_3w_eco``   2.089 ns     0.375 ns     1.342 ns     592 or 593  39.36 mW     +0.263 ns   +0.123 ns
    ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
 
 Skew counts the SRAM clock pins. The tree is built again in every level,
@@ -569,9 +569,15 @@ and the insertion delays of release 1.5 were 2.161 ns (``xde``), 2.145 ns
 ``xde_3w`` hold its 99 spare flops. Power is that of the workload at the
 typical corner (32.69, 38.10 and 37.27 mW for the three bases in release
 1.5). The static drop stays under 0.08% on every level with the chip grid
-of section 3. ``xde_3w_eco`` misses setup by 0.257 ns at the slow corner
-and is not signed off in release 1.6 (run 029), so the derivative is
-handed over in its base revision only until a later release closes it.
+of section 3. ``xde_3w_eco`` of release 1.6 was built again on the same
+``xde_3w`` base layers with a new mapping and route of its spare cells
+(run 030), and every clock wire of it is the base's. In release 1.6 the
+alarm revision differs in the wiring of 99 nets, the 84 that the change
+connects and 15 base nets routed again off the taken spares' outputs, and
+34 spares carry the change, the sticky flop among them
+(``spare_061_11_sdfrbpq_1``, in its place in its chain). The other 1,253
+spares of the 99 groups remain for a later metal-only change. Section 13
+gives the figures of release 1.5.
 
 The chip balances its ``core_clk`` tree against these insertion delays
 from each level's Liberty views. In each ECO revision the leaf that

@@ -13,8 +13,8 @@ Bann-XDE is handed over as the base at 133.3 MHz (``xde``) and its alarm
 ECO revision (``xde_eco``), the 150 MHz speed grade in both revisions
 (``xde_150``, ``xde_150_eco``), the three-way tag-cache derivative
 (``xde_3w``) and its metal-only alarm revision (``xde_3w_eco``). Release 1.6
-lays all six out again to a 1.25 ns data transition limit. Five sign off,
-``xde_3w_eco`` does not (section 8.1), and release 1.6 is not marked.
+lays all six out again to a 1.25 ns data transition limit, and all six
+sign off (runs 029 and 030).
 
 2 Timing and margins
 ====================
@@ -254,24 +254,31 @@ their own.
 -----------------------------------
 
 A spare output is open in the base, so the router of the base runs
-other nets over it. Because the ECO holds every other wire, some spare
-outputs are left with no access point, and the ECO passes over each such
-spare and maps its edits again. In release 1.6 six of the seven ``or2_2``
-outputs of the fetch groups were shut in, which is what makes
-``xde_3w_eco`` miss setup (section 8.1). Keeping Metal2 clear over the
-spare outputs in the base left the base route with about 1,300 violations
-(release 1.5), and a free site beside every spare gate left the
-``or2_2`` outputs shut in all the same (run 029).
+other nets over it. In the first build of release 1.6 one base net ran
+along the Metal2 track over each ``or2_2`` output of the fetch groups, and
+the held route found no access point on them. The ECO now releases each
+base signal net that covers a taken spare's open pin and routes it again
+with the changed nets (15 nets in run 030), so that no spare was passed
+over. Only the window of the pins of this change (the pin's box, 0.4 um
+longer along Metal2) was tried. Clock nets and nets with a non-default
+rule are never released, so a spare that only such a net covers is still
+passed over. Keeping Metal2 clear over the spare outputs in the base left
+the base route with about 1,300 violations (release 1.5), and a free site
+beside every spare gate left the ``or2_2`` outputs shut in all the same
+(run 029).
 
 7.3 Cost of the change
 ----------------------
 
 The alarm change moves the tag-word and tag-command cones of the fetch
 sequencer from ``u_fetch.kill`` onto ``discard_event``, whose driver now
-carries 62.5 fF against 10.9 fF in the base, at 0.211 ns. The drivers of
-``u_fetch.kill``, ``u_fetch.abandon`` and ``discard_event`` are size 2 and
-held in the base of release 1.6, and no changed net is over 1.0 ns at any
-corner (run 029, ``make LEVEL=xde_3w eco-slew``).
+carries 80.5 fF against 49.6 fF in the base, at 0.266 ns at slow. The
+drivers of ``u_fetch.kill``, ``u_fetch.abandon`` and ``discard_event``
+are size 2 and held in the base of release 1.6. No changed net is over the
+1.25 ns limit at any corner, but the sticky flop's output, a size-1 spare
+flop driving 174 fF over 644 um, reads 1.096 ns at slow, over the flow's
+1.0 ns target (run 030, ``make LEVEL=xde_3w eco-slew``). A spare ``buf_4``
+in front of the ``STATUS`` read was not tried.
 
 7.4 Antenna repair of the change
 --------------------------------
@@ -304,16 +311,22 @@ router count each held shape inside one as a violation, and were dropped.
 8.1 Setup of the derivative's ECO
 ---------------------------------
 
-``xde_3w_eco`` misses setup by 0.257 ns at the slow corner (4 endpoints,
-the ``A_MEN`` pins of tag macros, from ``u_scan_ctrl.u_mode_seen`` through
-``u_fetch.kill``). With the fetch groups' ``or2_2`` outputs shut in
-(section 7.2), the abort OR of the change goes to a group 110 um off and
-the paths lose up to 1.03 ns. Nine fetch groups, seven groups 16 um apart,
-a free site beside every spare gate and an OR2 built as NOR2 and inverter
-were tried (run 029), and each left the ECO unrouted, the base short of
-its global-route bound, or the slack worse. ``xde_3w_eco`` is therefore not
-signed off in release 1.6, and ``xde_3w``, whose base layers it shares, is
-final only on that condition.
+``xde_3w_eco`` missed setup by 0.257 ns in the first build of release 1.6
+(run 029) and signs off with +0.263 ns after three changes to its mapping
+and route (run 030): spares aimed at the median of their pins, base nets
+released from over the taken spare outputs, and the abort OR split so that
+the copy on the path through ``u_fetch.kill`` drives only its two near
+loads. The split is scripted for the abort net of this change alone, with
+a reach of 100 um; a later change gets no split unless one is scripted for
+it. The ECO's tag-cache group loses 0.270 ns against the base (+0.467 ns),
+so a later metal-only change through the kill term has that much less in
+hand.
+
+The sign-off's parasitics check read one spare tie net
+(``spare_003_tie1_lo``) in two parts in the layout of run 029, while LVS,
+the router's rule check and the antenna check passed. The net is routed
+otherwise in the layout of run 030, where the check passes. The cause was
+not found, and only that check would show it again.
 
 8.2 Routed slew stage
 ---------------------
@@ -338,3 +351,14 @@ away in function is judged with the port free all the same.
 Timing repair gave two spare flops of ``xde_3w`` a larger drive
 (``sg13g2_sdfrbpq_2``) on their scan path. They stay spares of the mix,
 and ``make spare-inventory`` takes them as such.
+
+8.5 Mutant check of the grade in the clean run
+----------------------------------------------
+
+In the clean ``make signoff`` of release 1.6 (commit ``d8976bc``) the
+sign-off's mutant check of ``xde_150`` could not execute its own bench
+script ("Text file busy") and judged no mutant, so that run gave SIGNOFF
+FAIL for the grade and exited with status 1. The grade's files equal the
+recorded digests, and its release run, a whole sign-off of the same files,
+passed the mutant check (run 030). The error is in the sign-off's harness,
+was seen once, and was not reproduced or traced further.

@@ -475,11 +475,11 @@ route still finds no access point on a spare's pin, the spare goes on
 and routed again, at most four times. The spares taken,
 their functions and the reach to their farthest pin are listed in
 ``build/xde_3w_eco/layout/spares.txt``. Their endpoints, before and after,
-are timed by ``eco-cost`` with that list. The results are in run 028.
+are timed by ``eco-cost`` with that list. The results are in run 028, and those of release 1.6 in run 030.
 
 Synthesis at the 1.25 ns transition limit takes stronger sizes in the
 alarm cones (``inv_4``), and such a cell is rebuilt from spares of its
 function as for size 1. ``make LEVEL=xde_3w eco-slew`` lists the slew and
-load of every changed net at each corner, in the base and in the ECO,
+load of every changed or released net at each corner, in the base and in the ECO,
 with the nets that the ECO creates marked new on the base side
-(``build/xde_3w_eco/slew/``). The results of release 1.6 are in run 029.
+(``build/xde_3w_eco/slew/``). The results of release 1.6 are in runs 029 and 030.

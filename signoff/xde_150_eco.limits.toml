@@ -99,3 +99,14 @@ max    = 15
 [[goal]]
 figure = "die_area_um2"
 max    = 3.21e6
+
+# Power on the sustained workload at the typical corner, at most 85% of
+# release 1.6 (37.02 mW)
+[[goal]]
+figure = "power_mw"
+max    = 31.46
+
+# Setup margin at sign-off, every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.10

@@ -96,3 +96,14 @@ max    = 15
 [[goal]]
 figure = "die_area_um2"
 max    = 4.04e6
+
+# Power on the sustained workload at the typical corner, at most 85% of
+# release 1.6 (39.36 mW)
+[[goal]]
+figure = "power_mw"
+max    = 33.45
+
+# Setup margin at sign-off, every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.10

@@ -169,3 +169,37 @@ check-constant-nets-bad:
 	        || ! grep -q "^constant_nets: damage moved" $$log; then \
 	    echo "constant-nets-bad: the collapsed tree was not caught (exit $$code)"; exit 1; fi
 	@echo "constant-nets-bad: collapsed shift-enable tree caught"
+
+# --------------------------------------------------------------------------
+# Power breakdown
+# --------------------------------------------------------------------------
+
+# Sign-off power of one layout by group, unit and cell class. Not one of
+# the own checks, because it has no limit beyond the total of report.json.
+BREAKDOWN_DIR   ?= build/signoff/$(LEVEL)
+BREAKDOWN_OUT   ?= $(CHECK_DIR)/power_breakdown.txt
+BREAKDOWN_BANKS ?= 40
+BREAKDOWN_BAD   := $(CHECK_DIR)/power_breakdown_bad
+BREAKDOWN_LINE  ?= 1000
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	@mkdir -p $(dir $(BREAKDOWN_OUT))
+	python3 scripts/power_breakdown.py $(BREAKDOWN_DIR) --top-banks $(BREAKDOWN_BANKS) --out $(BREAKDOWN_OUT)
+
+# Passes only when a copy of the power table with one total made
+# non-numeric is refused at that line. The other inputs are links to the
+# originals.
+power-breakdown-bad:
+	rm -rf $(BREAKDOWN_BAD) && mkdir -p $(BREAKDOWN_BAD)/power
+	for input in activity layout report.json; do ln -s $(abspath $(BREAKDOWN_DIR))/$$input $(BREAKDOWN_BAD)/$$input; done
+	sed '$(BREAKDOWN_LINE)s/\t[^\t]*$$/\tbroken/' $(BREAKDOWN_DIR)/power/instances.tsv > $(BREAKDOWN_BAD)/power/instances.tsv
+	@! cmp -s $(BREAKDOWN_DIR)/power/instances.tsv $(BREAKDOWN_BAD)/power/instances.tsv \
+	    || { echo "power-breakdown-bad: the copy was not changed"; exit 1; }
+	@python3 scripts/power_breakdown.py $(BREAKDOWN_BAD) > $(BREAKDOWN_BAD)/result.txt 2>&1; status=$$?; \
+	cat $(BREAKDOWN_BAD)/result.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^power_breakdown: FAIL .*/instances.tsv:$(BREAKDOWN_LINE): total_w is not a number ('broken')" \
+	        $(BREAKDOWN_BAD)/result.txt; then \
+	    echo "power-breakdown-bad: the damaged power table was not caught"; exit 1; fi
+	@echo "power-breakdown-bad: damaged power table caught"

@@ -271,6 +271,62 @@ uncertainty, must be within 5% of the period (WNS no worse than -0.375 ns)
 before routing starts. A longer path is fixed in the RTL, and the RTL must
 stay cycle-exact (section 11).
 
+3.3 Clock gates
+---------------
+
+Every clock gate is an ``xde_clock_gate``, which holds the kit's latch-based
+gate ``sg13g2_slgcp_1``, and ``scan_mode`` is its test enable, so every
+gated flop is clocked in shift. A gated bank keeps its own load or hold
+select, so it changes exactly when it would on the core clock, and a gate
+that opens in a cycle in which the select holds changes nothing. The gates
+are listed in the following table.
+
+.. table:: Clock gates
+
+   ========================================  ====================================  ================================================
+   Gate                                      Bank (flops)                          Enable
+   ========================================  ====================================  ================================================
+   ``u_key.u_cg_key``                        ``key_enc_q``, ``key_mac_q`` (256)    key load or key clear
+   ``u_key.u_cg_k1``                         ``k1_q`` (128)                        K1 derivation done or key clear
+   ``u_fetch.g_cipher[k].u_cg_c0``, ``_c1``  ciphertext words of a line (8 x 32)   data word ``k`` or ``k + 4`` of the line
+   ``u_pt_buffer.u_cg_pt_low``               ``pt_low_q`` (32)                     plaintext word with an even index
+   ``u_pt_buffer.u_cg_wr_data``              ``wr_data_q`` (64)                    plaintext word with an odd index
+   ``u_pt_buffer.g_beat[k].u_cg_beat``       beat ``k`` of the line buffer (4 x    ``pipe2_valid_q`` and beat ``k``
+                                             64)
+   ``u_regs.u_cg_*_shadow``                  shadow registers of ``DATA_BASE``,    register write
+                                             ``TAG_BASE``, ``NONCE_LO``,
+                                             ``NONCE_HI``
+   ``u_regs.u_cg_*_active``                  active copies of the same four        ``commit_q``
+   ``u_regs.u_cg_lines_ok``,                 line and tag-read counters            ``line_ok_q``, ``line_err_q``, ``tag_read_q``
+   ``_lines_err``, ``_tag_reads``
+   ``u_ctr.g_entry[s].u_cg_first``           first keystream block of entry ``s``  flush, or round 10 of block 0 on entry ``s``
+                                             (128)
+   ``u_ctr.g_entry[s].u_cg_second``          second keystream block of entry       flush, or round 10 of block 1 on entry ``s``
+                                             ``s`` (128)
+   ``u_ctr.u_cg_round``                      CTR ``state`` and ``round_key``       running, flush, or entry in work neither
+                                             (256)                                 complete nor empty
+   ``u_mac.u_cg_round``                      MAC ``state`` and ``round_key``       not idle, ``clear`` or ``blk_valid``
+                                             (256)
+   ``g_way[w].g_macro[m].u_cg_cap``          capture register of each tag macro    ``read_q`` of that macro
+   in ``u_tag_cache``                        (ways x 4 x 64)
+   ``u_tag_cache.u_cg_dir_cap``              ``dir_cap_q`` (64)                    ``dir_read_q``
+   ========================================  ====================================  ================================================
+
+The enables of the CTR gates are formed from flops and ``discard_event``
+alone. The pop of a keystream entry comes from ``flash_rd_valid`` and
+cancels a run, so it is left out of these enables and kept in the bank
+selects; the gates then open in the few cycles of a cancelled last round,
+and the banks hold. The MAC gate opens on exactly the cycles in which its
+select does not hold. The alarm revision adds its clear to ``clear``, so
+the gate opens on the same edge.
+
+A gate drives one buffer or a subtree of the clock tree, never its sinks on
+its own wire, because the gate crosses the 150 ps clock-pin slew at about
+35 fF at the typical corner. Its delay counts in the insertion delay and
+skew of section 3.1. The enable of each gate is timed against the gate's
+clock pin, and the setup of every gate is reported on the placement and on
+the built tree (``make gates``).
+
 4 Memories
 ==========
 
@@ -712,10 +768,11 @@ table.
 
 The base is built for this change. The state select already has a
 synchronous clear, because each CMAC starts from zero, and the abort event
-and the discard exist for the key fall and the commit. The clock-gate
-leaves of ``xde_regs`` and of the MAC control have at most six sinks, so
-the new flops join them within the clock fanout limit of 8, and they are
-placed in existing scan chains. The sticky bit uses a reserved position of
+and the discard exist for the key fall and the commit. Clock leaves
+take eight sinks, but the leaf of ``u_regs.commit_q`` and every leaf with a
+spare flop of the derivative hold at most six, so the sticky flop joins the
+leaf of ``commit_q`` within the clock fanout limit of 8, and it is placed in
+an existing scan chain. The sticky bit uses a reserved position of
 the status register and the existing ring read path.
 
 A verified beat already on the port stays until it is taken, and the line

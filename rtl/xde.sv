@@ -339,6 +339,7 @@ module xde
   xde_tag_cache u_tag_cache (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_mode       (scan_mode),
     .sweep_start     (commit_event),
     .fill_cancel     (discard_event),
     .sweeping        (sweeping),
@@ -366,6 +367,7 @@ module xde
   xde_mac u_mac (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_mode    (scan_mode),
     .clear        (mac_clear),
     .blk_valid    (blk_valid),
     .blk_ready    (blk_ready),
@@ -383,6 +385,7 @@ module xde
   xde_ctr u_ctr (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_mode (scan_mode),
     .flush     (discard_event),
     .key_enc   (key_enc_held),
     .nonce     (nonce),

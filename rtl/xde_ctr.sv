@@ -5,6 +5,7 @@
 module xde_ctr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         flush,
   input  logic [127:0] key_enc,
   input  logic [63:0]  nonce,
@@ -38,6 +39,9 @@ module xde_ctr (
   logic                select_round;
   logic                select_hold;
   logic                block_end;
+  logic                block_last;
+  logic                round_busy;
+  logic                gclk_round;
   logic [127:0]        counter_block;
   logic [127:0]        state;
   logic [127:0]        state_next;
@@ -103,9 +107,29 @@ module xde_ctr (
       end
     end
 
+    // Each half of an entry is clocked only in its last round and on a
+    // flush. The gates take the register terms of that condition; the pop
+    // that cancels a run comes from flash_rd_valid and stays in the select.
+    logic gclk_first;
+    logic gclk_second;
+
+    xde_clock_gate u_cg_first (
+      .clk         (clk),
+      .enable      (flush | (block_last & (work_slot == slot) & ~work_block)),
+      .test_enable (scan_mode),
+      .gclk        (gclk_first)
+    );
+
+    xde_clock_gate u_cg_second (
+      .clk         (clk),
+      .enable      (flush | (block_last & (work_slot == slot) & work_block)),
+      .test_enable (scan_mode),
+      .gclk        (gclk_second)
+    );
+
     // Keystream is taken from the last round output rather than from the
     // state register, which saves a cycle before ks_valid.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_first or negedge rst_n) begin
       if (!rst_n) begin
         entry_first[slot] <= 128'd0;
       end else if (flush) begin
@@ -115,7 +139,7 @@ module xde_ctr (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_second or negedge rst_n) begin
       if (!rst_n) begin
         entry_second[slot] <= 128'd0;
       end else if (flush) begin
@@ -138,6 +162,7 @@ module xde_ctr (
   assign select_round = running & (round_count != 4'd0) & ~cancel & ~flush;
   assign select_hold  = ~load & ~select_round & ~flush;
   assign block_end    = select_round & (round_count == 4'd10);
+  assign block_last   = running & (round_count == 4'd10);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,7 +212,19 @@ module xde_ctr (
                     | ({128{load}}         & (counter_block ^ key_enc))
                     | ({128{select_hold}}  & state);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // State and key registers change only in a run, at its start and on a
+  // flush. The gate drops the cancel term of the start, which comes from
+  // the pop, so it opens in a few cycles in which both registers hold.
+  assign round_busy = running | flush | (entry_valid[work_slot] & ~entry_complete[work_slot]);
+
+  xde_clock_gate u_cg_round (
+    .clk         (clk),
+    .enable      (round_busy),
+    .test_enable (scan_mode),
+    .gclk        (gclk_round)
+  );
+
+  always_ff @(posedge gclk_round or negedge rst_n) begin
     if (!rst_n) begin
       state <= 128'd0;
     end else begin
@@ -228,7 +265,7 @@ module xde_ctr (
   assign round_key_next = ({128{select_round | load}} & step_out)
                         | ({128{select_hold}}         & round_key);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_round or negedge rst_n) begin
     if (!rst_n) begin
       round_key <= 128'd0;
     end else begin

@@ -5,6 +5,7 @@
 module xde_mac (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         clear,
   input  logic         blk_valid,
   output logic         blk_ready,
@@ -37,6 +38,8 @@ module xde_mac (
   logic [127:0] step_in;
   logic [127:0] step_out;
   logic [127:0] round_key_next;
+  logic         round_busy;
+  logic         gclk_round;
 
   // --------------------------------------------------------------------------
   // Control
@@ -101,7 +104,18 @@ module xde_mac (
                     | ({128{load}}         & load_value)
                     | ({128{select_hold}}  & state);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // State and key registers hold whenever the select holds, so their gate
+  // opens on exactly the other cycles: a round, a load or a clear.
+  assign round_busy = ~idle | clear | blk_valid;
+
+  xde_clock_gate u_cg_round (
+    .clk         (clk),
+    .enable      (round_busy),
+    .test_enable (scan_mode),
+    .gclk        (gclk_round)
+  );
+
+  always_ff @(posedge gclk_round or negedge rst_n) begin
     if (!rst_n) begin
       state <= 128'd0;
     end else begin
@@ -145,7 +159,7 @@ module xde_mac (
   assign round_key_next = ({128{select_round | load}} & step_out)
                         | ({128{select_hold}}         & round_key);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_round or negedge rst_n) begin
     if (!rst_n) begin
       round_key <= 128'd0;
     end else begin

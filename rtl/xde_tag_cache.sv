@@ -10,6 +10,7 @@ module xde_tag_cache
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        sweep_start,
   input  logic        fill_cancel,
@@ -107,14 +108,26 @@ module xde_tag_cache
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) dir_read_q <= 1'b0;
+    else        dir_read_q <= dir_enable && !dir_write;
+  end
+
+  // Capture registers load once a lookup, in the cycle after the read, so
+  // they are clocked only then.
+  logic gclk_dir_cap;
+
+  xde_clock_gate u_cg_dir_cap (
+    .clk         (clk),
+    .enable      (dir_read_q),
+    .test_enable (scan_mode),
+    .gclk        (gclk_dir_cap)
+  );
+
+  always_ff @(posedge gclk_dir_cap or negedge rst_n) begin
     if (!rst_n) begin
-      dir_read_q <= 1'b0;
-      dir_cap_q  <= 64'h0;
-    end else begin
-      dir_read_q <= dir_enable && !dir_write;
-      if (dir_read_q) begin
-        dir_cap_q <= dir_rdata;
-      end
+      dir_cap_q <= 64'h0;
+    end else if (dir_read_q) begin
+      dir_cap_q <= dir_rdata;
     end
   end
 
@@ -133,6 +146,7 @@ module xde_tag_cache
       logic [63:0] rdata;
       logic read_q;
       logic [63:0] cap_q;
+      logic gclk_cap;
 
       assign write  = fill_wr_q && fill_way_q == WAY_W'(w) && fill_macro_q == 2'(m);
       assign enable = write || (lookup_accept && lookup_line[1:0] == 2'(m));
@@ -147,14 +161,22 @@ module xde_tag_cache
       );
 
       always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) read_q <= 1'b0;
+        else        read_q <= enable && !write;
+      end
+
+      xde_clock_gate u_cg_cap (
+        .clk         (clk),
+        .enable      (read_q),
+        .test_enable (scan_mode),
+        .gclk        (gclk_cap)
+      );
+
+      always_ff @(posedge gclk_cap or negedge rst_n) begin
         if (!rst_n) begin
-          read_q <= 1'b0;
-          cap_q  <= 64'h0;
-        end else begin
-          read_q <= enable && !write;
-          if (read_q) begin
-            cap_q <= rdata;
-          end
+          cap_q <= 64'h0;
+        end else if (read_q) begin
+          cap_q <= rdata;
         end
       end
 

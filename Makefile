@@ -20,8 +20,7 @@ ifeq ($(CORE_PERIOD_NS),)
 endif
 export CORE_PERIOD_NS
 LEVEL_MK := $(wildcard flow/$(LEVEL).mk)
-LEVEL_HOOKS_xde_150 := flow/pre_global_place_150.tcl \
-                       flow/capture_regions.tcl flow/post_cts_150.tcl flow/macro_clocks.tcl
+LEVEL_HOOKS_xde_150 := flow/pre_global_place_150.tcl flow/capture_regions.tcl
 LEVEL_HOOKS_xde_3w  := flow/post_global_place_3w.tcl flow/spare_cells.tcl
 LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 
@@ -232,6 +231,30 @@ define stage_report
 	head -2 $(4)
 endef
 
+# Enable setup of every clock gate at the slow corner, with ideal clocks on
+# the placement and on the built tree, where the enable loses the delay
+# below the gate (flow/report_gates.tcl)
+GATE_DIR := $(BUILD)/gates
+
+# $(1) database, $(2) constraints, $(3) clocks, $(4) report
+define gate_report
+	mkdir -p $(dir $(4))
+	env ODB=$(1) SDC=$(2) PARASITICS=placement CLOCKS=$(3) REPORT=$(4) LIBS="$(SLOW_LIBS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_CMD) flow/report_gates.tcl > $(4:.rpt=.log) 2>&1 \
+	    || (tail -20 $(4:.rpt=.log); exit 1)
+	grep -q '^GATES DONE' $(4:.rpt=.log)
+	tail -1 $(4)
+endef
+
+.PHONY: gates
+gates: $(GATE_DIR)/place.rpt $(GATE_DIR)/cts.rpt
+
+$(GATE_DIR)/place.rpt: $(RESULTS)/3_place.odb flow/report_gates.tcl
+	$(call gate_report,$<,$(RESULTS)/3_place.sdc,ideal,$@)
+
+$(GATE_DIR)/cts.rpt: $(RESULTS)/4_cts.odb flow/report_gates.tcl
+	$(call gate_report,$<,$(RESULTS)/4_cts.sdc,propagated,$@)
+
 # Setup by endpoint group at the slow corner, with the functional
 # constraints, at each saved stage: failing endpoints and those within
 # 5% of the period (GROUP_SLACK), and the worst path of each group split
@@ -280,7 +303,8 @@ cts: $(CTS_DIR)/timing_slow.rpt $(CTS_DIR)/timing_fast.rpt
 
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/3_place.odb $(SDC_FILES) flow/config.mk $(LEVEL_MK) \
-	    flow/eco_padding.tcl flow/post_cts.tcl tools/tools.mk $(LEVEL_HOOKS)
+	    flow/eco_padding.tcl flow/post_cts_macros.tcl flow/macro_clocks.tcl flow/post_cts.tcl flow/clock_room.tcl \
+	    tools/tools.mk $(LEVEL_HOOKS)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -304,7 +328,8 @@ $(GRT_DIR)/judged: $(GRT_DIR)/timing_slow.rpt $(GRT_DIR)/timing_fast.rpt flow/ju
 
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	@python3 flow/stamp.py $@ $(RESULTS)/4_cts.odb flow/config.mk $(LEVEL_MK) flow/eco_padding.tcl \
-	    flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl tools/tools.mk
+	    flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/recover_power.tcl \
+	    flow/event_nets.tcl tools/tools.mk
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	rm -f $(ORFS_REPORTS)/congestion_post_*.rpt

@@ -87,19 +87,33 @@ export ECO_PADDING_SITES = 4
 # Clock tree
 # --------------------------------------------------------------------------
 
-# Leaves of six sinks leave two places under the fanout limit of 8, so
-# that flops added by an ECO can join the clock-gate leaves of u_regs and
-# the MAC control. CTS_ARGS replaces the cluster variable, so the size is
-# given again as a flag, and the router's own tree options follow it.
-export CTS_CLUSTER_SIZE = 6
+# Leaves take eight sinks, the fanout limit. CTS_ARGS replaces the cluster
+# variable, so the size is given again as a flag, and the router's own tree
+# options follow it.
+export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+
+# The leaf of u_regs.commit_q takes the sticky flop of the alarm change,
+# and the derivative's spare flops may take a register, so a leaf with one
+# of these cells is split to hold at most six (flow/clock_room.tcl).
+export CLOCK_ROOM_CELLS = u_regs.commit_q* spare_*
+export CLOCK_ROOM_SINKS = 6
 
 # The tree step repairs nothing itself. The constraints are read again on
 # the built tree first, so that the port budgets get their reference pins.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)eco_padding.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts_macros.tcl
+
+# An SRAM's read data leaves little for wire and skew after its 5.45 ns
+# access at the slow corner. The tree builder balances the macros with the
+# registers, and with the tag capture registers behind clock gates one tag
+# macro was clocked 0.13 ns after them and missed the sign-off floor. Such
+# a macro's clock pin goes one buffer up (flow/macro_clocks.tcl), so that
+# it leads its capture flops by at least this much (ns), as on the 150 MHz
+# grade.
+export SRAM_CLOCK_LEAD = 0.05
 
 # --------------------------------------------------------------------------
 # Timing repair
@@ -111,6 +125,15 @@ export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT    = 100
+
+# Sign-off keeps at least 0.10 ns of setup slack. The routed repair puts
+# the 12% of fill capacitance only on paths near its target, and a tag
+# capture path with 250 fF on a buf_2 then read 0.14 ns below the repair at
+# sign-off, so the repair aims at 0.10 plus that gap plus 10 ps. Power
+# recovery on the global routes keeps another 40 ps for the detailed routes
+# (ns).
+export ROUTED_SETUP_MARGIN  = 0.25
+export RECOVER_SETUP_MARGIN = 0.29
 
 # Routed wires came out longer than the estimates, and an SRAM output
 # (64 fF at most) and a buffer then broke their capacitance limits, so

@@ -8,6 +8,7 @@
 set ::clock_tree_built 1
 source $::env(XDE_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_room.tcl]
 
 # Transition and capacitance on the built tree, then setup and hold at
 # both corners. Clock buffers on long leaves load their drivers harder

@@ -19,6 +19,8 @@ foreach pass {second third} {
   utl::info FLW 9440 "setup after the $pass repair: [format %.3f [worst_slack -max]] ns"
 }
 
+source [file join [file dirname [info script]] recover_power.tcl]
+
 # A margin of 30% below the ratios leaves room for the detailed routes,
 # which run longer than their guides.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -13,14 +13,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)pre_global_place_150.tcl
 export CAPTURE_BAND_ROWS    = 4
 export CAPTURE_BAND_HALO    = 5
 
-# With the bands, three tag macros were clocked up to 36 ps after the
-# earliest of their capture flops. On the built tree such a macro's clock
-# pin goes one buffer up (flow/macro_clocks.tcl), so that it leads its
-# flops by at least this much (ns).
-export POST_CTS_TCL    = $(FLOW_DIR)post_cts_150.tcl
-export SRAM_CLOCK_LEAD = 0.05
-
 # The routed repair read the flash_rd_valid fan-out 0.18 ns more
 # optimistic than the sign-off's slow corner and stopped at -0.07 ns, so
-# it keeps more in hand here (ns; 0.05 in the base).
-export ROUTED_SETUP_MARGIN = 0.2
+# it keeps that gap on top of the sign-off floor of 0.10 ns here, and
+# power recovery 40 ps more (ns; 0.25 and 0.29 in the base).
+export ROUTED_SETUP_MARGIN  = 0.3
+export RECOVER_SETUP_MARGIN = 0.34

@@ -32,3 +32,13 @@ export SPARE_REPORT = $(XDE_BUILD)/spares/sites.txt
 # least and held (flow/spare_cells.tcl)
 export SPARE_LOADED_NETS  = u_fetch.kill u_fetch.abandon discard_event
 export SPARE_LOADED_DRIVE = 2
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The base moves SRAM clock pins ahead of their capture flops. Here that
+# moved twelve of fifteen macros, made them the earliest sinks, widened the
+# skew to 0.57 ns and cost the port paths 0.26 ns at global route, while
+# without it every tag macro still met the sign-off floor (+0.215 ns).
+export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl

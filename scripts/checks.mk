@@ -11,9 +11,11 @@ CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
 CHECK_PLAN    ?= $(BUILD)/floorplan/floorplan.txt
 CHECK_SIGNOFF ?= build/signoff/xde/report.json
 
-# Leaves of u_regs and the MAC control keep two of the eight clock loads
-# free for the flops of the alarm change. The ECO revision may use them.
+# The leaves that the alarm change's flop and the derivative's spare flops
+# hang on keep two of the eight clock loads free. The ECO revision may use
+# them. The cells are those that the flow splits leaves for.
 LEAF_FANOUT_LIMIT ?= 6
+LEAF_ROOM_CELLS   ?= $(shell sed -n 's/^export CLOCK_ROOM_CELLS *= *//p' flow/config.mk)
 
 .PHONY: check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan check-xcheck \
         check-view-timing check-constant-nets check-constant-nets-bad own-checks
@@ -102,7 +104,7 @@ check-clocks:
 
 check-leaves:
 	@mkdir -p $(CHECK_DIR)
-	@env DEF=$(CHECK_DEF) FANOUT_LIMIT=$(LEAF_FANOUT_LIMIT) \
+	@env DEF=$(CHECK_DEF) FANOUT_LIMIT=$(LEAF_FANOUT_LIMIT) GROUPS="$(LEAF_ROOM_CELLS)" \
 	    LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    timeout 600 $(LAYOUT_CMD) scripts/leaf_fanout.tcl > $(CHECK_DIR)/leaf_fanout.log 2>&1; \
 	    status=$$?; log=$(CHECK_DIR)/leaf_fanout.log; \

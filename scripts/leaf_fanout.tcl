@@ -1,10 +1,10 @@
 # ==========================================================================
-# leaf_fanout.tcl : clock leaf fanout of the register and MAC control
+# leaf_fanout.tcl : clock leaf fanout where ECO flops join
 # ==========================================================================
 
 set fanout_max [expr {int($::env(FANOUT_LIMIT))}]
 set def_file   $::env(DEF)
-set groups     {u_regs.* u_mac.round_count* u_mac.done*}
+set groups     $::env(GROUPS)
 set ports      {core_clk ring_clk}
 
 proc fail {message} {

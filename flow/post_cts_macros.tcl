@@ -1,6 +1,5 @@
 # ==========================================================================
-# post_cts_150.tcl : SRAM clocks ahead of their capture flops, then the
-# base's repair on the built tree (150 MHz grade)
+# post_cts_macros.tcl : SRAM clocks ahead of their capture flops, then repair
 # ==========================================================================
 
 set ::clock_tree_built 1

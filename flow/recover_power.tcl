@@ -1,0 +1,54 @@
+# ==========================================================================
+# recover_power.tcl : cells sized down on paths with slack
+# ==========================================================================
+
+# Recovery aims at RECOVER_SETUP_MARGIN, which is the sign-off floor of
+# 0.10 ns plus the level's own gap between the router's and sign-off's
+# slack plus the flow's margin for the routes to come.
+set recover_margin $::env(RECOVER_SETUP_MARGIN)
+
+# Cones of the alarm change
+# The change slows paths that have room on the base, and a metal-only ECO
+# can resize nothing, so these cells keep their sizes.
+source [file join [file dirname [info script]] event_nets.tcl]
+set held_cells {}
+foreach name $event_nets {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    lappend held_cells [get_cells -of_objects $pin]
+  }
+}
+foreach {pins levels} {
+  {u_mac.state*/D}                   2
+  {u_mac.u_cg_round.u_icg/GATE}      8
+  {u_regs.ack_rdata_q*/D}            4
+  {u_fetch.cmd_discard_q*/D}         8
+} {
+  set targets [get_pins -quiet $pins]
+  if {[llength $targets] == 0} {
+    utl::error FLW 9530 "no pins match $pins"
+  }
+  lappend held_cells {*}[get_fanin -to $targets -flat -only_cells -levels $levels]
+}
+lappend held_cells {*}[get_cells -quiet spare_*]
+
+set block [ord::get_db_block]
+set released {}
+foreach cell [lsort -unique [lmap cell $held_cells {get_full_name $cell}]] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend released $inst
+}
+utl::info FLW 9531 "[llength $released] cells of the alarm cones held for power recovery"
+
+repair_timing -recover_power 100 -setup_margin $recover_margin
+
+foreach inst $released {
+  $inst setDoNotTouch 0
+}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+estimate_parasitics -global_routing
+utl::info FLW 9532 "setup after power recovery: [format %.3f [worst_slack -max]] ns"

@@ -101,6 +101,47 @@ foreach name $split_cells {
         those over [expr {$split_reach / [$block getDbUnitsPerMicron]}] um from [$base_driver getName]"
 }
 
+# The registered alarm comes from a size-1 base flop. With the two abort
+# ORs and the sticky flop's next-state gate on its output it drove 168 fF
+# at 1.06 ns, and the kill path reached a tag macro's enable at +0.091 ns
+# in the first trial on the base of release 1.7, so a buffer takes the
+# change's own loads and the flop keeps its base loads.
+set alarm_flop [find_register u_fetch.alarm_q]
+set alarm_net  [[$alarm_flop findITerm Q] getNet]
+set alarm_loads {}
+foreach iterm [$alarm_net getITerms] {
+  if {[lsearch -exact $eco_new [$iterm getInst]] >= 0} {
+    lappend alarm_loads $iterm
+  }
+}
+if {[llength $alarm_loads] == 0} {
+  utl::error ECO 45 "no new gate reads u_fetch.alarm_q"
+}
+set alarm_buffered [gate eco_alarm_buf sg13g2_buf_4 [list A $alarm_net] X]
+foreach iterm $alarm_loads {
+  attach [$iterm getInst] [[$iterm getMTerm] getName] $alarm_buffered
+}
+puts "ECO buffer: eco_alarm_buf takes [llength $alarm_loads] new loads of u_fetch.alarm_q"
+
+# The sticky flop is a size-1 spare flop, and its output read 1.10 ns over
+# 644 um at the slow corner in release 1.6, so a spare buffer drives the
+# change's gates that read it. The spare flop keeps its scan successor.
+set sticky_net [find_net u_regs.alarm_sticky_q]
+set sticky_loads {}
+foreach iterm [$sticky_net getITerms] {
+  if {[lsearch -exact $eco_new [$iterm getInst]] >= 0 && ![[[$iterm getInst] getMaster] isSequential]} {
+    lappend sticky_loads $iterm
+  }
+}
+if {[llength $sticky_loads] == 0} {
+  utl::error ECO 46 "no new gate reads u_regs.alarm_sticky_q"
+}
+set sticky_buffered [gate eco_sticky_buf sg13g2_buf_4 [list A $sticky_net] X]
+foreach iterm $sticky_loads {
+  attach [$iterm getInst] [[$iterm getMTerm] getName] $sticky_buffered
+}
+puts "ECO buffer: eco_sticky_buf takes [llength $sticky_loads] new loads of u_regs.alarm_sticky_q"
+
 source $::env(SPARE_MAP)
 
 # --------------------------------------------------------------------------

@@ -45,6 +45,7 @@ set rebuild {
   sg13g2_inv_2         {{INV OUT {A A}}}
   sg13g2_buf_1         {{BUF OUT {A A}}}
   sg13g2_buf_2         {{BUF OUT {A A}}}
+  sg13g2_buf_4         {{BUF OUT {A A}}}
   sg13g2_a21oi_1       {{AOI21 OUT {A1 A1 A2 A2 B1 B1}}}
   sg13g2_a21oi_2       {{AOI21 OUT {A1 A1 A2 A2 B1 B1}}}
   sg13g2_o21ai_1       {{OAI21 OUT {A1 A1 A2 A2 B1 B1}}}

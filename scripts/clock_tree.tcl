@@ -237,6 +237,29 @@ foreach port $clock_ports {
   }
   puts "  [join $spans {, }] ns"
   puts "  earliest [lindex $earliest 1], latest [lindex $latest 1]"
+
+  # Slew at the sink pins and at the gate outputs, which drive a subtree
+  set sink_slew {0.0 -}
+  set gate_slew {0.0 -}
+  foreach sink $sinks($port) {
+    lassign $sink pin kind inverted
+    set pins [list $pin]
+    if {$kind eq "gate"} {
+      set pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+    }
+    foreach measured $pins {
+      set slew [get_property $measured slew_max]
+      if {![string is double -strict $slew]} {
+        fail "no slew at [get_full_name $measured]"
+      }
+      if {$kind eq "gate" && $slew > [lindex $gate_slew 0]} {
+        set gate_slew [list $slew [get_full_name $measured]]
+      } elseif {$kind ne "gate" && $slew > [lindex $sink_slew 0]} {
+        set sink_slew [list $slew [get_full_name $measured]]
+      }
+    }
+  }
+  puts [format "  slew: sinks %.3f ns at %s, gate outputs %.3f ns at %s" {*}$sink_slew {*}$gate_slew]
 }
 
 foreach miss $misses {

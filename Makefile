@@ -640,9 +640,9 @@ X150_ECO_TRACES = TRACE_PERIOD_NS=6.667 TRACE_RING_NS=20.004 TRACE_BUILD=build/t
                   TRACE_ECO_BUILD=build/trace_150_eco/eco TRACE_ECO_NETLIST=$(X150_ECO_BUILD)/views/xde.v
 
 # Released files rebuilt from the current sources, against the digests of
-# release 1.6, with date lines left out. The -bad target moves the first
+# release 1.7, with date lines left out. The -bad target moves the first
 # placed cell of a copy of the grade's DEF and must see it fail.
-RELEASE_DIGESTS := runs/release_1_6_digests.txt
+RELEASE_DIGESTS := runs/release_1_7_digests.txt
 
 # The derivative's pin mapping on a copy of the pin plan with two north
 # pins swapped: the order check against the base layout must stop it.

@@ -29,15 +29,18 @@ LEVEL_HOOKS := $(LEVEL_HOOKS_$(LEVEL))
 # transition limit in its constraints, the floorplan step's timing repair
 # gave pin placement another netlist, and the base swapped
 # flash_rd_data[11] and [12] (the synthesized netlist is unchanged). The
-# derivative sizes its own outline at 48% and maps that plan onto it, and
-# the mapped plan is held to the pin order of the base's layout, which
-# must have been built (CI gives its placed DEF).
+# derivative keeps the outline that it was released with, sized at 48% of
+# its first netlist, maps that plan onto it, and holds the mapped plan to
+# the pin order of the base's layout, which must have been built (CI gives
+# its placed DEF). The clock gates of release 1.7 would have grown a
+# derived die by 3 sites, over the die area bound.
 PIN_PLAN_xde     := flow/xde_pins.txt
 PIN_PLAN_xde_150 := flow/xde_pins.txt
 PIN_PLAN_xde_3w  := flow/xde_pins.txt
 PIN_PLAN := $(PIN_PLAN_$(LEVEL))
 PIN_ORDER_REF ?= build/xde/final/xde_final.def
-FLOORPLAN_ARGS_xde_3w = --utilization 0.48 --column-gap 140 --map-pins --pin-order $(PIN_ORDER_REF)
+FLOORPLAN_ARGS_xde_3w = --utilization 0.48 --die 2461.92 1640.52 --column-gap 140 --map-pins \
+                        --pin-order $(PIN_ORDER_REF)
 FLOORPLAN_ARGS = $(FLOORPLAN_ARGS_$(LEVEL))
 
 BUILD    := build/$(LEVEL)

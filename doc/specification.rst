@@ -580,9 +580,10 @@ base's as the following table shows.
    ========================  ================================================================
    Item                      xde_3w
    ========================  ================================================================
-   Outline                   derived at 48% from the area with scan and the macros, 3:2 in
-                             whole rows and sites: core 2,427.36 x 1,617.84 um, die
-                             2,461.92 x 1,640.52 um (4.039e6 um2)
+   Outline                   derived at 48% from the area with scan and the macros of its
+                             first netlist, 3:2 in whole rows and sites: core 2,427.36 x
+                             1,617.84 um, die 2,461.92 x 1,640.52 um (4.039e6 um2), kept
+                             since as an interface with the chip
    Tag block                 two macros wide, seven rows high (1,236.06 um), each way on the
                              two rows of one channel
    Directory                 east slot of the middle row, pins onto the channel of rows 2 and

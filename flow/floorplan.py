@@ -153,14 +153,14 @@ def classify_macros(macros):
     return ways, way_count, directory, banks
 
 
-def outline():
+def outline(die=DIE):
     margin_x = snap_up(MARGIN_X, SITE_WIDTH)
     margin_y = MARGIN_Y
-    width = snap_down(DIE[0] - 2 * margin_x, SITE_WIDTH)
-    height = snap_down(DIE[1] - 2 * margin_y, ROW_HEIGHT)
+    width = snap_down(die[0] - 2 * margin_x, SITE_WIDTH)
+    height = snap_down(die[1] - 2 * margin_y, ROW_HEIGHT)
     return {
         "core": (margin_x, margin_y, margin_x + width, margin_y + height),
-        "die": (0.0, 0.0, DIE[0], DIE[1]),
+        "die": (0.0, 0.0, die[0], die[1]),
     }
 
 
@@ -497,6 +497,8 @@ def main():
     parser.add_argument("--pins", help="pin plan of flow/pin_plan.py, in place of placing the pins")
     parser.add_argument("--utilization", type=float,
                         help="derive the outline at this starting utilization, in place of the fixed one")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die of a released derived outline (um), kept in place of deriving it again")
     parser.add_argument("--column-gap", type=float, default=COLUMN_GAP,
                         help="gap between the tag block's two macro columns (um)")
     parser.add_argument("--map-pins", action="store_true",
@@ -523,7 +525,14 @@ def main():
     scan_area = cell_area + flops * (areas[SCAN_FLOP] - areas[PLAIN_FLOP]) \
         + LOCKUP_ALLOWANCE * areas[LOCKUP_LATCH]
 
-    plan = derived_outline(scan_area + macro_area, args.utilization) if args.utilization else outline()
+    if args.die and not args.utilization:
+        fail("--die needs --utilization")
+    if args.die:
+        plan = outline(tuple(args.die))
+    elif args.utilization:
+        plan = derived_outline(scan_area + macro_area, args.utilization)
+    else:
+        plan = outline()
     core = plan["core"]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     utilization = (scan_area + macro_area) / (core_width * core_height)

@@ -42,3 +42,9 @@ export SPARE_LOADED_DRIVE = 2
 # skew to 0.57 ns and cost the port paths 0.26 ns at global route, while
 # without it every tag macro still met the sign-off floor (+0.215 ns).
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
+
+# The scan controls reach the ring domain's reset bypass 2.4 mm from their
+# pins, so the flow constraints bound those paths by two core periods here
+# (constraints/xde_flow.sdc). Sign-off holds scan_mode constant in the
+# functional mode and times the shift mode at 40 ns.
+export SCAN_CONTROL_PERIODS = 2

@@ -88,8 +88,11 @@ foreach name $split_cells {
       lappend far $iterm
     }
   }
+  # On the base of release 1.7 every abort load lies within the reach
   if {[llength $far] == 0} {
-    utl::error ECO 44 "$name has no load farther than the split reach"
+    puts "ECO split: $name has no load over [expr {$split_reach / [$block getDbUnitsPerMicron]}] um from\
+          [$base_driver getName], not split"
+    continue
   }
   set far_net [new_net ${name}_far_net]
   set copy [new_cell ${name}_far [[$cell getMaster] getName] \

@@ -508,3 +508,41 @@ test that covers it; runs 029 and 030 are the records of release 1.6.
                                                                   split so that the copy on the kill
                                                                   path drives its near loads only.
    ===  ========  ==============================================  ======================================  ========================================
+
+11 Review of the power recovery
+===============================
+
+One reading of the plan for release 1.7 (section 16 of the architecture
+plan) against the requirements, the release 1.6 repository, the sign-off
+command's description of its power, function and timing checks and the
+kit's Liberty files found four cases. Each is given in the following table
+with the run or test that covers it; run 031 is the record of release 1.7.
+
+.. table:: Review of the power recovery
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   P1   major     Power recovery sizes cells down to the margin   Recovery on the global routes keeps     Sign-off's setup goal of at least
+                  that it is given, and sign-off reads below the  0.29 ns (0.34 ns on the grade), and     +0.10 ns on all six levels; the
+                  router: 40 ps on the base and 0.18 ns on the    the routed repair aims at 0.25 ns       per-endpoint ECO cost tables of the
+                  grade in run 025, 0.14 ns on a tag capture      (0.30 ns), the floor plus each          three ECOs (run 031, sections 4 and 7).
+                  path of the first 1.7 layout. The alarm         level's gap. The cones of the alarm
+                  change slows base paths with room, and the      change and the spare cells are held
+                  metal-only ECO can resize nothing.              during recovery
+                                                                  (``flow/recover_power.tcl``).
+   P2   medium    The power target and the setup floor stood in   Each level's locked limits carry        Sign-off's power figure and goals on
+                  no limits file, and two bounds were rounded     ``power_mw`` at 85% of its 1.6 figure,  every level (run 031, sections 5 and 9).
+                  up.                                             rounded down, and ``setup_slack_ns``
+                                                                  at least 0.10.
+   P3   medium    The kit's one gating cell crosses 150 ps at     Every gate drives one buffer or a       Sign-off's clock-pin slew check at
+                  about 35 fF at the typical corner, so eight     subtree of the tree builder; the        typical and ``check-clocks`` at slow,
+                  sinks on its own wire break the clock-pin       clock-tree check reads gate outputs as  on all six layouts (run 031, section 3).
+                  slew limit.                                     part of the tree, with the gate delay
+                                                                  in the skew.
+   P4   minor     The CTR entries' clear and load run through     The CTR gates take the register terms   ``make gates`` on the placement and the
+                  the keystream pop from ``flash_rd_valid``, not  of the condition and the discard        built tree of each base, the workload
+                  from flops.                                     event. The pop stays in the bank        port trace and the equivalence proofs
+                                                                  selects, so the cycle count is          (run 031, section 2).
+                                                                  unchanged.
+   ===  ========  ==============================================  ======================================  ========================================

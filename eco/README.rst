@@ -430,11 +430,16 @@ resizes no cell, and the sign-off configuration holds the base layers,
 clock tree, ports, pins, pin order and outline of the routed ``xde_3w``.
 
 ``eco/spare_layout.tcl`` runs the edits of ``eco/alarm_edits.tcl``
-unchanged, so the logic is that of ``xde_eco``, with one copy added: the
-abort OR is split in two. The copy (``eco_abort_far``) reads the same two
-nets and takes the loads of the abort that lie over 100 um from the base's
-abort gate, so that the OR on the worst path, into the kill term of the
-fetch sequencer, drives only its near loads. Each cell that the edits
+unchanged, so the logic is that of ``xde_eco``, with a copy and two
+buffers added. Where the abort has loads over 100 um from the base's abort
+gate, the abort OR is split in two: the copy (``eco_abort_far``) reads the
+same two nets and takes those loads, so that the OR on the worst path,
+into the kill term of the fetch sequencer, drives only its near loads. On
+the base of release 1.7 no abort load lies that far, and the OR is not
+split. The registered alarm ``u_fetch.alarm_q`` and the sticky flop are
+size-1 flops, so a buffer (``eco_alarm_buf``, ``eco_sticky_buf``) takes the
+new gates that read each of them, and the flops keep their base loads and
+scan successor. Each cell that the edits
 create is then rebuilt from spare cells by ``eco/spare_map.tcl`` and
 deleted. A cell whose function the mix holds takes the nearest free spare
 of that function, by Manhattan distance to the median of its pins' cells
@@ -475,7 +480,7 @@ route still finds no access point on a spare's pin, the spare goes on
 and routed again, at most four times. The spares taken,
 their functions and the reach to their farthest pin are listed in
 ``build/xde_3w_eco/layout/spares.txt``. Their endpoints, before and after,
-are timed by ``eco-cost`` with that list. The results are in run 028, and those of release 1.6 in run 030.
+are timed by ``eco-cost`` with that list. The results are in run 028, those of release 1.6 in run 030 and those of release 1.7 in run 031.
 
 Synthesis at the 1.25 ns transition limit takes stronger sizes in the
 alarm cones (``inv_4``), and such a cell is rebuilt from spares of its

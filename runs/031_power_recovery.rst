@@ -274,7 +274,9 @@ The own checks passed on ``xde``, ``xde_eco`` and ``xde_150`` in the
 development build, each ``-bad`` case failing as it must. On the first
 derivative they failed only ``check-floorplan``, on the die area of
 section 6, which passes on the kept outline. The clock-wire check passed
-on all three ECOs with its bad case caught.
+on all three ECOs with its bad case caught. The leaf check, now on the
+leaves of ``u_regs.commit_q`` and the spare flops, failed as it must with
+its limit set to 3 on ``xde``, whose ``commit_q`` leaf holds 6 sinks.
 
 9 Clean sign-off
 ================

@@ -583,3 +583,49 @@ The chip balances its ``core_clk`` tree against these insertion delays
 from each level's Liberty views. In each ECO revision the leaf that
 receives the sticky flop is routed again and every other clock wire is
 the base's (``make clock-wires``).
+
+15 Release 1.7
+==============
+
+Release 1.7 lowers the power of every level on the sustained workload by
+27 to 35% at the same clocks, function, outline, pins and pin order, and
+lays all six levels out again (run 031). The RTL gates the clocks of the
+CTR keystream entries, of the CTR and MAC state and key registers and of
+the tag and directory capture registers, each through the kit's
+``sg13g2_slgcp_1`` with ``scan_mode`` as test enable, and every cycle at
+the ports is that of release 1.6. The clock tree takes leaves of eight
+sinks, and the gates add a level of cells to the gated branches, so the
+insertion delays change. The derivative keeps its outline of
+2,461.92 x 1,640.52 um.
+
+All six levels are new revisions, and their views are issued again. No
+metal set of release 1.7 fits a base of release 1.6: ``xde_eco``,
+``xde_150_eco`` and ``xde_3w_eco`` of 1.7 go onto the base layers of the
+1.7 ``xde``, ``xde_150`` and ``xde_3w`` only.
+
+The figures of each level at the interface are given in the following
+table, from the sign-off runs and the project's clock-tree and scan
+checks of the release 1.7 candidate (run 031).
+
+.. table:: Release 1.7 at the interface (run 031)
+
+   ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
+   Level            Insertion,   Skew, slow   Insertion,   Chains      Power,       Setup,      Hold
+                    slow                      typical                  typical      slow
+   ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
+   ``xde``          2.015 ns     0.463 ns     1.319 ns     547 or 548  23.75 mW     +0.291 ns   +0.087 ns
+   ``xde_eco``      2.015 ns     0.463 ns     1.326 ns     547 to 549  23.77 mW     +0.229 ns   +0.076 ns
+   ``xde_150``      2.123 ns     0.562 ns     1.357 ns     547 or 548  26.86 mW     +0.244 ns   +0.060 ns
+   ``xde_150_eco``  2.127 ns     0.560 ns     1.360 ns     547 or 548  26.87 mW     +0.244 ns   +0.038 ns
+   ``xde_3w``       2.382 ns     0.505 ns     1.544 ns     592 or 593  25.69 mW     +0.300 ns   +0.099 ns
+   ``xde_3w_eco``   2.382 ns     0.505 ns     1.544 ns     592 or 593  25.69 mW     +0.300 ns   +0.096 ns
+   ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
+
+Skew counts the SRAM clock pins and leaves out the clock-gate inputs,
+which lead their subtrees by design. The chip balances its ``core_clk``
+tree against these insertion delays from each level's Liberty views. In
+the two-way ECO revisions the leaf that receives the sticky flop is
+routed again and every other clock wire is the base's; ``xde_3w_eco``
+holds every clock wire of its base and changes the wiring of 85 nets, the
+change on 31 spare cells, the sticky flop among them
+(``spare_061_11_sdfrbpq_1``, in its place in its chain).

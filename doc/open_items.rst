@@ -14,7 +14,8 @@ ECO revision (``xde_eco``), the 150 MHz speed grade in both revisions
 (``xde_150``, ``xde_150_eco``), the three-way tag-cache derivative
 (``xde_3w``) and its metal-only alarm revision (``xde_3w_eco``). Release 1.6
 lays all six out again to a 1.25 ns data transition limit, and all six
-sign off (runs 029 and 030).
+sign off (runs 029 and 030). The release 1.7 candidate lays all six out
+again with 27 to 35% less power (run 031); it is not yet marked.
 
 2 Timing and margins
 ====================
@@ -22,15 +23,17 @@ sign off (runs 029 and 030).
 2.1 Margin of the 150 MHz grade
 -------------------------------
 
-The 150 MHz grade closes with +0.120 ns at the slow corner in release 1.6
-(+0.129 ns on the ``flash_rd_valid`` fan-out into ``u_fetch.fin_tag_q`` in
-release 1.5). Its trial layouts
+The 150 MHz grade closes with +0.244 ns at the slow corner in the release
+1.7 candidate, +0.120 ns in release 1.6 (+0.129 ns on the
+``flash_rd_valid`` fan-out into ``u_fetch.fin_tag_q`` in release 1.5). Its
+trial layouts
 moved by up to 0.2 ns between builds that differed in one step (run 025,
 layouts D to F), so a later change to its flow can lose the margin.
 
 The router's own routed repair read a high-fanout path 0.18 ns more
 optimistic than the slow corner of the sign-off. The grade therefore asks
-the repair for 0.2 ns in hand ("Bann-XDE tool set", section 3).
+the repair for 0.2 ns in hand ("Bann-XDE tool set", section 3), and
+0.3 ns since release 1.7.
 
 2.2 Port buffers of the grade
 -----------------------------
@@ -277,8 +280,10 @@ drivers of ``u_fetch.kill``, ``u_fetch.abandon`` and ``discard_event``
 are size 2 and held in the base of release 1.6. No changed net is over the
 1.25 ns limit at any corner, but the sticky flop's output, a size-1 spare
 flop driving 174 fF over 644 um, reads 1.096 ns at slow, over the flow's
-1.0 ns target (run 030, ``make LEVEL=xde_3w eco-slew``). A spare ``buf_4``
-in front of the ``STATUS`` read was not tried.
+1.0 ns target (run 030, ``make LEVEL=xde_3w eco-slew``). In release 1.7 a
+spare ``buf_4`` drives the change's gates that read the sticky flop and
+another those that read the registered alarm, and the two outputs read
+0.09 and 0.42 ns at slow (run 031).
 
 7.4 Antenna repair of the change
 --------------------------------
@@ -362,3 +367,46 @@ FAIL for the grade and exited with status 1. The grade's files equal the
 recorded digests, and its release run, a whole sign-off of the same files,
 passed the mutant check (run 030). The error is in the sign-off's harness,
 was seen once, and was not reproduced or traced further.
+
+9 Power recovery
+================
+
+9.1 Release not marked
+----------------------
+
+The release 1.7 candidate (commit ``4dca0e0``) meets the power and setup
+goals of all six levels in the sign-off runs of its development build
+(run 031). Its clean ``make signoff`` and its release runs decide the
+release.
+
+9.2 Clock-tree margins
+----------------------
+
+The skew of ``core_clk`` at slow is 0.562 ns on ``xde_150`` and 0.505 ns
+on ``xde_3w``, against the limit of 0.6 ns (run 031). The gated subtrees
+made the trees deeper, and the grade keeps 38 ps.
+
+9.3 Scan controls of the derivative
+-----------------------------------
+
+The flow constraints bound the paths from ``scan_en`` and ``scan_mode``
+into the ring domain by one core period, and by two on ``xde_3w``, whose
+scan pins lie 2.4 mm from the reset bypass. Sign-off does not time these
+paths in the functional mode, where ``scan_mode`` is constant, and gives
+them 17 ns in shift.
+
+9.4 Breakdown and hold buffers
+------------------------------
+
+The breakdown by unit gives a clock buffer that feeds several units wholly
+to the unit of most of its sinks (2.97 mW of buffers on ``xde``). Hold
+buffers take 0.03 mW on every base and were not taken out.
+
+9.5 SRAM clock slew
+-------------------
+
+On ``xde`` a tag macro's ``A_CLK`` pin that the flow moved one buffer up
+reads 0.169 ns of slew at the typical corner (``check-clocks``). Sign-off's
+clock check passed; the project has no limit of its own on macro clock
+pins.
+

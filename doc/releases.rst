@@ -37,7 +37,33 @@ two-way levels is unchanged since. Release 1.4 reads the tag-cache way
 count from a define that only ``xde_3w`` sets, and adds two assertions to
 the tag cache, so the two-way netlists are those of release 1.3.
 
-2 Release 1.6
+2 Release 1.7 (candidate)
+=========================
+
+Release 1.7 cuts power on the sustained workload by at least 15% on every
+level at the same clocks, function, outline and pins, and lays all six
+levels out again (run 031). Each level's locked limits gain a goal on
+``power_mw`` at 85% of its 1.6 figure, rounded down, and a goal of
+``setup_slack_ns`` at least +0.10 ns. The RTL gates the clocks of the CTR
+keystream entries, of the CTR and MAC state and key registers and of the
+tag and directory capture registers, and stays cycle-exact. The clock
+tree takes leaves of eight sinks, with room kept on the leaves that ECO
+flops may join, cells are sized down for power on the global routes, and
+the routed repair aims at 0.25 ns (0.30 ns on the grade). The derivative
+keeps its released outline. Every level of 1.7 is a new revision, and no
+metal set of 1.7 fits a base of 1.6.
+
+The candidate is commit ``4dca0e0``, whose digests
+(``runs/release_1_7_digests.txt``, 54 files) are those of the
+development build of ``e6a6f7c``. Release 1.7 is not yet marked: its
+clean ``make signoff`` and its release runs are given here once they have
+run.
+
+Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
+signed off against the limits of release 1.7, which add the power and
+setup goals; its power of 32.84 to 39.36 mW is over every 1.7 goal.
+
+3 Release 1.6
 =============
 
 Release 1.6 sets a data transition limit of 1.25 ns on the design in the
@@ -94,7 +120,7 @@ that omit or loosen it. The release comparison now reads the digests of
 release 1.6 (``runs/release_1_6_digests.txt``, 54 files of all six
 levels), and the comparison with release 1.3 ends.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 is commit ``829e50b``, on the layouts of the clean ``make
@@ -121,7 +147,7 @@ checks), the lock and record checks included. The release runs left out
 the kit's extra DRC rules, as the sign-off command does for a release of
 over 10,000 cells; the clean ``make signoff`` ran them on all six levels.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 is commit ``6a3c422``, on the layouts of the clean ``make
@@ -172,7 +198,7 @@ in ``runs/signoff.csv`` are unchanged. On commit ``6a3c422``, which holds those 
 check included. The release runs left out the kit's extra DRC rules, as
 for the earlier releases; ``make signoff`` ran them.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is commit ``3c4b46b``, on the layouts of the clean ``make
@@ -198,7 +224,7 @@ with the date lines left out) and the same sign-off figures in
 check included. The release runs left out the kit's extra DRC rules, as
 for the earlier releases; ``make signoff`` ran them.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit ``b3d8acf``, on the layouts of the clean ``make
@@ -221,7 +247,7 @@ which holds those records, ``signoff run --release`` gave SIGNOFF PASS for
 check included. The release runs left out the kit's extra DRC rules, as
 for release 1.1; ``make signoff`` ran them.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit ``44079cb``, on the layouts of the clean ``make
@@ -242,7 +268,7 @@ extra DRC rules, as the sign-off command does for a release of over 10,000
 cells, and no run checked density. The whole runs of ``make signoff`` ran
 those rules.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``937376f``, on the layouts of the clean ``make

@@ -233,7 +233,18 @@ that clear, so the gate opens on the alarm's edge; the equivalence proofs
 of the ECO netlists in the clean run cover it. Both two-way ECOs keep the
 sticky flop on the leaf of ``u_regs.commit_q`` and every other clock wire
 (``make clock-wires``): ``xde_eco`` adds 23 cells and its repair one
-more, ``xde_150_eco`` adds 20.
+more, ``xde_150_eco`` adds 20. The leaf that the sticky flop joins is
+given in the following table, base before ECO (``make clock-leaf``, latest
+sink at slow).
+
+.. table:: Leaf of the sticky flop
+
+   ===============  ============================  =====  =====  ==============  =============
+   ECO              Leaf                          Sinks  After  Insertion (ns)  Skew (ns)
+   ===============  ============================  =====  =====  ==============  =============
+   ``xde_eco``      ``clknet_leaf_105_core_clk``  6      7      1.792 / 1.801   0.002 / 0.002
+   ``xde_150_eco``  ``clknet_leaf_63_core_clk``   6      7      1.894 / 1.912   0.000 / 0.002
+   ===============  ============================  =====  =====  ==============  =============
 
 The first trial of ``xde_3w_eco``, on the first 1.7 derivative with the
 derived outline, read +0.091 ns at the ``A_MEN`` pin of a tag macro in its

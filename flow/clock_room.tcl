@@ -9,6 +9,7 @@
 set ::room_patterns $::env(CLOCK_ROOM_CELLS)
 set room_sinks    [expr {int($::env(CLOCK_ROOM_SINKS))}]
 set block         [ord::get_db_block]
+set ::block       $block
 
 proc room_plain {object} {
   return [string map {\\ {}} [$object getName]]
@@ -48,12 +49,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Split each one
-set split_count 0
-foreach leaf $leaves {
-  lassign $leaf inst input output sinks
+# Split a driver: the half of its loads on the far side of the wider span
+# moves to a copy of it on the same input net.
+set ::copies 0
+proc split_driver {inst input output loads} {
   set places {}
-  foreach load $sinks {
+  foreach load $loads {
     lassign [[$load getInst] getLocation] x y
     lappend places [list $load $x $y]
   }
@@ -65,9 +66,10 @@ foreach leaf $leaves {
   set places [lsort -integer -index $axis $places]
   set moved [lrange $places [expr {[llength $places] / 2}] end]
 
-  set name    [$inst getName]
-  set copy    [odb::dbInst_create $block [$inst getMaster] ${name}_room]
-  set net     [odb::dbNet_create $block [[$output getNet] getName]_room]
+  incr ::copies
+  set name [$inst getName]_room$::copies
+  set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+  set net  [odb::dbNet_create $::block [[$output getNet] getName]_room$::copies]
   $net setSigType CLOCK
   [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
   [$copy findITerm [[$output getMTerm] getName]] connect $net
@@ -82,7 +84,46 @@ foreach leaf $leaves {
   }
   $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $copy setPlacementStatus PLACED
-  incr split_count
-  utl::info FLW 9520 "clock leaf $name split, [llength $moved] of [llength $sinks] sinks to ${name}_room"
+  utl::info FLW 9520 "clock driver [$inst getName] split, [llength $moved] of [llength $loads] loads to $name"
 }
-utl::info FLW 9521 "$split_count clock leaves split to keep room for ECO flops"
+
+# Split each leaf
+foreach leaf $leaves {
+  lassign $leaf inst input output sinks
+  split_driver $inst $input $output $sinks
+}
+utl::info FLW 9521 "[llength $leaves] clock leaves split to keep room for ECO flops"
+
+# Each copy is one more load on the net above, so a net of the tree that
+# is now over the fanout limit of 8 is split in the same way, up the tree.
+# Two leaves split under one driver put it at 10 loads on the derivative.
+set fanout_limit 8
+for {set pass 0} {$pass < 10} {incr pass} {
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output NULL
+    set input  NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[$iterm isOutputSignal]} { set output $iterm } elseif {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+      if {$load ne $output && [$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] > $fanout_limit} {
+      lappend over [list $inst $input $output $loads]
+    }
+  }
+  if {[llength $over] == 0} break
+  foreach driver $over {
+    split_driver {*}$driver
+  }
+}
+if {[llength $over] > 0} {
+  utl::error FLW 9522 "[llength $over] clock nets still over $fanout_limit loads after splitting"
+}

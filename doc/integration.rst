@@ -617,8 +617,8 @@ checks of the release 1.7 candidate (run 031).
    ``xde_eco``      2.015 ns     0.463 ns     1.326 ns     547 to 549  23.77 mW     +0.229 ns   +0.076 ns
    ``xde_150``      2.123 ns     0.562 ns     1.357 ns     547 or 548  26.86 mW     +0.244 ns   +0.060 ns
    ``xde_150_eco``  2.127 ns     0.560 ns     1.360 ns     547 or 548  26.87 mW     +0.244 ns   +0.038 ns
-   ``xde_3w``       2.382 ns     0.505 ns     1.544 ns     592 or 593  25.69 mW     +0.300 ns   +0.099 ns
-   ``xde_3w_eco``   2.382 ns     0.505 ns     1.544 ns     592 or 593  25.69 mW     +0.300 ns   +0.096 ns
+   ``xde_3w``       2.312 ns     0.476 ns     1.486 ns     592 or 593  25.66 mW     +0.344 ns   +0.067 ns
+   ``xde_3w_eco``   2.312 ns     0.476 ns     1.486 ns     592 or 593  25.67 mW     +0.344 ns   +0.067 ns
    ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
 
 Skew counts the SRAM clock pins and leaves out the clock-gate inputs,
@@ -626,6 +626,6 @@ which lead their subtrees by design. The chip balances its ``core_clk``
 tree against these insertion delays from each level's Liberty views. In
 the two-way ECO revisions the leaf that receives the sticky flop is
 routed again and every other clock wire is the base's; ``xde_3w_eco``
-holds every clock wire of its base and changes the wiring of 85 nets, the
+holds every clock wire of its base and changes the wiring of 86 nets, the
 change on 31 spare cells, the sticky flop among them
 (``spare_061_11_sdfrbpq_1``, in its place in its chain).

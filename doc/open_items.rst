@@ -374,7 +374,7 @@ was seen once, and was not reproduced or traced further.
 9.1 Release not marked
 ----------------------
 
-The release 1.7 candidate (commit ``4dca0e0``) meets the power and setup
+The release 1.7 candidate (commit ``c35437a``) meets the power and setup
 goals of all six levels in the sign-off runs of its development build
 (run 031). Its clean ``make signoff`` and its release runs decide the
 release.
@@ -382,7 +382,7 @@ release.
 9.2 Clock-tree margins
 ----------------------
 
-The skew of ``core_clk`` at slow is 0.562 ns on ``xde_150`` and 0.505 ns
+The skew of ``core_clk`` at slow is 0.562 ns on ``xde_150`` and 0.476 ns
 on ``xde_3w``, against the limit of 0.6 ns (run 031). The gated subtrees
 made the trees deeper, and the grade keeps 38 ps.
 

@@ -53,11 +53,14 @@ the routed repair aims at 0.25 ns (0.30 ns on the grade). The derivative
 keeps its released outline. Every level of 1.7 is a new revision, and no
 metal set of 1.7 fits a base of 1.6.
 
-The candidate is commit ``4dca0e0``, whose digests
-(``runs/release_1_7_digests.txt``, 54 files) are those of the
-development build of ``e6a6f7c``. Release 1.7 is not yet marked: its
-clean ``make signoff`` and its release runs are given here once they have
-run.
+The first candidate, commit ``4dca0e0``, recorded the digests of the
+development build of ``e6a6f7c``. Its clean ``make signoff`` is given in
+run 031, section 9. The derivative's tree broke the clock fanout limit
+there, and commit ``71d6e92`` splits such nets; the candidate is now
+commit ``c35437a``, whose digests (``runs/release_1_7_digests.txt``, 54
+files) hold the four two-way levels of ``4dca0e0`` unchanged and the
+derivative and its ECO of ``71d6e92``. Release 1.7 is not yet marked: the
+clean ``make signoff`` of the candidate and its release runs decide it.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

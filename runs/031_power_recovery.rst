@@ -12,10 +12,11 @@ goal on ``power_mw`` at 85% of its 1.6 figure and a setup goal of at least
 of the banks that hold most of the time, builds the clock tree with leaves
 of eight sinks, sizes cells down for power on the global routes, and lays
 all six levels out again. The layout figures below come from the
-development build of commit ``e6a6f7c`` and its sign-off runs of the
+development build of commit ``71d6e92`` and its sign-off runs of the
 power, slack, clocks and electrical checks; the files of that build are
-the digests of the release 1.7 candidate (commit ``4dca0e0``), and
-section 9 gives the clean ``make signoff``.
+the digests of the release 1.7 candidate (commit ``c35437a``), and
+section 9 gives the clean ``make signoff`` of the earlier candidate
+``4dca0e0``, whose four two-way levels are those files.
 
 1 Power of release 1.6
 ======================
@@ -41,19 +42,19 @@ following table (mW at the typical corner).
    ======================================  ========  ========  ========  ========  ========  ========
    Class                                   xde 1.6   xde 1.7   150 1.6   150 1.7   3w 1.6    3w 1.7
    ======================================  ========  ========  ========  ========  ========  ========
-   Flops changing in 5% of cycles or more  3.827     2.566     4.296     2.874     3.800     2.586
-   Flops changing in under 5%              8.815     5.434     9.844     6.099     8.853     5.460
-   Flops that never change                 3.883     2.082     4.347     2.338     5.352     2.087
-   Clock buffers, ungated                  8.312     4.998     9.245     5.662     12.438    6.208
-   Clock buffers behind clock gates        0.042     0.622     0.041     0.712     0.038     0.575
+   Flops changing in 5% of cycles or more  3.827     2.566     4.296     2.874     3.800     2.579
+   Flops changing in under 5%              8.815     5.434     9.844     6.099     8.853     5.462
+   Flops that never change                 3.883     2.082     4.347     2.338     5.352     2.088
+   Clock buffers, ungated                  8.312     4.998     9.245     5.662     12.438    6.162
+   Clock buffers behind clock gates        0.042     0.622     0.041     0.712     0.038     0.564
    Clock gates                             0.060     0.095     0.068     0.107     0.060     0.103
-   Timing repair buffers                   1.272     1.211     1.717     1.562     1.286     1.173
-   Transition and capacitance buffers      0.035     0.029     0.033     0.034     0.035     0.034
-   Hold buffers                            0.028     0.033     0.033     0.031     0.036     0.023
-   Port buffers                            0.044     0.060     0.067     0.057     0.066     0.054
-   SRAMs                                   1.965     1.965     2.205     2.205     2.273     2.273
-   Spare cells                             ..        ..        ..        ..        0.575     0.573
-   Other logic                             4.555     4.651     5.095     5.174     4.520     4.538
+   Timing repair buffers                   1.272     1.211     1.717     1.562     1.286     1.312
+   Transition and capacitance buffers      0.035     0.029     0.033     0.034     0.035     0.036
+   Hold buffers                            0.028     0.033     0.033     0.031     0.036     0.030
+   Port buffers                            0.044     0.060     0.067     0.057     0.066     0.043
+   SRAMs                                   1.965     1.965     2.205     2.205     2.273     2.272
+   Spare cells                             ..        ..        ..        ..        0.575     0.574
+   Other logic                             4.555     4.651     5.095     5.174     4.520     4.440
    ======================================  ========  ========  ========  ========  ========  ========
 
 The power of ``xde`` by unit is given in the following table. A clock
@@ -104,7 +105,7 @@ comes from ``flash_rd_valid``.
    ========  ===============  ===============  ===================  ===================
    xde       +2.313           +1.550           +1.194               +0.338
    xde_150   +2.275           +1.495           +0.903               +0.131
-   xde_3w    +3.644           +2.397           +1.126               +0.587
+   xde_3w    +3.644           +2.500           +1.126               +0.630
    ========  ===============  ===============  ===================  ===================
 
 The RTL passes every bench run of sign-off on all three way counts and
@@ -124,7 +125,14 @@ Leaves now take eight sinks, the fanout limit. The leaf of
 spare flop of the derivative are split after the tree is built, so that
 each holds at most six (``flow/clock_room.tcl``, 27 leaves on
 ``xde_3w``, none on the two-way levels, whose ``commit_q`` leaf had at
-most six).
+most six). Each copy is one more load on the net above, and the first
+derivative of the kept outline had four drivers at 9 and 10 loads, which
+sign-off's electrical check failed in the clean run of section 9. A net
+of the tree over the fanout limit of 8 is now split in the same way, up
+the tree (commit ``71d6e92``). The development build's own sign-off run
+of the power, slack, clock and electrical checks had already failed the
+fanout there, but only its figure line was read before the clean run
+started.
 The tree builder gives each gate a subtree of its own, so no gate drives
 sinks on its own wire. As on the grade, an SRAM clock pin that the tree
 puts later than the macro's capture flops goes one buffer up
@@ -145,12 +153,12 @@ gate inputs left out of the skew.
    ======================  ========  ========  ========  ========  ========  ========
    Figure                  xde 1.6   xde 1.7   150 1.6   150 1.7   3w 1.6    3w 1.7
    ======================  ========  ========  ========  ========  ========  ========
-   Clock power (mW)        8.41      5.71      9.35      6.48      12.54     6.89
-   Clock buffers           937       824       1,150     863       1,282     949
+   Clock power (mW)        8.41      5.71      9.35      6.48      12.54     6.83
+   Clock buffers           937       824       1,150     863       1,282     953
    Clock gates             27        42        27        42        27        46
-   Clock nets              966       868       1,179     907       1,311     997
-   Insertion delay (ns)    1.871     2.015     2.181     2.123     2.089     2.382
-   Skew (ns)               0.436     0.463     0.488     0.562     0.375     0.505
+   Clock nets              966       868       1,179     907       1,311     1,001
+   Insertion delay (ns)    1.871     2.015     2.181     2.123     2.089     2.312
+   Skew (ns)               0.436     0.463     0.488     0.562     0.375     0.476
    ======================  ========  ========  ========  ========  ========  ========
 
 The worst clock slew at the typical corner on ``xde`` is 0.169 ns at the
@@ -197,8 +205,8 @@ hold.
    ``xde_eco``      32.85        23.77        27.92     +0.229      +0.076      ..
    ``xde_150``      36.99        26.86        31.44     +0.244      +0.060      33,483
    ``xde_150_eco``  37.02        26.87        31.46     +0.244      +0.038      ..
-   ``xde_3w``       39.33        25.69        33.43     +0.300      +0.099      34,814
-   ``xde_3w_eco``   39.36        25.69        33.45     +0.300      +0.096      ..
+   ``xde_3w``       39.33        25.66        33.43     +0.344      +0.067      34,814
+   ``xde_3w_eco``   39.36        25.67        33.45     +0.344      +0.067      ..
    ===============  ===========  ===========  ========  ==========  ==========  =========
 
 Power falls by 27.4 to 27.7% on the two-way levels and by 34.7% on the
@@ -222,7 +230,8 @@ the bound of one core period ignores the capture clock. The derivative's
 flow settings bound those paths by two periods
 (``SCAN_CONTROL_PERIODS``); sign-off holds ``scan_mode`` constant in the
 functional mode and times the shift mode at 40 ns, where these paths keep
-17 ns. The global route then read +0.419 ns.
+17 ns. The global route then read +0.419 ns, and +0.132 ns with the
+tree splits of section 3.
 
 7 ECOs
 ======
@@ -257,9 +266,9 @@ release 1.6 (``eco/spare_layout.tcl``); that trial then signed off at
 +0.234 ns. On the derivative of the released outline every abort load lies
 within 100 um of the abort gate, so the abort OR is no longer split. The
 ECO takes 19 edit cells from 31 spare cells, with 0 cells added, removed,
-resized or moved and every clock wire held, and routes 85 nets again, 9 of
-them released base nets. The alarm flop's net reads 0.42 ns and the
-sticky flop's output 0.09 ns over 24 um at slow
+resized or moved and every clock wire held, and routes 86 nets again, 11
+of them released base nets. The alarm flop's net reads 0.35 ns and the
+sticky flop's output 0.10 ns over 21 um at slow
 (``make LEVEL=xde_3w eco-slew``).
 
 The per-endpoint ECO cost of the three ECOs (``make eco-cost``) is given
@@ -272,7 +281,7 @@ in the following table, with the endpoint group that loses most.
    ===============  ========  ========  =================  ==========  ==========  ==========
    ``xde_eco``      +0.295    +0.252    ``cmd_discard_q``  +1.684      +0.544      1.140
    ``xde_150_eco``  +0.156    +0.158    ``cmd_discard_q``  +1.296      +0.560      0.736
-   ``xde_3w_eco``   +0.294    +0.294    ``cmd_discard_q``  +1.883      +1.314      0.569
+   ``xde_3w_eco``   +0.343    +0.343    ``cmd_discard_q``  +2.000      +1.421      0.579
    ===============  ========  ========  =================  ==========  ==========  ==========
 
 ``cmd_discard_q`` and its inputs are held out of power recovery, and its

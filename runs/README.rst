@@ -75,7 +75,9 @@ release 1.6. Record 030 builds ``xde_3w_eco`` again on the routed
 ``xde_3w`` of run 029: trial 1 with spares aimed at the median of their
 pins and base nets released from over their outputs, whose figures are
 those of the ECO's cost report, and trial 2, which also splits the abort
-OR and is the released layout. Runs 013 to 015 give routed slack on extracted
+OR and is the released layout. Record 031 is the power recovery of release
+1.7 on all six levels, with the figures of its clean ``make signoff``.
+Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both
 the router's and the kit deck's markers. The mark ``..`` stands for a figure that

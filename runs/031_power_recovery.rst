@@ -301,8 +301,44 @@ its limit set to 3 on ``xde``, whose ``commit_q`` leaf holds 6 sinks.
 9 Clean sign-off
 ================
 
-The clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``4dca0e0`` in
-a fresh clone is given here when it has run.
+The clean ``make signoff SIGNOFF_ARGS=--record`` of the first candidate,
+commit ``4dca0e0``, ran in a fresh clone. Its build equalled all 54
+recorded digests (``make release-compare``), and the sign-off gave the
+results in the following table. The log lines are::
+
+   release_digests: PASS, 54 files equal to the release
+   SIGNOFF PASS xde: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS xde_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS xde_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS xde_150_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   FAIL  electrical   13 of 19 items passed, 91 s
+           fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_8_17__f_core_clk/X 10 (at most 8), ...
+   SIGNOFF FAIL xde_3w (not signed off): 28 passed; failed: electrical; ...
+
+.. table:: Clean sign-off of 4dca0e0
+
+   ===============  =======  ========  ==========  ==========  ========  =============
+   Level            Verdict  Power     Setup (ns)  Hold (ns)   IR drop   Cells added,
+                             (mW)                                        moved
+   ===============  =======  ========  ==========  ==========  ========  =============
+   ``xde``          PASS     23.747    +0.291      +0.087      0.054%    ..
+   ``xde_eco``      PASS     23.772    +0.229      +0.076      0.054%    24, 0
+   ``xde_150``      PASS     26.855    +0.244      +0.060      0.073%    ..
+   ``xde_150_eco``  PASS     26.872    +0.244      +0.038      0.073%    20, 0
+   ``xde_3w``       FAIL     25.688    +0.300      +0.099      0.075%    ..
+   ===============  =======  ========  ==========  ==========  ========  =============
+
+The power and setup goals passed on every level that was judged, the
+grade's mutant check among its 29 passed items: the harness error of run
+030 ("Text file busy") did not recur. The derivative failed the clock
+fanout alone (section 3), and its ECO, built on that base, is given below
+once judged. The four two-way levels of the candidate ``c35437a`` are
+those files, so their rows of ``runs/signoff.csv`` are renewed from this
+run. The derivative's layouts of ``c35437a`` passed sign-off's power,
+slack, clock and electrical checks in the development build
+(25.66 and 25.67 mW, +0.344 ns, +0.067 ns) and its own checks there;
+they have no whole sign-off and no clean run yet, and their rows keep the
+figures of release 1.6.
 
 10 Not done or not checked
 ==========================

@@ -297,6 +297,11 @@ section 6, which passes on the kept outline. The clock-wire check passed
 on all three ECOs with its bad case caught. The leaf check, now on the
 leaves of ``u_regs.commit_q`` and the spare flops, failed as it must with
 its limit set to 3 on ``xde``, whose ``commit_q`` leaf holds 6 sinks.
+The derivative and its ECO of the candidate passed every own check in the
+development build, against the reports of their partial sign-off runs.
+The worst data net reads 0.998 ns at slow on ``xde`` and ``xde_eco``,
+0.997 ns on the grade and its ECO and 0.965 ns on the derivative and its
+ECO (``make slew``), under the 1.25 ns limit.
 
 9 Clean sign-off
 ================

@@ -57,6 +57,15 @@ is that of cells and macros over the core.
         ECO
    030  ``030_spare_eco_closure.rst``, 1      ECO route     -0.104  -0.129  ..       ..        0    2,033,117
    030  ``030_spare_eco_closure.rst``, 2      ECO sign-off  +0.263  0.0     +0.123f  0         0    2,033,117
+   031  ``031_power_recovery.rst``, xde       sign-off      +0.291  0.0     +0.087f  0         0    1,577,924
+   031  ``031_power_recovery.rst``, ECO       ECO sign-off  +0.229  0.0     +0.076f  0         0    1,578,217
+   031  ``031_power_recovery.rst``, 150       sign-off      +0.244  0.0     +0.060f  0         0    1,580,690
+   031  ``031_power_recovery.rst``, 150       ECO sign-off  +0.244  0.0     +0.038f  0         0    1,580,957
+        ECO
+   031  ``031_power_recovery.rst``, 3w 1      sign-off      +0.300  0.0     +0.099f  0         0    2,014,362
+   031  ``031_power_recovery.rst``, 3w 2      partial       +0.344  0.0     +0.067f  ..        ..   ..
+   031  ``031_power_recovery.rst``, 3w 2      partial       +0.344  0.0     +0.067f  ..        ..   ..
+        ECO
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -76,7 +85,10 @@ release 1.6. Record 030 builds ``xde_3w_eco`` again on the routed
 pins and base nets released from over their outputs, whose figures are
 those of the ECO's cost report, and trial 2, which also splits the abort
 OR and is the released layout. Record 031 is the power recovery of release
-1.7 on all six levels, with the figures of its clean ``make signoff``.
+1.7 on all six levels: the clean ``make signoff`` of the first candidate,
+whose derivative (3w 1) failed only the clock fanout, and the derivative
+and its ECO of the candidate (3w 2), judged by sign-off's power, slack,
+clock and electrical checks alone.
 Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both

@@ -319,6 +319,7 @@ results in the following table. The log lines are::
    FAIL  electrical   13 of 19 items passed, 91 s
            fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_8_17__f_core_clk/X 10 (at most 8), ...
    SIGNOFF FAIL xde_3w (not signed off): 28 passed; failed: electrical; ...
+   SIGNOFF FAIL xde_3w_eco (not signed off): 28 passed; failed: electrical; ...
 
 .. table:: Clean sign-off of 4dca0e0
 
@@ -331,13 +332,18 @@ results in the following table. The log lines are::
    ``xde_150``      PASS     26.855    +0.244      +0.060      0.073%    ..
    ``xde_150_eco``  PASS     26.872    +0.244      +0.038      0.073%    20, 0
    ``xde_3w``       FAIL     25.688    +0.300      +0.099      0.075%    ..
+   ``xde_3w_eco``   FAIL     25.693    +0.300      +0.096      0.075%    0, 0
    ===============  =======  ========  ==========  ==========  ========  =============
 
-The power and setup goals passed on every level that was judged, the
-grade's mutant check among its 29 passed items: the harness error of run
-030 ("Text file busy") did not recur. The derivative failed the clock
-fanout alone (section 3), and its ECO, built on that base, is given below
-once judged. The four two-way levels of the candidate ``c35437a`` are
+The power and setup goals passed on every level, the grade's mutant check
+among its 29 passed items: the harness error of run 030 ("Text file
+busy") did not recur. The derivative and its ECO failed the clock fanout
+alone (section 3), each with 28 items passed, the ECO with no cell added,
+removed or moved. The own checks of the four two-way levels and of the
+derivative passed in that run, and the ECO equivalence proofs of
+``xde_eco`` and ``xde_150_eco`` were proved; the checks after the last
+sign-off were still running when this record was written. The four
+two-way levels of the candidate ``c35437a`` are
 those files, so their rows of ``runs/signoff.csv`` are renewed from this
 run. The derivative's layouts of ``c35437a`` passed sign-off's power,
 slack, clock and electrical checks in the development build

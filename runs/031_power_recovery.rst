@@ -339,10 +339,12 @@ The power and setup goals passed on every level, the grade's mutant check
 among its 29 passed items: the harness error of run 030 ("Text file
 busy") did not recur. The derivative and its ECO failed the clock fanout
 alone (section 3), each with 28 items passed, the ECO with no cell added,
-removed or moved. The own checks of the four two-way levels and of the
-derivative passed in that run, and the ECO equivalence proofs of
-``xde_eco`` and ``xde_150_eco`` were proved; the checks after the last
-sign-off were still running when this record was written. The four
+removed or moved. The own checks of all six levels passed in that run,
+every ``-bad`` case caught, and the three ECO netlists were proved
+equivalent to their RTL. The checks after the last level (IR edges of the
+derivative's ECO, spare inventory, clock wires, RTL traces, mutant proofs
+and the slew of every level) were still running when this record was
+written, and their outcome is not recorded here. The four
 two-way levels of the candidate ``c35437a`` are
 those files, so their rows of ``runs/signoff.csv`` are renewed from this
 run. The derivative's layouts of ``c35437a`` passed sign-off's power,

@@ -5,7 +5,7 @@
 diff -ruN a/rtl/xde.sv b/rtl/xde.sv
 --- a/rtl/xde.sv
 +++ b/rtl/xde.sv
-@@ -106,11 +106,14 @@
+@@ -95,11 +95,14 @@
    logic commit_event;
    logic key_fall;
    logic discard_event;
@@ -21,7 +21,7 @@ diff -ruN a/rtl/xde.sv b/rtl/xde.sv
    assign mac_clear     = abort_event;
  
    // --------------------------------------------------------------------------
-@@ -232,6 +235,7 @@
+@@ -220,6 +223,7 @@
      .line_ok      (line_ok),
      .line_err     (line_err),
      .tag_read     (tag_read),
@@ -29,7 +29,7 @@ diff -ruN a/rtl/xde.sv b/rtl/xde.sv
      .prefetch_en  (prefetch_en),
      .data_base    (data_base),
      .tag_base     (tag_base),
-@@ -281,6 +285,7 @@
+@@ -269,6 +273,7 @@
      .discard_event    (discard_event),
      .abort_event      (abort_event),
      .alarm            (alarm),
@@ -58,7 +58,7 @@ diff -ruN a/rtl/xde_fetch.sv b/rtl/xde_fetch.sv
    assign data_word = word_fire && cq_some && head_data && !lq_discard_q[lqh] && !kill;
  
    assign fill_word_valid = tag_word;
-@@ -580,7 +582,7 @@
+@@ -588,7 +590,7 @@
          job_demand_q <= 1'b1;
          job_req_q    <= svc_idx;
        end
@@ -67,7 +67,7 @@ diff -ruN a/rtl/xde_fetch.sv b/rtl/xde_fetch.sv
          job_abandon_q <= 1'b1;
          pf_want_q     <= 1'b0;
        end
-@@ -688,7 +690,7 @@
+@@ -696,7 +698,7 @@
        cq_count_q <= cq_count_d;
        if (cmd_push) begin
          cq_data_q[cq_head_q + cq_count_q[1:0]]    <= cmd_data_q;
@@ -76,7 +76,7 @@ diff -ruN a/rtl/xde_fetch.sv b/rtl/xde_fetch.sv
        end
        if (burst_end) begin
          word_count_q <= 3'd0;
-@@ -763,6 +765,9 @@
+@@ -771,6 +773,9 @@
              rq_fail_q[i] <= 1'b1;
            end
          end
@@ -86,7 +86,7 @@ diff -ruN a/rtl/xde_fetch.sv b/rtl/xde_fetch.sv
        end
        if (discard_event) begin
          job_state_q <= J_IDLE;
-@@ -775,6 +780,7 @@
+@@ -783,6 +788,7 @@
      end
    end
  
@@ -105,7 +105,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
  
    output logic        prefetch_en,
    output logic [26:0] data_base,
-@@ -77,6 +78,7 @@
+@@ -90,6 +91,7 @@
    assign ack_error  = ack_error_q;
  
    logic write_ctrl;
@@ -113,16 +113,16 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
    logic write_commit;
    logic write_data_base;
    logic write_tag_base;
-@@ -84,6 +86,7 @@
+@@ -97,6 +99,7 @@
    logic write_nonce_hi;
  
-   assign write_ctrl      = access && req_write && req_index == REG_CTRL;
-+  assign write_status    = access && req_write && req_index == REG_STATUS;
-   assign write_commit    = access && req_write && req_index == REG_COMMIT && req_wdata[0];
-   assign write_data_base = access && req_write && req_index == REG_DATA_BASE;
-   assign write_tag_base  = access && req_write && req_index == REG_TAG_BASE;
-@@ -91,21 +94,29 @@
-   assign write_nonce_hi  = access && req_write && req_index == REG_NONCE_HI;
+   assign write_ctrl      = perform && req_write && req_index == REG_CTRL;
++  assign write_status    = perform && req_write && req_index == REG_STATUS;
+   assign write_commit    = perform && req_write && req_index == REG_COMMIT && req_wdata[0];
+   assign write_data_base = perform && req_write && req_index == REG_DATA_BASE;
+   assign write_tag_base  = perform && req_write && req_index == REG_TAG_BASE;
+@@ -104,21 +107,29 @@
+   assign write_nonce_hi  = perform && req_write && req_index == REG_NONCE_HI;
  
    // --------------------------------------------------------------------------
 -  // Control and commit
@@ -154,7 +154,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
      end
    end
  
-@@ -271,9 +282,8 @@
+@@ -284,9 +295,8 @@
    // Read mux
    // --------------------------------------------------------------------------
  

@@ -380,8 +380,11 @@ module xde_fetch
   logic next_discard;
   logic rd_ready_d;
   logic cmd_push;
+  logic [1:0] cq_push_slot;
+  logic head_data_d;
 
-  assign cmd_push = cmd_fire;
+  assign cmd_push     = cmd_fire;
+  assign cq_push_slot = cq_head_q + cq_count_q[1:0];
 
   always_comb begin
     c0_full_d = c0_full_q;
@@ -407,6 +410,11 @@ module xde_fetch
     cq_count_d = cq_count_q + {2'b0, cmd_push} - {2'b0, burst_end};
     lq_head_d  = lq_head_q ^ lq_pop;
 
+    // A command taken in this cycle is written at its end, so the new
+    // head's kind comes from the command register when it is that slot.
+    head_data_d = cq_data_q[cq_head_d];
+    if (cmd_push && cq_push_slot == cq_head_d) head_data_d = cmd_data_q;
+
     head_mid_done_d = lq_mid_done_q[lqh] || (blk_fire && want_mid);
     next_discard    = lq_discard_q[lq_head_d] || lq_kill[lq_head_d];
   end
@@ -417,7 +425,7 @@ module xde_fetch
   always_comb begin
     if (boot_q) begin
       rd_ready_d = 1'b0;
-    end else if (cq_count_d == 3'd0 || !cq_data_q[cq_head_d]) begin
+    end else if (cq_count_d == 3'd0 || !head_data_d) begin
       rd_ready_d = 1'b1;
     end else if (lq_pop || !lq_valid_q[lq_head_d]) begin
       rd_ready_d = 1'b0;

@@ -51,9 +51,22 @@ module xde_regs
     .q     (req_sync)
   );
 
+  // The core reset is taken through a synchronizer, so an access reads one
+  // sampled value of it. The handshake itself is reset only with the ring.
+  logic core_up;
+
+  xde_sync u_sync_core_up (
+    .clk   (clk),
+    .rst_n (link_rst_n),
+    .d     (rst_n),
+    .q     (core_up)
+  );
+
   // The payload was set before the toggle and is held until the acknowledge.
   logic access;
-  assign access = req_sync != req_seen_q;
+  logic perform;
+  assign access  = req_sync != req_seen_q;
+  assign perform = access && core_up;
 
   logic mapped;
   logic [31:0] read_value;
@@ -67,8 +80,8 @@ module xde_regs
     end else if (access) begin
       req_seen_q   <= req_sync;
       ack_toggle_q <= ~ack_toggle_q;
-      ack_rdata_q  <= (req_write || !mapped) ? 32'h0 : read_value;
-      ack_error_q  <= !mapped;
+      ack_rdata_q  <= (req_write || !mapped || !core_up) ? 32'h0 : read_value;
+      ack_error_q  <= !mapped || !core_up;
     end
   end
 
@@ -83,12 +96,12 @@ module xde_regs
   logic write_nonce_lo;
   logic write_nonce_hi;
 
-  assign write_ctrl      = access && req_write && req_index == REG_CTRL;
-  assign write_commit    = access && req_write && req_index == REG_COMMIT && req_wdata[0];
-  assign write_data_base = access && req_write && req_index == REG_DATA_BASE;
-  assign write_tag_base  = access && req_write && req_index == REG_TAG_BASE;
-  assign write_nonce_lo  = access && req_write && req_index == REG_NONCE_LO;
-  assign write_nonce_hi  = access && req_write && req_index == REG_NONCE_HI;
+  assign write_ctrl      = perform && req_write && req_index == REG_CTRL;
+  assign write_commit    = perform && req_write && req_index == REG_COMMIT && req_wdata[0];
+  assign write_data_base = perform && req_write && req_index == REG_DATA_BASE;
+  assign write_tag_base  = perform && req_write && req_index == REG_TAG_BASE;
+  assign write_nonce_lo  = perform && req_write && req_index == REG_NONCE_LO;
+  assign write_nonce_hi  = perform && req_write && req_index == REG_NONCE_HI;
 
   // --------------------------------------------------------------------------
   // Control and commit

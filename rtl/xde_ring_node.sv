@@ -7,8 +7,7 @@ module xde_ring_node
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        link_rst_n,
-  input  logic        core_up,
+  input  logic        core_rst_n,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -45,6 +44,21 @@ module xde_ring_node
   end
 
   // --------------------------------------------------------------------------
+  // Core domain state
+  // --------------------------------------------------------------------------
+
+  // The core reset port asserts at any time, so it is taken through a
+  // synchronizer and every decision below reads this one sampled flag.
+  logic core_up;
+
+  xde_sync u_sync_core_up (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_up)
+  );
+
+  // --------------------------------------------------------------------------
   // Frame parsing
   // --------------------------------------------------------------------------
 
@@ -53,6 +67,7 @@ module xde_ring_node
   logic [2:0] byte_count_q;
   logic take_write_q;
   logic [7:0] frame_index_q;
+  logic frame_in_reset_q;
 
   logic launch_q;
   logic pending_q;
@@ -96,6 +111,7 @@ module xde_ring_node
       byte_count_q  <= 3'd0;
       take_write_q  <= 1'b0;
       frame_index_q <= 8'h0;
+      frame_in_reset_q <= 1'b0;
     end else begin
       in_prev_q <= ring_in_valid;
       if (frame_done) begin
@@ -114,6 +130,9 @@ module xde_ring_node
       if (take_byte && byte_count_q == 3'd1) begin
         frame_index_q <= ring_in_data;
       end
+      if (take_byte) begin
+        frame_in_reset_q <= (frame_in_reset_q && !frame_start) || !core_up;
+      end
     end
   end
 
@@ -131,16 +150,19 @@ module xde_ring_node
 
   xde_sync u_sync_ack (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
   assign ack_arrived = ack_sync != ack_seen_q;
 
+  logic launch_ok;
+  assign launch_ok = launch_q && core_up && !frame_in_reset_q;
+
   // The payload is written only while no access is open.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_toggle_q <= 1'b0;
       req_index_q  <= 8'h0;
       req_write_q  <= 1'b0;
@@ -163,7 +185,7 @@ module xde_ring_node
       if (take_byte && byte_count_q == 3'd5) begin
         req_wdata_q[31:24] <= ring_in_data;
       end
-      if (launch_q && core_up) begin
+      if (launch_ok) begin
         req_toggle_q <= ~req_toggle_q;
       end
       if (ack_arrived) begin
@@ -194,7 +216,7 @@ module xde_ring_node
     end else begin
       launch_q <= frame_done;
       if (launch_q) begin
-        if (core_up) begin
+        if (launch_ok) begin
           pending_q <= 1'b1;
         end else begin
           resp_ready_q <= 1'b1;
@@ -202,13 +224,9 @@ module xde_ring_node
           resp_rdata_q <= 32'h0;
         end
       end else if (pending_q) begin
-        // A core reset clears the far endpoint, so it never acknowledges.
-        if (!core_up) begin
-          pending_q    <= 1'b0;
-          resp_ready_q <= 1'b1;
-          resp_error_q <= 1'b1;
-          resp_rdata_q <= 32'h0;
-        end else if (ack_arrived) begin
+        // The core end of the handshake is reset only with the ring, so
+        // every launched access is acknowledged, a core reset included.
+        if (ack_arrived) begin
           pending_q    <= 1'b0;
           resp_ready_q <= 1'b1;
           resp_error_q <= ack_error;

@@ -85,7 +85,7 @@ accepts at most two requests that have not yet completed their response.
 * while ``core_rst_n`` is low, during the directory clear that follows the
   release of the core reset, and during the directory clear and drain that
   follow a commit (section 6.3), and until the bursts in flight at a key
-  fall have drained (section 6.2),
+  fall or a change of ``scan_mode`` have drained (sections 6.2 and 8.2),
 * while two requests are outstanding,
 * in every cycle ``n`` for which ``alarm`` was high in cycle ``n-2``
   (section 7).
@@ -100,8 +100,9 @@ high on beat 3 and ``refill_rsp_error`` is low on all four.
 
 A line that fails is returned as one error beat with ``refill_rsp_error``
 and ``refill_rsp_last`` high and ``refill_rsp_data`` zero. A line fails
-when its tag does not match, when no key is held at its verdict, or when an
-abort or commit catches it in flight (section 6).
+when its tag does not match, when no key is held at its acceptance
+(section 6.2), or when an abort or commit catches it in flight
+(section 6).
 
 ``refill_rsp_data`` is zero in every cycle in which ``refill_rsp_valid`` is
 low or ``refill_rsp_error`` is high, and ``refill_rsp_last`` and
@@ -123,9 +124,9 @@ of lines ``4g`` to ``4g+3``. The tag of line ``4g+m`` is block bytes
 ``8m`` to ``8m+7`` (words ``2m`` and ``2m+1``).
 
 The block holds ``flash_rd_ready`` high except during reset and directory
-clear, and for a few cycles when a word would arrive before its keystream
-or ciphertext register is free. The testbench holds it to that: the
-flash model counts the cycles in which a word waits.
+clear. With the word timing of section 3.5 no word waits. A word that comes
+sooner waits until its line's keystream is ready and its ciphertext
+register is free.
 
 3.5 Flash controller as modelled
 --------------------------------
@@ -192,8 +193,9 @@ order: tag byte ``t0`` is block byte ``8m``.
 ---------------
 
 The ring carries 8-bit frames of six bytes. A frame is six consecutive
-``ring_clk`` cycles with ``ring_in_valid`` high. A cycle with valid low ends
-a frame, and a frame cut short by it is dropped.
+``ring_clk`` cycles with ``ring_in_valid`` high. Frames are separated by at
+least one cycle with ``ring_in_valid`` low. A cycle with valid low ends a
+frame, and a frame cut short by it is dropped.
 
 .. table:: Request frame (to the node)
 
@@ -223,11 +225,26 @@ answered by one response frame. The ring master keeps at most one frame
 on the ring. A frame that arrives while the node is sending its own
 response is dropped.
 
-The error bit is set for an unmapped register index, and for an access that
-a core reset cuts off or that arrives while the core domain is in reset. A
-write with the error bit set has not changed any register. A ring reset
-cuts an access off without a response. Such a write may or may not have
-been performed, and the master reads the register again.
+A write takes effect in the core domain after the last byte of its request
+frame and before the first byte of its response frame. The error bit is set
+for an unmapped register index. A write with the error bit set has not
+changed any register.
+
+A ring access answers with the error bit, and changes no register, when a
+byte of its request frame arrives while ``core_rst_n`` is low, or when
+``core_rst_n`` falls more than 3 core cycles before the core domain
+performs the access. An access that the core domain performed before the
+reset answers normally. For a frame that begins in the first 3 ring cycles
+after the release of ``core_rst_n``, and for an access that the core domain
+performs in the first 3 core cycles after ``core_rst_n`` falls, either
+outcome may occur. A normal answer in that second case carries in each bit
+the register's value or its reset value, and a write is undone by the
+reset.
+
+A ring reset cuts an access off without a response. Such a write may or may
+not have been performed, and the master reads the register again. A ring
+reset that falls on the ``core_clk`` edge at which the write is performed
+can leave each bit of the register with its old or its new value.
 
 5.2 Register map
 ----------------
@@ -243,7 +260,8 @@ All registers are 32 bits wide, in the core domain, and reset by
    0x00   ``ID``          RO      0x5844_4501  block identifier
    0x01   ``CTRL``        RW      0x0000_0001  bit 0 ``PREFETCH_EN``
    0x02   ``STATUS``      RO/W1C  see below    state flags
-   0x03   ``COMMIT``      WO      none         write with bit 0 set: commit
+   0x03   ``COMMIT``      WO      none         write with bit 0 set: commit,
+                                               reads 0
    0x04   ``DATA_BASE``   RW      0            bits 26:0, shadow of data base
    0x05   ``TAG_BASE``    RW      0            bits 26:0, shadow of tag base
    0x06   ``NONCE_LO``    RW      0            shadow of ``NONCE[31:0]``
@@ -253,9 +271,11 @@ All registers are 32 bits wide, in the core domain, and reset by
    0x0A   ``TAG_READS``   RO      0            tag-group commands issued
    =====  ==============  ======  ===========  ====================================
 
-Unlisted indexes answer with the error bit set. Read-only bits ignore
-writes. Reading a shadow register returns the shadow value, which takes
-effect on a commit. Counters wrap at 2^32.
+Unlisted indexes answer with the error bit set. Bits that the tables do not
+name read 0 and ignore writes, and read-only bits ignore writes. Reading a
+shadow register returns the shadow value, which takes effect on a commit.
+``core_rst_n`` also sets the active bases and nonce to 0. Counters wrap at
+2^32.
 
 .. table:: STATUS bits
 
@@ -264,14 +284,14 @@ effect on a commit. Counters wrap at 2^32.
    =====  ====================  ===============================================
    0      ``KEY_HELD``          keys are held
    1      ``K1_READY``          subkey K1 is derived
-   2      ``CLEARING``          directory clear or commit drain in progress
+   2      ``CLEARING``          directory clear, or the drain after a commit,
+                                a key fall or a change of ``scan_mode``, in
+                                progress
    3      ``BUSY``              a request is outstanding
    8      ``ALARM_STICKY``      base revision: reserved, reads 0.
                                 ECO revision: set by ``alarm``, cleared by
                                 writing 1 (a read never clears it)
    =====  ====================  ===============================================
-
-Other bits read 0.
 
 6 Operation
 ===========
@@ -287,11 +307,14 @@ issued, the block prefetches the next line ``L+1`` by the same rule, when
 names the prefetched line takes it over, and the line after it is then
 prefetched. A request for another line discards the prefetch. No data
 command is issued for a discarded prefetch after that, and the words of a
-command already issued are dropped when they arrive.
+command already issued are dropped when they arrive. A data command of the
+prefetch that is presented up to 2 cycles after the acceptance of the other
+request is still issued, and its words are dropped.
 
 Let ``T`` be the cycle in which the line's last word is taken. Without
 contention the first beat of a verified line, or its error beat, is valid
-in cycle ``T+13``, and at most in cycle ``T+15``. The remaining beats follow
+in cycle ``T+13``, and at most in cycle ``T+15``. Without contention means
+that every earlier line's last beat has been taken by cycle ``T``. The remaining beats follow
 in consecutive cycles while ``refill_rsp_ready`` is high. A sustained
 sequential stream of tag hits returns one line every 48 cycles.
 
@@ -302,11 +325,13 @@ A key is loaded in any cycle in which ``key_valid`` is high, no key is
 held, ``scan_mode`` is low, and the core domain is neither in reset nor in
 the directory clear.
 Subkey K1 is then derived on the MAC unit, taking 11 cycles. A request
-that reaches its verdict while no key is held returns an error beat. A
-request accepted while K1 is being derived waits for it.
+accepted in a cycle in which no key is held and none is loaded returns an
+error beat at once, without a flash command. A request accepted while K1 is
+being derived waits for it.
 
 A fall of ``key_valid`` while a key is held clears both keys and K1 and
-raises the abort (section 6.3). It also discards the prefetch, all
+raises the abort (section 6.3). ``key_valid`` low in cycle ``n``, while a
+key is held, raises the abort in cycle ``n+1``. It also discards the prefetch, all
 keystream, and the CTR and MAC runs in progress, and drops the bursts in
 flight, as a commit does. The key is loaded again when ``key_valid`` next
 is high.
@@ -363,7 +388,8 @@ following table.
                                              requests are refused (section 7)
    Alarm against lines in flight (ECO)       the abort event, and the MAC chain
                                              cleared at the next edge
-   Ring access against a core reset          error response, no register changed
+   Ring access against a core reset          error response, no register
+                                             changed (section 5.1)
    Ring access against a ring reset          no response; a write may or may not
                                              have been performed
    Directory clear against requests          requests are refused until it ends
@@ -399,7 +425,9 @@ it that takes effect in the same cycle leaves it set, so no alarm is lost.
 While ``alarm`` stays high, every cycle raises the abort again and sets the
 bit again. Like every register, the bit is cleared by ``core_rst_n``. An
 alarm while ``core_rst_n`` is low is not recorded, and an alarm still high 4
-cycles after the release of ``core_rst_n`` is recorded. A ring reset leaves
+cycles after the release of ``core_rst_n`` is recorded. Whether an alarm
+that ends within the first 3 cycles after the release is recorded is not
+defined. A ring reset leaves
 the bit unchanged.
 
 8 Resets and modes
@@ -409,9 +437,11 @@ the bit unchanged.
 ----------
 
 Both resets assert asynchronously and are released through a two-flop
-synchronizer in their own domain. Each reset is also synchronized into the
-other domain, where it clears that side's endpoint of the register-access
-handshake.
+synchronizer in their own domain. ``ring_rst_n`` is also synchronized into
+the core domain, where it clears the core end of the register-access
+handshake. ``core_rst_n`` leaves both ends of the handshake as they are,
+and each end reads it through a two-flop synchronizer, so every access that
+the ring node passes on is answered.
 
 .. table:: Reset behaviour
 
@@ -419,8 +449,8 @@ handshake.
    Reset             Minimum length                Effect of this reset alone
    ================  ============================  ==============================================
    ``core_rst_n``    80 ns (4 ring cycles,         core domain idle, keys cleared, directory
-                     10.7 core cycles)             cleared after release; a ring access in
-                                                   progress answers with the error bit; the ring
+                     10.7 core cycles)             cleared after release; a ring access
+                                                   answers as section 5.1 states; the ring
                                                    keeps running
    ``ring_rst_n``    80 ns (4 ring cycles,         ring node idle, ``ring_out_valid`` low; a ring
                      10.7 core cycles)             access in progress is cut off without a

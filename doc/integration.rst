@@ -143,9 +143,10 @@ asserted alone. The rules are given in the following table.
                                       again.
    ==============  =================  ==================================================
 
-A reset of one domain alone returns both ends of the register-access
-handshake to idle, and a ring access that a core reset cuts off answers
-with the error bit. Resets are held inactive in shift mode.
+A ring reset alone returns both ends of the register-access handshake to
+idle. A core reset alone leaves the handshake running, and a ring access
+that meets it answers with the error bit as section 5.1 of the interface
+specification states. Resets are held inactive in shift mode.
 
 6 Scan
 ======

@@ -657,9 +657,14 @@ belongs to the chip's budget.
 ----------
 
 Both resets assert asynchronously and are released through a two-flop
-synchronizer in their own domain. Each is also synchronized into the other
-domain, where it clears that side's endpoint of the register-access
-handshake. ``core_rst_n`` also resets the chip's flash controller and
+synchronizer in their own domain. ``ring_rst_n`` is also synchronized into
+the core domain, where it clears the core end of the register-access
+handshake. ``core_rst_n`` clears neither end. The ring node and the
+register file each read it through a two-flop synchronizer of their own
+(``u_ring_node.u_sync_core_up``, ``u_regs.u_sync_core_up``), so every
+decision at one edge uses one sampled value, no toggle moves and no payload
+is cleared while the other end may sample it, and every access that the
+ring node passes on is answered. ``core_rst_n`` also resets the chip's flash controller and
 instruction cache, whose queues are then empty. What a reset of one domain
 alone does is given in the following table.
 
@@ -670,8 +675,10 @@ alone does is given in the following table.
    ==============  ======================================================================
    ``core_rst_n``  Core domain idle, keys and K1 cleared, ports refuse transfers. After
                    the release the directory is cleared (section 5.4) and a key is loaded
-                   when ``key_valid`` is high. A ring access in progress answers with the
-                   error bit, and the ring keeps forwarding frames.
+                   when ``key_valid`` is high. A ring access answers with the error bit
+                   when a byte of its frame arrives while the ring node's copy of
+                   ``core_rst_n`` is low, or when the register file takes it while its
+                   copy is low. The ring keeps forwarding frames.
    ``ring_rst_n``  Ring node idle, ``ring_out_valid`` low, a ring access in progress is
                    cut off without a response. The core domain keeps running, and its
                    endpoint of the handshake returns to idle.
@@ -686,9 +693,9 @@ refuse during the directory clear. A reset during the clear restarts it.
 
 Both resets must be low for at least 80 ns, which is 4 ring cycles or 10.7
 core cycles (12 core cycles in the 150 MHz grade). The derivation is given in the following table. Each
-synchronizer needs up to two cycles of its clock to sample the reset, and
-two more with the reset held, so that a handshake toggle launched before
-the reset has left its synchronizer before the endpoint restarts.
+synchronizer needs up to two cycles of its clock to sample the reset. A synchronizer that clears an
+end of the handshake needs two more with the reset held, so that a toggle
+launched before the reset has left it before that end restarts.
 
 .. table:: Minimum reset length
 
@@ -697,8 +704,9 @@ the reset has left its synchronizer before the endpoint restarts.
    ==============  ==================================  =====================  ==================
    ``core_rst_n``  core domain                         asynchronous           10.7 core cycles
                                                                               (12 at 150 MHz)
-   ``core_rst_n``  ring-side endpoint, two-flop        2 + 2 ring cycles,     4 ring cycles
-                   synchronizer on ``ring_clk``        80 ns
+   ``core_rst_n``  nothing on ``ring_clk``, read by    2 ring cycles, 40 ns   4 ring cycles
+                   the ring node's two-flop
+                   synchronizer
    ``ring_rst_n``  ring domain                         asynchronous           4 ring cycles
    ``ring_rst_n``  core-side endpoint, two-flop        2 + 2 core cycles,     10.7 core cycles
                    synchronizer on ``core_clk``        30 ns (26.7 ns at      (12 at 150 MHz)

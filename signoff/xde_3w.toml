@@ -79,13 +79,13 @@ scheme = "qualified"
 from   = ["u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
           "u_regs.ack_rdata_q", "u_regs.ack_error_q"]
 modes  = ["func"]
-reason = "payload set before its toggle and held until the acknowledge"
+reason = "payload set before its toggle and held until the acknowledge; a core reset clears neither payload, and a ring reset clears both ends of the handshake"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through two-flop reset synchronizers in each domain"
+reason = "asynchronous assertion at reset pins, and at data pins only in the first stage of each u_sync_core_up synchronizer; release through two-flop reset synchronizers; a ring reset on the core edge that takes an access can leave a write partly done, as the interface specification states"
 
 [[crossing]]
 scheme = "other"

@@ -335,7 +335,7 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	    flow/event_nets.tcl tools/tools.mk
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
-	rm -f $(ORFS_REPORTS)/congestion_post_*.rpt
+	rm -f $(ORFS_REPORTS)/congestion_post_*.rpt $(ORFS_REPORTS)/congestion_replaced_*.rpt $(ORFS_REPORTS)/congestion_full_reroute.rpt
 	$(ORFS) do-5_1_grt
 
 $(GRT_DIR)/timing_%.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
@@ -768,6 +768,7 @@ signoff:
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
 	$(MAKE) --no-print-directory slew-levels || status=1; \
+	$(MAKE) --no-print-directory reset-data-levels reset-data-bad || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -12,8 +12,13 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-eviction-ways ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    signoff-early ci-150 ci-150-eco ci-eco-early ci-3w ci-3w-eco
+    ci-reset-data signoff-early ci-150 ci-150-eco ci-eco-early ci-3w ci-3w-eco
 	@echo "CI PASS"
+
+# Reset nets read as data, on the synthesis of the flow below
+.PHONY: ci-reset-data
+ci-reset-data: ci-flow
+	$(MAKE) --no-print-directory reset-data reset-data-bad
 
 # Lock, design, bench, coverage and mutants of the sign-off command
 ci-function:

@@ -205,3 +205,40 @@ power-breakdown-bad:
 	        $(BREAKDOWN_BAD)/result.txt; then \
 	    echo "power-breakdown-bad: the damaged power table was not caught"; exit 1; fi
 	@echo "power-breakdown-bad: damaged power table caught"
+
+# --------------------------------------------------------------------------
+# Reset nets sampled as data
+# --------------------------------------------------------------------------
+
+# Registers whose data input reads a net of the reset tree, on the
+# synthesized netlist in the functional mode of constraints/xde_func.sdc.
+# reset-data-levels runs it on the synthesis of every level.
+RESET_DATA_NETLIST ?= $(NETLIST)
+RESET_DATA_LEVELS  := build/xde/synth/xde.v build/eco/synth/xde.v build/xde_150/synth/xde.v \
+                      build/xde_150_eco/synth/xde.v build/xde_3w/synth/xde.v build/xde_3w_eco/synth/xde.v
+RESET_DATA_CASE    ?= scan_mode=0 scan_en=0
+RESET_DATA_BAD     := $(CHECK_DIR)/reset_data_bad
+
+.PHONY: reset-data reset-data-bad reset-data-levels
+
+reset-data:
+	python3 scripts/reset_data.py $(RESET_DATA_NETLIST) $(addprefix --case ,$(RESET_DATA_CASE))
+
+reset-data-levels:
+	@status=0; \
+	for netlist in $(RESET_DATA_LEVELS); do \
+	    echo "reset-data: $$netlist"; \
+	    python3 scripts/reset_data.py $$netlist $(addprefix --case ,$(RESET_DATA_CASE)) || status=1; \
+	done; \
+	exit $$status
+
+# Passes only when the check fails on the netlist of tests/cases, where
+# seen_q reads the reset of busy_q, and names that flop.
+reset-data-bad:
+	@mkdir -p $(RESET_DATA_BAD)
+	@python3 scripts/reset_data.py tests/cases/reset_data_bad.v > $(RESET_DATA_BAD)/result.txt 2>&1; status=$$?; \
+	cat $(RESET_DATA_BAD)/result.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^seen_q\$$_DFF_PN0_ .* link_rst_n .* rst_b_n (port)$$' \
+	        $(RESET_DATA_BAD)/result.txt; then \
+	    echo "reset-data-bad: the sampled reset net was not caught"; exit 1; fi
+	@echo "reset-data-bad: sampled reset net caught"

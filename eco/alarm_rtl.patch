@@ -21,7 +21,7 @@ diff -ruN a/rtl/xde.sv b/rtl/xde.sv
    assign mac_clear     = abort_event;
  
    // --------------------------------------------------------------------------
-@@ -220,6 +223,7 @@
+@@ -221,6 +224,7 @@
      .line_ok      (line_ok),
      .line_err     (line_err),
      .tag_read     (tag_read),
@@ -29,7 +29,7 @@ diff -ruN a/rtl/xde.sv b/rtl/xde.sv
      .prefetch_en  (prefetch_en),
      .data_base    (data_base),
      .tag_base     (tag_base),
-@@ -269,6 +273,7 @@
+@@ -270,6 +274,7 @@
      .discard_event    (discard_event),
      .abort_event      (abort_event),
      .alarm            (alarm),
@@ -97,7 +97,7 @@ diff -ruN a/rtl/xde_fetch.sv b/rtl/xde_fetch.sv
 diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
 --- a/rtl/xde_regs.sv
 +++ b/rtl/xde_regs.sv
-@@ -26,6 +26,7 @@
+@@ -27,6 +27,7 @@
    input  logic        line_ok,
    input  logic        line_err,
    input  logic        tag_read,
@@ -105,7 +105,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
  
    output logic        prefetch_en,
    output logic [26:0] data_base,
-@@ -90,6 +91,7 @@
+@@ -92,6 +93,7 @@
    assign ack_error  = ack_error_q;
  
    logic write_ctrl;
@@ -113,7 +113,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
    logic write_commit;
    logic write_data_base;
    logic write_tag_base;
-@@ -97,6 +99,7 @@
+@@ -99,6 +101,7 @@
    logic write_nonce_hi;
  
    assign write_ctrl      = perform && req_write && req_index == REG_CTRL;
@@ -121,7 +121,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
    assign write_commit    = perform && req_write && req_index == REG_COMMIT && req_wdata[0];
    assign write_data_base = perform && req_write && req_index == REG_DATA_BASE;
    assign write_tag_base  = perform && req_write && req_index == REG_TAG_BASE;
-@@ -104,21 +107,29 @@
+@@ -106,21 +109,29 @@
    assign write_nonce_hi  = perform && req_write && req_index == REG_NONCE_HI;
  
    // --------------------------------------------------------------------------
@@ -154,7 +154,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
      end
    end
  
-@@ -284,9 +295,8 @@
+@@ -286,9 +297,8 @@
    // Read mux
    // --------------------------------------------------------------------------
  

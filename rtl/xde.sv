@@ -205,6 +205,7 @@ module xde
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .link_rst_n   (core_link_rst_n),
+    .core_rst_n   (core_rst_n),
     .scan_mode    (scan_mode),
     .req_toggle   (req_toggle),
     .req_index    (req_index),

@@ -8,6 +8,7 @@ module xde_regs
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_mode,
 
   input  logic        req_toggle,
@@ -51,14 +52,15 @@ module xde_regs
     .q     (req_sync)
   );
 
-  // The core reset is taken through a synchronizer, so an access reads one
-  // sampled value of it. The handshake itself is reset only with the ring.
+  // The core reset port is taken through a synchronizer, so an access reads
+  // one sampled value of it, high from the edge at which the registers leave
+  // reset. The handshake itself is reset only with the ring.
   logic core_up;
 
   xde_sync u_sync_core_up (
     .clk   (clk),
     .rst_n (link_rst_n),
-    .d     (rst_n),
+    .d     (core_rst_n),
     .q     (core_up)
   );
 

@@ -17,7 +17,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  2.3 Checks in every run
  -----------------------
  
-@@ -126,7 +131,8 @@
+@@ -128,7 +133,8 @@
  stalls run, so that the ciphertext registers must wait for the MAC.
  ``core_rst_n`` empties the model.
  In the stall and random runs the model drops ``flash_cmd_ready`` and delays
@@ -27,7 +27,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  4 Runs
  ======
-@@ -177,12 +183,29 @@
+@@ -179,12 +185,29 @@
                   buffered; core reset alone at 80 ns in each of 181 cycles
                   of a line with ``key_valid`` high; ``key_valid`` rising in
                   each cycle of the reset and its clear
@@ -63,7 +63,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                   resets; forwarding during a core reset; frames sent during
                   a ring reset; an access right after each reset
     ``scan``      port keys changed while a key is held, ``scan_en`` alone,
-@@ -195,10 +218,46 @@
+@@ -197,10 +220,46 @@
                   response stalls, flash gaps and ``STATUS`` reads
     ============  ===========================================================  ==========
  

@@ -11,10 +11,10 @@ MUTANT_ECO_SRC   := $(MUTANT_PROOF_DIR)/eco/src/rtl
 MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
 
 # Base mutants and the ECO mutants that the sign-off leaves undecided
-MUTANTS_BASE := 19 20 27 96 103 109
-MUTANTS_ECO  := 20 27 103 109
+MUTANTS_BASE := 19 20 27 96 103 108
+MUTANTS_ECO  := 20 27 96 103 108
 
-# Of the three-way derivative's survivors, 20, 27, 103 and 109 lie in units
+# Of the three-way derivative's survivors, 20, 27, 103 and 108 lie in units
 # that do not read the way count, so the base's proofs hold for them.
 # Mutant 98 there is the base's 96 in the three-way tag cache.
 MUTANTS_3W   := 98
@@ -200,23 +200,17 @@ module xde_ring_miter (
   always_comb if (!started) assume (!ring_rst_n && !core_rst_n);
 
   logic ring_rst_sync_n;
-  logic ring_link_rst_n;
 
   xde_reset_sync u_reset_sync_ring (
     .clk (ring_clk), .rst_in_n (ring_rst_n), .scan_mode (scan_mode), .rst_out_n (ring_rst_sync_n)
-  );
-
-  xde_reset_sync u_reset_sync_ring_link (
-    .clk (ring_clk), .rst_in_n (core_rst_n & ring_rst_n), .scan_mode (scan_mode),
-    .rst_out_n (ring_link_rst_n)
   );
 
   logic [50:0] design_out;
   logic [50:0] mutant_out;
 
   xde_ring_node u_design (
-    .clk (ring_clk), .rst_n (ring_rst_sync_n), .link_rst_n (ring_link_rst_n),
-    .core_up (ring_link_rst_n), .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
+    .clk (ring_clk), .rst_n (ring_rst_sync_n), .core_rst_n (core_rst_n),
+    .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
     .ring_out_valid (design_out[50]), .ring_out_data (design_out[49:42]),
     .req_toggle (design_out[41]), .req_index (design_out[40:33]), .req_write (design_out[32]),
     .req_wdata (design_out[31:0]), .ack_toggle (ack_toggle), .ack_rdata (ack_rdata),
@@ -224,8 +218,8 @@ module xde_ring_miter (
   );
 
   xde_ring_node_mutant u_mutant (
-    .clk (ring_clk), .rst_n (ring_rst_sync_n), .link_rst_n (ring_link_rst_n),
-    .core_up (ring_link_rst_n), .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
+    .clk (ring_clk), .rst_n (ring_rst_sync_n), .core_rst_n (core_rst_n),
+    .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
     .ring_out_valid (mutant_out[50]), .ring_out_data (mutant_out[49:42]),
     .req_toggle (mutant_out[41]), .req_index (mutant_out[40:33]), .req_write (mutant_out[32]),
     .req_wdata (mutant_out[31:0]), .ack_toggle (ack_toggle), .ack_rdata (ack_rdata),
@@ -306,7 +300,7 @@ MUTANT_METHOD_27  := shadow
 MUTANT_METHOD_96  := equivalence
 MUTANT_METHOD_98  := equivalence
 MUTANT_METHOD_103 := miter
-MUTANT_METHOD_109 := equivalence
+MUTANT_METHOD_108 := equivalence
 
 MUTANT_FILE_19  := xde_fetch.sv
 MUTANT_FILE_20  := xde_fetch.sv
@@ -315,7 +309,7 @@ MUTANT_FILE_28  := xde_fetch.sv
 MUTANT_FILE_96  := xde_tag_cache.sv
 MUTANT_FILE_98  := xde_tag_cache.sv
 MUTANT_FILE_103 := xde_ring_node.sv
-MUTANT_FILE_109 := xde_fetch.sv
+MUTANT_FILE_108 := xde_fetch.sv
 
 MUTANT_TOP_19  := xde_fetch
 MUTANT_TOP_20  := xde_fetch
@@ -323,7 +317,7 @@ MUTANT_TOP_27  := xde_line_path
 MUTANT_TOP_96  := xde_tag_cache
 MUTANT_TOP_98  := xde_tag_cache
 MUTANT_TOP_103 := xde_ring_miter
-MUTANT_TOP_109 := xde_line_path
+MUTANT_TOP_108 := xde_line_path
 
 # The prover takes gated clocks as clocks of their own, so units with clock
 # gates are proved with every clock edge a step of its own.
@@ -339,7 +333,7 @@ MUTANT_EDIT_28  := s/ && !lq_discard_q\[lqh\] && !kill;/ \&\& !lq_discard_q[lqh]
 MUTANT_EDIT_96  := s/read_q <= enable && !write;/read_q <= enable \&\& ((w == 0 \&\& m == 0) || !write);/
 MUTANT_EDIT_98  := $(MUTANT_EDIT_96)
 MUTANT_EDIT_103 := s/      launch_q     <= 1\x27b0;\n//; $$n += s/      launch_q <= frame_done;\n//; $$n += s/(  \/\/ -+\n  \/\/ Output\n)/  always_ff \@(posedge clk) launch_q <= frame_done;\n\n$$1/; $$n -= 2
-MUTANT_EDIT_109 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
+MUTANT_EDIT_108 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
 
 MUTANT_OUT    = $(MUTANT_PROOF_DIR)/$(MUTANT_REVISION)_$(MUTANT)
 MUTANT_DEFINE = $(if $(filter eco,$(MUTANT_REVISION)),ALARM_ECO)$(if $(filter 3w,$(MUTANT_REVISION)),XDE_TAG_WAYS=3)

@@ -19,10 +19,10 @@ module xde_flash_model (
   // Timing of the modelled controller
   // --------------------------------------------------------------------------
 
-  localparam int WORD_INTERVAL   = 6;
-  localparam int SEQUENTIAL_GAP  = 6;
-  localparam int COMMAND_LATENCY = 30;
+  localparam int WORD_INTERVAL  = 6;
+  localparam int SEQUENTIAL_GAP = 6;
 
+  int          overhead      = 30;
   real         period        = 7.5;
   int          word_interval = WORD_INTERVAL;
   int          gap_percent   = 0;
@@ -116,7 +116,7 @@ module xde_flash_model (
             if (pending_addr == running_addr + 27'd1 && pending_taken < int'(cycle))
               next_word = int'(cycle) + SEQUENTIAL_GAP + extra_delay();
             else
-              next_word = int'(cycle) + COMMAND_LATENCY + extra_delay();
+              next_word = int'(cycle) + overhead + extra_delay();
             running_addr = pending_addr;
             pending      = 1'b0;
           end
@@ -138,7 +138,7 @@ module xde_flash_model (
           running      = 1'b1;
           running_addr = flash_cmd_addr;
           word_index   = 0;
-          next_word    = int'(cycle) + COMMAND_LATENCY + extra_delay();
+          next_word    = int'(cycle) + overhead + extra_delay();
         end
       end
     end

@@ -1908,6 +1908,324 @@ module xde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: ring accesses against a core reset
+  // --------------------------------------------------------------------------
+
+  // Request frame bytes taken while core_rst_n was low, and the ring cycle
+  // of the last core reset release
+  int frame_reset_bytes  = 0;
+  int release_ring_cycle = -100;
+
+  always @(posedge ring_clk)
+    if (ring_in_valid && !core_rst_n)
+      frame_reset_bytes++;
+
+  always @(posedge core_rst_n)
+    release_ring_cycle = int'(u_ring.ring_cycle);
+
+  task automatic ring_until(input int target);
+    while (int'(u_ring.ring_cycle) < target) begin
+      @(posedge ring_clk);
+      #(0.25 * ring_period);
+    end
+  endtask
+
+  // Waits for the answer to a request frame sent after frame seen, and
+  // fails unless exactly one well-formed response frame arrives
+  task automatic single_response(input int seen, input bit write, input logic [7:0] index,
+                                 input string name, output int status, output logic [31:0] data);
+    logic [47:0] response;
+    int          found;
+    u_ring.wait_frame(seen, 120, found);
+    repeat (40) @(posedge ring_clk);
+    status = RING_NONE;
+    data   = '0;
+    if (u_ring.frame_length.size() != seen + 1) begin
+      fail($sformatf("%s: %0d response frames, exactly one expected", name,
+                     u_ring.frame_length.size() - seen));
+    end else if (u_ring.frame_length[seen] != 6) begin
+      fail($sformatf("%s: response frame cut after %0d bytes", name, u_ring.frame_length[seen]));
+    end else begin
+      response = u_ring.frame_bytes[seen];
+      if (response[7] || response[5:0] != NODE_ID || response[15:8] != index) begin
+        fail($sformatf("%s: response header %h index %h", name, response[7:0], response[15:8]));
+      end else begin
+        status = response[6] ? RING_ERROR : RING_OK;
+        data   = response[47:16];
+        if ((response[6] || write) && data != 32'h0)
+          fail($sformatf("%s: response data %h with error %b", name, data, response[6]));
+      end
+    end
+  endtask
+
+  // The reset falls and rises in the middle of a ring cycle, so that every
+  // byte is clearly sampled in it or out of it. Three ring cycles span
+  // exactly eight core cycles, so the release cycle modulo 3 sets its core
+  // phase.
+  int release_window_errors = 0;
+  int release_window_served = 0;
+
+  task automatic release_case(input int length, input int last, input int phase, input bit write);
+    string       name = $sformatf("%s, %0d ns core reset, last byte %0d ring cycles from the release",
+                                  write ? "write of 0 to CTRL" : "read of NONCE_HI", 20 * length, last);
+    logic [7:0]  index = write ? REG_CTRL : REG_NONCE_HI;
+    int          start;
+    int          first;
+    int          seen;
+    int          after;
+    int          status;
+    logic [31:0] data;
+    logic [31:0] value = '0;
+
+    // The reset clears the value, so a read served from before it shows
+    if (!write)
+      ring_write(REG_NONCE_HI, 32'hA5A5_0F0F);
+
+    ring_until(int'(u_ring.ring_cycle) + 1);
+    while ((int'(u_ring.ring_cycle) + 6 + length) % 3 != phase)
+      ring_until(int'(u_ring.ring_cycle) + 1);
+    start = int'(u_ring.ring_cycle);
+    seen  = u_ring.frame_length.size();
+    frame_reset_bytes = 0;
+    fork
+      begin
+        ring_until(start + 6);
+        #(0.25 * ring_period);
+        core_rst_n = 1'b0;
+        ring_until(start + 6 + length);
+        #(0.25 * ring_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        ring_until(start + length + last);
+        u_ring.send({32'h0, index, 1'b1, write, NODE_ID}, 6, first);
+      end
+    join
+
+    single_response(seen, write, index, name, status, data);
+    tick(10);
+    if (write)
+      ring_read(REG_CTRL, value);
+    after = first - release_ring_cycle;
+    if (release_ring_cycle != start + 6 + length || after != last - 5)
+      fail($sformatf("%s: frame began in ring cycle %0d, release in %0d, not as placed", name, first,
+                     release_ring_cycle));
+    if (status == RING_NONE)
+      return;
+
+    if (frame_reset_bytes > 0) begin
+      if (status != RING_ERROR)
+        fail($sformatf("%s: answer without the error bit after %0d of its bytes arrived in the reset (data %h)",
+                       name, frame_reset_bytes, data));
+      else if (write && value != 32'h1)
+        fail($sformatf("%s: error answer, CTRL reads %h, expected 00000001", name, value));
+    end else if (after >= 3) begin
+      if (status != RING_OK)
+        fail($sformatf("%s: frame began %0d ring cycles after the release, error answer", name, after));
+      else if (!write && data != 32'h0)
+        fail($sformatf("%s: frame began %0d ring cycles after the release, data %h, expected 00000000", name,
+                       after, data));
+      else if (write && value != 32'h0)
+        fail($sformatf("%s: frame began %0d ring cycles after the release, CTRL reads %h, expected 00000000",
+                       name, after, value));
+    end else begin
+      if (status == RING_ERROR)
+        release_window_errors++;
+      else
+        release_window_served++;
+      if (status == RING_OK && !write && data != 32'h0)
+        fail($sformatf("%s: answer without the error bit, data %h, expected 00000000", name, data));
+      else if (status == RING_OK && write && value != 32'h0)
+        fail($sformatf("%s: answer without the error bit, CTRL reads %h, expected 00000000", name, value));
+      else if (status == RING_ERROR && write && value != 32'h1)
+        fail($sformatf("%s: error answer, CTRL reads %h, expected 00000001", name, value));
+    end
+  endtask
+
+  task automatic test_release_access();
+    int lengths [2] = '{4, 20};
+
+    // Last byte from 5 ring cycles before the release to 9 after, with at
+    // least one byte in the reset or after it
+    foreach (lengths[i])
+      for (int last = (lengths[i] < 5) ? -lengths[i] : -5; last <= 9; last++)
+        for (int phase = 0; phase < 3; phase++) begin
+          release_case(lengths[i], last, phase, 1'b0);
+          release_case(lengths[i], last, phase, 1'b1);
+        end
+    $display("NOTE frames that began within 3 ring cycles of the release: %0d error answers, %0d served",
+             release_window_errors, release_window_served);
+
+    restore_after_core_reset(0);
+    for (int i = 0; i < 4; i++)
+      offer(27'h0CA0 + 27'(i));
+    wait_idle();
+  endtask
+
+  // Every register resets with the core, so a write answered without the
+  // error bit also reads back as the reset value. Only a write performed
+  // after the release reads 0. An access performed in the first 3 core
+  // cycles after the fall may answer normally, with each bit from before
+  // the reset or from the reset value, so a read may return any part of
+  // a5a50f0f.
+  task automatic test_reset_access();
+    int          answered [2] = '{0, 0};
+    int          refused  [2] = '{0, 0};
+    int          reset_bits   = 0;
+    bit          write;
+    logic [7:0]  index;
+    string       name;
+    int          base;
+    int          first;
+    int          seen;
+    int          status;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    for (int offset = 0; offset <= 60; offset++)
+      for (int op = 0; op < 2; op++) begin
+        write = op[0];
+        index = write ? REG_CTRL : REG_NONCE_HI;
+        name  = $sformatf("%s with a core reset at offset %0d",
+                          write ? "write of 0 to CTRL" : "read of NONCE_HI", offset);
+        if (!write)
+          ring_write(REG_NONCE_HI, 32'hA5A5_0F0F);
+        tick(10);
+        align(8);
+        base = cycle;
+        seen = u_ring.frame_length.size();
+        frame_reset_bytes = 0;
+        fork
+          u_ring.send({32'h0, index, 1'b1, write, NODE_ID}, 6, first);
+        join_none
+        wait_until(base + offset);
+        pulse_resets(1'b1, 1'b0, 80.0);
+        single_response(seen, write, index, name, status, data);
+        tick(10);
+        ring_read(REG_CTRL, value);
+        if (status == RING_NONE)
+          continue;
+
+        if (status == RING_OK)
+          answered[write]++;
+        else
+          refused[write]++;
+        if (status == RING_OK && frame_reset_bytes > 0)
+          fail($sformatf("%s: answer without the error bit after %0d of its bytes arrived in the reset (data %h)",
+                         name, frame_reset_bytes, data));
+        else if (status == RING_OK && !write && (data & ~32'hA5A5_0F0F) != 32'h0)
+          fail($sformatf("%s: answer without the error bit, data %h, expected bits of a5a50f0f or 0",
+                         name, data));
+        else if (status == RING_OK && !write && data != 32'hA5A5_0F0F)
+          reset_bits++;
+        if (value != 32'h1)
+          fail($sformatf("%s: CTRL reads %h after the reset, expected 00000001", name, value));
+      end
+
+    $display("NOTE reads answered with bits of the reset value: %0d", reset_bits);
+    for (int op = 0; op < 2; op++) begin
+      if (answered[op] == 0 || refused[op] == 0)
+        fail($sformatf("%s against a core reset: %0d answered, %0d refused, both expected",
+                       (op == 1) ? "writes" : "reads", answered[op], refused[op]));
+      $display("NOTE %s against a core reset: %0d answered, %0d refused", (op == 1) ? "writes" : "reads",
+               answered[op], refused[op]);
+    end
+
+    restore_after_core_reset(0);
+    for (int i = 0; i < 4; i++)
+      offer(27'h0CB0 + 27'(i));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: first flash word in the cycle after its command
+  // --------------------------------------------------------------------------
+
+  // Data commands taken with no other command open whose first word was
+  // offered in the next cycle, and how many of those words were taken then
+  int open_words          = 0;
+  bit quick_data          = 1'b0;
+  int quick_data_offered  = 0;
+  int quick_data_taken    = 0;
+
+  always @(posedge core_clk) begin
+    #(0.875 * core_period);
+    if (!core_rst_n) begin
+      open_words = 0;
+      quick_data = 1'b0;
+    end else begin
+      if (quick_data && flash_rd_valid) begin
+        quick_data_offered++;
+        if (flash_rd_ready)
+          quick_data_taken++;
+      end
+      quick_data = 1'b0;
+      if (flash_rd_valid && flash_rd_ready && open_words > 0)
+        open_words--;
+      if (flash_cmd_valid && flash_cmd_ready) begin
+        quick_data = open_words == 0 && active_image >= 0 && !is_tag_block(active_image, flash_cmd_addr);
+        open_words += 8;
+      end
+    end
+  end
+
+  task automatic test_first_word();
+    int overhead = u_flash.overhead;
+
+    // Words wait for the keystream well past the bound, so neither the wait
+    // nor the latency is judged here
+    u_flash.overhead = 1;
+    load_image(0);
+    measure_lines     = 1'b0;
+    wait_exempt_until = watchdog;
+    quick_data_offered = 0;
+    quick_data_taken   = 0;
+
+    // Without the prefetch, one line at a time: a miss in a cold group,
+    // then 1 to 3 hits in that group, so that the data command of a hit
+    // comes two to four commands after a tag-group command
+    ring_write(REG_CTRL, 32'h0);
+    for (int i = 0; i < 24; i++) begin
+      offer(27'h1000 + 27'(4 * i + i % 4));
+      wait_idle();
+      for (int hit = 1; hit <= 1 + i % 3; hit++) begin
+        offer(27'h1000 + 27'(4 * i + (i + hit) % 4));
+        wait_idle();
+      end
+    end
+
+    // With the prefetch: a cold stream, the same stream warm, then jumps
+    // with two requests outstanding
+    ring_write(REG_CTRL, 32'h1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 24; i++)
+        offer(27'h1100 + 27'(i));
+      wait_idle();
+    end
+    for (int i = 0; i < 24; i++)
+      offer(27'h1200 + 27'(5 * i));
+    wait_idle();
+
+    // Jumps one at a time, each dropping the prefetch
+    for (int i = 0; i < 12; i++) begin
+      offer(27'h1300 + 27'(3 * i));
+      wait_idle();
+    end
+
+    tick(200);
+    u_flash.overhead  = overhead;
+    measure_lines     = 1'b1;
+    wait_exempt_until = cycle + 400;
+    $display("NOTE first word in the cycle after its data command: %0d offered, %0d taken in that cycle",
+             quick_data_offered, quick_data_taken);
+    if (quick_data_offered < 24)
+      fail($sformatf("only %0d data commands had their first word offered in the next cycle",
+                     quick_data_offered));
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: scan-mode clear
   // --------------------------------------------------------------------------
 
@@ -2218,6 +2536,7 @@ module xde_tb;
     tick(2);
     if (test_name == "stalls") begin
       test_stalls();
+      test_first_word();
       test_done = 1'b1;
     end
   end
@@ -2267,6 +2586,8 @@ module xde_tb;
     tick(2);
     if (test_name == "resets") begin
       test_resets();
+      test_release_access();
+      test_reset_access();
       test_done = 1'b1;
     end
   end

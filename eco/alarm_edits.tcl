@@ -501,8 +501,16 @@ set keep_now  [gate eco_sticky_keep sg13g2_nand3_1 [list A $status_hit B $req_wr
 # 11 ps), while the core-side alarm term stays direct.
 set keep_n    [gate eco_sticky_keep_hold sg13g2_dlygate4sd3_1 [list A $keep_now] X]
 set sticky_d  [gate eco_sticky_next sg13g2_a21o_1 [list A1 $sticky_q A2 $keep_n B1 $alarm_q] X]
-set sticky_reset [net_with_room [pin_net $commit_q RESET_B] $commit_q]
-set sticky_shift [net_with_room [pin_net $commit_q SCE] $commit_q]
+# A spare flop that takes this cell's place keeps the reset and shift
+# enable that it was laid with, so the nets given here only stand in until
+# the spares are mapped, and need no free load.
+if {[info exists ::eco_spare_flops]} {
+  set sticky_reset [pin_net $commit_q RESET_B]
+  set sticky_shift [pin_net $commit_q SCE]
+} else {
+  set sticky_reset [net_with_room [pin_net $commit_q RESET_B] $commit_q]
+  set sticky_shift [net_with_room [pin_net $commit_q SCE] $commit_q]
+}
 set scan_next [scan_successor $commit_q]
 set sticky    [new_cell {u_regs.alarm_sticky_q$_DFF_PN0_} sg13g2_sdfrbpq_1 \
                  [list D $sticky_d Q $sticky_q CLK [pin_net $commit_q CLK] \

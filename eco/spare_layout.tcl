@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
 # Edits, rebuilt from spares
 # --------------------------------------------------------------------------
 
+set ::eco_spare_flops 1
 source $::env(EDITS)
 
 # The abort OR drives the kill term of the fetch sequencer, on the worst

@@ -15,7 +15,9 @@ ECO revision (``xde_eco``), the 150 MHz speed grade in both revisions
 (``xde_3w``) and its metal-only alarm revision (``xde_3w_eco``). Release 1.6
 lays all six out again to a 1.25 ns data transition limit, and all six
 sign off (runs 029 and 030). The release 1.7 candidate lays all six out
-again with 27 to 35% less power (run 031); it is not yet marked.
+again with 27 to 35% less power (run 031); it is not yet marked. The
+ring repair of run 032 lays all six out again, and its layouts are not
+signed off (section 10).
 
 2 Timing and margins
 ====================
@@ -115,6 +117,8 @@ survivors.
    ``xde_3w``, release 1.4               20, 27, 98, 103, 109
    ``xde_3w``, run 028                   20, 27, 103, 109
    ``xde_3w_eco``                        20, 27, 98, 103, 109
+   Base and ECO, run 032                 20, 27, 96, 103, 108
+   ``xde_3w``, run 032                   20, 27, 98, 103, 108
    ====================================  ==========================
 
 ``make mutant-proofs`` proves each of them equal to the design at the
@@ -409,4 +413,57 @@ On ``xde`` a tag macro's ``A_CLK`` pin that the flow moved one buffer up
 reads 0.169 ns of slew at the typical corner (``check-clocks``). Sign-off's
 clock check passed; the project has no limit of its own on macro clock
 pins.
+
+10 Ring repair
+==============
+
+10.1 Not signed off
+-------------------
+
+The repaired RTL (run 032) is laid out on all six levels in the
+development build and judged by part of the sign-off checks. No whole
+sign-off and no clean ``make signoff`` of these layouts has run, and the
+ECO's mutant proofs, the clock-wire check, the slew of every level and
+the own checks wait for it.
+
+10.2 The grade
+--------------
+
+``xde_150`` reads -0.162 ns of setup and 0.718 ns of skew at the slow
+corner on its new layout, and ``xde_150_eco`` -0.118 ns (flow reports, run
+032). The subtree of ``u_tag_cache.result_tag_q`` arrives up to 0.3 ns
+later than on release 1.7. A build with the incremental routes alone gave
++0.207 ns and 0.655 ns, so the full route after overflow costs the grade
+setup but not its skew.
+
+10.3 Parasitics of the derivative
+---------------------------------
+
+The sign-off's extraction of ``xde_3w`` leaves one wire of the spare tie
+net ``spare_015_tie1_lo`` out, so its parasitics check fails on that net
+although the layout is connected. ``signoff/pending`` holds a ``tool:`` row
+for it, and ``make check-wiring`` stands in. The views' own SPEF, made by
+the same extractor, misses the wire too.
+
+10.4 Reset crossings left
+-------------------------
+
+Each end of the register-access handshake reads the core reset through a
+synchronizer, and the core end is reset by the ring reset alone. Two
+windows remain, both stated in section 5.1 of the interface
+specification: a core reset that falls on the ``core_clk`` edge at which
+the register file takes a read can answer without the error bit with a
+mix of the register's old and reset values, and a ring reset on the edge
+at which a write is taken can leave it partly done. ``make reset-data``
+sees neither, because it stops at register outputs. An access taken in
+the first 3 core cycles after ``core_rst_n`` falls answers normally with
+the reset values.
+
+10.5 Proof of mutant 19
+-----------------------
+
+The proof of mutant 19, the ``J_WAIT`` mutant that the sign-off has not
+drawn since release 1.7, was undecided within 900 s on the repaired fetch
+sequencer, so ``make mutant-proofs`` fails. The draw's own survivors of
+the base were proved again.
 

@@ -66,6 +66,14 @@ is that of cells and macros over the core.
    031  ``031_power_recovery.rst``, 3w 2      partial       +0.344  0.0     +0.067f  ..        ..   ..
    031  ``031_power_recovery.rst``, 3w 2      partial       +0.344  0.0     +0.067f  ..        ..   ..
         ECO
+   032  ``032_reset_handshake.rst``, xde      partial       +0.274  0.0     +0.052f  0         ..   ..
+   032  ``032_reset_handshake.rst``, ECO      partial       +0.274  0.0     +0.052f  ..        ..   ..
+   032  ``032_reset_handshake.rst``, 150      GDS, views    -0.162  -0.319  +0.339   0         ..   ..
+   032  ``032_reset_handshake.rst``, 150      GDS           +0.207  0.0     +0.296   36        ..   ..
+        trial
+   032  ``032_reset_handshake.rst``, 150      ECO route     -0.118  -0.231  +0.339   ..        ..   ..
+        ECO
+   032  ``032_reset_handshake.rst``, 3w       partial       +0.368  0.0     +0.086f  0         ..   ..
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -88,7 +96,11 @@ OR and is the released layout. Record 031 is the power recovery of release
 1.7 on all six levels: the clean ``make signoff`` of the first candidate,
 whose derivative (3w 1) failed only the clock fanout, and the derivative
 and its ECO of the candidate (3w 2), judged by sign-off's power, slack,
-clock and electrical checks alone.
+clock and electrical checks alone. Record 032 repairs the ring access
+across a core reset and lays all six levels out again in the development
+build, judged by part of the sign-off checks (partial) or, for the grade,
+by the flow's routed report; the 150 trial routes with the incremental
+routes alone and lets their overflow through.
 Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both

@@ -1,0 +1,222 @@
+.. ==========================================================================
+.. 032_reset_handshake.rst : ring access across a core reset, all levels
+.. ==========================================================================
+
+Run 032: ring access across a core reset and flash ready after a command
+==========================================================================
+
+Three defects were found at the ports of the ECO revisions, and all three
+lie in the base RTL, so every level carries them. A ring frame that crossed
+the release of ``core_rst_n`` was answered with the ``ID`` value and no
+error bit, and a write in it was lost. A core reset near a ring edge could
+leave an access with no response, two responses, or a response with mixed
+data. A flash word offered in the cycle after its data command was taken
+with stale keystream and released as verified. This run repairs the RTL,
+adds a bench test for each defect and a netlist check for reset nets read
+as data, and lays all six levels out again. The layout figures come from
+the development build of commits ``5fd8709`` (RTL) to ``a867e5e`` (flow and
+ECO scripts) and from sign-off runs of part of the checks. No whole
+sign-off and no clean ``make signoff`` of these layouts has been run.
+
+1 Causes
+========
+
+The ring node read ``core_up``, which was the ring-side reset synchronizer
+output of ``core_rst_n & ring_rst_n``, as data in ``launch_q``,
+``pending_q``, ``resp_ready_q``, ``resp_error_q`` and ``resp_rdata_q``, and
+cleared its request payload with it. The frame parser ran on the ring's own
+reset and went on taking bytes while the payload was held clear, so a frame
+whose last byte came after ``core_up`` rose was launched as a read of index
+0. Because ``core_up`` asserts at any time relative to ``ring_clk``, the
+flops that read it could also disagree at one edge. The acknowledge
+payload of the register file was cleared by the core reset at any time
+while the ring could be sampling it.
+
+In the fetch sequencer the next state of ``flash_rd_ready`` read the data
+flag of the new command-queue head from ``cq_data_q[cq_head_d]``. When a
+command was taken into that slot in the same cycle, the flag was that of
+an older command. After a tag-group command it let the next word in
+without the keystream check.
+
+2 Repair
+========
+
+* The ring node runs wholly on the ring's own reset and reads
+  ``core_rst_n`` through its own synchronizer (``u_sync_core_up``). A
+  frame with a byte taken while that copy is low is answered with the error
+  bit and never launched (``frame_in_reset_q``).
+* The core end of the handshake (request synchronizer, seen flag,
+  acknowledge toggle and payload) is reset by ``ring_rst_n`` alone, so a
+  core reset moves no toggle and clears no payload, and every launched
+  access is acknowledged. The register file reads ``core_rst_n`` through
+  ``u_regs.u_sync_core_up`` and, while that copy is low, answers with the
+  error bit and writes nothing.
+* ``flash_rd_ready`` takes the kind of the new head from the command
+  register when the head is the slot being written.
+
+The register file's synchronizer first sampled the output of the core
+reset synchronizer. That put its first stage at the end of the reset tree,
+and on the grade the global-route repair then made it the worst endpoint
+and resized 2,328 cells. It samples the ``core_rst_n`` port instead
+(commit ``5fd8709``), and still rises at the edge at which the registers
+leave reset. The workload gives the recorded port trace over 16,676
+cycles with no difference, and all twelve bench runs pass. The reset and
+payload reasons of every level's crossing list, the constraints notes, the
+specification (section 8) and the interface specification (sections 5.1
+and 8.1) follow the new handshake.
+
+3 Tests
+=======
+
+The bench gains three parts, each seen to fail on the RTL before the
+repair (commit ``0a321ae``) and to pass after it, as the following table
+gives.
+
+.. table:: New bench parts
+
+   ==================================  =========  ======================================================
+   Part                                Run        Failure before the repair
+   ==================================  =========  ======================================================
+   read of ``NONCE_HI`` and write of   resets     95 errors, for example "answer without the error bit
+   ``CTRL`` across the release of                 after 4 of its bytes arrived in the reset (data
+   80 and 400 ns core resets, last                58444501)"
+   byte in each ring cycle from 5
+   before to 9 after, in each core
+   phase
+   core reset in each core cycle of a  resets     at offsets 0 to 4 only, the same defect
+   read and of a write
+   word 0 in the cycle after its       stalls     9 errors, for example "line 0001001 (request 319)
+   command, after tag-group commands              beat 0 data e33dfd4d680e7c89, expected
+   in the same queue slot                         e33dfd4d29cab214"
+   ==================================  =========  ======================================================
+
+The race of the third defect cannot be shown by a zero-delay simulation.
+``scripts/reset_data.py`` (``make reset-data``) lists instead every
+register of the synthesized netlist whose data cone meets a reset net. On
+the synthesis before the repair it failed with 36 registers, the four ring
+registers above (35 flops) and ``req_toggle_q``, all reading ``core_up``.
+On the repaired RTL it passes on every level, with the two
+``u_sync_core_up`` first stages exempt as synchronizers. ``make
+reset-data-bad`` shows it failing on a netlist written for the purpose.
+CI runs it on the base and ``make signoff`` on all six levels.
+
+The mutant draw of the repaired RTL leaves 20, 27, 96, 103 and 108 on the
+base and the ECO, and 20, 27, 98, 103 and 108 on the derivative, where 108
+is the former 109. The proofs of 20, 27, 96, 103 and 108 of the base
+passed again (``make mutant-proofs``). The proof of mutant 19, the
+``J_WAIT`` mutant that the draw has not held since release 1.7, was
+undecided within its budget of 900 s against the design's netlist::
+
+   xde_fetch, mutant netlist against the design RTL: exit 2, Verdict: INCONCLUSIVE (exit 2): budget-exhausted
+
+4 Global route
+==============
+
+On the new placements the incremental routes after the repairs left
+single tracks over capacity, on edges with no capacity inside the tag
+macros: one on ``xde`` after power recovery, and 3 to 12 edges after each
+repair on the grade, in the rows that border the channel between the
+macro rows of way 1. The judge stopped both flows before detailed routing.
+When an incremental route leaves a report, ``flow/recover_power.tcl`` now
+routes the whole design again (5 s) and the judge reads that route's
+table, with the incremental reports kept as ``congestion_replaced_*``::
+
+   [INFO FLW-9533] 1 incremental routes left overflow, so the design is routed again in full
+   judge_route: full route overflow 0 tracks
+   judge_route: overflow 0 tracks, slow setup wns 0.436 ns
+
+The full route cleared the overflow on ``xde`` and the grade. The
+derivative needed none. Section 6 gives what it cost the grade.
+
+5 Levels
+========
+
+The results of the development build are given in the following table.
+Setup and hold are those of the sign-off's slack check, power that of its
+power check, and skew that of the own clock-tree check at the slow
+corner, with the SRAM clock pins counted. The grade's figures come from
+the flow's own report of the routed design, because no sign-off check was
+run on it.
+
+.. table:: Levels after the repair (development build)
+
+   ===============  ==========  ==========  ========  ==========  ===================================
+   Level            Setup (ns)  Hold (ns)   Power     Skew (ns)   Sign-off checks run
+                                            (mW)
+   ===============  ==========  ==========  ========  ==========  ===================================
+   ``xde``          +0.274      +0.052      23.476    0.589       13 groups passed
+   ``xde_eco``      +0.274      +0.052      23.491    ..          14 groups passed, 21 cells added
+   ``xde_150``      -0.162      +0.339      ..        0.718       none (flow report)
+   ``xde_150_eco``  -0.118      +0.339      ..        ..          none (flow report), 23 cells added
+   ``xde_3w``       +0.368      +0.086      26.192    ..          13 of 14 groups passed, parasitics
+                                                                  failed (section 7)
+   ``xde_3w_eco``   ..          ..          ..        ..          built again after a stale base
+                                                                  (section 7)
+   ===============  ==========  ==========  ========  ==========  ===================================
+
+Every power figure lies under its goal (27.91, 27.92, 31.44 and 31.46 mW),
+and the setup of the two-way base and its ECO and of the derivative keeps
+more than the +0.10 ns of the setup goal. The alarm ECO of ``xde`` added
+21 cells and resized one: the STATUS write enable gains one AND gate for
+the qualified access, and its repair moved one ECO cell by 1.44 um.
+
+6 The grade
+===========
+
+The grade misses on the new layout. Its routed setup reads -0.162 ns, on
+``flash_rd_valid`` to ``u_fetch.fin_tag_q[55]``, and its skew 0.718 ns at
+the slow corner, over the 0.6 ns limit, between the directory macro's
+``A_CLK`` (1.758 ns) and the flops ``u_tag_cache.result_tag_q`` (up to
+2.476 ns). The release 1.7 layout read +0.241 ns and 0.562 ns in the same
+report. The global route read +0.277 ns after the full route, and the
+detailed routes fell to -0.338 ns before the routed repair. The clock tree
+of ``result_tag_q`` runs through ten buffers, two of them ``buf_2`` in the
+trunk, each taking 0.22 to 0.25 ns.
+
+A trial build with the incremental routes alone, the judge made to let its
+36 tracks of overflow through, gave +0.207 ns and 0.655 ns. The full route
+therefore cost the grade setup, but the skew misses either way. The cause
+of the late ``result_tag_q`` subtree, and a fix within the CTS and
+capture-band settings of the grade, are the next work. The grade's ECO
+built on this base and reads -0.118 ns in the flow's report.
+
+7 The derivative
+================
+
+The sign-off's parasitics check fails on the derivative at all three
+corners, on one net::
+
+   fail slow_1p08V_125C: 1 of 49900 loaded nets have no or partial parasitics (unrouted or open?): spare_015_tie1_lo
+
+The extraction holds no wire between the pin ``spare_015_7_o21ai_1/B1``
+and the rest of the net, although the DEF has that wire (Metal2 from
+(960.48, 179.34) to (960.48, 183.54) um, from a point where five routes
+and a via meet). The router's own extraction of the same DEF joins the pin
+through it, and the router's ``check_wiring`` finds no fault in the
+layout. The item is a ``tool:`` row in ``signoff/pending``, and
+``make check-wiring`` stands in for it on every level, its failure case
+(one net's wire taken away) reported as an open.
+
+The edit script of the alarm ECO stopped on the derivative because every
+net of the reset tree at ``u_regs.commit_q`` held eight loads. There the
+sticky flop is a spare, which keeps the reset and shift enable that it was
+laid with, so the script now looks for a net with a free load only for a
+new cell. The ECO's first layout was then built on a copy of an earlier
+base, which the ECO flow keeps once made; its frozen and equivalence
+checks failed on that, and it is being built again.
+
+8 Not done or not checked
+=========================
+
+* No whole sign-off and no clean ``make signoff`` of the six new layouts.
+* The grade misses setup and skew (section 6), and its ECO setup.
+* The proof of mutant 19 is undecided (section 3).
+* ``xde_3w`` carries a ``tool:`` row for its parasitics (section 7).
+* The mutant proofs of the ECO and the derivative, the clock-wire check,
+  the slew of every level and the own checks were not run on these
+  layouts.
+* A core reset that falls on the ``core_clk`` edge at which the register
+  file takes a read can return bits of the register's old and reset
+  values without the error bit, and a ring reset on that edge can leave a
+  write partly done. Both are stated in the interface specification
+  (section 5.1), and no synchronizer can remove them without more latency.

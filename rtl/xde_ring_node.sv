@@ -48,15 +48,21 @@ module xde_ring_node
   // --------------------------------------------------------------------------
 
   // The core reset port asserts at any time, so it is taken through a
-  // synchronizer and every decision below reads this one sampled flag.
+  // synchronizer and every decision below reads this one sampled flag. The
+  // synchronizer carries the inverse, so that a ring reset leaves the core
+  // up and the first frame after it is not refused for the two edges that
+  // the synchronizer needs.
+  logic core_down;
   logic core_up;
 
-  xde_sync u_sync_core_up (
+  xde_sync u_sync_core_down (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_rst_n),
-    .q     (core_up)
+    .d     (!core_rst_n),
+    .q     (core_down)
   );
+
+  assign core_up = !core_down;
 
   // --------------------------------------------------------------------------
   // Frame parsing

@@ -546,3 +546,38 @@ with the run or test that covers it; run 031 is the record of release 1.7.
                                                                   selects, so the cycle count is          (run 031, section 2).
                                                                   unchanged.
    ===  ========  ==============================================  ======================================  ========================================
+
+12 Review of the register-access resets
+=======================================
+
+The repair of the ring access across a core reset changes the reset plan
+of the register-access handshake (specification, section 8), so the new
+plan was reviewed against the requirements, the specification and the RTL
+by a reading that had no part in it. Its findings are given in the
+following table, with the run or test that covers each; run 032 is the
+record.
+
+.. table:: Review of the register-access resets
+
+   ===  ========  ==============================================  ======================================  ========================================
+   ID   Severity  Failing case                                    Fix                                     Covered by
+   ===  ========  ==============================================  ======================================  ========================================
+   H1   medium    After a ring reset alone, with ``core_rst_n``   The ring node's synchronizer carries    ``resets``: a frame in each of the
+                  high, the ring node's synchronizer read the     the inverse (``u_sync_core_down``), so  first ring edges after a ring reset
+                  core as down for two edges after the node was   a ring reset leaves the core up and a   alone, at each phase against
+                  enabled, so a frame whose first byte came at    frame in a core reset is caught by its  ``core_clk`` (run 032).
+                  the first allowed edge was refused with the     later bytes.
+                  error bit.
+   H2   low       A ring reset asserted on a ``core_clk`` edge    None in this repair: no synchronizer    Interface specification, section 5.1,
+                  at which the register file takes requests       removes it without more latency on      and open items, section 10.4; no test,
+                  clears the request synchronizer, the seen flag  every access. It is stated as a         since a zero-delay simulation cannot
+                  and the ring's payload with some skew, so the   property of the block.                  show it.
+                  register file can take the last access again
+                  or write a mix of two requests to another
+                  register.
+   H3   none      Every request frame gets one response under     No change.                              Sweeps of the reset phase against a
+                  a core reset alone, the error rule of section                                           frame at 7.5 and 6.667 ns (17,160 runs
+                  5.1 holds, and no toggle or payload is lost or                                          with a core reset, 4,800 with a ring
+                  repeated after either reset alone, as                                                   reset or both), outside the repository;
+                  checked.                                                                                the ``resets`` run.
+   ===  ========  ==============================================  ======================================  ========================================

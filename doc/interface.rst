@@ -243,8 +243,10 @@ reset.
 
 A ring reset cuts an access off without a response. Such a write may or may
 not have been performed, and the master reads the register again. A ring
-reset that falls on the ``core_clk`` edge at which the write is performed
-can leave each bit of the register with its old or its new value.
+reset that falls on the ``core_clk`` edge at which the register file takes
+requests can make it take one that was not sent: the last access again, or
+a write of a mix of the last request and the cleared one, which can name
+another register (``COMMIT`` among them).
 
 5.2 Register map
 ----------------

@@ -454,7 +454,9 @@ windows remain, both stated in section 5.1 of the interface
 specification: a core reset that falls on the ``core_clk`` edge at which
 the register file takes a read can answer without the error bit with a
 mix of the register's old and reset values, and a ring reset on the edge
-at which a write is taken can leave it partly done. ``make reset-data``
+at which the register file takes requests can make it take one that the
+ring did not send, the last access again or a mix of two requests that
+names another register (design review, finding H2). ``make reset-data``
 sees neither, because it stops at register outputs. An access taken in
 the first 3 core cycles after ``core_rst_n`` falls answers normally with
 the reset values.

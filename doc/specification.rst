@@ -661,7 +661,8 @@ synchronizer in their own domain. ``ring_rst_n`` is also synchronized into
 the core domain, where it clears the core end of the register-access
 handshake. ``core_rst_n`` clears neither end. The ring node and the
 register file each read it through a two-flop synchronizer of their own
-(``u_ring_node.u_sync_core_up``, ``u_regs.u_sync_core_up``), so every
+(``u_ring_node.u_sync_core_down``, which carries the inverse so that a ring
+reset leaves the core up, and ``u_regs.u_sync_core_up``), so every
 decision at one edge uses one sampled value, no toggle moves and no payload
 is cleared while the other end may sample it, and every access that the
 ring node passes on is answered. ``core_rst_n`` also resets the chip's flash controller and

@@ -42,7 +42,8 @@ without the keystream check.
 ========
 
 * The ring node runs wholly on the ring's own reset and reads
-  ``core_rst_n`` through its own synchronizer (``u_sync_core_up``). A
+  ``core_rst_n`` through its own synchronizer (``u_sync_core_down``, which
+  carries the inverse so that a ring reset leaves the core up). A
   frame with a byte taken while that copy is low is answered with the error
   bit and never launched (``frame_in_reset_q``).
 * The core end of the handshake (request synchronizer, seen flag,
@@ -64,6 +65,15 @@ cycles with no difference, and all twelve bench runs pass. The reset and
 payload reasons of every level's crossing list, the constraints notes, the
 specification (section 8) and the interface specification (sections 5.1
 and 8.1) follow the new handshake.
+
+A review of the new reset plan (design review, section 12) found that
+after a ring reset alone the ring node's synchronizer, cleared by that
+reset, read the core as down for two edges after the node was enabled, so
+a frame at the first allowed edge was refused with the error bit. The
+synchronizer now carries the inverse (commit ``cd7d260``). The review also
+showed that the ``flash_rd_ready`` repair changes that port wherever a
+command is taken into the slot that becomes the queue head; the workload
+never meets that case, which is why its trace is unchanged.
 
 3 Tests
 =======
@@ -96,7 +106,7 @@ register of the synthesized netlist whose data cone meets a reset net. On
 the synthesis before the repair it failed with 36 registers, the four ring
 registers above (35 flops) and ``req_toggle_q``, all reading ``core_up``.
 On the repaired RTL it passes on every level, with the two
-``u_sync_core_up`` first stages exempt as synchronizers. ``make
+core-reset synchronizer stages exempt. ``make
 reset-data-bad`` shows it failing on a netlist written for the purpose.
 CI runs it on the base and ``make signoff`` on all six levels.
 
@@ -217,6 +227,7 @@ checks failed on that, and it is being built again.
   layouts.
 * A core reset that falls on the ``core_clk`` edge at which the register
   file takes a read can return bits of the register's old and reset
-  values without the error bit, and a ring reset on that edge can leave a
-  write partly done. Both are stated in the interface specification
-  (section 5.1), and no synchronizer can remove them without more latency.
+  values without the error bit, and a ring reset on that edge can make it
+  take a request that was not sent (design review, finding H2). Both are
+  stated in the interface specification (section 5.1), and no synchronizer
+  can remove them without more latency.

@@ -69,7 +69,7 @@ reason = "payload set before its toggle and held until the acknowledge; a core r
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion at reset pins, and at data pins only in the first stage of each u_sync_core_up synchronizer; release through two-flop reset synchronizers; a ring reset on the core edge that takes an access can leave a write partly done, as the interface specification states"
+reason = "asynchronous assertion at reset pins, and at data pins only in the first stages of u_ring_node.u_sync_core_down and u_regs.u_sync_core_up; release through two-flop reset synchronizers; a ring reset on the core edge that takes requests can make the register file take one that was not sent, as the interface specification states"
 
 [[crossing]]
 scheme = "other"

@@ -2139,6 +2139,125 @@ module xde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: ring accesses after a ring reset release
+  // --------------------------------------------------------------------------
+
+  // The ring reset falls and rises in the middle of a ring cycle, and byte 0
+  // of the frame is sampled at ring edge ring_edge after the release. Edges 1
+  // to 3 are refused by the port rule, so edge 4 is the first that must
+  // take a frame.
+  int          ring_release_served  = 0;
+  int          ring_release_dropped = 0;
+  logic [31:0] ring_release_ctrl    = 32'h1;
+
+  task automatic ring_release_case(input int length, input int ring_edge, input int phase, input int op);
+    bit          write  = op == 2;
+    logic [7:0]  index  = (op == 0) ? REG_ID : (op == 1) ? REG_NONCE_HI : REG_CTRL;
+    logic [31:0] shadow = 32'hC35A_0000 | 32'(ring_release_served + ring_release_dropped);
+    logic [31:0] wdata  = {31'h0, ~ring_release_ctrl[0]};
+    logic [31:0] expected;
+    string       name;
+    int          start;
+    int          release_at;
+    int          first;
+    int          seen;
+    int          status;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    name = $sformatf("%s, %0d ns ring reset, byte 0 at ring edge %0d after the release, core phase %0d",
+                     (op == 0) ? "read of ID" : (op == 1) ? "read of NONCE_HI" :
+                     $sformatf("write of %0d to CTRL", wdata[0]), 20 * length, ring_edge, phase);
+    expected = (op == 0) ? ID_VALUE : (op == 1) ? shadow : 32'h0;
+
+    // Shadow written before the reset
+    if (op == 1)
+      ring_write(REG_NONCE_HI, shadow);
+
+    // Reset and frame
+    ring_until(int'(u_ring.ring_cycle) + 1);
+    while ((int'(u_ring.ring_cycle) + 2 + length) % 3 != phase)
+      ring_until(int'(u_ring.ring_cycle) + 1);
+    start      = int'(u_ring.ring_cycle);
+    release_at = start + 2 + length;
+    seen       = u_ring.frame_length.size();
+
+    ring_until(start + 2);
+    #(0.25 * ring_period);
+    ring_rst_n = 1'b0;
+    ring_until(release_at);
+    #(0.25 * ring_period);
+    ring_rst_n = 1'b1;
+    ring_until(release_at + ring_edge - 2);
+    u_ring.send({write ? wdata : 32'h0, index, 1'b1, write, NODE_ID}, 6, first);
+
+    if (u_ring.release_cycle != release_at || first + 1 - release_at != ring_edge)
+      fail($sformatf("%s: byte 0 at ring edge %0d after the release in cycle %0d, not as placed", name,
+                     first + 1 - u_ring.release_cycle, u_ring.release_cycle));
+
+    // Refused edge: no response, no change
+    if (ring_edge <= 3) begin
+      repeat (60) @(posedge ring_clk);
+      tick();
+      ring_release_dropped++;
+      if (u_ring.frame_length.size() != seen)
+        fail($sformatf("%s: %0d frames on ring_out, the frame must be dropped", name,
+                       u_ring.frame_length.size() - seen));
+      if (write) begin
+        ring_read(REG_CTRL, value);
+        if (value != ring_release_ctrl)
+          fail($sformatf("%s: dropped write, CTRL reads %h, expected %h", name, value, ring_release_ctrl));
+        ring_release_ctrl = value;
+      end
+      return;
+    end
+
+    // Allowed edge: one normal answer
+    single_response(seen, write, index, name, status, data);
+    tick();
+    ring_release_served++;
+    if (status == RING_ERROR)
+      fail($sformatf("%s: answer with the error bit%s", name,
+                     write ? "" : $sformatf(", expected data %h", expected)));
+    else if (status == RING_OK && data != expected)
+      fail($sformatf("%s: answer without the error bit, data %h, expected %h", name, data, expected));
+    if (write) begin
+      ring_read(REG_CTRL, value);
+      if (status == RING_OK && value != wdata)
+        fail($sformatf("%s: CTRL reads %h after the write, expected %h", name, value, wdata));
+      else if (status == RING_ERROR && value != ring_release_ctrl)
+        fail($sformatf("%s: error answer, CTRL reads %h, expected %h", name, value, ring_release_ctrl));
+      ring_release_ctrl = value;
+    end
+  endtask
+
+  task automatic test_ring_release_access();
+    int lengths [2] = '{4, 10};
+
+    ring_read(REG_CTRL, ring_release_ctrl);
+    for (int i = 0; i < 8; i++)
+      offer(27'h0CC0 + 27'(i));
+
+    // Byte 0 from the last refused edge to edge 8, in each core phase
+    foreach (lengths[i])
+      for (int ring_edge = 3; ring_edge <= 8; ring_edge++)
+        for (int phase = 0; phase < 3; phase++)
+          for (int op = 0; op < 3; op++)
+            ring_release_case(lengths[i], ring_edge, phase, op);
+    $display("NOTE frames after a ring reset alone: %0d served, %0d dropped", ring_release_served,
+             ring_release_dropped);
+
+    // Restore and check the core kept running
+    ring_write(REG_NONCE_HI, images[active_image].nonce[63:32]);
+    ring_write(REG_CTRL, 32'h1);
+    wait_idle();
+    for (int i = 0; i < 4; i++)
+      offer(27'h0CC8 + 27'(i));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: first flash word in the cycle after its command
   // --------------------------------------------------------------------------
 
@@ -2588,6 +2707,7 @@ module xde_tb;
       test_resets();
       test_release_access();
       test_reset_access();
+      test_ring_release_access();
       test_done = 1'b1;
     end
   end

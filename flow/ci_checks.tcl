@@ -34,7 +34,21 @@ set text [sta::redirect_string_end]
 set problems {}
 if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
   foreach line [lrange [split [string trim $text] "\n"] 1 end] {
-    lappend problems [string trim $line]
+    set name [string trim $line]
+
+    # check_setup counts only paths from clocked starts, so the first
+    # stages that sample the core reset port under its set_max_delay are
+    # listed too. An endpoint stays a problem unless a path reaches it with
+    # a slack.
+    set timed 0
+    foreach path [find_timing_paths -to [get_pins -quiet $name] -path_delay max] {
+      if {[get_property $path slack] ne ""} {
+        set timed 1
+      }
+    }
+    if {!$timed} {
+      lappend problems $name
+    }
   }
 }
 verdict unconstrained_endpoints $problems

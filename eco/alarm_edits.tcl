@@ -112,7 +112,7 @@ proc family_loads {net} {
 
 # Reset and shift-enable trees are buffered up to the fanout limit of 8,
 # so a new flop takes the nearest net of the same tree, one buffer stage
-# up and every stage down, that has a free load.
+# up and every stage down, that has a free load, or a buffer of its own.
 proc net_with_room {net near} {
   set limit 8
   set root $net
@@ -144,10 +144,32 @@ proc net_with_room {net near} {
     }
   }
   if {$best eq ""} {
-    utl::error ECO 16 "no net of the tree of [$net getName] has a free load"
+    return [net_by_split $net $near]
   }
   return $best
 }
+
+# Where every net of the tree holds the limit, a new buffer on the net
+# takes over the pin of the flop beside the new one and drives both, so no
+# net of the tree gains a load.
+proc net_by_split {net near} {
+  set taken ""
+  foreach iterm [$near getITerms] {
+    if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {
+      set taken $iterm
+    }
+  }
+  if {$taken eq ""} {
+    utl::error ECO 16 "[$near getName] has no input on [$net getName] to hand to a buffer"
+  }
+  incr ::eco_splits
+  set room [gate eco_room_$::eco_splits sg13g2_buf_2 [list A $net] X]
+  attach $near [[$taken getMTerm] getName] $room
+  puts "ECO room: [$net getName] holds its loads, eco_room_$::eco_splits drives\
+        [plain [$near getName]]/[[$taken getMTerm] getName] and the new flop"
+  return $room
+}
+set ::eco_splits 0
 
 # The drivers of the event nets are held against timing repair, and the
 # hold is lifted only while a pin of theirs is rewired.

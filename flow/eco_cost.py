@@ -57,8 +57,16 @@ def main():
     for case in args.cases:
         base_header, base = read(folder / f"base_{case}.rpt")
         edit_header, edit = read(folder / f"{args.after}_{case}.rpt")
-        if set(base) != set(edit):
-            fail(f"{case}: the base and ECO reports list different endpoints")
+        # Each run lists the fan-out of the ECO cells in its own mode, so an
+        # endpoint that case analysis hides on one side (a shift enable in the
+        # functional mode) may be missing there. It must then be untimed or
+        # absent on the side that lists it.
+        for end in set(base) ^ set(edit):
+            side = base if end in base else edit
+            if side[end][1] is not None:
+                fail(f"{case}: {end} is timed on one layout and not listed on the other")
+        for end in set(base) - set(edit):
+            del base[end]
         kind = edit_header[0]
         print(f"== {case} ({kind})")
         print(f"design wns/tns/failing: base {float(base_header[1]):.3f} / {float(base_header[2]):.3f} / "

@@ -380,8 +380,10 @@ was seen once, and was not reproduced or traced further.
 
 The release 1.7 candidate (commit ``c35437a``) meets the power and setup
 goals of all six levels in the sign-off runs of its development build
-(run 031). Its clean ``make signoff`` and its release runs decide the
-release.
+(run 031). A clean ``make signoff`` of its files equalled every digest and
+signed ``xde`` off, and was stopped during ``xde_eco``. The candidate
+carries the defects that run 032 repairs, so the release waits for the
+clean ``make signoff`` and release runs of the repaired levels.
 
 9.2 Clock-tree margins
 ----------------------

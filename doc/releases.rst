@@ -59,8 +59,17 @@ run 031, section 9. The derivative's tree broke the clock fanout limit
 there, and commit ``71d6e92`` splits such nets; the candidate is now
 commit ``c35437a``, whose digests (``runs/release_1_7_digests.txt``, 54
 files) hold the four two-way levels of ``4dca0e0`` unchanged and the
-derivative and its ECO of ``71d6e92``. Release 1.7 is not yet marked: the
-clean ``make signoff`` of the candidate and its release runs decide it.
+derivative and its ECO of ``71d6e92``. A clean ``make signoff`` of
+``0a321ae``, whose build files are those of ``c35437a``, equalled all 54
+digests and gave SIGNOFF PASS for ``xde`` (28 checks passed); it was
+stopped during the sign-off of ``xde_eco``, after its LVS had passed,
+because the ring repair of run 032 changes the RTL of every level.
+
+Release 1.7 is not yet marked. The candidate carries the three defects
+that run 032 repairs, so the release waits for the repaired levels: their
+clean ``make signoff``, their digests and their release runs decide it.
+Until their digests are recorded, ``make release-compare`` compares with
+those of ``c35437a`` and fails on the repaired RTL.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

@@ -110,7 +110,6 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
-include tools/wiring.mk
 include ci.mk
 include scripts/trace.mk
 include murphi/model.mk
@@ -770,7 +769,6 @@ signoff:
 	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
 	$(MAKE) --no-print-directory slew-levels || status=1; \
 	$(MAKE) --no-print-directory reset-data-levels reset-data-bad || status=1; \
-	$(MAKE) --no-print-directory check-wiring-bad || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

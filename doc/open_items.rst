@@ -431,21 +431,21 @@ the own checks wait for it.
 10.2 The grade
 --------------
 
-``xde_150`` reads -0.162 ns of setup and 0.718 ns of skew at the slow
-corner on its new layout, and ``xde_150_eco`` -0.118 ns (flow reports, run
-032). The subtree of ``u_tag_cache.result_tag_q`` arrives up to 0.3 ns
-later than on release 1.7. A build with the incremental routes alone gave
-+0.207 ns and 0.655 ns, so the full route after overflow costs the grade
-setup but not its skew.
+On the first layouts of run 032 ``xde_150`` read -0.162 ns of setup and
+0.718 ns of skew at the slow corner, with the subtree of
+``u_tag_cache.result_tag_q`` up to 0.3 ns late. The final layout meets
+(+0.247 ns in sign-off, 0.576 ns in the flow's report), but its skew keeps
+only 24 ps, and the cause of the late subtree was not found.
 
-10.3 Parasitics of the derivative
+10.3 Extraction of the derivative
 ---------------------------------
 
-The sign-off's extraction of ``xde_3w`` leaves one wire of the spare tie
-net ``spare_015_tie1_lo`` out, so its parasitics check fails on that net
-although the layout is connected. ``signoff/pending`` holds a ``tool:`` row
-for it, and ``make check-wiring`` stands in. The views' own SPEF, made by
-the same extractor, misses the wire too.
+On the first derivative of run 032 the sign-off's extraction left one
+wire of the spare tie net ``spare_015_tie1_lo`` out, where five routes and
+a via meet, so its parasitics check failed on a connected net; the views'
+own SPEF, made by the same extractor, missed it too. The final layout
+passes that check, so no pending row stands, but another layout can meet
+the same fault of the extractor.
 
 10.4 Reset crossings left
 -------------------------

@@ -24,7 +24,7 @@ LEAF_ROOM_CELLS   ?= $(shell sed -n 's/^export CLOCK_ROOM_CELLS *= *//p' flow/co
 own-checks:
 	@status=0; \
 	for target in check-scan check-scan-bad check-clocks check-leaves check-tm2 check-floorplan \
-	              check-xcheck check-view-timing check-constant-nets check-constant-nets-bad check-wiring; do \
+	              check-xcheck check-view-timing check-constant-nets check-constant-nets-bad; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

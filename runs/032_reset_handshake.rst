@@ -14,9 +14,9 @@ data. A flash word offered in the cycle after its data command was taken
 with stale keystream and released as verified. This run repairs the RTL,
 adds a bench test for each defect and a netlist check for reset nets read
 as data, and lays all six levels out again. The layout figures come from
-the development build of commits ``5fd8709`` (RTL) to ``a867e5e`` (flow and
-ECO scripts) and from sign-off runs of part of the checks. No whole
-sign-off and no clean ``make signoff`` of these layouts has been run.
+the development build of the RTL of ``cd7d260`` with the flow and ECO
+scripts of ``85a38af``, and from one whole sign-off run and runs of part
+of the checks. No clean ``make signoff`` of these layouts has been run.
 
 1 Causes
 ========
@@ -170,7 +170,7 @@ corner, with the SRAM clock pins counted.
    Level            Setup (ns)  Hold (ns)   Power     Skew (ns)   Sign-off run, cells added
                                             (mW)
    ===============  ==========  ==========  ========  ==========  ===================================
-   ``xde``          SEE_XDE
+   ``xde``          +0.357      +0.088      23.317    0.424       whole: 29 passed, record failed
    ``xde_eco``      ..          ..          ..        ..          none yet; 23 cells added
    ``xde_150``      +0.247      +0.074      26.364    0.576       13 groups passed
    ``xde_150_eco``  ..          ..          ..        ..          none yet; 24 cells added
@@ -181,7 +181,22 @@ corner, with the SRAM clock pins counted.
 
 Every power figure lies under its goal (27.91 mW on the base, 31.44 mW on
 the grade), and every setup figure keeps more than the +0.10 ns of the
-setup goal. The grade's skew keeps 24 ps under its limit.
+setup goal. The grade's skew keeps 24 ps under its limit. The whole
+sign-off run of ``xde`` passed every check but the record, whose figures
+are those of release 1.6 and renew only in a clean run::
+
+   fail excepted_endpoints: 414, recorded as 412 (within 0.02)
+   fail wire_length_um: 3.0855e+06, recorded as 3.1859e+06 (within 6.37e+04)
+   SIGNOFF FAIL xde (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The two added excepted endpoints are the first stages of the two
+core-reset synchronizers, under the reset bound. The own checks of
+``xde``, ``xde_150`` and ``xde_3w`` passed except ``check-view-timing``:
+on ``xde`` the hand-off views read the functional setup at slow 8 ps above
+the sign-off (0.3656 against 0.3575 ns, on an SRAM capture path), over
+the check's 5 ps, and on the other two no whole sign-off report was there
+to compare with. The workload trace of the ``xde`` netlist equals the
+recorded one.
 
 6 The grade on the first layouts
 ================================
@@ -227,6 +242,8 @@ new cell.
 
 * No clean ``make signoff`` of the six new layouts.
 * The whole sign-off was run on ``xde`` alone (section 5).
+* ``check-view-timing`` misses by 3 ps over its 5 ps on ``xde``, and the
+  cause was not traced.
 * The proof of mutant 19 is undecided (section 3), also with a budget of
   2,700 s (2,081 s spent).
 * The mutant proofs of the ECO and the derivative, the clock-wire check,

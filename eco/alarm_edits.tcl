@@ -547,6 +547,13 @@ puts "ECO reset: [$sticky_reset getName], shift enable: [$sticky_shift getName]"
 set write_n  [gate eco_read_status_n sg13g2_inv_1 [list A $req_write] Y]
 set read_now [gate eco_read_status sg13g2_and3_1 [list A $status_hit B $write_n C $sticky_q] X]
 set read_hit [gate eco_read_status_hold sg13g2_dlygate4sd3_1 [list A $read_now] X]
+
+# On the derivative the term is built from spares close together, and one
+# delay left the shift-mode hold from req_write_q 1.5 ps short at the fast
+# corner, so a second spare delay follows there.
+if {[info exists ::eco_spare_flops]} {
+  set read_hit [gate eco_read_status_hold2 sg13g2_dlygate4sd3_1 [list A $read_hit] X]
+}
 or_into_data rdata_8 [find_register {u_regs.ack_rdata_q[8]}] $read_hit
 
 puts "ECO edits: [llength $eco_new] cells added, [llength $eco_rewired] gates rewired in place"

@@ -171,11 +171,11 @@ corner, with the SRAM clock pins counted.
                                             (mW)
    ===============  ==========  ==========  ========  ==========  ===================================
    ``xde``          +0.357      +0.088      23.317    0.424       whole: 29 passed, record failed
-   ``xde_eco``      ..          ..          ..        ..          none yet; 23 cells added
+   ``xde_eco``      +0.357      +0.086      23.331    ..          19 groups passed; 23 cells added
    ``xde_150``      +0.247      +0.074      26.364    0.576       13 groups passed
-   ``xde_150_eco``  ..          ..          ..        ..          none yet; 24 cells added
-   ``xde_3w``       ..          ..          ..        0.528       none yet on this layout
-   ``xde_3w_eco``   ..          ..          ..        ..          none yet; 27 edit cells from 37
+   ``xde_150_eco``  +0.247      +0.074      26.374    ..          19 groups passed; 24 cells added
+   ``xde_3w``       +0.347      +0.127      25.820    0.528       19 groups passed
+   ``xde_3w_eco``   ..          ..          ..        ..          see below; 28 edit cells from 38
                                                                   spares
    ===============  ==========  ==========  ========  ==========  ===================================
 
@@ -188,6 +188,14 @@ are those of release 1.6 and renew only in a clean run::
    fail excepted_endpoints: 414, recorded as 412 (within 0.02)
    fail wire_length_um: 3.0855e+06, recorded as 3.1859e+06 (within 6.37e+04)
    SIGNOFF FAIL xde (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The 19 groups of the partial runs are every check but the function
+checks (design, bench, coverage, mutants, gate simulation, RTL and size),
+DRC, LVS, the lock, the goals and the record. On the derivative's ECO the first build missed one
+hold path in shift mode at the fast corner by 1.5 ps, through the spares of
+the STATUS read term into ``u_regs.ack_rdata_q[8]``; a second spare delay
+follows the first there (commit ``997d116``), and the ECO then takes 38
+spares for 28 edit cells.
 
 The two added excepted endpoints are the first stages of the two
 core-reset synchronizers, under the reset bound. The own checks of

@@ -469,5 +469,6 @@ the reset values.
 The proof of mutant 19, the ``J_WAIT`` mutant that the sign-off has not
 drawn since release 1.7, was undecided within 900 s on the repaired fetch
 sequencer, so ``make mutant-proofs`` fails. The draw's own survivors of
-the base were proved again.
+the base were proved again, and those of the ECO but mutant 20, whose
+shadow proof did not end within its 1,800 s on a loaded machine.
 

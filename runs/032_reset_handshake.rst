@@ -113,7 +113,11 @@ CI runs it on the base and ``make signoff`` on all six levels.
 The mutant draw of the repaired RTL leaves 20, 27, 96, 103 and 108 on the
 base and the ECO, and 20, 27, 98, 103 and 108 on the derivative, where 108
 is the former 109. The proofs of 20, 27, 96, 103 and 108 of the base
-passed again (``make mutant-proofs``). The proof of mutant 19, the
+passed again (``make mutant-proofs``), and so did 27, 96, 103 and 108 of
+the ECO and 98 of the derivative. The shadow proof of the ECO's mutant 20
+did not end: two tries were cut off by a termination signal after about
+470 s and 600 s, and a third ran out its limit of 1,800 s on a loaded
+machine. The proof of mutant 19, the
 ``J_WAIT`` mutant that the draw has not held since release 1.7, was
 undecided within its budget of 900 s against the design's netlist::
 
@@ -172,7 +176,7 @@ corner, with the SRAM clock pins counted.
    ===============  ==========  ==========  ========  ==========  ===================================
    ``xde``          +0.357      +0.088      23.317    0.424       whole: 29 passed, record failed
    ``xde_eco``      +0.357      +0.086      23.331    ..          19 groups passed; 23 cells added
-   ``xde_150``      +0.247      +0.074      26.364    0.576       13 groups passed
+   ``xde_150``      +0.247      +0.074      26.364    0.576       whole: 30 passed, record failed
    ``xde_150_eco``  +0.247      +0.074      26.374    ..          19 groups passed; 24 cells added
    ``xde_3w``       +0.347      +0.127      25.820    0.528       19 groups passed
    ``xde_3w_eco``   ..          ..          ..        ..          see below; 28 edit cells from 38
@@ -182,8 +186,9 @@ corner, with the SRAM clock pins counted.
 Every power figure lies under its goal (27.91 mW on the base, 31.44 mW on
 the grade), and every setup figure keeps more than the +0.10 ns of the
 setup goal. The grade's skew keeps 24 ps under its limit. The whole
-sign-off run of ``xde`` passed every check but the record, whose figures
-are those of release 1.6 and renew only in a clean run::
+sign-off runs of ``xde`` and ``xde_150`` passed every check but the
+record, whose figures are those of release 1.6 and renew only in a clean
+run. The lines of ``xde`` were::
 
    fail excepted_endpoints: 414, recorded as 412 (within 0.02)
    fail wire_length_um: 3.0855e+06, recorded as 3.1859e+06 (within 6.37e+04)
@@ -249,7 +254,8 @@ new cell.
 =========================
 
 * No clean ``make signoff`` of the six new layouts.
-* The whole sign-off was run on ``xde`` alone (section 5).
+* The whole sign-off was run on ``xde`` and ``xde_150`` (section 5).
+* The ECO's proof of mutant 20 did not end (section 3).
 * ``check-view-timing`` misses by 3 ps over its 5 ps on ``xde``, and the
   cause was not traced.
 * The proof of mutant 19 is undecided (section 3), also with a budget of

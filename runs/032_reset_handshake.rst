@@ -115,9 +115,9 @@ base and the ECO, and 20, 27, 98, 103 and 108 on the derivative, where 108
 is the former 109. The proofs of 20, 27, 96, 103 and 108 of the base
 passed again (``make mutant-proofs``), and so did 27, 96, 103 and 108 of
 the ECO and 98 of the derivative. The shadow proof of the ECO's mutant 20
-did not end: two tries were cut off by a termination signal after about
-470 s and 600 s, and a third ran out its limit of 1,800 s on a loaded
-machine. The proof of mutant 19, the
+did not end: three tries were cut off by a termination signal after 465
+to 594 s, each when another sign-off run started, and a fourth ran out
+its limit of 1,800 s on a loaded machine. The proof of mutant 19, the
 ``J_WAIT`` mutant that the draw has not held since release 1.7, was
 undecided within its budget of 900 s against the design's netlist::
 

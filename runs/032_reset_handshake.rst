@@ -179,8 +179,8 @@ corner, with the SRAM clock pins counted.
    ``xde_150``      +0.247      +0.074      26.364    0.576       whole: 30 passed, record failed
    ``xde_150_eco``  +0.247      +0.074      26.374    ..          19 groups passed; 24 cells added
    ``xde_3w``       +0.347      +0.127      25.820    0.528       19 groups passed
-   ``xde_3w_eco``   ..          ..          ..        ..          see below; 28 edit cells from 38
-                                                                  spares
+   ``xde_3w_eco``   +0.339      +0.023      25.829    ..          19 groups passed; 28 edit cells from
+                                                                  38 spares
    ===============  ==========  ==========  ========  ==========  ===================================
 
 Every power figure lies under its goal (27.91 mW on the base, 31.44 mW on
@@ -200,7 +200,8 @@ DRC, LVS, the lock, the goals and the record. On the derivative's ECO the first 
 hold path in shift mode at the fast corner by 1.5 ps, through the spares of
 the STATUS read term into ``u_regs.ack_rdata_q[8]``; a second spare delay
 follows the first there (commit ``997d116``), and the ECO then takes 38
-spares for 28 edit cells.
+spares for 28 edit cells and passes its 19 groups with +0.023 ns of
+hold.
 
 The two added excepted endpoints are the first stages of the two
 core-reset synchronizers, under the reset bound. The own checks of

@@ -178,7 +178,7 @@ corner, with the SRAM clock pins counted.
    ``xde_eco``      +0.357      +0.086      23.331    ..          19 groups passed; 23 cells added
    ``xde_150``      +0.247      +0.074      26.364    0.576       whole: 30 passed, record failed
    ``xde_150_eco``  +0.247      +0.074      26.374    ..          19 groups passed; 24 cells added
-   ``xde_3w``       +0.347      +0.127      25.820    0.528       19 groups passed
+   ``xde_3w``       +0.347      +0.127      25.820    0.528       whole: 30 passed, record failed
    ``xde_3w_eco``   +0.339      +0.023      25.829    ..          19 groups passed; 28 edit cells from
                                                                   38 spares
    ===============  ==========  ==========  ========  ==========  ===================================
@@ -186,9 +186,9 @@ corner, with the SRAM clock pins counted.
 Every power figure lies under its goal (27.91 mW on the base, 31.44 mW on
 the grade), and every setup figure keeps more than the +0.10 ns of the
 setup goal. The grade's skew keeps 24 ps under its limit. The whole
-sign-off runs of ``xde`` and ``xde_150`` passed every check but the
-record, whose figures are those of release 1.6 and renew only in a clean
-run. The lines of ``xde`` were::
+sign-off runs of ``xde``, ``xde_150`` and ``xde_3w`` passed every check
+but the record, whose figures are those of release 1.6 and renew only in
+a clean run. The lines of ``xde`` were::
 
    fail excepted_endpoints: 414, recorded as 412 (within 0.02)
    fail wire_length_um: 3.0855e+06, recorded as 3.1859e+06 (within 6.37e+04)
@@ -255,7 +255,8 @@ new cell.
 =========================
 
 * No clean ``make signoff`` of the six new layouts.
-* The whole sign-off was run on ``xde`` and ``xde_150`` (section 5).
+* The whole sign-off was run on the three bases, not on the ECOs
+  (section 5).
 * The ECO's proof of mutant 20 did not end (section 3).
 * ``check-view-timing`` misses by 3 ps over its 5 ps on ``xde``, and the
   cause was not traced.

@@ -54,22 +54,19 @@ keeps its released outline. Every level of 1.7 is a new revision, and no
 metal set of 1.7 fits a base of 1.6.
 
 The first candidate, commit ``4dca0e0``, recorded the digests of the
-development build of ``e6a6f7c``. Its clean ``make signoff`` is given in
-run 031, section 9. The derivative's tree broke the clock fanout limit
-there, and commit ``71d6e92`` splits such nets; the candidate is now
-commit ``c35437a``, whose digests (``runs/release_1_7_digests.txt``, 54
-files) hold the four two-way levels of ``4dca0e0`` unchanged and the
-derivative and its ECO of ``71d6e92``. A clean ``make signoff`` of
-``0a321ae``, whose build files are those of ``c35437a``, equalled all 54
-digests and gave SIGNOFF PASS for ``xde`` (28 checks passed); it was
-stopped during the sign-off of ``xde_eco``, after its LVS had passed,
-because the ring repair of run 032 changes the RTL of every level.
+development build of ``e6a6f7c``; its clean ``make signoff`` is given in
+run 031, section 9. The second, commit ``c35437a``, split the derivative's
+clock nets under the fanout limit; a clean ``make signoff`` of ``0a321ae``
+equalled its 54 digests and gave SIGNOFF PASS for ``xde`` before it was
+stopped for the ring repair of run 032, which changes the RTL of every
+level.
 
-Release 1.7 is not yet marked. The candidate carries the three defects
-that run 032 repairs, so the release waits for the repaired levels: their
-clean ``make signoff``, their digests and their release runs decide it.
-Until their digests are recorded, ``make release-compare`` compares with
-those of ``c35437a`` and fails on the repaired RTL.
+The present candidate holds the repaired levels of run 032. Its digests
+(``runs/release_1_7_digests.txt``, 54 files) are those of the development
+build of commit ``9194e73``, whose RTL, scripts and patches are those of
+commit ``997d116``. Release 1.7 is marked only when a clean
+``make signoff`` of a fresh clone equals them and its release runs pass;
+run 032 gives the state of that run.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

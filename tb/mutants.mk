@@ -10,8 +10,9 @@ MUTANT_PROOF_DIR ?= build/mutant_proofs
 MUTANT_ECO_SRC   := $(MUTANT_PROOF_DIR)/eco/src/rtl
 MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
 
-# Base mutants and the ECO mutants that the sign-off leaves undecided
-MUTANTS_BASE := 19 20 27 96 103 108
+# Base mutants and the ECO mutants that the sign-off leaves undecided.
+# 19g is the guard proof of mutant 19 (below), beside its equivalence proof.
+MUTANTS_BASE := 19 19g 20 27 96 103 108
 MUTANTS_ECO  := 20 27 96 103 108
 
 # Of the three-way derivative's survivors, 20, 27, 103 and 108 lie in units
@@ -289,12 +290,26 @@ define SHADOW_27
   always_comb if (head_valid && head_assigned && !head_fail) assert (shadow_error[slot] == error_q[slot]);
 endef
 
+# Guard of mutant 19: the mutant adds a load of pf_line_q in J_WAIT under
+# cmd_fire && data_live && !job_demand_q. The design is proved never to meet
+# that guard in J_WAIT, so the added load never acts and the mutant equals
+# the design from a reset. The equivalence checker's own proof of 19 still
+# runs beside it.
+define SHADOW_19g
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) formal_started <= 1'b1;
+  always_comb if (!formal_started) assume (!rst_n);
+
+  always_comb if (rst_n && job_state_q == J_WAIT) assert (!(cmd_fire && data_live && !job_demand_q));
+endef
+
 # --------------------------------------------------------------------------
 # Mutants
 # --------------------------------------------------------------------------
 
 # Method, file, unit and clocks of each mutant
 MUTANT_METHOD_19  := equivalence
+MUTANT_METHOD_19g := guard
 MUTANT_METHOD_20  := shadow
 MUTANT_METHOD_27  := shadow
 MUTANT_METHOD_96  := equivalence
@@ -303,6 +318,7 @@ MUTANT_METHOD_103 := miter
 MUTANT_METHOD_108 := equivalence
 
 MUTANT_FILE_19  := xde_fetch.sv
+MUTANT_FILE_19g := xde_fetch.sv
 MUTANT_FILE_20  := xde_fetch.sv
 MUTANT_FILE_27  := xde_pt_buffer.sv
 MUTANT_FILE_28  := xde_fetch.sv
@@ -312,6 +328,7 @@ MUTANT_FILE_103 := xde_ring_node.sv
 MUTANT_FILE_108 := xde_fetch.sv
 
 MUTANT_TOP_19  := xde_fetch
+MUTANT_TOP_19g := xde_fetch
 MUTANT_TOP_20  := xde_fetch
 MUTANT_TOP_27  := xde_line_path
 MUTANT_TOP_96  := xde_tag_cache
@@ -321,12 +338,14 @@ MUTANT_TOP_108 := xde_line_path
 
 # The prover takes gated clocks as clocks of their own, so units with clock
 # gates are proved with every clock edge a step of its own.
+MUTANT_MULTICLOCK_19g := on
 MUTANT_MULTICLOCK_20 := on
 MUTANT_MULTICLOCK_27 := on
 
 # Each edit is the sign-off's mutant written in the source, and must match
 # exactly once.
 MUTANT_EDIT_19  := s/(        J_WAIT: begin\n)/$$1          if (cmd_fire && data_live && !job_demand_q) pf_line_q <= job_line_q;\n/
+MUTANT_EDIT_19g := $(MUTANT_EDIT_19)
 MUTANT_EDIT_20  := s/(    always_ff \@\(posedge gclk_c1 or negedge rst_n\) begin\n.*?\n    end\n)/    if (k == 2) begin : g_unreset\n      always_ff \@(posedge gclk_c1) c1_word_q <= byte_swap(flash_rd_data);\n    end else begin : g_reset\n$$1    end\n/s
 MUTANT_EDIT_27  := s/(        pass_q\[alloc_slot\]    <= 1\x27b0;\n)        error_q\[alloc_slot\]   <= 1\x27b0;\n      end\n/$$1      end\n      if (!line_alloc) begin\n        error_q[alloc_slot]   <= 1\x27b0;\n      end\n/
 MUTANT_EDIT_28  := s/ && !lq_discard_q\[lqh\] && !kill;/ \&\& !lq_discard_q[lqh];/
@@ -401,6 +420,7 @@ endef
 
 mutant_space := $(subst x,,x x)
 
+MUTANT_SBY_FILES_19g := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_20  := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_27  := xde_pkg.sv xde_clock_gate.sv xde_sram_64x64.sv xde_fetch.sv xde_pt_buffer.sv \
                         xde_line_path.sv

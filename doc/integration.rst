@@ -313,6 +313,17 @@ layout) are in the SPEF but not in the netlist view, so their pin
 capacitance is left out of the plain session (the timer warns of them).
 Their effect is part of the differences above.
 
+The layouts of release 1.7 carry more of them: 113 on both revisions of
+``xde``, 103 on both of ``xde_3w`` and none on the grade. On ``xde`` the
+views then read the functional setup at slow 8 ps above the sign-off
+(0.3656 against 0.3575 ns, on an SRAM read into a tag capture register),
+over the check's 5 ps (run 032). A netlist of the same database written
+with its antenna cells, timed with the same SPEF and SDC views, gives
+0.3575 ns, the sign-off's figure, so the missing diode loads (1.1 fF each
+at slow) are the whole difference. Until the netlist view keeps its antenna
+cells, a chip timing run that reads this netlist with the SPEF view loses
+those loads; the Liberty views are made from the database and hold them.
+
 The check fails when a difference exceeds 5 ps. On the release 1.0 views,
 which carried the typical extraction of the router at every corner and one
 typical mode SDC, it read setup in func at the slow corner 0.288 ns more

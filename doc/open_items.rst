@@ -472,3 +472,15 @@ sequencer, so ``make mutant-proofs`` fails. The draw's own survivors of
 the base were proved again, and those of the ECO but mutant 20, whose
 shadow proof did not end within its 1,800 s on a loaded machine.
 
+
+10.6 Antenna cells in the netlist view
+--------------------------------------
+
+The netlist view leaves the antenna cells out while the SPEF view names
+their pins, so a timing run on the views loses their loads: 8 ps of setup
+at slow on ``xde``, over the 5 ps of ``check-view-timing``. Writing the
+netlist view with its antenna cells (the kit's Verilog models hold them)
+removes the difference (integration notes, section 9). That changes a
+hand-off view of every level that has them and its checks, so it is not
+made in release 1.7, and ``check-view-timing`` stays a listed miss on
+``xde``.

@@ -258,8 +258,11 @@ new cell.
 * The whole sign-off was run on the three bases, not on the ECOs
   (section 5).
 * The ECO's proof of mutant 20 did not end (section 3).
-* ``check-view-timing`` misses by 3 ps over its 5 ps on ``xde``, and the
-  cause was not traced.
+* ``check-view-timing`` misses by 3 ps over its 5 ps on ``xde``. The
+  netlist view leaves out the 113 antenna cells whose pins the SPEF view
+  names; a netlist of the same database written with them gives 0.3575 ns
+  with the same SPEF and SDC views, the sign-off's figure. The view is not
+  changed in this release (open items, section 10.6).
 * The proof of mutant 19 is undecided (section 3), also with a budget of
   2,700 s (2,081 s spent).
 * The mutant proofs of the ECO and the derivative, the clock-wire check,

@@ -11,9 +11,10 @@ MUTANT_ECO_SRC   := $(MUTANT_PROOF_DIR)/eco/src/rtl
 MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
 
 # Base mutants and the ECO mutants that the sign-off leaves undecided.
-# 19g is the guard proof of mutant 19 (below), beside its equivalence proof.
+# 19g is the guard proof of mutant 19 and 20w the write-flag proof of
+# mutant 20 (below), each beside the first proof of its mutant.
 MUTANTS_BASE := 19 19g 20 27 96 103 108
-MUTANTS_ECO  := 20 27 96 103 108
+MUTANTS_ECO  := 20 20w 27 96 103 108
 
 # Of the three-way derivative's survivors, 20, 27, 103 and 108 lie in units
 # that do not read the way count, so the base's proofs hold for them.
@@ -273,6 +274,23 @@ define SHADOW_20
   always_comb if (want_last) assert (shadow_word == g_cipher[2].c1_word_q);
 endef
 
+# Write flag of mutant 20: the mutant leaves word 6 of the last MAC block
+# unreset, so it differs from the design only until that register's first
+# clock edge after a reset. A one-bit flag, set on that edge and cleared by
+# the reset, must be set whenever the design reads the register.
+define SHADOW_20w
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) formal_started <= 1'b1;
+  always_comb if (!formal_started) assume (!rst_n);
+
+  logic word6_written;
+  always_ff @(posedge g_cipher[2].gclk_c1 or negedge rst_n) begin
+    if (!rst_n) word6_written <= 1'b0;
+    else        word6_written <= 1'b1;
+  end
+  always_comb if (want_last) assert (word6_written);
+endef
+
 define SHADOW_27
   logic formal_started = 1'b0;
   always_ff @(posedge clk) formal_started <= 1'b1;
@@ -311,6 +329,7 @@ endef
 MUTANT_METHOD_19  := equivalence
 MUTANT_METHOD_19g := guard
 MUTANT_METHOD_20  := shadow
+MUTANT_METHOD_20w := flag
 MUTANT_METHOD_27  := shadow
 MUTANT_METHOD_96  := equivalence
 MUTANT_METHOD_98  := equivalence
@@ -320,6 +339,7 @@ MUTANT_METHOD_108 := equivalence
 MUTANT_FILE_19  := xde_fetch.sv
 MUTANT_FILE_19g := xde_fetch.sv
 MUTANT_FILE_20  := xde_fetch.sv
+MUTANT_FILE_20w := xde_fetch.sv
 MUTANT_FILE_27  := xde_pt_buffer.sv
 MUTANT_FILE_28  := xde_fetch.sv
 MUTANT_FILE_96  := xde_tag_cache.sv
@@ -330,6 +350,7 @@ MUTANT_FILE_108 := xde_fetch.sv
 MUTANT_TOP_19  := xde_fetch
 MUTANT_TOP_19g := xde_fetch
 MUTANT_TOP_20  := xde_fetch
+MUTANT_TOP_20w := xde_fetch
 MUTANT_TOP_27  := xde_line_path
 MUTANT_TOP_96  := xde_tag_cache
 MUTANT_TOP_98  := xde_tag_cache
@@ -340,6 +361,7 @@ MUTANT_TOP_108 := xde_line_path
 # gates are proved with every clock edge a step of its own.
 MUTANT_MULTICLOCK_19g := on
 MUTANT_MULTICLOCK_20 := on
+MUTANT_MULTICLOCK_20w := on
 MUTANT_MULTICLOCK_27 := on
 
 # Each edit is the sign-off's mutant written in the source, and must match
@@ -347,6 +369,7 @@ MUTANT_MULTICLOCK_27 := on
 MUTANT_EDIT_19  := s/(        J_WAIT: begin\n)/$$1          if (cmd_fire && data_live && !job_demand_q) pf_line_q <= job_line_q;\n/
 MUTANT_EDIT_19g := $(MUTANT_EDIT_19)
 MUTANT_EDIT_20  := s/(    always_ff \@\(posedge gclk_c1 or negedge rst_n\) begin\n.*?\n    end\n)/    if (k == 2) begin : g_unreset\n      always_ff \@(posedge gclk_c1) c1_word_q <= byte_swap(flash_rd_data);\n    end else begin : g_reset\n$$1    end\n/s
+MUTANT_EDIT_20w := $(MUTANT_EDIT_20)
 MUTANT_EDIT_27  := s/(        pass_q\[alloc_slot\]    <= 1\x27b0;\n)        error_q\[alloc_slot\]   <= 1\x27b0;\n      end\n/$$1      end\n      if (!line_alloc) begin\n        error_q[alloc_slot]   <= 1\x27b0;\n      end\n/
 MUTANT_EDIT_28  := s/ && !lq_discard_q\[lqh\] && !kill;/ \&\& !lq_discard_q[lqh];/
 MUTANT_EDIT_96  := s/read_q <= enable && !write;/read_q <= enable \&\& ((w == 0 \&\& m == 0) || !write);/
@@ -422,6 +445,7 @@ mutant_space := $(subst x,,x x)
 
 MUTANT_SBY_FILES_19g := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_20  := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
+MUTANT_SBY_FILES_20w := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_27  := xde_pkg.sv xde_clock_gate.sv xde_sram_64x64.sv xde_fetch.sv xde_pt_buffer.sv \
                         xde_line_path.sv
 MUTANT_SBY_FILES_103 := xde_pkg.sv xde_sync.sv xde_reset_sync.sv xde_ring_node.sv xde_ring_node_mutant.sv \

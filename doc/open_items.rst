@@ -422,11 +422,12 @@ pins.
 10.1 Not signed off
 -------------------
 
-The repaired RTL (run 032) is laid out on all six levels in the
-development build and judged by part of the sign-off checks. No whole
-sign-off and no clean ``make signoff`` of these layouts has run, and the
-ECO's mutant proofs, the clock-wire check, the slew of every level and
-the own checks wait for it.
+A clean ``make signoff`` of commit ``463a027`` gave SIGNOFF PASS on five
+levels and was cut off by the end of its session during the sign-off of
+``xde_3w_eco`` (run 032, section 9). That level, the steps of ``make
+signoff`` after it and the release runs of all six levels wait for the
+next clean run. In that run ``check-scan-bad`` did not catch its clear cut
+on ``xde_150`` and ``xde_150_eco``; the cause was not traced.
 
 10.2 The grade
 --------------
@@ -463,15 +464,18 @@ sees neither, because it stops at register outputs. An access taken in
 the first 3 core cycles after ``core_rst_n`` falls answers normally with
 the reset values.
 
-10.5 Proof of mutant 19
------------------------
+10.5 Mutant proofs left undecided
+---------------------------------
 
-The proof of mutant 19, the ``J_WAIT`` mutant that the sign-off has not
-drawn since release 1.7, was undecided within 900 s on the repaired fetch
-sequencer, so ``make mutant-proofs`` fails. The draw's own survivors of
-the base were proved again, and those of the ECO but mutant 20, whose
-shadow proof did not end within its 1,800 s on a loaded machine.
-
+On the repaired RTL the equivalence checker's proof of mutant 19, the
+``J_WAIT`` mutant that the sign-off has not drawn since release 1.7, is
+undecided within its budget (900 s, and 2,700 s in one try), and the
+shadow proof of the ECO's mutant 20 does not end within its 1,800 s. Both
+still run in ``make mutant-proofs`` and fail it. The guard proof ``19g``
+and the write-flag proof ``20w`` decide the two mutants in seconds (test
+plan, section on the mutant check). The checker's proof of the base's
+mutant 108 was undecided once (809 s) on a machine loaded with a sign-off
+run, after passing in run 032's development build.
 
 10.6 Antenna cells in the netlist view
 --------------------------------------

@@ -254,10 +254,12 @@ new cell.
 8 Not done or not checked
 =========================
 
-* No clean ``make signoff`` of the six new layouts.
+* The clean ``make signoff`` of section 9 has no verdict on ``xde_3w_eco``
+  and did not reach its last steps; no release run was made.
 * The whole sign-off was run on the three bases, not on the ECOs
   (section 5).
-* The ECO's proof of mutant 20 did not end (section 3).
+* The ECO's shadow proof of mutant 20 did not end (section 3); the
+  write-flag proof ``20w`` decides the mutant (section 9).
 * ``check-view-timing`` misses by 3 ps over its 5 ps on ``xde``. The
   netlist view leaves out the 113 antenna cells whose pins the SPEF view
   names; a netlist of the same database written with them gives 0.3575 ns
@@ -265,12 +267,68 @@ new cell.
   changed in this release (open items, section 10.6).
 * The proof of mutant 19 is undecided (section 3), also with a budget of
   2,700 s (2,081 s spent).
-* The mutant proofs of the ECO and the derivative, the clock-wire check,
-  the slew of every level and the own checks of the ECOs and the
-  derivative were not run on the final layouts.
+* ``check-scan-bad`` did not catch its clear cut on ``xde_150`` and
+  ``xde_150_eco`` in the clean run (section 9); the cause was not traced.
 * A core reset that falls on the ``core_clk`` edge at which the register
   file takes a read can return bits of the register's old and reset
   values without the error bit, and a ring reset on that edge can make it
   take a request that was not sent (design review, finding H2). Both are
   stated in the interface specification (section 5.1), and no
   synchronizer can remove them without more latency.
+
+9 Clean sign-off
+================
+
+Commit ``463a027`` records as release 1.7 digests the 54 files of the
+development build above. ``make signoff SIGNOFF_ARGS=--record`` ran on a
+fresh clone of it with 4 threads. Every file equalled its digest
+(``release_digests: PASS, 54 files equal to the release``), and the
+changed copy of the grade's DEF was caught. The sign-off runs gave the
+following, and wrote their figures to ``runs/signoff.csv``.
+
+.. table:: Clean sign-off of 463a027
+
+   ===============  ============  ==========  ==========  ========  ========
+   Level            Verdict       Setup (ns)  Hold (ns)   Power     IR drop
+                                                          (mW)
+   ===============  ============  ==========  ==========  ========  ========
+   ``xde``          PASS, 28      +0.357      +0.088      23.32     0.069%
+   ``xde_eco``      PASS, 29      +0.357      +0.086      23.33     0.070%
+   ``xde_150``      PASS, 29      +0.247      +0.074      26.36     0.069%
+   ``xde_150_eco``  PASS, 29      +0.247      +0.074      26.37     0.069%
+   ``xde_3w``       PASS, 29      +0.347      +0.127      25.82     0.075%
+   ``xde_3w_eco``   no verdict    ..          ..          ..        ..
+   ===============  ============  ==========  ==========  ========  ========
+
+The ECO's frozen check counts 23 cells added and none moved on
+``xde_eco``. The run ended with its session during the sign-off of
+``xde_3w_eco``, so that level has no clean verdict, and the steps that
+``make signoff`` runs after it (clock wires, RTL traces, mutant proofs,
+eviction mutants, slew of every level, reset-data check) did not run in
+the clone. Of the own checks of the five signed levels, ``check-view-timing``
+missed on ``xde`` (0.3656 against 0.3575 ns, section 8) and passed on the
+other four, and ``check-scan-bad`` did not catch its clear cut on
+``xde_150`` and ``xde_150_eco`` (``the clear cut was not caught (exit
+0)``), while its other four cuts were caught; the port traces of every
+netlist equalled the recorded trace.
+
+In the development build, whose files equal the same digests, the steps
+after the last sign-off ran on their own: ``clock-wires`` passed (on the
+grade's ECO 940 of 941 clock nets equal, the one allowed leaf), the RTL
+traces and the x-check passed, the eviction mutants failed as they must,
+``reset-data-levels`` listed no register on any level, and ``slew-levels``
+gave a worst data net at slow of 0.995 ns on both revisions of ``xde``,
+0.997 ns on the grade's and 0.982 ns on the derivative's. Those targets
+may have reused stamped results of earlier runs of the same inputs.
+
+``make mutant-proofs`` ran in the development build beside the clean
+sign-off, twice. In the first the ECO's shadow proof of mutant 20, in the
+second the base's and the ECO's, were stopped by a termination signal
+while a sign-off run was going (the base's after 541 s), so they were not
+decided there. The
+guard proof ``19g`` passed in 2 s and failed, as it must, when asked in
+``J_DATA_WAIT``; the write-flag proof ``20w`` passed on both revisions in
+seconds and failed when asked at the middle block. The checker's proof of
+mutant 19 was undecided again (732 s), and its proof of the base's mutant
+108 was undecided once (809 s) on the loaded machine, while the ECO's 27, 96, 103
+and 108, the base's 27, 96 and 103 and the derivative's 98 passed.

@@ -124,9 +124,10 @@ of lines ``4g`` to ``4g+3``. The tag of line ``4g+m`` is block bytes
 ``8m`` to ``8m+7`` (words ``2m`` and ``2m+1``).
 
 The block holds ``flash_rd_ready`` high except during reset and directory
-clear. With the word timing of section 3.5 no word waits. A word that comes
-sooner waits until its line's keystream is ready and its ciphertext
-register is free.
+clear. With the flash controller of section 3.5 no word waits. A word that
+comes sooner, or whose data command was taken less than 24 cycles before
+it, waits until its line's keystream is ready and its ciphertext register
+is free.
 
 3.5 Flash controller as modelled
 --------------------------------

@@ -768,7 +768,7 @@ signoff:
 	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
 	$(MAKE) --no-print-directory slew-levels || status=1; \
-	$(MAKE) --no-print-directory reset-data-levels reset-data-bad || status=1; \
+	$(MAKE) --no-print-directory reset-data-levels reset-data-bad reset-crossing-bad || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -18,7 +18,7 @@ ci: ci-function ci-model ci-trace ci-xcheck ci-eviction-ways ci-scan-run ci-eco-
 # Reset nets read as data, on the synthesis of the flow below
 .PHONY: ci-reset-data
 ci-reset-data: ci-flow
-	$(MAKE) --no-print-directory reset-data reset-data-bad
+	$(MAKE) --no-print-directory reset-data reset-data-bad reset-crossing-bad
 
 # Lock, design, bench, coverage and mutants of the sign-off command
 ci-function:

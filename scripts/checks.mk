@@ -210,7 +210,8 @@ power-breakdown-bad:
 # Reset nets sampled as data
 # --------------------------------------------------------------------------
 
-# Registers whose data input reads a net of the reset tree, on the
+# Registers whose data input reads a net of the reset tree, and registers
+# that read a register cleared by a reset that does not clear them, on the
 # synthesized netlist in the functional mode of constraints/xde_func.sdc.
 # reset-data-levels runs it on the synthesis of every level.
 RESET_DATA_NETLIST ?= $(NETLIST)
@@ -242,3 +243,19 @@ reset-data-bad:
 	        $(RESET_DATA_BAD)/result.txt; then \
 	    echo "reset-data-bad: the sampled reset net was not caught"; exit 1; fi
 	@echo "reset-data-bad: sampled reset net caught"
+
+# Passes only when the check fails on the netlist of tests/cases, where
+# done_q and the clock gate of shadow_q read a flop of another reset, and
+# names both flops.
+RESET_CROSSING_BAD := $(CHECK_DIR)/reset_crossing_bad
+
+.PHONY: reset-crossing-bad
+reset-crossing-bad:
+	@mkdir -p $(RESET_CROSSING_BAD)
+	@python3 scripts/reset_data.py tests/cases/reset_crossing_bad.v > $(RESET_CROSSING_BAD)/result.txt 2>&1; status=$$?; \
+	cat $(RESET_CROSSING_BAD)/result.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^reset_crossing: FAIL, 2 of ' $(RESET_CROSSING_BAD)/result.txt \
+	        || ! grep -q '^done_q\$$_DFF_PN0_ .* rst_b_n .* busy_q\$$_DFF_PN0_ (rst_a_n)$$' $(RESET_CROSSING_BAD)/result.txt \
+	        || ! grep -q '^shadow_q\$$_DFF_PN0_ .* rst_b_n .* busy_q\$$_DFF_PN0_ (rst_a_n)$$' $(RESET_CROSSING_BAD)/result.txt; then \
+	    echo "reset-crossing-bad: the reset crossing was not caught"; exit 1; fi
+	@echo "reset-crossing-bad: reset crossing caught"

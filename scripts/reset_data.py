@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# reset_data.py : registers that sample a reset net as data
+# reset_data.py : reset nets sampled as data, and reset crossings
 # ==========================================================================
 
 import argparse
@@ -811,6 +811,109 @@ def check(design):
 
 
 # --------------------------------------------------------------------------
+# Reset crossings
+# --------------------------------------------------------------------------
+
+class Crossings:
+    def __init__(self, design):
+        self.design = design
+        self.origin_memo = {}
+        self.cone_memo = {}
+
+    def register_of(self, net):
+        source = self.design.driver.get(net)
+        if source and source[0] == "cell":
+            _, cell, _ = self.design.instances[source[1]]
+            if cell.kind != "combinational":
+                return source[1]
+        return None
+
+    # Ports that clear or preset a register asynchronously, through the
+    # clear pins of the reset synchronizers on the way
+    def origin(self, number):
+        if number in self.origin_memo:
+            return self.origin_memo[number]
+        self.origin_memo[number] = frozenset()
+        _, cell, connections = self.design.instances[number]
+        found = set()
+        for pin in sorted(cell.resets):
+            for net in connections.get(pin, []):
+                for source in self.sources(net):
+                    if isinstance(source, str):
+                        found.add(source)
+                    else:
+                        found |= self.origin(source)
+        self.origin_memo[number] = frozenset(found)
+        return self.origin_memo[number]
+
+    # Register outputs and input ports behind a net, through combinational cells
+    def sources(self, start):
+        if start in self.cone_memo:
+            return self.cone_memo[start]
+        found = set()
+        seen = {start}
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in self.design.constants:
+                continue
+            register = self.register_of(net)
+            if register is not None:
+                found.add(register)
+                continue
+            source = self.design.driver.get(net)
+            if source and source[0] == "port":
+                found.add(plain(net))
+                continue
+            for next_net in self.design.fanin(net):
+                if next_net not in seen:
+                    seen.add(next_net)
+                    stack.append(next_net)
+        self.cone_memo[start] = frozenset(found)
+        return self.cone_memo[start]
+
+    # Registers read by the data and enable pins of a register, and by the
+    # enable pins of every clock gate on its clock
+    def readers(self, number):
+        _, cell, connections = self.design.instances[number]
+        pins = [pin for pin in cell.inputs() if pin not in cell.clocks and pin not in cell.resets]
+        found = set()
+        for pin in pins:
+            for net in connections.get(pin, []):
+                found |= {source for source in self.sources(net) if not isinstance(source, str)}
+        for pin in sorted(cell.clocks):
+            for net in connections.get(pin, []):
+                for source in self.sources(net):
+                    if isinstance(source, str):
+                        continue
+                    _, gate, _ = self.design.instances[source]
+                    if gate.kind == "clock gate":
+                        found.add(source)
+                        found |= self.readers(source)
+        return found
+
+
+def check_crossings(design):
+    crossings = Crossings(design)
+    judged = []
+    unjudged = []
+    for number, (name, cell, _) in enumerate(design.instances):
+        if cell.kind in ("combinational", "clock gate"):
+            continue
+        own = crossings.origin(number)
+        foreign = []
+        for source in sorted(crossings.readers(number)):
+            extra = crossings.origin(source) - own
+            if extra and design.instances[source][1].kind != "clock gate":
+                foreign.append((design.instances[source][0], sorted(extra)))
+        if not own:
+            unjudged.append((name, cell, foreign))
+        else:
+            judged.append((name, cell, sorted(own), foreign))
+    return judged, unjudged
+
+
+# --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
@@ -857,6 +960,36 @@ def report(design, tree, registers):
     return 1 if reported else 0
 
 
+def report_crossings(judged, unjudged):
+    def sources_text(foreign):
+        shown = [f"{name} ({', '.join(ports)})" for name, ports in foreign[:3]]
+        more = f" and {len(foreign) - 3} more" if len(foreign) > 3 else ""
+        return ", ".join(shown) + more
+
+    header = ["REGISTER", "CELL", "OWN RESET PORTS", "READS REGISTERS CLEARED BY OTHER RESET PORTS"]
+    crossing = [[name, cell.name, ", ".join(own), sources_text(foreign)]
+                for name, cell, own, foreign in judged if foreign and not SYNC_FIRST_STAGE.match(name)]
+    exempt = [entry for entry in judged if entry[3] and SYNC_FIRST_STAGE.match(entry[0])]
+    if crossing:
+        print()
+        for line in table(sorted(crossing), header):
+            print(line)
+
+    # Registers without a reset pin are listed with what they read
+    exposed = [[name, cell.name, "none", sources_text(foreign)]
+               for name, cell, foreign in unjudged if foreign]
+    print()
+    print(f"Registers without a reset pin that read a register with one, not judged ({len(exposed)} "
+          f"of {len(unjudged)} without a reset pin):")
+    for line in table(sorted(exposed), header) if exposed else ["none"]:
+        print(line)
+    print()
+    verdict = "FAIL" if crossing else "PASS"
+    print(f"reset_crossing: {verdict}, {len(crossing)} of {len(judged)} registers with a reset pin read a register "
+          f"that a reset clears without them, with {len(exempt)} synchronizer first stages exempt")
+    return 1 if crossing else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lists registers whose data input reads a reset net.")
     parser.add_argument("netlist", help="flat gate-level netlist of one module")
@@ -889,11 +1022,14 @@ def main():
         design = Design(netlist, cells)
         design.set_case(options.case)
         tree, registers = check(design)
+        judged, unjudged = check_crossings(design)
     except CheckError as problem:
         error(str(problem))
     if not registers:
         error(f"{options.netlist} holds no register")
-    sys.exit(report(design, tree, registers))
+    status = report(design, tree, registers)
+    status |= report_crossings(judged, unjudged)
+    sys.exit(status)
 
 
 if __name__ == "__main__":

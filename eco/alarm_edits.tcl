@@ -3,9 +3,10 @@
 # ==========================================================================
 
 # Each edit follows one line of the RTL change. The nets named here are
-# the event nets that synthesis keeps (abort_event, discard_event and the
-# fetch terms kill, abandon and tag_word) and register outputs, so every
-# cut point is a signal of the RTL and no cone is matched by patterns.
+# the event nets that synthesis keeps (abort_event, discard_event, the
+# fetch terms kill, abandon and tag_word, and u_regs.perform) and register
+# outputs, so every cut point is a signal of the RTL and no cone is
+# matched by patterns.
 
 set block [ord::get_db_block]
 
@@ -494,18 +495,14 @@ or_into_data cmd_discard [find_register u_fetch.cmd_discard_q] $waiting
 # Sticky alarm and its STATUS bit
 # --------------------------------------------------------------------------
 
-set req_sync   [pin_net [find_register u_regs.u_sync_req.sync_q] Q]
-set req_seen_q [pin_net [find_register u_regs.req_seen_q] Q]
-set core_up    [pin_net [find_register u_regs.u_sync_core_up.sync_q] Q]
+set perform    [find_net u_regs.perform]
 set req_write  [pin_net [find_register u_ring_node.req_write_q] Q]
 set wdata_8    [pin_net [find_register {u_ring_node.req_wdata_q[8]}] Q]
 foreach bit {0 1 2 3 4 5 6 7} {
   set index($bit) [pin_net [find_register "u_ring_node.req_index_q\[$bit\]"] Q]
 }
 
-# access && core_up && req_index == REG_STATUS (8'h02)
-set access     [gate eco_access sg13g2_xor2_1 [list A $req_sync B $req_seen_q] X]
-set perform    [gate eco_perform sg13g2_and2_1 [list A $access B $core_up] X]
+# perform && req_index == REG_STATUS (8'h02)
 set high_zero  [gate eco_index_high sg13g2_nor4_1 [list A $index(7) B $index(6) C $index(5) D $index(4)] Y]
 set low_match  [gate eco_index_low sg13g2_nor3_1 [list A $index(3) B $index(2) C $index(0)] Y]
 set status_hit [gate eco_status_hit sg13g2_and4_1 [list A $perform B $high_zero C $low_match D $index(1)] X]
@@ -543,7 +540,7 @@ puts "ECO scan: [plain [$sticky getName]] before [plain [$scan_next getName]],\
 puts "ECO reset: [$sticky_reset getName], shift enable: [$sticky_shift getName]"
 
 # STATUS reads bit 8 from the sticky flop: ack_rdata_q[8] also takes
-# access && core_up && !req_write && STATUS && sticky.
+# perform && !req_write && STATUS && sticky.
 set write_n  [gate eco_read_status_n sg13g2_inv_1 [list A $req_write] Y]
 set read_now [gate eco_read_status sg13g2_and3_1 [list A $status_hit B $write_n C $sticky_q] X]
 set read_hit [gate eco_read_status_hold sg13g2_dlygate4sd3_1 [list A $read_now] X]

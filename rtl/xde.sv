@@ -45,7 +45,6 @@ module xde
 
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
-  logic core_link_rst_n;
 
   xde_reset_sync u_reset_sync_core (
     .clk       (core_clk),
@@ -59,16 +58,6 @@ module xde
     .rst_in_n  (ring_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (ring_rst_sync_n)
-  );
-
-  // The core end of the register handshake is reset with the ring alone,
-  // so a core reset never moves a toggle or clears a payload that the ring
-  // may be sampling. Each end reads the core reset through a synchronizer.
-  xde_reset_sync u_reset_sync_core_link (
-    .clk       (core_clk),
-    .rst_in_n  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_link_rst_n)
   );
 
   // --------------------------------------------------------------------------
@@ -187,6 +176,7 @@ module xde
   xde_ring_node u_ring_node (
     .clk            (ring_clk),
     .rst_n          (ring_rst_sync_n),
+    .ring_rst_n     (ring_rst_n),
     .core_rst_n     (core_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -204,7 +194,7 @@ module xde
   xde_regs u_regs (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
-    .link_rst_n   (core_link_rst_n),
+    .ring_rst_n   (ring_rst_n),
     .core_rst_n   (core_rst_n),
     .scan_mode    (scan_mode),
     .req_toggle   (req_toggle),

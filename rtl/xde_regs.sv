@@ -7,7 +7,7 @@ module xde_regs
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        link_rst_n,
+  input  logic        ring_rst_n,
   input  logic        core_rst_n,
   input  logic        scan_mode,
 
@@ -39,42 +39,64 @@ module xde_regs
   // Access endpoint
   // --------------------------------------------------------------------------
 
+  logic link_seen;
+  logic [2:0] link_hold_q;
+  logic link_up;
   logic req_sync;
   logic req_seen_q;
   logic ack_toggle_q;
   logic [31:0] ack_rdata_q;
   logic ack_error_q;
 
+  // This end has no reset pin. The ring reset is sampled as data, and the
+  // end is cleared synchronously while it is low. link_up falls with the
+  // sampled copy, two edges after the reset asserts, and a toggle move or
+  // payload load that the reset causes leaves the ring node one ring cycle
+  // or more after it, so no such move is taken. link_up rises three edges
+  // after the copy, when the toggle cleared by the reset has arrived.
+  xde_sync u_sync_link (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (link_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    link_hold_q <= {link_hold_q[1:0], link_seen};
+  end
+
+  assign link_up = link_seen && &link_hold_q;
+
   xde_sync u_sync_req (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
-  // The core reset port is taken through a synchronizer, so an access reads
-  // one sampled value of it, high from the edge at which the registers leave
-  // reset. The handshake itself is reset only with the ring.
+  // An access reads the core reset port through a synchronizer, so it sees
+  // one sampled value of it, high from the edge at which the registers
+  // leave reset.
   logic core_up;
 
   xde_sync u_sync_core_up (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_up)
   );
 
-  // The payload was set before the toggle and is held until the acknowledge.
+  // The payload is loaded with the toggle and held until the acknowledge.
   logic access;
   logic perform;
-  assign access  = req_sync != req_seen_q;
+  assign access  = link_up && req_sync != req_seen_q;
   assign perform = access && core_up;
 
   logic mapped;
   logic [31:0] read_value;
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!link_up) begin
       req_seen_q   <= 1'b0;
       ack_toggle_q <= 1'b0;
       ack_rdata_q  <= 32'h0;

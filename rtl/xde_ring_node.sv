@@ -7,6 +7,7 @@ module xde_ring_node
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_rst_n,
   input  logic        core_rst_n,
 
   input  logic        ring_in_valid,
@@ -49,20 +50,39 @@ module xde_ring_node
 
   // The core reset port asserts at any time, so it is taken through a
   // synchronizer and every decision below reads this one sampled flag. The
-  // synchronizer carries the inverse, so that a ring reset leaves the core
-  // up and the first frame after it is not refused for the two edges that
-  // the synchronizer needs.
+  // synchronizer runs through a ring reset, so the first frame after one is
+  // not refused.
   logic core_down;
   logic core_up;
 
   xde_sync u_sync_core_down (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (!core_rst_n),
     .q     (core_down)
   );
 
   assign core_up = !core_down;
+
+  // --------------------------------------------------------------------------
+  // Ring reset as data
+  // --------------------------------------------------------------------------
+
+  // The registers that launch a request have no reset pin and are cleared
+  // through this sampled copy, so a ring reset moves the request toggle or
+  // loads the payload only at a ring edge one cycle or more after it
+  // asserts. By then the core end has seen the reset and takes no request.
+  logic ring_up;
+  logic ring_down;
+
+  xde_sync u_sync_ring_up (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_up)
+  );
+
+  assign ring_down = !ring_up;
 
   // --------------------------------------------------------------------------
   // Frame parsing
@@ -73,6 +93,7 @@ module xde_ring_node
   logic [2:0] byte_count_q;
   logic take_write_q;
   logic [7:0] frame_index_q;
+  logic [31:0] frame_wdata_q;
   logic frame_in_reset_q;
 
   logic launch_q;
@@ -115,9 +136,6 @@ module xde_ring_node
       in_prev_q     <= 1'b0;
       mode_q        <= MODE_IDLE;
       byte_count_q  <= 3'd0;
-      take_write_q  <= 1'b0;
-      frame_index_q <= 8'h0;
-      frame_in_reset_q <= 1'b0;
     end else begin
       in_prev_q <= ring_in_valid;
       if (frame_done) begin
@@ -130,15 +148,34 @@ module xde_ring_node
       end else if (byte_count_q != 3'd7) begin
         byte_count_q <= byte_count_q + 3'd1;
       end
-      if (frame_start) begin
-        take_write_q <= ring_in_data[6];
-      end
-      if (take_byte && byte_count_q == 3'd1) begin
-        frame_index_q <= ring_in_data;
-      end
-      if (take_byte) begin
-        frame_in_reset_q <= (frame_in_reset_q && !frame_start) || !core_up;
-      end
+    end
+  end
+
+  // The frame content and its core-reset flag feed the launch, so they have
+  // no reset pin either.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      take_write_q <= ring_in_data[6];
+    end
+    if (take_byte && byte_count_q == 3'd1) begin
+      frame_index_q <= ring_in_data;
+    end
+    if (take_byte && byte_count_q == 3'd2) begin
+      frame_wdata_q[7:0] <= ring_in_data;
+    end
+    if (take_byte && byte_count_q == 3'd3) begin
+      frame_wdata_q[15:8] <= ring_in_data;
+    end
+    if (take_byte && byte_count_q == 3'd4) begin
+      frame_wdata_q[23:16] <= ring_in_data;
+    end
+    if (take_byte && byte_count_q == 3'd5) begin
+      frame_wdata_q[31:24] <= ring_in_data;
+    end
+    if (ring_down) begin
+      frame_in_reset_q <= 1'b0;
+    end else if (take_byte) begin
+      frame_in_reset_q <= (frame_in_reset_q && !frame_start) || !core_up;
     end
   end
 
@@ -164,39 +201,28 @@ module xde_ring_node
   assign ack_arrived = ack_sync != ack_seen_q;
 
   logic launch_ok;
-  assign launch_ok = launch_q && core_up && !frame_in_reset_q;
+  assign launch_ok = launch_q && core_up && !frame_in_reset_q && !ring_down;
 
-  // The payload is written only while no access is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ack_seen_q <= 1'b0;
+    end else if (ack_arrived) begin
+      ack_seen_q <= ack_sync;
+    end
+  end
+
+  // The payload is loaded with the toggle, so never while an access is open.
+  always_ff @(posedge clk) begin
+    launch_q <= frame_done && !ring_down;
+    if (ring_down) begin
       req_toggle_q <= 1'b0;
-      req_index_q  <= 8'h0;
-      req_write_q  <= 1'b0;
-      req_wdata_q  <= 32'h0;
-      ack_seen_q   <= 1'b0;
-    end else begin
-      if (take_byte && byte_count_q == 3'd1) begin
-        req_index_q <= ring_in_data;
-        req_write_q <= take_write_q;
-      end
-      if (take_byte && byte_count_q == 3'd2) begin
-        req_wdata_q[7:0] <= ring_in_data;
-      end
-      if (take_byte && byte_count_q == 3'd3) begin
-        req_wdata_q[15:8] <= ring_in_data;
-      end
-      if (take_byte && byte_count_q == 3'd4) begin
-        req_wdata_q[23:16] <= ring_in_data;
-      end
-      if (take_byte && byte_count_q == 3'd5) begin
-        req_wdata_q[31:24] <= ring_in_data;
-      end
-      if (launch_ok) begin
-        req_toggle_q <= ~req_toggle_q;
-      end
-      if (ack_arrived) begin
-        ack_seen_q <= ack_sync;
-      end
+    end else if (launch_ok) begin
+      req_toggle_q <= ~req_toggle_q;
+    end
+    if (launch_ok) begin
+      req_index_q <= frame_index_q;
+      req_write_q <= take_write_q;
+      req_wdata_q <= frame_wdata_q;
     end
   end
 
@@ -214,13 +240,11 @@ module xde_ring_node
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      launch_q     <= 1'b0;
       pending_q    <= 1'b0;
       resp_ready_q <= 1'b0;
       resp_error_q <= 1'b0;
       resp_rdata_q <= 32'h0;
     end else begin
-      launch_q <= frame_done;
       if (launch_q) begin
         if (launch_ok) begin
           pending_q <= 1'b1;

@@ -98,4 +98,11 @@ set reset_ports [get_ports {core_rst_n ring_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# The register file must see a ring reset before any toggle move that the
+# reset causes can reach it, which the ring node delays by a ring cycle.
+# That leaves 5 ns for the port's path to its synchronizer at 7.5 ns, and
+# the path is held to 2.5 ns (design specification, section 8.3).
+set link_sync_inputs [get_pins -hierarchical {*u_regs*u_sync_link*meta_q*/D}]
+set_max_delay 2.5 -ignore_clock_latency -from [get_ports ring_rst_n] -to $link_sync_inputs
+
 source [file join $constraints_dir xde_crossings.tcl]

@@ -554,8 +554,8 @@ The repair of the ring access across a core reset changes the reset plan
 of the register-access handshake (specification, section 8), so the new
 plan was reviewed against the requirements, the specification and the RTL
 by a reading that had no part in it. Its findings are given in the
-following table, with the run or test that covers each; run 032 is the
-record.
+following table, with the run or test that covers each; runs 032 and 033
+are the records.
 
 .. table:: Review of the register-access resets
 
@@ -568,13 +568,16 @@ record.
                   enabled, so a frame whose first byte came at    frame in a core reset is caught by its  ``core_clk`` (run 032).
                   the first allowed edge was refused with the     later bytes.
                   error bit.
-   H2   low       A ring reset asserted on a ``core_clk`` edge    None in this repair: no synchronizer    Interface specification, section 5.1,
-                  at which the register file takes requests       removes it without more latency on      and open items, section 10.4; no test,
-                  clears the request synchronizer, the seen flag  every access. It is stated as a         since a zero-delay simulation cannot
-                  and the ring's payload with some skew, so the   property of the block.                  show it.
-                  register file can take the last access again
-                  or write a mix of two requests to another
-                  register.
+   H2   low       A ring reset asserted on a ``core_clk`` edge    The core end has no reset pin and       ``make reset-data``: its reset-crossing
+                  at which the register file takes requests       reads the ring reset through            part fails with 152 registers on the RTL
+                  clears the request synchronizer, the seen flag  ``u_regs.u_sync_link``. The ring        before the repair and passes after it,
+                  and the ring's payload with some skew, so the   node's launch registers and payload     and ``make reset-crossing-bad`` (run
+                  register file can take the last access again    have none either and are cleared        033); the 2.5 ns bound of the timing
+                  or write a mix of two requests to another       through                                 sign-off. No skewed-reset simulation.
+                  register.                                       ``u_ring_node.u_sync_ring_up``, so a
+                                                                  move that the reset causes comes after
+                                                                  the register file has stopped
+                                                                  (specification, section 8.3).
    H3   none      Every request frame gets one response under     No change.                              Sweeps of the reset phase against a
                   a core reset alone, the error rule of section                                           frame at 7.5 and 6.667 ns (17,160 runs
                   5.1 holds, and no toggle or payload is lost or                                          with a core reset, 4,800 with a ring

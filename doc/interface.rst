@@ -243,11 +243,7 @@ the register's value or its reset value, and a write is undone by the
 reset.
 
 A ring reset cuts an access off without a response. Such a write may or may
-not have been performed, and the master reads the register again. A ring
-reset that falls on the ``core_clk`` edge at which the register file takes
-requests can make it take one that was not sent: the last access again, or
-a write of a mix of the last request and the cleared one, which can name
-another register (``COMMIT`` among them).
+not have been performed, and the master reads the register again.
 
 5.2 Register map
 ----------------
@@ -440,11 +436,11 @@ the bit unchanged.
 ----------
 
 Both resets assert asynchronously and are released through a two-flop
-synchronizer in their own domain. ``ring_rst_n`` is also synchronized into
-the core domain, where it clears the core end of the register-access
-handshake. ``core_rst_n`` leaves both ends of the handshake as they are,
-and each end reads it through a two-flop synchronizer, so every access that
-the ring node passes on is answered.
+synchronizer in their own domain. Each end of the register-access
+handshake also reads both reset ports through two-flop synchronizers of its
+own, so a reset of one domain alone clears no register that the other
+domain samples. ``core_rst_n`` leaves both ends of the handshake running,
+so every access that the ring node passes on is answered.
 
 .. table:: Reset behaviour
 

@@ -451,18 +451,20 @@ the same fault of the extractor.
 10.4 Reset crossings left
 -------------------------
 
-Each end of the register-access handshake reads the core reset through a
-synchronizer, and the core end is reset by the ring reset alone. Two
-windows remain, both stated in section 5.1 of the interface
-specification: a core reset that falls on the ``core_clk`` edge at which
-the register file takes a read can answer without the error bit with a
-mix of the register's old and reset values, and a ring reset on the edge
-at which the register file takes requests can make it take one that the
-ring did not send, the last access again or a mix of two requests that
-names another register (design review, finding H2). ``make reset-data``
-sees neither, because it stops at register outputs. An access taken in
-the first 3 core cycles after ``core_rst_n`` falls answers normally with
-the reset values.
+A core reset that falls on the ``core_clk`` edge at which the register
+file takes a read can answer without the error bit with a mix of the
+register's old and reset values, as section 5.1 of the interface
+specification states. An access taken in the first 3 core cycles after
+``core_rst_n`` falls answers normally with the reset values.
+
+The reset-crossing part of ``make reset-data`` lists the registers without
+a reset pin (the acknowledge payload, the ring node's launch registers and
+the SRAM macros) with the registers of other resets that they read, and
+does not judge them. That a ring reset never reaches the register file
+through the ring node's launch registers rests on the derivation of the
+design specification, section 8.3, and on the 2.5 ns bound of the ring
+reset port to ``u_regs.u_sync_link``, which the timing sign-off checks. No
+simulation with skewed reset branches was run.
 
 10.5 Mutant proofs left undecided
 ---------------------------------

@@ -657,16 +657,14 @@ belongs to the chip's budget.
 ----------
 
 Both resets assert asynchronously and are released through a two-flop
-synchronizer in their own domain. ``ring_rst_n`` is also synchronized into
-the core domain, where it clears the core end of the register-access
-handshake. ``core_rst_n`` clears neither end. The ring node and the
-register file each read it through a two-flop synchronizer of their own
-(``u_ring_node.u_sync_core_down``, which carries the inverse so that a ring
-reset leaves the core up, and ``u_regs.u_sync_core_up``), so every
-decision at one edge uses one sampled value, no toggle moves and no payload
-is cleared while the other end may sample it, and every access that the
-ring node passes on is answered. ``core_rst_n`` also resets the chip's flash controller and
-instruction cache, whose queues are then empty. What a reset of one domain
+synchronizer in their own domain. Neither reset clears a register that the
+other domain samples. The registers of the register-access handshake that
+the other domain reads have no reset pin, and each end reads both reset
+ports through two-flop synchronizers of its own (section 8.3).
+``core_rst_n`` leaves both ends of the handshake running, so every access
+that the ring node passes on is answered. ``core_rst_n`` also resets the
+chip's flash controller and instruction cache, whose queues are then
+empty. What a reset of one domain
 alone does is given in the following table.
 
 .. table:: A reset of one domain alone
@@ -693,10 +691,10 @@ refuse during the directory clear. A reset during the clear restarts it.
 ------------------
 
 Both resets must be low for at least 80 ns, which is 4 ring cycles or 10.7
-core cycles (12 core cycles in the 150 MHz grade). The derivation is given in the following table. Each
-synchronizer needs up to two cycles of its clock to sample the reset. A synchronizer that clears an
-end of the handshake needs two more with the reset held, so that a toggle
-launched before the reset has left it before that end restarts.
+core cycles (12 core cycles in the 150 MHz grade). The derivation is given
+in the following table. Each synchronizer needs up to two cycles of its
+clock to sample the reset. The ring node clears its request toggle at the
+edge after its synchronizer shows the reset.
 
 .. table:: Minimum reset length
 
@@ -709,13 +707,79 @@ launched before the reset has left it before that end restarts.
                    the ring node's two-flop
                    synchronizer
    ``ring_rst_n``  ring domain                         asynchronous           4 ring cycles
-   ``ring_rst_n``  core-side endpoint, two-flop        2 + 2 core cycles,     10.7 core cycles
-                   synchronizer on ``core_clk``        30 ns (26.7 ns at      (12 at 150 MHz)
-                                                       150 MHz)
+   ``ring_rst_n``  request toggle and launch           2 + 1 ring cycles,     4 ring cycles
+                   registers, through a two-flop       60 ns
+                   synchronizer on ``ring_clk``
+   ``ring_rst_n``  core end of the handshake, through  2 + 1 core cycles,     10.7 core cycles
+                   a two-flop synchronizer on          22.5 ns (20 ns at      (12 at 150 MHz)
+                   ``core_clk``                        150 MHz)
    ==============  ==================================  =====================  ==================
 
 The ring clock sets the length. The directory clear of 256 cycles follows
 the release and does not lengthen the reset.
+
+8.3 Register-access handshake across a ring reset
+-------------------------------------------------
+
+The core end of the handshake in ``u_regs`` (the request synchronizer, the
+seen flag, the acknowledge toggle and its payload) has no reset pin. It
+samples ``ring_rst_n`` through ``u_regs.u_sync_link`` and is cleared
+synchronously while the sampled copy is low. Its ``link_up`` falls with
+that copy and rises four core cycles after it, and the register file
+takes a request only while ``link_up`` is high. In the ring node the
+registers that launch a request (``launch_q``, the frame content,
+``frame_in_reset_q``, ``req_toggle_q`` and the request payload) have no
+reset pin either. They are cleared through ``u_ring_node.u_sync_ring_up``,
+a sampled copy of ``ring_rst_n`` on ``ring_clk``, and the payload is loaded
+from the frame registers only with the toggle, so never while an access
+is open. The other registers of the ring node are cleared by the reset
+pin as usual.
+
+A ring reset reaches those other registers at any time against
+``ring_clk``, and a launch register that reads them can take a partly
+cleared value at the first ring edge after the assertion. The launch
+itself reads only registers without a reset pin, so at that edge the
+toggle moves and the payload loads only as a launch due at that edge
+would. A value taken from the cleared registers moves the toggle or loads
+the payload one ring edge later at the earliest, and the synchronous clear
+comes at the third or fourth ring edge. Every such change therefore leaves
+the ring node 20 ns or more after the reset asserts.
+
+The timing that keeps these changes from the core end is given in the
+following table, for a reset that asserts at time 0 at the port.
+
+.. table:: Ring reset against the register file
+
+   =====================================================  ===============  ===============
+   Event                                                  7.5 ns           6.667 ns
+   =====================================================  ===============  ===============
+   port to ``u_sync_link`` (``set_max_delay``)            2.5 ns or less   2.5 ns or less
+   ``link_up`` low, after the third core edge at most     25 ns or less    22.5 ns or less
+   earliest toggle move or payload load caused by the     20 ns            20 ns
+   reset
+   ``req_sync`` shows that move, second core edge after   27.5 ns or more  26.7 ns or more
+   it
+   margin                                                 2.5 ns           4.2 ns
+   =====================================================  ===============  ===============
+
+The register file therefore takes no move that the reset causes, and a
+write launched before the reset is performed whole or not at all. The
+margin needs a ring period of more than two core periods, which 20 ns
+against 7.5 and 6.667 ns gives. At the release the toggle has been
+cleared by the fourth ring edge after the assertion plus the port delay
+(87.5 ns at most) and ``req_sync`` shows it 22.5 ns later, while
+``link_up`` rises no sooner than five core cycles after the release (117.5
+ns after an 80 ns reset), so the seen flag and the toggle agree when the
+core end restarts. The ring node launches its first request no sooner
+than 3 ring cycles and one frame after the release.
+
+The acknowledge payload of the register file has no reset pin and reads
+the core registers, which ``core_rst_n`` clears at any time. A read taken
+at the edge where that reset arrives can therefore answer with a mix of
+old and reset values, as section 5.1 of the interface specification
+states. The reset-crossing part of ``make reset-data`` lists these
+registers and the ring node's launch registers, and judges only the
+registers with a reset pin.
 
 9 Modes and scan
 ================

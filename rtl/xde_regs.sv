@@ -40,7 +40,7 @@ module xde_regs
   // --------------------------------------------------------------------------
 
   logic link_seen;
-  logic [2:0] link_hold_q;
+  logic [3:0] link_hold_q;
   logic link_up;
   logic req_sync;
   logic req_seen_q;
@@ -52,7 +52,7 @@ module xde_regs
   // end is cleared synchronously while it is low. link_up falls with the
   // sampled copy, two edges after the reset asserts, and a toggle move or
   // payload load that the reset causes leaves the ring node one ring cycle
-  // or more after it, so no such move is taken. link_up rises three edges
+  // or more after it, so no such move is taken. link_up rises four edges
   // after the copy, when the toggle cleared by the reset has arrived.
   xde_sync u_sync_link (
     .clk   (clk),
@@ -62,7 +62,7 @@ module xde_regs
   );
 
   always_ff @(posedge clk) begin
-    link_hold_q <= {link_hold_q[1:0], link_seen};
+    link_hold_q <= {link_hold_q[2:0], link_seen};
   end
 
   assign link_up = link_seen && &link_hold_q;

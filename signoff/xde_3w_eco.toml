@@ -60,13 +60,13 @@ scheme = "qualified"
 from   = ["u_ring_node.req_index_q", "u_ring_node.req_write_q", "u_ring_node.req_wdata_q",
           "u_regs.ack_rdata_q", "u_regs.ack_error_q"]
 modes  = ["func"]
-reason = "payload set before its toggle and held until the acknowledge; a core reset clears neither payload, and a ring reset clears both ends of the handshake"
+reason = "payload loaded with its toggle and held until the acknowledge; it has no reset pin, so neither reset clears it while the other end may take it"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion at reset pins, and at data pins only in the first stages of u_ring_node.u_sync_core_down and u_regs.u_sync_core_up; release through two-flop reset synchronizers; a ring reset on the core edge that takes requests can make the register file take one that was not sent, as the interface specification states"
+reason = "asynchronous assertion at reset pins of their own domain, and at data pins only in the first stages of the synchronizers u_ring_node.u_sync_core_down, u_ring_node.u_sync_ring_up, u_regs.u_sync_core_up and u_regs.u_sync_link; release through two-flop reset synchronizers; neither reset clears a register that the other domain samples"
 
 [[crossing]]
 scheme = "other"

@@ -41,6 +41,8 @@ foreach cell [lsort -unique [lmap cell $held_cells {get_full_name $cell}]] {
 }
 utl::info FLW 9531 "[llength $released] cells of the alarm cones held for power recovery"
 
+estimate_parasitics -global_routing
+set before_recovery [worst_slack -max]
 repair_timing -recover_power 100 -setup_margin $recover_margin
 
 foreach inst $released {
@@ -51,6 +53,21 @@ set recover_report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $recover_report
+
+# The route after recovery can send a net of the tag compare round the
+# macros, which left the base of run 033 at -0.77 ns from 0.50 ns. One more
+# repair on its guides then takes the detour, and it runs only when setup
+# ends below both the recovery's aim and the slack before recovery.
+estimate_parasitics -global_routing
+set after_recovery [worst_slack -max]
+if {$after_recovery < min($recover_margin, $before_recovery)} {
+  utl::info FLW 9534 "setup after the recovery's route [format %.3f $after_recovery] ns, repaired again"
+  repair_design_helper
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_after_recovery.rpt
+}
 
 # Overflow left by the incremental routes
 # Each writes its report only when it overflows, and the step starts with

@@ -5,7 +5,7 @@
 diff -ruN a/rtl/xde.sv b/rtl/xde.sv
 --- a/rtl/xde.sv
 +++ b/rtl/xde.sv
-@@ -95,11 +95,14 @@
+@@ -84,11 +84,14 @@
    logic commit_event;
    logic key_fall;
    logic discard_event;
@@ -21,7 +21,7 @@ diff -ruN a/rtl/xde.sv b/rtl/xde.sv
    assign mac_clear     = abort_event;
  
    // --------------------------------------------------------------------------
-@@ -221,6 +224,7 @@
+@@ -211,6 +214,7 @@
      .line_ok      (line_ok),
      .line_err     (line_err),
      .tag_read     (tag_read),
@@ -29,7 +29,7 @@ diff -ruN a/rtl/xde.sv b/rtl/xde.sv
      .prefetch_en  (prefetch_en),
      .data_base    (data_base),
      .tag_base     (tag_base),
-@@ -270,6 +274,7 @@
+@@ -260,6 +264,7 @@
      .discard_event    (discard_event),
      .abort_event      (abort_event),
      .alarm            (alarm),
@@ -105,7 +105,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
  
    output logic        prefetch_en,
    output logic [26:0] data_base,
-@@ -92,6 +93,7 @@
+@@ -114,6 +115,7 @@
    assign ack_error  = ack_error_q;
  
    logic write_ctrl;
@@ -113,7 +113,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
    logic write_commit;
    logic write_data_base;
    logic write_tag_base;
-@@ -99,6 +101,7 @@
+@@ -121,6 +123,7 @@
    logic write_nonce_hi;
  
    assign write_ctrl      = perform && req_write && req_index == REG_CTRL;
@@ -121,7 +121,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
    assign write_commit    = perform && req_write && req_index == REG_COMMIT && req_wdata[0];
    assign write_data_base = perform && req_write && req_index == REG_DATA_BASE;
    assign write_tag_base  = perform && req_write && req_index == REG_TAG_BASE;
-@@ -106,21 +109,29 @@
+@@ -128,21 +131,29 @@
    assign write_nonce_hi  = perform && req_write && req_index == REG_NONCE_HI;
  
    // --------------------------------------------------------------------------
@@ -154,7 +154,7 @@ diff -ruN a/rtl/xde_regs.sv b/rtl/xde_regs.sv
      end
    end
  
-@@ -286,9 +297,8 @@
+@@ -308,9 +319,8 @@
    // Read mux
    // --------------------------------------------------------------------------
  

@@ -55,13 +55,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $recover_report
 
 # The route after recovery can send a net of the tag compare round the
-# macros, which left the base of run 033 at -0.77 ns from 0.50 ns. One more
-# repair on its guides then takes the detour, and it runs only when setup
-# ends below both the recovery's aim and the slack before recovery.
+# macros, which left the base of run 033 at -0.77 ns from 0.50 ns, and a
+# repair on those guides only moved the detour to the next bit. So when
+# setup ends below both the recovery's aim and the slack before recovery,
+# the design is routed again in full and repaired once more on that route.
 estimate_parasitics -global_routing
 set after_recovery [worst_slack -max]
 if {$after_recovery < min($recover_margin, $before_recovery)} {
-  utl::info FLW 9534 "setup after the recovery's route [format %.3f $after_recovery] ns, repaired again"
+  utl::info FLW 9534 "setup after the recovery's route [format %.3f $after_recovery] ns, routed again and repaired"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_recovery_reroute.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  utl::info FLW 9535 "setup on the full route [format %.3f [worst_slack -max]] ns"
   repair_design_helper
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
   global_route -start_incremental

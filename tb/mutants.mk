@@ -12,11 +12,12 @@ MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
 
 # Base mutants and the ECO mutants that the sign-off leaves undecided.
 # 19g is the guard proof of mutant 19 and 20w the write-flag proof of
-# mutant 20 (below), each beside the first proof of its mutant.
-MUTANTS_BASE := 19 19g 20 27 96 103 108
-MUTANTS_ECO  := 20 20w 27 96 103 108
+# mutant 20 (below), each beside the first proof of its mutant. 19 is no
+# longer a survivor of the base's draw, nor 96 of the ECO's, and both run.
+MUTANTS_BASE := 19 19g 20 20w 27 96 107 109
+MUTANTS_ECO  := 20 20w 27 96 107 109
 
-# Of the three-way derivative's survivors, 20, 27, 103 and 108 lie in units
+# Of the three-way derivative's survivors, 20, 27, 107 and 109 lie in units
 # that do not read the way count, so the base's proofs hold for them.
 # Mutant 98 there is the base's 96 in the three-way tag cache.
 MUTANTS_3W   := 98
@@ -321,6 +322,25 @@ define SHADOW_19g
   always_comb if (rst_n && job_state_q == J_WAIT) assert (!(cmd_fire && data_live && !job_demand_q));
 endef
 
+# Guard of mutant 109: the mutant loads the first keystream half at the end
+# of either block, where the design loads it at the end of the first. That
+# register is clocked through a gate that opens, outside a flush, only in
+# the last round of the first block, so at every edge that clocks it the
+# two load terms agree. With scan_mode high the gate is open in every cycle
+# and the mutant shows, so the proof holds scan_mode low, as the sign-off's
+# mutant runs do.
+define SHADOW_109
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) formal_started <= 1'b1;
+  always_comb if (!formal_started) assume (!rst_n);
+  always_comb assume (!scan_mode);
+
+  for (genvar s = 0; s < 2; s++) begin : g_guard_109
+    always_comb if (rst_n && !flush && block_last && work_slot == s && !work_block)
+      assert (!(block_end && work_slot == s && work_block));
+  end
+endef
+
 # --------------------------------------------------------------------------
 # Mutants
 # --------------------------------------------------------------------------
@@ -334,7 +354,9 @@ MUTANT_METHOD_27  := shadow
 MUTANT_METHOD_96  := equivalence
 MUTANT_METHOD_98  := equivalence
 MUTANT_METHOD_103 := miter
+MUTANT_METHOD_107 := equivalence
 MUTANT_METHOD_108 := equivalence
+MUTANT_METHOD_109 := guard
 
 MUTANT_FILE_19  := xde_fetch.sv
 MUTANT_FILE_19g := xde_fetch.sv
@@ -345,7 +367,9 @@ MUTANT_FILE_28  := xde_fetch.sv
 MUTANT_FILE_96  := xde_tag_cache.sv
 MUTANT_FILE_98  := xde_tag_cache.sv
 MUTANT_FILE_103 := xde_ring_node.sv
+MUTANT_FILE_107 := xde_fetch.sv
 MUTANT_FILE_108 := xde_fetch.sv
+MUTANT_FILE_109 := xde_ctr.sv
 
 MUTANT_TOP_19  := xde_fetch
 MUTANT_TOP_19g := xde_fetch
@@ -355,11 +379,14 @@ MUTANT_TOP_27  := xde_line_path
 MUTANT_TOP_96  := xde_tag_cache
 MUTANT_TOP_98  := xde_tag_cache
 MUTANT_TOP_103 := xde_ring_miter
+MUTANT_TOP_107 := xde_line_path
 MUTANT_TOP_108 := xde_line_path
+MUTANT_TOP_109 := xde_ctr
 
 # The prover takes gated clocks as clocks of their own, so units with clock
 # gates are proved with every clock edge a step of its own.
 MUTANT_MULTICLOCK_19g := on
+MUTANT_MULTICLOCK_109 := on
 MUTANT_MULTICLOCK_20 := on
 MUTANT_MULTICLOCK_20w := on
 MUTANT_MULTICLOCK_27 := on
@@ -375,7 +402,9 @@ MUTANT_EDIT_28  := s/ && !lq_discard_q\[lqh\] && !kill;/ \&\& !lq_discard_q[lqh]
 MUTANT_EDIT_96  := s/read_q <= enable && !write;/read_q <= enable \&\& ((w == 0 \&\& m == 0) || !write);/
 MUTANT_EDIT_98  := $(MUTANT_EDIT_96)
 MUTANT_EDIT_103 := s/      launch_q     <= 1\x27b0;\n//; $$n += s/      launch_q <= frame_done;\n//; $$n += s/(  \/\/ -+\n  \/\/ Output\n)/  always_ff \@(posedge clk) launch_q <= frame_done;\n\n$$1/; $$n -= 2
-MUTANT_EDIT_108 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
+MUTANT_EDIT_107 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
+MUTANT_EDIT_108 := $(MUTANT_EDIT_107)
+MUTANT_EDIT_109 := s/end else if \(finished & ~work_block\) begin/end else if (finished) begin/
 
 MUTANT_OUT    = $(MUTANT_PROOF_DIR)/$(MUTANT_REVISION)_$(MUTANT)
 MUTANT_DEFINE = $(if $(filter eco,$(MUTANT_REVISION)),ALARM_ECO)$(if $(filter 3w,$(MUTANT_REVISION)),XDE_TAG_WAYS=3)
@@ -448,6 +477,7 @@ MUTANT_SBY_FILES_20  := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_20w := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_27  := xde_pkg.sv xde_clock_gate.sv xde_sram_64x64.sv xde_fetch.sv xde_pt_buffer.sv \
                         xde_line_path.sv
+MUTANT_SBY_FILES_109 := xde_pkg.sv xde_sbox.sv xde_key_step.sv xde_aes_round.sv xde_clock_gate.sv xde_ctr.sv
 MUTANT_SBY_FILES_103 := xde_pkg.sv xde_sync.sv xde_reset_sync.sv xde_ring_node.sv xde_ring_node_mutant.sv \
                         xde_ring_miter.sv
 MUTANT_SBY_FILES      = $(MUTANT_SBY_FILES_$(MUTANT))

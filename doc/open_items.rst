@@ -119,6 +119,8 @@ survivors.
    ``xde_3w_eco``                        20, 27, 98, 103, 109
    Base and ECO, run 032                 20, 27, 96, 103, 108
    ``xde_3w``, run 032                   20, 27, 98, 103, 108
+   Base, run 033                         20, 27, 96, 107, 109
+   ECO, run 033                          20, 27, 107, 109
    ====================================  ==========================
 
 ``make mutant-proofs`` proves each of them equal to the design at the
@@ -132,6 +134,12 @@ the same lines of the same unit sources as the ECO's 20, 27, 103 and 109
 unpatched tag cache at three ways). This was checked by comparing the
 files and the mutant lists, and no proof was run on ``xde_3w_eco``'s own
 build. The sign-off run of ``xde_3w`` in run 028 proved 98 itself.
+
+In run 033 mutant 107 is the change that was 108, and 103 no longer
+exists, because ``launch_q`` has no reset pin. Mutant 109 is new and has a
+guard proof that holds ``scan_mode`` low (testbench test plan, section 8).
+The draws of the grade and of the derivative in run 033 are given in its
+record.
 
 The proofs of 20 and 27 compare a shadow copy of the mutated register.
 They rest on a reading of the RTL that no tool checked, namely that the
@@ -476,8 +484,8 @@ shadow proof of the ECO's mutant 20 does not end within its 1,800 s. Both
 still run in ``make mutant-proofs`` and fail it. The guard proof ``19g``
 and the write-flag proof ``20w`` decide the two mutants in seconds (test
 plan, section on the mutant check). The checker's proof of the base's
-mutant 108 was undecided once (809 s) on a machine loaded with a sign-off
-run, after passing in run 032's development build.
+mutant 108 (107 in run 033) was undecided once (809 s) on a machine loaded
+with a sign-off run, after passing in run 032's development build.
 
 10.6 Antenna cells in the netlist view
 --------------------------------------

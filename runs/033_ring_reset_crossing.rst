@@ -1,0 +1,135 @@
+.. ==========================================================================
+.. 033_ring_reset_crossing.rst : ring reset into the register handshake
+.. ==========================================================================
+
+Run 033: a ring reset alone and the register-access handshake
+===============================================================
+
+The repair of run 032 left one reset crossing. The core end of the
+register-access handshake was cleared by the ring reset through its own
+synchronizer, which asserts at any time against ``core_clk``, and the ring
+node's request payload was cleared by the same reset. A ring reset close
+to the edge at which the register file takes requests could clear the
+seen flag and the request synchronizer with some skew, so that the
+register file repeated the last write (a second ``COMMIT``, or a clear of
+``ALARM_STICKY``) or wrote a mix of two requests to another register. This
+run repairs the RTL, adds a reset-crossing part to the reset-data check,
+and lays all six levels out again. The figures below come from the
+development build of the RTL of ``99237f7`` with the flow of the commit
+after ``c952e7d``, which routes in full before the last repair. No clean
+``make signoff`` of these layouts has been run.
+
+1 Repair
+========
+
+* The core end of the handshake (request synchronizer, seen flag,
+  acknowledge toggle and payload, core-reset synchronizer) has no reset
+  pin. It samples ``ring_rst_n`` through ``u_regs.u_sync_link`` and is
+  cleared synchronously while that copy is low. ``link_up`` falls with the
+  copy and rises four core cycles after it.
+* The ring node's launch registers (``launch_q``, the frame content,
+  ``frame_in_reset_q``, the request toggle and the payload) have no reset
+  pin either and are cleared through ``u_ring_node.u_sync_ring_up``. The
+  payload is loaded from the frame registers only with the toggle.
+* The port path of ``ring_rst_n`` to ``u_regs.u_sync_link`` is held to
+  2.5 ns. The design specification derives the timing in section 8.3.
+* The alarm ECO takes ``u_regs.perform``, now held as an event net, since
+  the perform term also needs ``link_up``. Its RTL patch is written again
+  at the new line numbers with the same change.
+
+Two other forms were tried first on the RTL and dropped. A third stage on
+the request toggle made the first response one ring cycle late (port trace
+difference at cycle 77), and performing writes one core cycle after the
+acknowledge moved ``refill_req_ready`` at cycle 275. The repair keeps the
+timing of every normal access, and the workload repeats the recorded port
+trace over 16,676 cycles on the RTL and on the final netlists of ``xde``
+and ``xde_eco``.
+
+2 Check
+=======
+
+The reset-data check now also judges reset crossings between registers
+(scripts README, section 16). The results are given in the following
+table.
+
+.. table:: Reset-crossing part of the reset-data check
+
+   ====================================  =====================================
+   Netlist                               Result
+   ====================================  =====================================
+   base synthesis before the repair      FAIL, 152 of 4,387 registers with a
+   (RTL of ``ec50b2e``)                  reset pin
+   base synthesis after the repair       PASS, 0 of 4,291
+   all six levels after the repair       PASS
+   ``tests/cases/reset_crossing_bad.v``  FAIL, 2 of 3 (``done_q``,
+                                         ``shadow_q``), as required
+   ====================================  =====================================
+
+3 Layout
+========
+
+The first layout of the base stopped at the global-route judge at
+-1.132 ns. Power recovery had ended at +0.50 ns, and its incremental route
+sent one net of the tag compare round the macros (0.27 pF, 3.5 ns slew),
+which read -0.77 ns. A repair on those guides only moved the detour to the
+next bit (-0.639 ns). The step now routes the whole design again and
+repairs once more when setup after recovery ends below both its aim and
+the slack before recovery. On the base that gave +0.337 ns on the full
+route and +0.466 ns at the judge. The grade and the derivative do not meet
+the condition. The global-route judge read the figures in the following
+table.
+
+.. table:: Global route, development build
+
+   ===========  ==========  ===========
+   Level        Overflow    Slow setup
+   ===========  ==========  ===========
+   ``xde``      0           +0.466 ns
+   ``xde_150``  0           -0.001 ns
+   ``xde_3w``   0           +0.305 ns
+   ===========  ==========  ===========
+
+The ECOs added 19 cells on ``xde_eco``, 21 on ``xde_150_eco`` and 19
+spare-mapped cells on ``xde_3w_eco``, against 23 before, since the perform
+term is no longer rebuilt.
+
+4 Sign-off runs
+===============
+
+Whole sign-off runs of the development build, one at a time and without
+``--record``, gave the results in the following table. Every failure is
+the record check, whose recorded exception count (16), excepted endpoints
+and largest set of ``set_max_delay`` values (7.5 ns) the new 2.5 ns bound
+changes. They are renewed by the clean run with ``--record``.
+
+.. table:: Whole sign-off runs, development build
+
+   ===============  ========  ==========  =========  ========  =======  ===================
+   Level            Setup     Hold        Power      IR drop   Checks   Verdict
+   ===============  ========  ==========  =========  ========  =======  ===================
+   ``xde``          +0.441    +0.062      23.37 mW   0.051%    29 of    FAIL, record only
+                                                               30
+   ``xde_eco``      +0.404    +0.062      23.38 mW   0.051%    30 of    FAIL, record only
+                                                               31
+   ===============  ========  ==========  =========  ========  =======  ===================
+
+The sign-off's mutant draw changed with the RTL (testbench test plan,
+section 8). On ``xde`` it leaves 20, 27, 96, 107 and 109 and proves 19
+itself, and on ``xde_eco`` it leaves 20, 27, 107 and 109.
+
+5 Own checks
+============
+
+On ``xde`` and ``xde_eco`` every own check passed, ``check-view-timing``
+and ``check-scan-bad`` among them. The ECO netlist is equivalent to its
+patched RTL, and its netlist repeats the port trace.
+
+6 Not run
+=========
+
+* No clean ``make signoff`` and no release run.
+* No simulation with skewed reset branches. The crossing argument is the
+  derivation of the design specification, section 8.3, with the 2.5 ns
+  bound checked by the timing sign-off.
+* ``make mutant-proofs`` was run only for the new and renumbered proofs
+  (107 and 109 on base and ECO).

@@ -75,7 +75,9 @@ drivers of these nets against timing repair (``flow/event_nets.tcl``). In
 the base netlist every load of the abort therefore reads the abort net, and
 the ECO changes the abort by rewiring its driver, not by copying cones.
 Holding the nets cost one cell and 230 um2 in the base synthesis (33,256
-cells). The ECO synthesis of the same script gives 33,295 cells.
+cells). The ECO synthesis of the same script gives 33,295 cells. The
+register file's ``u_regs.perform`` is held in the same way, and the new
+``STATUS`` write and read terms take it as it is.
 
 3 Build
 =======

@@ -100,9 +100,11 @@ Whole sign-off runs of the development build, one at a time and without
 ``--record``, gave the results in the following table. Every failure is
 the record check, whose recorded exception count (16), excepted endpoints
 and largest set of ``set_max_delay`` values (7.5 ns) the new 2.5 ns bound
-changes. On ``xde_150`` the record also fails on power, 26.99 mW against
-the recorded 26.36 mW (tolerance 0.53 mW), which is within the level's
-power goal. They are renewed by the clean run with ``--record``.
+changes. On both revisions of the grade the record also fails on power,
+26.99 and 27.01 mW against the recorded 26.36 and 26.37 mW (tolerance
+0.53 mW), within the levels' power goals. The frozen check counts 20
+cells added on ``xde_eco`` and 22 on ``xde_150_eco``, with none moved,
+resized or removed. They are renewed by the clean run with ``--record``.
 
 .. table:: Whole sign-off runs, development build
 
@@ -115,6 +117,8 @@ power goal. They are renewed by the clean run with ``--record``.
                                                                31
    ``xde_150``      +0.146    +0.067      26.99 mW   0.084%    30 of    FAIL, record only
                                                                31
+   ``xde_150_eco``  +0.144    +0.067      27.01 mW   0.084%    30 of    FAIL, record only
+                                                               31
    ===============  ========  ==========  =========  ========  =======  ===================
 
 The sign-off's mutant draw changed with the RTL (testbench test plan,
@@ -124,11 +128,13 @@ itself, and on ``xde_eco`` it leaves 20, 27, 107 and 109.
 5 Own checks
 ============
 
-On ``xde``, ``xde_eco`` and ``xde_150`` every own check passed,
+On ``xde``, ``xde_eco``, ``xde_150`` and ``xde_150_eco`` every own check
+passed,
 ``check-view-timing`` and ``check-scan-bad`` among them. On ``xde_150`` the
 clear cut, which the clean run of run 032 did not catch, was caught; the
-cause of that miss was not traced. The ECO netlist is equivalent to its
-patched RTL, and the final netlists repeat the port trace. The clock-tree
+cause of that miss was not traced. Both ECO netlists are equivalent to
+their patched RTL, and the final netlists of these four levels repeat the
+port trace. The clock-tree
 check read the figures in the following table at the slow corner.
 
 .. table:: Core clock at slow, own check

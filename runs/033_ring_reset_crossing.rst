@@ -119,6 +119,8 @@ resized or removed. They are renewed by the clean run with ``--record``.
                                                                31
    ``xde_150_eco``  +0.144    +0.067      27.01 mW   0.084%    30 of    FAIL, record only
                                                                31
+   ``xde_3w``       +0.301    +0.088      25.73 mW   0.068%    30 of    FAIL, record only
+                                                               31
    ===============  ========  ==========  =========  ========  =======  ===================
 
 The sign-off's mutant draw changed with the RTL (testbench test plan,

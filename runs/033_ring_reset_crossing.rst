@@ -104,7 +104,10 @@ changes. On both revisions of the grade the record also fails on power,
 26.99 and 27.01 mW against the recorded 26.36 and 26.37 mW (tolerance
 0.53 mW), within the levels' power goals. The frozen check counts 20
 cells added on ``xde_eco`` and 22 on ``xde_150_eco``, with none moved,
-resized or removed. They are renewed by the clean run with ``--record``.
+resized or removed. The derivative's ECO had time left only for a partial
+run without the DRC, coverage, gate-level simulation, mutant and record
+checks. Its frozen check counts no cell added, moved, resized or removed,
+since the change is made from spare cells. They are renewed by the clean run with ``--record``.
 
 .. table:: Whole sign-off runs, development build
 
@@ -121,6 +124,8 @@ resized or removed. They are renewed by the clean run with ``--record``.
                                                                31
    ``xde_3w``       +0.301    +0.088      25.73 mW   0.068%    30 of    FAIL, record only
                                                                31
+   ``xde_3w_eco``   +0.120    +0.088      25.74 mW   0.068%    25 of    PARTIAL
+                                                               25
    ===============  ========  ==========  =========  ========  =======  ===================
 
 The sign-off's mutant draw changed with the RTL (testbench test plan,
@@ -130,8 +135,8 @@ itself, and on ``xde_eco`` it leaves 20, 27, 107 and 109.
 5 Own checks
 ============
 
-On ``xde``, ``xde_eco``, ``xde_150`` and ``xde_150_eco`` every own check
-passed,
+On ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` every
+own check passed,
 ``check-view-timing`` and ``check-scan-bad`` among them. On ``xde_150`` the
 clear cut, which the clean run of run 032 did not catch, was caught; the
 cause of that miss was not traced. Both ECO netlists are equivalent to
@@ -152,6 +157,11 @@ check read the figures in the following table at the slow corner.
 =========
 
 * No clean ``make signoff`` and no release run.
+* On ``xde_3w_eco`` the DRC, coverage, gate-level simulation, mutant and
+  record checks, its own checks, its equivalence check and its netlist
+  port trace, and the spare inventory.
+* The alarm traces of the ECO netlists and the IR edge checks of
+  ``make signoff``.
 * No simulation with skewed reset branches. The crossing argument is the
   derivation of the design specification, section 8.3, with the 2.5 ns
   bound checked by the timing sign-off.

@@ -61,12 +61,12 @@ equalled its 54 digests and gave SIGNOFF PASS for ``xde`` before it was
 stopped for the ring repair of run 032, which changes the RTL of every
 level.
 
-The present candidate holds the repaired levels of run 032. Its digests
-(``runs/release_1_7_digests.txt``, 54 files) are those of the development
-build of commit ``9194e73``, whose RTL, scripts and patches are those of
-commit ``997d116``. Release 1.7 is marked only when a clean
-``make signoff`` of a fresh clone equals them and its release runs pass;
-run 032 gives the state of that run.
+The present candidate holds the levels of run 033, which add the repair of
+the register-access handshake across a ring reset to those of run 032. Its
+digests (``runs/release_1_7_digests.txt``, 54 files) are those of the
+development build of commit ``6db2e8c``. Release 1.7 is marked only when a
+clean ``make signoff`` of a fresh clone equals them and its release runs
+pass; run 033 gives the state of that run.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

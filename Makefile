@@ -115,6 +115,7 @@ include scripts/trace.mk
 include murphi/model.mk
 include eco/eco.mk
 include tb/mutants.mk
+include tb/reset_skew.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/orfs) \
@@ -769,6 +770,7 @@ signoff:
 	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
 	$(MAKE) --no-print-directory slew-levels || status=1; \
 	$(MAKE) --no-print-directory reset-data-levels reset-data-bad reset-crossing-bad || status=1; \
+	$(MAKE) --no-print-directory reset-skew reset-skew-bad || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -12,13 +12,19 @@ CI_OUT         := build/signoff
 # --------------------------------------------------------------------------
 
 ci: ci-function ci-model ci-trace ci-xcheck ci-eviction-ways ci-scan-run ci-eco-bench ci-flow ci-random-start equivalence \
-    ci-reset-data signoff-early ci-150 ci-150-eco ci-eco-early ci-3w ci-3w-eco
+    ci-reset-data ci-reset-skew signoff-early ci-150 ci-150-eco ci-eco-early ci-3w ci-3w-eco
 	@echo "CI PASS"
 
 # Reset nets read as data, on the synthesis of the flow below
 .PHONY: ci-reset-data
 ci-reset-data: ci-flow
 	$(MAKE) --no-print-directory reset-data reset-data-bad reset-crossing-bad
+
+# Ring reset skew on a coarser sweep, and its bad copy
+.PHONY: ci-reset-skew
+ci-reset-skew:
+	$(MAKE) --no-print-directory reset-skew reset-skew-bad \
+	    RESET_SKEW_ARGS="+rest_step=0.5 +write_step=5 +phases=2"
 
 # Lock, design, bench, coverage and mutants of the sign-off command
 ci-function:

@@ -571,13 +571,13 @@ are the records.
    H2   low       A ring reset asserted on a ``core_clk`` edge    The core end has no reset pin and       ``make reset-data``: its reset-crossing
                   at which the register file takes requests       reads the ring reset through            part fails with 152 registers on the RTL
                   clears the request synchronizer, the seen flag  ``u_regs.u_sync_link``. The ring        before the repair and passes after it,
-                  and the ring's payload with some skew, so the   node's launch registers and payload     and ``make reset-crossing-bad`` (run
-                  register file can take the last access again    have none either and are cleared        033); the 2.5 ns bound of the timing
-                  or write a mix of two requests to another       through                                 sign-off. No skewed-reset simulation.
-                  register.                                       ``u_ring_node.u_sync_ring_up``, so a
-                                                                  move that the reset causes comes after
-                                                                  the register file has stopped
-                                                                  (specification, section 8.3).
+                  and the ring's payload with some skew, so the   node's launch registers and payload     and ``make reset-crossing-bad``; the 2.5
+                  register file can take the last access again    have none either and are cleared        ns bound of the timing sign-off; ``make
+                  or write a mix of two requests to another       through                                 reset-skew``: 163,458 trials of skewed
+                  register.                                       ``u_ring_node.u_sync_ring_up``, so a    ring reset branches at rest and during
+                                                                  move that the reset causes comes after  writes, none failed, against 174 failed
+                                                                  the register file has stopped           on the RTL before the repair and ``make
+                                                                  (specification, section 8.3).           reset-skew-bad`` (run 033).
    H3   none      Every request frame gets one response under     No change.                              Sweeps of the reset phase against a
                   a core reset alone, the error rule of section                                           frame at 7.5 and 6.667 ns (17,160 runs
                   5.1 holds, and no toggle or payload is lost or                                          with a core reset, 4,800 with a ring

@@ -471,8 +471,11 @@ the SRAM macros) with the registers of other resets that they read, and
 does not judge them. That a ring reset never reaches the register file
 through the ring node's launch registers rests on the derivation of the
 design specification, section 8.3, and on the 2.5 ns bound of the ring
-reset port to ``u_regs.u_sync_link``, which the timing sign-off checks. No
-simulation with skewed reset branches was run.
+reset port to ``u_regs.u_sync_link``, which the timing sign-off checks.
+``make reset-skew`` gives the ring reset's branches skews up to that bound
+at zero delay (testbench test plan, section 13), so it cannot show the
+extra cycle of a metastable synchronizer, and it leaves out reads cut off
+by the reset, the speed grade's period and the ECO revision.
 
 10.5 Mutant proofs left undecided
 ---------------------------------

@@ -65,6 +65,33 @@ table.
                                          ``shadow_q``), as required
    ====================================  =====================================
 
+A reset-skew bench was added after the layouts (testbench test plan,
+section 13). It places the register file, the ring node and both reset
+synchronizers as the top level wires them, and gives each branch of the
+ring reset its own delay, up to the 2.5 ns bound on the register file's
+branch. The ring reset falls in 0.1 ns steps across core edges after a
+write of ``COMMIT``, ``CTRL`` or ``TAG_BASE``, and in 0.5 ns steps through
+every stage of such a write. Its results at zero delay are given in the
+following table.
+
+.. table:: Reset-skew bench
+
+   ========================================  ========  ======
+   RTL                                       Trials    Failed
+   ========================================  ========  ======
+   after the repair                          163,458   0
+   after the repair, ``req_seen_q`` cleared  163,458   40,113
+   by the ring reset port again
+   (``make reset-skew-bad``, all delays)
+   before the repair (``ec50b2e``), the      36,324    174
+   link reset split into its flop groups
+   ========================================  ========  ======
+
+On the RTL before the repair, a fall 0.5 ns before a core edge with the
+request synchronizer cleared 1 ns after the seen flag gave a second
+``commit_event``, and a cut write of ``TAG_BASE`` wrote values mixed from
+two frames (``1234567`` became ``0004321``).
+
 3 Layout
 ========
 
@@ -162,8 +189,9 @@ check read the figures in the following table at the slow corner.
   port trace, and the spare inventory.
 * The alarm traces of the ECO netlists and the IR edge checks of
   ``make signoff``.
-* No simulation with skewed reset branches. The crossing argument is the
-  derivation of the design specification, section 8.3, with the 2.5 ns
-  bound checked by the timing sign-off.
+* The reset-skew bench runs without delays, so no synchronizer takes the
+  extra cycle of metastability that the derivation of the design
+  specification, section 8.3, allows for. Reads cut off by the reset, the
+  grade's period and the ECO revision were not run in it.
 * ``make mutant-proofs`` was run only for the new and renumbered proofs
   (107 and 109 on base and ECO).

@@ -486,9 +486,13 @@ undecided within its budget (900 s, and 2,700 s in one try), and the
 shadow proof of the ECO's mutant 20 does not end within its 1,800 s. Both
 still run in ``make mutant-proofs`` and fail it. The guard proof ``19g``
 and the write-flag proof ``20w`` decide the two mutants in seconds (test
-plan, section on the mutant check). The checker's proof of the base's
-mutant 108 (107 in run 033) was undecided once (809 s) on a machine loaded
-with a sign-off run, after passing in run 032's development build.
+plan, section on the mutant check). The checker's budget is a share of
+wall time, so its verdicts depend on the load of the machine. On the RTL of
+run 033 it proved mutant 19 in one run of the development build and left
+it undecided (643 s) in the clean run. It proved the base's mutant 107 in
+an earlier run of the development build, and left it undecided (810 s) in
+a later one and in the clean run, both beside a sign-off run. The ECO's
+mutant 107 was proved in the clean run.
 
 10.6 Antenna cells in the netlist view
 --------------------------------------

@@ -159,11 +159,46 @@ The sign-off's mutant draw changed with the RTL (testbench test plan,
 section 8). On ``xde`` it leaves 20, 27, 96, 107 and 109 and proves 19
 itself, and on ``xde_eco`` it leaves 20, 27, 107 and 109.
 
+A clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``c36fe03`` in a
+fresh clone (four threads) then rebuilt every level. Its files equalled the
+54 digests recorded from the development build, and the release comparison
+caught its changed copy. Its results are given in the following table. The
+figures of the five signed-off levels are those of the development build.
+
+.. table:: Clean run of ``c36fe03``
+
+   ===============  ========  ========  =========  ========  ========================
+   Level            Setup     Hold      Power      IR drop   Verdict
+   ===============  ========  ========  =========  ========  ========================
+   ``xde``          +0.441    +0.062    23.37 mW   0.051%    SIGNOFF PASS, 28 checks
+   ``xde_eco``      +0.404    +0.062    23.38 mW   0.051%    SIGNOFF PASS, 29 checks
+   ``xde_150``      +0.146    +0.067    26.99 mW   0.084%    SIGNOFF PASS, 29 checks
+   ``xde_150_eco``  +0.144    +0.067    27.01 mW   0.084%    SIGNOFF PASS, 29 checks
+   ``xde_3w``       +0.301    +0.088    25.73 mW   0.068%    SIGNOFF PASS, 29 checks
+   ``xde_3w_eco``   ..        ..        ..         ..        not ended at landing
+   ===============  ========  ========  =========  ========  ========================
+
+::
+
+   SIGNOFF PASS xde: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS xde_150_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS xde_3w: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The whole sequence takes longer than one working session, so the checks
+that ``make signoff`` runs after the levels (traces, clock wires, reset
+data, slew by level, mutant proofs and the eviction runs) were run in the
+same clone beside its level stages, with the same commands. All passed but
+``make mutant-proofs``. There the checker left base mutants 19 (643 s)
+and 107 (810 s) undecided within their budgets, and the ECO's shadow
+proof of mutant 20 reached its 1,800 s limit. The other 13 proofs passed,
+the ECO's 107 among them. The worst data net at the slow corner is
+1.174 ns on ``xde_3w_eco`` and at most 0.997 ns on the other levels.
+
 5 Own checks
 ============
 
 On ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` every
-own check passed,
+own check passed, in the development build and in the clean run,
 ``check-view-timing`` and ``check-scan-bad`` among them. On ``xde_150`` the
 clear cut, which the clean run of run 032 did not catch, was caught; the
 cause of that miss was not traced. Both ECO netlists are equivalent to
@@ -183,12 +218,13 @@ check read the figures in the following table at the slow corner.
 6 Not run
 =========
 
-* No clean ``make signoff`` and no release run.
+* No release run. The clean run's sign-off of ``xde_3w_eco`` had not
+  ended when this record was written, so that level has no verdict.
 * On ``xde_3w_eco`` the DRC, coverage, gate-level simulation, mutant and
   record checks, its own checks, its equivalence check and its netlist
-  port trace, and the spare inventory.
-* The alarm traces of the ECO netlists and the IR edge checks of
-  ``make signoff``.
+  port trace, and the spare inventory, all of which wait for that run.
+* The alarm trace of the ECO netlist of ``xde_3w_eco`` and its IR edge
+  check, which also wait for the clean run.
 * The reset-skew bench runs without delays, so no synchronizer takes the
   extra cycle of metastability that the derivation of the design
   specification, section 8.3, allows for. Reads cut off by the reset, the

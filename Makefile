@@ -687,91 +687,145 @@ release-compare-bad:
 	    echo "release-compare-bad: the changed DEF was not caught"; exit 1; fi
 	@echo "release-compare-bad: changed DEF caught"
 
+# The sign-off runs as steps in three lanes, side by side. Layouts: the
+# base and the grade first, then each ECO on its routed base and the
+# derivative on the base's pin order. Sign-off runs: one level at a time,
+# each once its layout is built. Checks: the RTL checks first, then each
+# level's own checks once its sign-off report is written, then the checks
+# across levels. Each step writes its output to build/steps/STEP.log and its
+# exit status to build/steps/STEP.rc, a step that needs another runs only if
+# that one passed, and every step runs even after one fails; the summary
+# fails when any step did. Layouts keep THREADS each, so they equal the
+# layouts of a serial build.
+STEP_DIR   := build/steps
+STEP_JOBS  ?= 6
+STEP_MAKE   = $(MAKE) --no-print-directory -j1
+step_run    = mkdir -p $(STEP_DIR); echo "$$(date -u +%T) start $@"; \
+              ( set -o pipefail; $(1) ) > $(STEP_DIR)/$@.log 2>&1; echo $$? > $(STEP_DIR)/$@.rc; \
+              echo "$$(date -u +%T) end $@: exit $$(cat $(STEP_DIR)/$@.rc)"
+step_needs  = for need in $(1); do test "$$(cat $(STEP_DIR)/$$need.rc 2>/dev/null)" = 0 \
+                  || { echo "$@: $$need did not pass, so this step is not run"; exit 1; }; done
+
+SIGNOFF_STEPS := layout-xde layout-xde-eco layout-150 layout-150-eco layout-3w layout-3w-eco \
+                 signoff-xde signoff-150 signoff-xde-eco signoff-150-eco signoff-3w signoff-3w-eco \
+                 checks-rtl checks-xde checks-150 checks-xde-eco checks-150-eco checks-3w checks-3w-eco \
+                 checks-levels
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
+
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/xde_3w $(X3W_ECO_BUILD) build/checks \
 	    build/checks_eco build/checks_150 build/checks_150_eco build/checks_3w build/checks_3w_eco \
-	    build/trace_150_eco build/trace_3w build/trace_3w_eco build/trace_3w_eco_netlist
-	$(MAKE) --no-print-directory gds views power
-	@status=0; \
-	$(MAKE) --no-print-directory eco-rtl eco-synth eco-layout eco-views; eco=$$?; \
-	$(MAKE) --no-print-directory LEVEL=xde_150 gds views power; grade=$$?; \
-	grade_eco=1; \
-	if [ $$grade -eq 0 ]; then \
-	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-rtl eco-synth eco-layout eco-views eco-cost eco-cost-final; \
-	    grade_eco=$$?; \
-	fi; \
-	$(MAKE) --no-print-directory LEVEL=xde_3w gds views power; three=$$?; \
-	three_eco=1; \
-	if [ $$three -eq 0 ]; then \
-	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-rtl eco-synth eco-layout eco-views eco-cost; three_eco=$$?; \
-	fi; \
-	$(MAKE) --no-print-directory release-compare release-compare-bad || status=1; \
-	signoff run signoff/xde.toml $(SIGNOFF_ARGS) || status=1; \
-	for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
-	    test -f $$script || { echo "missing check $$script"; status=1; }; \
+	    build/trace_150_eco build/trace_3w build/trace_3w_eco build/trace_3w_eco_netlist $(STEP_DIR)
+	@for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
+	    test -f $$script || { echo "missing check $$script"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j$(STEP_JOBS) signoff-steps
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	    rc=$$(cat $(STEP_DIR)/$$step.rc 2>/dev/null || echo none); \
+	    printf '%-16s %s\n' $$step "$$([ "$$rc" = 0 ] && echo pass || echo "FAIL (exit $$rc)")"; \
+	    [ "$$rc" = 0 ] || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(VIEWS_DIR)/xde.v || status=1; \
-	if [ $$eco -eq 0 ]; then \
-	    $(MAKE) --no-print-directory eco-equivalence || status=1; \
-	    signoff run signoff/xde_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(ECO_VIEWS)/xde.v \
-	        TRACE_BUILD=build/trace_eco_netlist || status=1; \
-	    $(MAKE) --no-print-directory trace-alarm-netlist-bad TRACE_ECO_NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
-	    $(MAKE) --no-print-directory eco-ir-edges || status=1; \
-	else \
-	    echo "signoff: the ECO revision did not build, so it is not signed off"; status=1; \
-	fi; \
-	if [ $$grade -eq 0 ]; then \
-	    signoff run signoff/xde_150.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory own-checks $(X150_CHECKS) || status=1; \
-	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=build/xde_150/views/xde.v \
+	grep -h "^SIGNOFF " $(STEP_DIR)/signoff-*.log; \
+	if [ $$failed -ne 0 ]; then echo "signoff: a step failed, see $(STEP_DIR)"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+# Layouts
+layout-xde:
+	@$(call step_run,$(STEP_MAKE) gds views power)
+layout-xde-eco: layout-xde
+	@$(call step_run,$(call step_needs,layout-xde); $(STEP_MAKE) eco-rtl eco-synth eco-layout eco-views)
+layout-150:
+	@$(call step_run,$(STEP_MAKE) LEVEL=xde_150 gds views power)
+layout-150-eco: layout-150
+	@$(call step_run,$(call step_needs,layout-150); \
+	    $(STEP_MAKE) LEVEL=xde_150 eco-rtl eco-synth eco-layout eco-views eco-cost eco-cost-final)
+layout-3w: layout-xde
+	@$(call step_run,$(call step_needs,layout-xde); $(STEP_MAKE) LEVEL=xde_3w gds views power)
+layout-3w-eco: layout-3w
+	@$(call step_run,$(call step_needs,layout-3w); \
+	    $(STEP_MAKE) LEVEL=xde_3w eco-rtl eco-synth eco-layout eco-views eco-cost)
+
+# Sign-off runs, one at a time
+signoff-xde: layout-xde
+	@$(call step_run,$(call step_needs,layout-xde); signoff run signoff/xde.toml $(SIGNOFF_ARGS))
+signoff-150: layout-150 signoff-xde
+	@$(call step_run,$(call step_needs,layout-150); signoff run signoff/xde_150.toml $(SIGNOFF_ARGS))
+signoff-xde-eco: layout-xde-eco signoff-150
+	@$(call step_run,$(call step_needs,layout-xde-eco); signoff run signoff/xde_eco.toml $(SIGNOFF_ARGS))
+signoff-150-eco: layout-150-eco signoff-xde-eco
+	@$(call step_run,$(call step_needs,layout-150-eco); signoff run signoff/xde_150_eco.toml $(SIGNOFF_ARGS))
+signoff-3w: layout-3w signoff-150-eco
+	@$(call step_run,$(call step_needs,layout-3w); signoff run signoff/xde_3w.toml $(SIGNOFF_ARGS))
+signoff-3w-eco: layout-3w-eco signoff-3w
+	@$(call step_run,$(call step_needs,layout-3w-eco); signoff run signoff/xde_3w_eco.toml $(SIGNOFF_ARGS))
+
+# Checks, one step at a time. Each check of a step runs even after one fails.
+checks-rtl:
+	@$(call step_run,status=0; \
+	    $(STEP_MAKE) trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
+	    $(STEP_MAKE) ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
+	    $(STEP_MAKE) mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
+	    $(STEP_MAKE) reset-data-bad reset-crossing-bad || status=1; \
+	    $(STEP_MAKE) reset-skew reset-skew-bad || status=1; \
+	    exit $$status)
+checks-xde: signoff-xde checks-rtl
+	@$(call step_run,$(call step_needs,signoff-xde); status=0; \
+	    $(STEP_MAKE) own-checks || status=1; \
+	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=$(VIEWS_DIR)/xde.v || status=1; \
+	    exit $$status)
+checks-150: signoff-150 checks-xde
+	@$(call step_run,$(call step_needs,signoff-150); status=0; \
+	    $(STEP_MAKE) own-checks $(X150_CHECKS) || status=1; \
+	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=build/xde_150/views/xde.v \
 	        TRACE_BUILD=build/trace_150_netlist || status=1; \
-	else \
-	    echo "signoff: the 150 MHz grade did not build, so it is not signed off"; status=1; \
-	fi; \
-	if [ $$grade_eco -eq 0 ]; then \
-	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-equivalence || status=1; \
-	    signoff run signoff/xde_150_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory own-checks $(X150_ECO_CHECKS) || status=1; \
-	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
+	    exit $$status)
+checks-xde-eco: signoff-xde-eco checks-150
+	@$(call step_run,$(call step_needs,signoff-xde-eco); status=0; \
+	    $(STEP_MAKE) eco-equivalence || status=1; \
+	    $(STEP_MAKE) own-checks $(ECO_CHECKS) || status=1; \
+	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=$(ECO_VIEWS)/xde.v TRACE_BUILD=build/trace_eco_netlist || status=1; \
+	    $(STEP_MAKE) trace-alarm-netlist-bad TRACE_ECO_NETLIST=$(ECO_VIEWS)/xde.v || status=1; \
+	    $(STEP_MAKE) eco-ir-edges || status=1; \
+	    exit $$status)
+checks-150-eco: signoff-150-eco checks-xde-eco
+	@$(call step_run,$(call step_needs,signoff-150-eco); status=0; \
+	    $(STEP_MAKE) LEVEL=xde_150 eco-equivalence || status=1; \
+	    $(STEP_MAKE) own-checks $(X150_ECO_CHECKS) || status=1; \
+	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
 	        TRACE_BUILD=build/trace_150_eco_netlist || status=1; \
-	    $(MAKE) --no-print-directory trace-alarm-bad trace-alarm-netlist-bad $(X150_ECO_TRACES) || status=1; \
-	    $(MAKE) --no-print-directory LEVEL=xde_150 eco-ir-edges || status=1; \
-	else \
-	    echo "signoff: the 150 MHz grade's ECO revision did not build, so it is not signed off"; status=1; \
-	fi; \
-	if [ $$three -eq 0 ]; then \
-	    signoff run signoff/xde_3w.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory own-checks $(X3W_CHECKS) || status=1; \
-	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=build/xde_3w/views/xde.v \
+	    $(STEP_MAKE) trace-alarm-bad trace-alarm-netlist-bad $(X150_ECO_TRACES) || status=1; \
+	    $(STEP_MAKE) LEVEL=xde_150 eco-ir-edges || status=1; \
+	    exit $$status)
+checks-3w: signoff-3w checks-150-eco
+	@$(call step_run,$(call step_needs,signoff-3w); status=0; \
+	    $(STEP_MAKE) own-checks $(X3W_CHECKS) || status=1; \
+	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=build/xde_3w/views/xde.v \
 	        TRACE_BUILD=build/trace_3w_netlist || status=1; \
-	    $(MAKE) --no-print-directory LEVEL=xde_3w pin-map-bad ir-edges || status=1; \
-	else \
-	    echo "signoff: the three-way derivative did not build, so it is not signed off"; status=1; \
-	fi; \
-	if [ $$three_eco -eq 0 ]; then \
-	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-equivalence || status=1; \
-	    signoff run signoff/xde_3w_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory own-checks-3w-eco || status=1; \
-	    $(MAKE) --no-print-directory trace-netlist TRACE_NETLIST=$(X3W_ECO_BUILD)/views/xde.v \
+	    $(STEP_MAKE) LEVEL=xde_3w pin-map-bad ir-edges || status=1; \
+	    exit $$status)
+checks-3w-eco: signoff-3w-eco checks-3w
+	@$(call step_run,$(call step_needs,signoff-3w-eco); status=0; \
+	    $(STEP_MAKE) LEVEL=xde_3w eco-equivalence || status=1; \
+	    $(STEP_MAKE) own-checks-3w-eco || status=1; \
+	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=$(X3W_ECO_BUILD)/views/xde.v \
 	        TRACE_BUILD=build/trace_3w_eco_netlist || status=1; \
-	    $(MAKE) --no-print-directory trace-alarm-netlist-bad $(X3W_ECO_TRACES) || status=1; \
-	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-ir-edges || status=1; \
-	    $(MAKE) --no-print-directory spare-inventory spare-inventory-bad || status=1; \
-	    $(MAKE) --no-print-directory LEVEL=xde_3w eco-slew || status=1; \
-	else \
-	    echo "signoff: the derivative's ECO revision did not build, so it is not signed off"; status=1; \
-	fi; \
-	$(MAKE) --no-print-directory clock-wires || status=1; \
-	$(MAKE) --no-print-directory trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
-	$(MAKE) --no-print-directory ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
-	$(MAKE) --no-print-directory slew-levels || status=1; \
-	$(MAKE) --no-print-directory reset-data-levels reset-data-bad reset-crossing-bad || status=1; \
-	$(MAKE) --no-print-directory reset-skew reset-skew-bad || status=1; \
-	exit $$status
+	    $(STEP_MAKE) trace-alarm-netlist-bad $(X3W_ECO_TRACES) || status=1; \
+	    $(STEP_MAKE) LEVEL=xde_3w eco-ir-edges || status=1; \
+	    $(STEP_MAKE) spare-inventory spare-inventory-bad || status=1; \
+	    $(STEP_MAKE) LEVEL=xde_3w eco-slew || status=1; \
+	    exit $$status)
+
+# Checks across the levels, once every layout is built
+checks-levels: layout-xde-eco layout-150-eco layout-3w-eco checks-3w-eco
+	@$(call step_run,$(call step_needs,layout-xde layout-xde-eco layout-150 layout-150-eco layout-3w layout-3w-eco); \
+	    status=0; \
+	    $(STEP_MAKE) release-compare release-compare-bad || status=1; \
+	    $(STEP_MAKE) clock-wires || status=1; \
+	    $(STEP_MAKE) slew-levels || status=1; \
+	    $(STEP_MAKE) reset-data-levels || status=1; \
+	    exit $$status)
 
 # --------------------------------------------------------------------------
 # CI flow: synthesis through global placement

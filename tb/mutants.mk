@@ -14,8 +14,8 @@ MUTANT_UNITS     := $(MUTANT_PROOF_DIR)/units
 # 19g is the guard proof of mutant 19 and 20w the write-flag proof of
 # mutant 20 (below), each beside the first proof of its mutant. 19 is no
 # longer a survivor of the base's draw, nor 96 of the ECO's, and both run.
-MUTANTS_BASE := 19 19g 20 20w 27 96 107 109
-MUTANTS_ECO  := 20 20w 27 96 107 109
+MUTANTS_BASE := 19 19g 20 20w 27 96 107 107g 109
+MUTANTS_ECO  := 20 20w 27 96 107 107g 109
 
 # Of the three-way derivative's survivors, 20, 27, 107 and 109 lie in units
 # that do not read the way count, so the base's proofs hold for them.
@@ -322,6 +322,21 @@ define SHADOW_19g
   always_comb if (rst_n && job_state_q == J_WAIT) assert (!(cmd_fire && data_live && !job_demand_q));
 endef
 
+# Guard of mutant 107: the mutant reads the valid bit of slot 1 in
+# svc_next where the design reads that of the slot after the head. They
+# differ only with slot 1 at the head and slot 0 empty, which happens only
+# after slot 0 was retired, and a retired request was assigned or failed,
+# so the rest of svc_next is low in both. The guard asks that the mutated
+# term equal svc_next in every cycle out of reset.
+define SHADOW_107g
+  logic formal_started = 1'b0;
+  always_ff @(posedge clk) formal_started <= 1'b1;
+  always_comb if (!formal_started) assume (!rst_n);
+
+  always_comb if (rst_n)
+    assert ((rq_valid_q[1'b1] && !rq_assigned_q[!rq_head_q] && !rq_fail_q[!rq_head_q]) == svc_next);
+endef
+
 # Guard of mutant 109: the mutant loads the first keystream half at the end
 # of either block, where the design loads it at the end of the first. That
 # register is clocked through a gate that opens, outside a flush, only in
@@ -355,6 +370,7 @@ MUTANT_METHOD_96  := equivalence
 MUTANT_METHOD_98  := equivalence
 MUTANT_METHOD_103 := miter
 MUTANT_METHOD_107 := equivalence
+MUTANT_METHOD_107g := guard
 MUTANT_METHOD_108 := equivalence
 MUTANT_METHOD_109 := guard
 
@@ -368,6 +384,7 @@ MUTANT_FILE_96  := xde_tag_cache.sv
 MUTANT_FILE_98  := xde_tag_cache.sv
 MUTANT_FILE_103 := xde_ring_node.sv
 MUTANT_FILE_107 := xde_fetch.sv
+MUTANT_FILE_107g := xde_fetch.sv
 MUTANT_FILE_108 := xde_fetch.sv
 MUTANT_FILE_109 := xde_ctr.sv
 
@@ -380,12 +397,14 @@ MUTANT_TOP_96  := xde_tag_cache
 MUTANT_TOP_98  := xde_tag_cache
 MUTANT_TOP_103 := xde_ring_miter
 MUTANT_TOP_107 := xde_line_path
+MUTANT_TOP_107g := xde_line_path
 MUTANT_TOP_108 := xde_line_path
 MUTANT_TOP_109 := xde_ctr
 
 # The prover takes gated clocks as clocks of their own, so units with clock
 # gates are proved with every clock edge a step of its own.
 MUTANT_MULTICLOCK_19g := on
+MUTANT_MULTICLOCK_107g := on
 MUTANT_MULTICLOCK_109 := on
 MUTANT_MULTICLOCK_20 := on
 MUTANT_MULTICLOCK_20w := on
@@ -403,6 +422,7 @@ MUTANT_EDIT_96  := s/read_q <= enable && !write;/read_q <= enable \&\& ((w == 0 
 MUTANT_EDIT_98  := $(MUTANT_EDIT_96)
 MUTANT_EDIT_103 := s/      launch_q     <= 1\x27b0;\n//; $$n += s/      launch_q <= frame_done;\n//; $$n += s/(  \/\/ -+\n  \/\/ Output\n)/  always_ff \@(posedge clk) launch_q <= frame_done;\n\n$$1/; $$n -= 2
 MUTANT_EDIT_107 := s/rq_valid_q\[!rq_head_q\] && !rq_assigned_q/rq_valid_q[1\x27b1] \&\& !rq_assigned_q/
+MUTANT_EDIT_107g := $(MUTANT_EDIT_107)
 MUTANT_EDIT_108 := $(MUTANT_EDIT_107)
 MUTANT_EDIT_109 := s/end else if \(finished & ~work_block\) begin/end else if (finished) begin/
 
@@ -473,6 +493,7 @@ endef
 mutant_space := $(subst x,,x x)
 
 MUTANT_SBY_FILES_19g := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
+MUTANT_SBY_FILES_107g = $(MUTANT_SBY_FILES_27)
 MUTANT_SBY_FILES_20  := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_20w := xde_pkg.sv xde_clock_gate.sv xde_fetch.sv
 MUTANT_SBY_FILES_27  := xde_pkg.sv xde_clock_gate.sv xde_sram_64x64.sv xde_fetch.sv xde_pt_buffer.sv \

@@ -761,14 +761,18 @@ signoff-3w: layout-3w signoff-150-eco
 signoff-3w-eco: layout-3w-eco signoff-3w
 	@$(call step_run,$(call step_needs,layout-3w-eco); signoff run signoff/xde_3w_eco.toml $(SIGNOFF_ARGS))
 
+# Each target of a check step in a make of its own, so that one failing
+# target does not keep the next from running: $(call step_each,TARGETS,ARGS)
+step_each = for target in $(1); do $(STEP_MAKE) $$target $(2) || status=1; done
+
 # Checks, one step at a time. Each check of a step runs even after one fails.
 checks-rtl:
 	@$(call step_run,status=0; \
 	    $(STEP_MAKE) trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
-	    $(STEP_MAKE) ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad || status=1; \
-	    $(STEP_MAKE) mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad || status=1; \
-	    $(STEP_MAKE) reset-data-bad reset-crossing-bad || status=1; \
-	    $(STEP_MAKE) reset-skew reset-skew-bad || status=1; \
+	    $(call step_each,ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad); \
+	    $(call step_each,mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad); \
+	    $(call step_each,reset-data-bad reset-crossing-bad); \
+	    $(call step_each,reset-skew reset-skew-bad); \
 	    exit $$status)
 checks-xde: signoff-xde checks-rtl
 	@$(call step_run,$(call step_needs,signoff-xde); status=0; \
@@ -795,7 +799,7 @@ checks-150-eco: signoff-150-eco checks-xde-eco
 	    $(STEP_MAKE) own-checks $(X150_ECO_CHECKS) || status=1; \
 	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=$(X150_ECO_BUILD)/views/xde.v \
 	        TRACE_BUILD=build/trace_150_eco_netlist || status=1; \
-	    $(STEP_MAKE) trace-alarm-bad trace-alarm-netlist-bad $(X150_ECO_TRACES) || status=1; \
+	    $(call step_each,trace-alarm-bad trace-alarm-netlist-bad,$(X150_ECO_TRACES)); \
 	    $(STEP_MAKE) LEVEL=xde_150 eco-ir-edges || status=1; \
 	    exit $$status)
 checks-3w: signoff-3w checks-150-eco
@@ -803,7 +807,7 @@ checks-3w: signoff-3w checks-150-eco
 	    $(STEP_MAKE) own-checks $(X3W_CHECKS) || status=1; \
 	    $(STEP_MAKE) trace-netlist TRACE_NETLIST=build/xde_3w/views/xde.v \
 	        TRACE_BUILD=build/trace_3w_netlist || status=1; \
-	    $(STEP_MAKE) LEVEL=xde_3w pin-map-bad ir-edges || status=1; \
+	    $(call step_each,pin-map-bad ir-edges,LEVEL=xde_3w); \
 	    exit $$status)
 checks-3w-eco: signoff-3w-eco checks-3w
 	@$(call step_run,$(call step_needs,signoff-3w-eco); status=0; \
@@ -813,7 +817,7 @@ checks-3w-eco: signoff-3w-eco checks-3w
 	        TRACE_BUILD=build/trace_3w_eco_netlist || status=1; \
 	    $(STEP_MAKE) trace-alarm-netlist-bad $(X3W_ECO_TRACES) || status=1; \
 	    $(STEP_MAKE) LEVEL=xde_3w eco-ir-edges || status=1; \
-	    $(STEP_MAKE) spare-inventory spare-inventory-bad || status=1; \
+	    $(call step_each,spare-inventory spare-inventory-bad); \
 	    $(STEP_MAKE) LEVEL=xde_3w eco-slew || status=1; \
 	    exit $$status)
 
@@ -821,7 +825,7 @@ checks-3w-eco: signoff-3w-eco checks-3w
 checks-levels: layout-xde-eco layout-150-eco layout-3w-eco checks-3w-eco
 	@$(call step_run,$(call step_needs,layout-xde layout-xde-eco layout-150 layout-150-eco layout-3w layout-3w-eco); \
 	    status=0; \
-	    $(STEP_MAKE) release-compare release-compare-bad || status=1; \
+	    $(call step_each,release-compare release-compare-bad); \
 	    $(STEP_MAKE) clock-wires || status=1; \
 	    $(STEP_MAKE) slew-levels || status=1; \
 	    $(STEP_MAKE) reset-data-levels || status=1; \

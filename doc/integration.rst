@@ -194,51 +194,54 @@ the alarm are served.
 ===========
 
 The block is handed over at two core clocks, each in two alarm
-behaviours, and as a three-way derivative in the base alarm behaviour, so
-there are five levels. The chip selects a grade by its
-flash clock and an alarm behaviour after the certification lab's review
-(section 7). The levels are given in the following table, with the
-insertion delay of ``core_clk`` from the project's clock-tree check on the
-slow SPEF view (runs 024 to 026).
+behaviours, and as a three-way derivative in both alarm behaviours, so
+there are six levels. The chip selects a grade by its flash clock and an
+alarm behaviour after the certification lab's review (section 7). The
+levels are given in the following table, with the insertion delay of
+``core_clk`` from the project's clock-tree check on the slow SPEF view
+(run 034).
 
 .. table:: Levels
 
    ===============  ============  ===============  =============================  ===============
    Level            ``core_clk``  Alarm behaviour  GDS and views                  Insertion, slow
    ===============  ============  ===============  =============================  ===============
-   ``xde``          7.5 ns        base             ``build/xde/final/``,          2.161 ns
+   ``xde``          7.5 ns        base             ``build/xde/final/``,          2.259 ns
                                                    ``build/xde/views/``
-   ``xde_eco``      7.5 ns        ECO              ``build/eco/final/``,          2.161 ns
+   ``xde_eco``      7.5 ns        ECO              ``build/eco/final/``,          2.259 ns
                                                    ``build/eco/views/``
-   ``xde_150``      6.667 ns      base             ``build/xde_150/final/``,      2.145 ns
+   ``xde_150``      6.667 ns      base             ``build/xde_150/final/``,      2.102 ns
                                                    ``build/xde_150/views/``
-   ``xde_150_eco``  6.667 ns      ECO              ``build/xde_150_eco/final/``,  2.157 ns
+   ``xde_150_eco``  6.667 ns      ECO              ``build/xde_150_eco/final/``,  2.117 ns
                                                    ``build/xde_150_eco/views/``
-   ``xde_3w``       7.5 ns        base             ``build/xde_3w/final/``,       2.296 ns
+   ``xde_3w``       7.5 ns        base             ``build/xde_3w/final/``,       2.423 ns
                                                    ``build/xde_3w/views/``
+   ``xde_3w_eco``   7.5 ns        ECO              ``build/xde_3w_eco/final/``,   2.427 ns
+                                                   ``build/xde_3w_eco/views/``
    ===============  ============  ===============  =============================  ===============
 
-The three-way derivative ``xde_3w`` is not a drop-in replacement for the
-other four: its outline is larger and its pins stand elsewhere along the
-same edges (section 12).
+The three-way derivative is not a drop-in replacement for the other four
+levels: its outline is larger and its pins stand elsewhere along the same
+edges (section 12). Its ECO revision is metal-only (section 13).
 
-Each ECO revision is its grade's base with a script applied to the routed
-database. Its pins, outline, clock tree and base placement are those of
-that base, it adds 19 cells (at most 200 are allowed) and moves no base
-cell, its routed netlist is proven equivalent to the revised RTL, and it
-is signed off against the same limits as its base (runs 023, 024 and
-026). The new flop, ``u_regs.alarm_sticky_q``, joins an existing scan
-chain: chain 2 of ``xde_eco`` grows from 548 to 549 flops, and chain 0 of
-``xde_150_eco`` from 547 to 548, so that the grade's chains stay within
-one flop of each other. Within a grade the two revisions differ only in
-the alarm behaviour of section 7 and in STATUS bit 8 (``ALARM_STICKY``),
-which reads 0 in the base.
+Each two-way ECO revision is its grade's base with a script applied to the
+routed database. Its pins, outline, clock tree and base placement are
+those of that base, it adds 20 cells (``xde_eco``) or 22 cells
+(``xde_150_eco``), at most 200 being allowed, and moves no base cell, its
+routed netlist is proven equivalent to the revised RTL, and it is signed
+off against the same limits as its base (run 034). The new flop,
+``u_regs.alarm_sticky_q``, joins an existing scan chain: chain 2 of
+``xde_eco`` grows from 553 to 554 flops, and chain 0 of ``xde_150_eco``
+from 552 to 553, so that the grade's chains stay within one flop of each
+other. Within a grade the two revisions differ only in the alarm
+behaviour of section 7 and in STATUS bit 8 (``ALARM_STICKY``), which reads
+0 in the base.
 
-All four levels share the outline and the pins, pin for pin, so nothing
-changes at the chip's floorplan or routing when one is swapped for
+The four two-way levels share the outline and the pins, pin for pin, so
+nothing changes at the chip's floorplan or routing when one is swapped for
 another. The chip takes the new level's GDS and views (section 9), and
 balances its ``core_clk`` tree against the new insertion delay: within a
-grade the two revisions differ by at most 12 ps, between grades by 16 ps
+grade the two revisions differ by at most 15 ps, between grades by 157 ps
 at most. A swap between grades also changes the core and flash clocks
 that the chip supplies (section 11). Software reads ``ALARM_STICKY`` only
 in an ECO revision.
@@ -600,15 +603,16 @@ the base's (``make clock-wires``).
 ==============
 
 Release 1.7 lowers the power of every level on the sustained workload by
-27 to 35% at the same clocks, function, outline, pins and pin order, and
-lays all six levels out again (run 031). The RTL gates the clocks of the
-CTR keystream entries, of the CTR and MAC state and key registers and of
-the tag and directory capture registers, each through the kit's
-``sg13g2_slgcp_1`` with ``scan_mode`` as test enable, and every cycle at
-the ports is that of release 1.6. The clock tree takes leaves of eight
-sinks, and the gates add a level of cells to the gated branches, so the
-insertion delays change. The derivative keeps its outline of
-2,461.92 x 1,640.52 um.
+27 to 35% at the same clocks, function, outline, pins and pin order (run
+031). The RTL gates the clocks of the CTR keystream entries, of the CTR
+and MAC state and key registers and of the tag and directory capture
+registers, each through the kit's ``sg13g2_slgcp_1`` with ``scan_mode``
+as test enable. The clock tree takes leaves of eight sinks, and the gates
+add a level of cells to the gated branches, so the insertion delays
+change. The RTL also repairs the register access across a reset of either
+domain (section 5), and all six levels are laid out again on it (run
+033). Every cycle at the ports on the sustained workload is that of
+release 1.6. The derivative keeps its outline of 2,461.92 x 1,640.52 um.
 
 All six levels are new revisions, and their views are issued again. No
 metal set of release 1.7 fits a base of release 1.6: ``xde_eco``,
@@ -617,27 +621,29 @@ metal set of release 1.7 fits a base of release 1.6: ``xde_eco``,
 
 The figures of each level at the interface are given in the following
 table, from the sign-off runs and the project's clock-tree and scan
-checks of the release 1.7 candidate (run 031).
+checks of the clean ``make signoff`` of run 034, whose layouts are those
+of run 033.
 
-.. table:: Release 1.7 at the interface (run 031)
+.. table:: Release 1.7 at the interface (run 034)
 
    ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
    Level            Insertion,   Skew, slow   Insertion,   Chains      Power,       Setup,      Hold
                     slow                      typical                  typical      slow
    ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
-   ``xde``          2.015 ns     0.463 ns     1.319 ns     547 or 548  23.75 mW     +0.291 ns   +0.087 ns
-   ``xde_eco``      2.015 ns     0.463 ns     1.326 ns     547 to 549  23.77 mW     +0.229 ns   +0.076 ns
-   ``xde_150``      2.123 ns     0.562 ns     1.357 ns     547 or 548  26.86 mW     +0.244 ns   +0.060 ns
-   ``xde_150_eco``  2.127 ns     0.560 ns     1.360 ns     547 or 548  26.87 mW     +0.244 ns   +0.038 ns
-   ``xde_3w``       2.312 ns     0.476 ns     1.486 ns     592 or 593  25.66 mW     +0.344 ns   +0.067 ns
-   ``xde_3w_eco``   2.312 ns     0.476 ns     1.486 ns     592 or 593  25.67 mW     +0.344 ns   +0.067 ns
+   ``xde``          2.259 ns     0.519 ns     1.441 ns     552 or 553  23.37 mW     +0.441 ns   +0.062 ns
+   ``xde_eco``      2.259 ns     0.519 ns     1.441 ns     552 to 554  23.38 mW     +0.404 ns   +0.062 ns
+   ``xde_150``      2.102 ns     0.574 ns     1.402 ns     552 or 553  26.99 mW     +0.146 ns   +0.067 ns
+   ``xde_150_eco``  2.117 ns     0.576 ns     1.412 ns     553         27.01 mW     +0.144 ns   +0.067 ns
+   ``xde_3w``       2.423 ns     0.476 ns     1.581 ns     597 or 598  25.73 mW     +0.301 ns   +0.088 ns
+   ``xde_3w_eco``   2.427 ns     0.476 ns     1.583 ns     597 or 598  25.74 mW     +0.120 ns   +0.088 ns
    ===============  ===========  ===========  ===========  ==========  ===========  ==========  ==========
 
 Skew counts the SRAM clock pins and leaves out the clock-gate inputs,
 which lead their subtrees by design. The chip balances its ``core_clk``
 tree against these insertion delays from each level's Liberty views. In
 the two-way ECO revisions the leaf that receives the sticky flop is
-routed again and every other clock wire is the base's; ``xde_3w_eco``
-holds every clock wire of its base and changes the wiring of 86 nets, the
-change on 31 spare cells, the sticky flop among them
-(``spare_061_11_sdfrbpq_1``, in its place in its chain).
+routed again and every other clock wire is the base's: chain 2 of
+``xde_eco`` grows from 553 to 554 flops, and chain 0 of ``xde_150_eco``
+from 552 to 553. ``xde_3w_eco`` holds every clock wire of its base and
+changes the wiring of 80 nets, the change on 31 spare cells, the sticky
+flop among them (``spare_060_11_sdfrbpq_1``, in its place in its chain).

@@ -64,9 +64,11 @@ level.
 The present candidate holds the levels of run 033, which add the repair of
 the register-access handshake across a ring reset to those of run 032. Its
 digests (``runs/release_1_7_digests.txt``, 54 files) are those of the
-development build of commit ``6db2e8c``. Release 1.7 is marked only when a
-clean ``make signoff`` of a fresh clone equals them and its release runs
-pass; run 033 gives the state of that run.
+development build of commit ``6db2e8c``. The clean ``make signoff`` of commit
+``b3d2f80`` in a fresh clone equalled them and gave SIGNOFF PASS for all
+six levels (run 034). Release 1.7 is marked only when the release runs of
+all six levels pass on the commit that holds that run's record; none has
+been made.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

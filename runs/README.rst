@@ -74,6 +74,14 @@ is that of cells and macros over the core.
    032  ``032_reset_handshake.rst``, 150      ECO route     -0.118  -0.231  +0.339   ..        ..   ..
         ECO
    032  ``032_reset_handshake.rst``, 3w       partial       +0.368  0.0     +0.086f  0         ..   ..
+   034  ``034_lane_signoff.rst``, xde         sign-off      +0.441  0.0     +0.062f  0         0    1,576,702
+   034  ``034_lane_signoff.rst``, ECO         ECO sign-off  +0.404  0.0     +0.062f  0         0    1,576,962
+   034  ``034_lane_signoff.rst``, 150         sign-off      +0.146  0.0     +0.067f  0         0    1,599,849
+   034  ``034_lane_signoff.rst``, 150         ECO sign-off  +0.144  0.0     +0.067f  0         0    1,600,121
+        ECO
+   034  ``034_lane_signoff.rst``, 3w          sign-off      +0.301  0.0     +0.088f  0         0    2,034,937
+   034  ``034_lane_signoff.rst``, 3w          ECO sign-off  +0.120  0.0     +0.088f  0         0    2,034,937
+        ECO
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -100,7 +108,10 @@ clock and electrical checks alone. Record 032 repairs the ring access
 across a core reset and lays all six levels out again in the development
 build, judged by part of the sign-off checks (partial) or, for the grade,
 by the flow's routed report; the 150 trial routes with the incremental
-routes alone and lets their overflow through.
+routes alone and lets their overflow through. Run 033 lays all six levels out again
+with the repair of the register-access handshake, and record 034 gives
+the whole sign-off runs of those layouts in the clean ``make signoff`` of
+``b3d2f80``, with the overflow of the global-route judge.
 Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both

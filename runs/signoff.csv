@@ -66,19 +66,19 @@ xde_3w,wire_length_um,3.50534e+06
 xde_3w_eco,bench_cycles,16704
 xde_3w_eco,bench_line_interval_cycles,48
 xde_3w_eco,bench_verdict_latency_cycles,13
-xde_3w_eco,cell_area_um2,720792
+xde_3w_eco,cell_area_um2,722612
 xde_3w_eco,core_area_um2,3.92708e+06
 xde_3w_eco,die_area_um2,4.03883e+06
-xde_3w_eco,excepted_endpoints,414
-xde_3w_eco,exceptions,16
-xde_3w_eco,hold_slack_ns,0.123311
-xde_3w_eco,max_delays_ns,7.5
+xde_3w_eco,excepted_endpoints,419
+xde_3w_eco,exceptions,17
+xde_3w_eco,hold_slack_ns,0.087677
+xde_3w_eco,max_delays_ns,10
 xde_3w_eco,period_ns,7.5
-xde_3w_eco,power_mw,39.3588
-xde_3w_eco,setup_slack_ns,0.263491
-xde_3w_eco,synth_cells,34667
-xde_3w_eco,timed_endpoints,30518
-xde_3w_eco,wire_length_um,3.51647e+06
+xde_3w_eco,power_mw,25.7415
+xde_3w_eco,setup_slack_ns,0.119548
+xde_3w_eco,synth_cells,34929
+xde_3w_eco,timed_endpoints,30666
+xde_3w_eco,wire_length_um,3.51131e+06
 xde_eco,bench_cycles,16704
 xde_eco,bench_line_interval_cycles,48
 xde_eco,bench_verdict_latency_cycles,13

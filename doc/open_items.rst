@@ -386,19 +386,16 @@ was seen once, and was not reproduced or traced further.
 9.1 Release not marked
 ----------------------
 
-The release 1.7 candidate (commit ``c35437a``) meets the power and setup
-goals of all six levels in the sign-off runs of its development build
-(run 031). A clean ``make signoff`` of its files equalled every digest and
-signed ``xde`` off, and was stopped during ``xde_eco``. The candidate
-carries the defects that run 032 repairs, so the release waits for the
-clean ``make signoff`` and release runs of the repaired levels.
+Release 1.7 is not marked. Section 10.1 gives the sign-off state of its
+levels.
 
 9.2 Clock-tree margins
 ----------------------
 
-The skew of ``core_clk`` at slow is 0.562 ns on ``xde_150`` and 0.476 ns
-on ``xde_3w``, against the limit of 0.6 ns (run 031). The gated subtrees
-made the trees deeper, and the grade keeps 38 ps.
+The gated subtrees of release 1.7 made the clock trees deeper. At the slow
+corner the skew of ``core_clk`` is 0.476 ns on ``xde_3w`` and
+``xde_3w_eco`` against the limit of 0.6 ns (own check, run 034); the
+grade's is given in section 10.2.
 
 9.3 Scan controls of the derivative
 -----------------------------------
@@ -427,24 +424,24 @@ pins.
 10 Ring repair
 ==============
 
-10.1 Not signed off
+10.1 Sign-off state
 -------------------
 
-A clean ``make signoff`` of commit ``463a027`` gave SIGNOFF PASS on five
-levels and was cut off by the end of its session during the sign-off of
-``xde_3w_eco`` (run 032, section 9). That level, the steps of ``make
-signoff`` after it and the release runs of all six levels wait for the
-next clean run. In that run ``check-scan-bad`` did not catch its clear cut
-on ``xde_150`` and ``xde_150_eco``; the cause was not traced.
+A clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``b3d2f80`` in a
+fresh clone gave SIGNOFF PASS for all six levels, each with every own
+check passing (run 034). No release run has been made on any level, so
+release 1.7 is not marked. Of the checks on the RTL, ``make
+mutant-proofs`` fails (section 10.5). In the clean run that failure kept
+the eviction runs from running; they passed afterwards in the same clone.
 
 10.2 The grade
 --------------
 
-On the first layouts of run 032 ``xde_150`` read -0.162 ns of setup and
-0.718 ns of skew at the slow corner, with the subtree of
-``u_tag_cache.result_tag_q`` up to 0.3 ns late. The final layout meets
-(+0.247 ns in sign-off, 0.576 ns in the flow's report), but its skew keeps
-only 24 ps, and the cause of the late subtree was not found.
+The skew of ``core_clk`` at the slow corner is 0.574 ns on ``xde_150`` and
+0.576 ns on ``xde_150_eco`` (own check, run 034), so the grade's ECO keeps
+24 ps under the limit of 0.6 ns. On earlier layouts of the grade the
+subtree of ``u_tag_cache.result_tag_q`` arrived up to 0.3 ns late, and the
+cause was not found.
 
 10.3 Extraction of the derivative
 ---------------------------------
@@ -480,28 +477,25 @@ by the reset, the speed grade's period and the ECO revision.
 10.5 Mutant proofs left undecided
 ---------------------------------
 
-On the repaired RTL the equivalence checker's proof of mutant 19, the
-``J_WAIT`` mutant that the sign-off has not drawn since release 1.7, is
-undecided within its budget (900 s, and 2,700 s in one try), and the
-shadow proof of the ECO's mutant 20 does not end within its 1,800 s. Both
-still run in ``make mutant-proofs`` and fail it. The guard proof ``19g``
-and the write-flag proof ``20w`` decide the two mutants in seconds (test
-plan, section on the mutant check). The checker's budget is a share of
-wall time, so its verdicts depend on the load of the machine. On the RTL of
-run 033 it proved mutant 19 in one run of the development build and left
-it undecided (643 s) in the clean run. It proved the base's mutant 107 in
-an earlier run of the development build, and left it undecided (810 s) in
-a later one and in the clean run, both beside a sign-off run. The ECO's
-mutant 107 was proved in the clean run.
+On the repaired RTL the equivalence checker leaves the base's mutants 19
+and 107 undecided within its budget of 900 s: 19 at 721 s and 107 at
+812 s in the clean run of run 034, and 107 again at 2,515 s of a trial
+budget of 2,700 s. It proves the ECO's mutant 107. Both proofs still run
+in ``make mutant-proofs`` and fail it. The guard proof ``19g`` decides 19,
+and ``107g`` decides 107 on both revisions, each in seconds (testbench
+test plan, section 8). The checker's budget is a share
+of wall time, so its verdicts can change with the load of the machine.
 
 10.6 Antenna cells in the netlist view
 --------------------------------------
 
 The netlist view leaves the antenna cells out while the SPEF view names
-their pins, so a timing run on the views loses their loads: 8 ps of setup
-at slow on ``xde``, over the 5 ps of ``check-view-timing``. Writing the
+their pins, so a timing run on the views loses their loads. In the clean
+run of run 034 the largest difference between the views' slacks and the
+sign-off's was 0.7 ps, on ``xde_eco``, and at most 0.3 ps on the other
+levels, within the 5 ps of ``check-view-timing``, which passed on every
+level. A layout with more antenna cells on a critical path can exceed it,
+and the check is a miss only on a level where it fails. Writing the
 netlist view with its antenna cells (the kit's Verilog models hold them)
-removes the difference (integration notes, section 9). That changes a
-hand-off view of every level that has them and its checks, so it is not
-made in release 1.7, and ``check-view-timing`` stays a listed miss on
-``xde``.
+would remove the difference (integration notes, section 9); it changes a
+hand-off view of every level, so it is not made in release 1.7.

@@ -485,6 +485,12 @@ in ``make mutant-proofs`` and fail it. The guard proof ``19g`` decides 19,
 and ``107g`` decides 107 on both revisions, each in seconds (testbench
 test plan, section 8). The checker's budget is a share
 of wall time, so its verdicts can change with the load of the machine.
+The open prover's shadow proof of the ECO's mutant 20 passed within a
+minute in the clean run of run 034, but ran for over 17 minutes without
+an end in a later run of ``make mutant-proofs`` in the development
+checkout, which was stopped; in the clean run of run 033 it reached its
+1,800 s limit. The write-flag proof ``20w`` decides that mutant in
+seconds.
 
 10.6 Antenna cells in the netlist view
 --------------------------------------

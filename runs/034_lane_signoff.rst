@@ -134,7 +134,10 @@ undecided, at 2,515 s.
   commands and passed, and commit ``9c0df32`` runs each target of a step
   in a make call of its own.
 * ``make mutant-proofs`` as a whole was not run again to its end after
-  ``107g`` was added; the new proof ran on its own on both revisions.
+  ``107g`` was added. A run in the development checkout proved ``107g`` on
+  the base and left 19 and 107 undecided again, and was stopped while the
+  ECO's shadow proof of mutant 20 had run for over 17 minutes; ``107g``
+  ran on its own on the ECO revision and passed.
 * No release run (``signoff run --release``) was made on any level, so
   release 1.7 is not marked.
 * The lock check is not applicable in a clone, which has no lock beside

@@ -429,8 +429,8 @@ pins.
 
 A clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``b3d2f80`` in a
 fresh clone gave SIGNOFF PASS for all six levels, each with every own
-check passing (run 034). No release run has been made on any level, so
-release 1.7 is not marked. Of the checks on the RTL, ``make
+check passing (run 034). The release runs of ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed on the files of that run; that of
+``xde_3w_eco`` had not ended, so release 1.7 is not marked. Of the checks on the RTL, ``make
 mutant-proofs`` fails (section 10.5). In the clean run that failure kept
 the eviction runs from running; they passed afterwards in the same clone.
 

@@ -67,8 +67,9 @@ digests (``runs/release_1_7_digests.txt``, 54 files) are those of the
 development build of commit ``6db2e8c``. The clean ``make signoff`` of commit
 ``b3d2f80`` in a fresh clone equalled them and gave SIGNOFF PASS for all
 six levels (run 034). Release 1.7 is marked only when the release runs of
-all six levels pass on the commit that holds that run's record; none has
-been made.
+all six levels pass on the commit that holds that run's record; those of
+``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed (run 034, section 4), and that of ``xde_3w_eco``
+had not ended.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

@@ -124,7 +124,27 @@ guard asked of the valid bits alone failed with a counterexample. A trial
 of the checker's proof of 107 with a budget of 2,700 s was again
 undecided, at 2,515 s.
 
-4 Not run
+4 Release runs
+==============
+
+On commit ``a59934c``, which holds the record of this run, ``signoff run
+--release`` ran in the working checkout on the files of this clean run,
+one level at a time, with the lock compared. The verdict lines of the
+levels whose run had ended when this record was written were the
+following.
+
+.. code-block:: text
+
+   SIGNOFF PASS xde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xde_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xde_150: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xde_150_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xde_3w: 31 passed; not applicable: rebuilt, levels, faults
+
+The release run of ``xde_3w_eco`` had not ended when this record was
+written, so release 1.7 is not marked.
+
+5 Not run
 =========
 
 * The eviction runs (``eviction-mutant-bad``, ``eviction-ways`` and
@@ -138,7 +158,6 @@ undecided, at 2,515 s.
   the base and left 19 and 107 undecided again, and was stopped while the
   ECO's shadow proof of mutant 20 had run for over 17 minutes; ``107g``
   ran on its own on the ECO revision and passed.
-* No release run (``signoff run --release``) was made on any level, so
-  release 1.7 is not marked.
+* The release run of ``xde_3w_eco`` had not ended (section 4).
 * The lock check is not applicable in a clone, which has no lock beside
   it; the working checkout's lock passed (``signoff lock``).

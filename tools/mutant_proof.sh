@@ -90,15 +90,33 @@ trace_vcd: '${golden}_trace.vcd'
 EOF
 }
 
+# Exit 0: both proved. Exit 1: a difference was found. Exit 2: a proof
+# ended undecided within its budget, and FOLDER/figure gives the time that
+# it used. Exit 3: the checker refused a job or could not run.
+rm -f figure
 verdict=0
 for golden in mutant design; do
     write_job $golden
+    budget=$(grep -o "^budget_wall_s: [0-9]*" ${golden}_job.yaml | grep -o "[0-9]*$")
     status=0
     eqcheck --config ${golden}_job.yaml > ${golden}_proof.out 2>&1 || status=$?
     line=$(grep -o "Verdict: .*" ${golden}_proof.out | tail -1 || true)
     echo "$top, mutant netlist against the $golden RTL: exit $status, ${line:-no verdict line}"
-    if [ $status -ne 0 ] || [[ "$line" != "Verdict: EQUIVALENT (exit 0)"* ]]; then
+    if [ $status -eq 0 ] && [[ "$line" == "Verdict: EQUIVALENT (exit 0)"* ]]; then
+        continue
+    elif [ $status -eq 1 ] && [[ "$line" == "Verdict: NOT EQUIVALENT"* ]]; then
         verdict=1
+    elif [ $status -eq 2 ] && [[ "$line" == "Verdict: INCONCLUSIVE (exit 2): budget-exhausted"* ]]; then
+        used=$(echo "$line" | grep -o "at [0-9]* s" | head -1 | grep -o "[0-9]*" || true)
+        if [ -z "$used" ]; then
+            echo "mutant_proof: no time used in the undecided verdict line"
+            verdict=3
+        else
+            echo "the equivalence checker against the $golden RTL: undecided at $used s of a $budget s budget" >> figure
+            [ $verdict -ne 0 ] || verdict=2
+        fi
+    else
+        verdict=3
     fi
 done
 exit $verdict

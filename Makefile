@@ -722,12 +722,18 @@ signoff:
 	$(MAKE) --no-print-directory -j$(STEP_JOBS) signoff-steps
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    rc=$$(cat $(STEP_DIR)/$$step.rc 2>/dev/null || echo none); \
-	    printf '%-16s %s\n' $$step "$$([ "$$rc" = 0 ] && echo pass || echo "FAIL (exit $$rc)")"; \
-	    [ "$$rc" = 0 ] || failed=1; \
+	    misses=$$(grep -c "^MISS " $(STEP_DIR)/$$step.log 2>/dev/null); \
+	    if [ "$$rc" != 0 ]; then state="FAIL (exit $$rc)"; failed=1; \
+	    elif [ "$${misses:-0}" -gt 0 ]; then state="met but for $$misses listed misses"; \
+	    else state=pass; fi; \
+	    printf '%-16s %s\n' $$step "$$state"; \
 	done; \
 	grep -h "^SIGNOFF " $(STEP_DIR)/signoff-*.log; \
+	grep -h "^MISS " $(STEP_DIR)/*.log; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a step failed, see $(STEP_DIR)"; exit 1; fi; \
-	echo "signoff: every step passed"
+	misses=$$(cat $(STEP_DIR)/*.log | grep -c "^MISS "); \
+	if [ $$misses -gt 0 ]; then echo "signoff: no step failed; $$misses listed misses, each above with its figure"; \
+	else echo "signoff: every step passed"; fi
 
 signoff-steps: $(SIGNOFF_STEPS)
 
@@ -770,7 +776,7 @@ checks-rtl:
 	@$(call step_run,status=0; \
 	    $(STEP_MAKE) trace-rtl TRACE_DEFINES=XDE_TAG_WAYS=3 TRACE_BUILD=build/trace_3w || status=1; \
 	    $(call step_each,ci-trace ci-xcheck trace-eco-rtl trace-alarm-bad); \
-	    $(call step_each,mutant-proofs eviction-mutant-bad eviction-ways eviction-ways-bad); \
+	    $(call step_each,mutant-proofs mutant-verdicts-bad eviction-mutant-bad eviction-ways eviction-ways-bad); \
 	    $(call step_each,reset-data-bad reset-crossing-bad); \
 	    $(call step_each,reset-skew reset-skew-bad); \
 	    exit $$status)

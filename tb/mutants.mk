@@ -24,10 +24,22 @@ MUTANTS_3W   := 98
 
 .PHONY: mutant-proofs
 
+# Checker and prover runs that have been seen to end undecided, by revision
+# and number. Such a run stays in and is reported as a miss, with the time
+# that it used. Any other result that is not a proof fails mutant-proofs:
+# a difference, a refused or crashed run, a missing status, an undecided run
+# of a proof that is not listed here, and a listed proof that was not run.
+# The checker leaves base 19 and 107 undecided within its 900 s budget, and
+# the ECO's shadow proof of 20 has run for over 17 minutes with no verdict;
+# the guard proofs 19g and 107g and the write-flag proof 20w decide these
+# mutants.
+MUTANT_MISSES := base_19 base_107 eco_20
+
+.PHONY: mutant-proofs mutant-verdicts-bad
+
 # Every proof runs, so that one failure does not hide the others.
 mutant-proofs: mutant-proofs-eco-rtl
-	@failed=0; \
-	for revision in base eco 3w; do \
+	@for revision in base eco 3w; do \
 	    case $$revision in \
 	        base) numbers="$(MUTANTS_BASE)"; rtl=rtl ;; \
 	        eco)  numbers="$(MUTANTS_ECO)"; rtl=$(MUTANT_ECO_SRC) ;; \
@@ -35,19 +47,43 @@ mutant-proofs: mutant-proofs-eco-rtl
 	    esac; \
 	    for number in $$numbers; do \
 	        $(MAKE) --no-print-directory -f Makefile -f $(MUTANTS_MK) mutant-proof-one \
-	            MUTANT=$$number MUTANT_REVISION=$$revision MUTANT_RTL=$$rtl \
-	        || { echo "FAILED $$revision mutant $$number" > $(MUTANT_PROOF_DIR)/$${revision}_$$number.failed; \
-	             failed=1; }; \
+	            MUTANT=$$number MUTANT_REVISION=$$revision MUTANT_RTL=$$rtl || true; \
+	        echo $${revision}_$$number >> $(MUTANT_PROOF_DIR)/run.list; \
 	    done; \
 	done; \
-	cat $(MUTANT_PROOF_DIR)/*/verdict $(MUTANT_PROOF_DIR)/*.failed 2> /dev/null; \
-	if [ $$failed -ne 0 ]; then echo "mutant-proofs: a proof did not pass"; exit 1; fi; \
-	echo "mutant-proofs: all proved"
+	scripts/mutant_verdicts.sh $(MUTANT_PROOF_DIR) $(MUTANT_PROOF_DIR)/run.list $(MUTANT_MISSES)
 
 .PHONY: mutant-proofs-eco-rtl
 mutant-proofs-eco-rtl:
-	rm -f $(MUTANT_PROOF_DIR)/*.failed
+	rm -f $(MUTANT_PROOF_DIR)/*.failed $(MUTANT_PROOF_DIR)/run.list
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(MUTANT_PROOF_DIR)/eco
+
+# The verdict script on made-up results: an undecided proof that is not
+# listed, a listed proof that found a difference and a missing status must
+# each fail it, and so must a listed proof that did not run; a listed
+# undecided proof beside a passed one must not. Its output goes to files, so
+# that the made-up miss is not read as one of the sign-off's.
+MUTANT_BAD_DIR := $(MUTANT_PROOF_DIR)/verdicts_bad
+mutant-verdicts-bad:
+	@rm -rf $(MUTANT_BAD_DIR); mkdir -p $(MUTANT_BAD_DIR)/base_1 $(MUTANT_BAD_DIR)/base_2 \
+	    $(MUTANT_BAD_DIR)/base_3 $(MUTANT_BAD_DIR)/base_4
+	@echo 0 > $(MUTANT_BAD_DIR)/base_1/status; echo "proved base mutant 1" > $(MUTANT_BAD_DIR)/base_1/verdict
+	@echo 2 > $(MUTANT_BAD_DIR)/base_2/status; echo "undecided at 10 s of a 10 s budget" > $(MUTANT_BAD_DIR)/base_2/figure
+	@echo 1 > $(MUTANT_BAD_DIR)/base_3/status
+	@printf 'base_1\nbase_2\n' > $(MUTANT_BAD_DIR)/good.list
+	@printf 'base_1\nbase_2\n' > $(MUTANT_BAD_DIR)/unlisted.list
+	@printf 'base_1\nbase_3\n' > $(MUTANT_BAD_DIR)/different.list
+	@printf 'base_1\nbase_4\n' > $(MUTANT_BAD_DIR)/missing.list
+	scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list base_2 > $(MUTANT_BAD_DIR)/good.out \
+	    || { cat $(MUTANT_BAD_DIR)/good.out; exit 1; }
+	grep -q "^MISS base_2: undecided at 10 s" $(MUTANT_BAD_DIR)/good.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/unlisted.list > $(MUTANT_BAD_DIR)/unlisted.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/different.list base_3 \
+	    > $(MUTANT_BAD_DIR)/different.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/missing.list base_4 > $(MUTANT_BAD_DIR)/missing.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list base_2 base_9 \
+	    > $(MUTANT_BAD_DIR)/unrun.out
+	@echo "mutant-verdicts-bad: every bad input was caught"
 
 # --------------------------------------------------------------------------
 # Units under proof
@@ -460,9 +496,11 @@ define mutant_sources
 endef
 
 # Equivalence checker: the mutant against the design on the unit
+# Its status: 0 proved, 1 a difference, 2 undecided (with a figure), 3 no run
 define mutant_equivalence
-	env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) tools/mutant_proof.sh \
-	    $(MUTANT_OUT) $(MUTANT_TOP_$(MUTANT)) clk rst_n $(MUTANT_DEFINE)
+	status=0; env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) tools/mutant_proof.sh \
+	    $(MUTANT_OUT) $(MUTANT_TOP_$(MUTANT)) clk rst_n $(MUTANT_DEFINE) || status=$$?; \
+	    echo $$status > $(MUTANT_OUT)/status; [ $$status -eq 0 ]
 endef
 
 # Open prover: a miter of the design and the mutant, or the design with a
@@ -504,6 +542,9 @@ MUTANT_SBY_FILES_103 := xde_pkg.sv xde_sync.sv xde_reset_sync.sv xde_ring_node.s
 MUTANT_SBY_FILES      = $(MUTANT_SBY_FILES_$(MUTANT))
 MUTANT_SBY_RTL        = $(filter-out xde_line_path.sv xde_ring_miter.sv xde_ring_node_mutant.sv,$(MUTANT_SBY_FILES))
 
+# Time limit of one open prover run, in seconds
+MUTANT_SBY_LIMIT := 1800
+
 # The prover reads the make flags for a job server, and a quote in a variable
 # given on the command line stops it, so it runs without them.
 define mutant_sby
@@ -520,9 +561,14 @@ define mutant_sby
 	    $(MUTANT_OUT)/sby/$(MUTANT_FILE_$(MUTANT)))
 	$(file >$(MUTANT_OUT).sby,$(mutant_sby_job))
 	mv $(MUTANT_OUT).sby $(MUTANT_OUT)/proof.sby
-	(cd $(MUTANT_OUT) && env -u MAKEFLAGS -u MFLAGS timeout 1800 sby -f proof.sby > proof.log 2>&1); status=$$?; \
-	    grep "summary: engine\|DONE" $(MUTANT_OUT)/proof.log; \
-	    grep -q "DONE (PASS, rc=0)" $(MUTANT_OUT)/proof.log && [ $$status -eq 0 ]
+	(cd $(MUTANT_OUT) && env -u MAKEFLAGS -u MFLAGS timeout $(MUTANT_SBY_LIMIT) sby -f proof.sby > proof.log 2>&1); \
+	    status=$$?; grep "summary: engine\|DONE" $(MUTANT_OUT)/proof.log; \
+	    if [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(MUTANT_OUT)/proof.log; then verdict=0; \
+	    elif grep -q "DONE (FAIL" $(MUTANT_OUT)/proof.log; then verdict=1; \
+	    elif [ $$status -eq 124 ]; then verdict=2; \
+	        echo "the open prover: no verdict within $(MUTANT_SBY_LIMIT) s" > $(MUTANT_OUT)/figure; \
+	    else verdict=3; fi; \
+	    echo $$verdict > $(MUTANT_OUT)/status; [ $$verdict -eq 0 ]
 endef
 
 .PHONY: mutant-proof-one mutant-edit-one

@@ -104,7 +104,7 @@ for golden in mutant design; do
     echo "$top, mutant netlist against the $golden RTL: exit $status, ${line:-no verdict line}"
     if [ $status -eq 0 ] && [[ "$line" == "Verdict: EQUIVALENT (exit 0)"* ]]; then
         continue
-    elif [ $status -eq 1 ] && [[ "$line" == "Verdict: NOT EQUIVALENT"* ]]; then
+    elif [ $status -eq 1 ] && [[ "$line" == "Verdict: NOT-EQUIVALENT"* ]]; then
         verdict=1
     elif [ $status -eq 2 ] && [[ "$line" == "Verdict: INCONCLUSIVE (exit 2): budget-exhausted"* ]]; then
         used=$(echo "$line" | grep -o "at [0-9]* s" | head -1 | grep -o "[0-9]*" || true)

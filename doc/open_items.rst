@@ -430,9 +430,13 @@ pins.
 A clean ``make signoff SIGNOFF_ARGS=--record`` of commit ``b3d2f80`` in a
 fresh clone gave SIGNOFF PASS for all six levels, each with every own
 check passing (run 034). The release runs of ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed on the files of that run; that of
-``xde_3w_eco`` had not ended, so release 1.7 is not marked. Of the checks on the RTL, ``make
-mutant-proofs`` fails (section 10.5). In the clean run that failure kept
-the eviction runs from running; they passed afterwards in the same clone.
+``xde_3w_eco`` ended with SIGNOFF PASS after run 034 was recorded, and
+its log was not kept with that build, so no record of it is in the
+repository and release 1.7 is not marked. Of the checks on the RTL, ``make
+mutant-proofs`` failed in that run on the undecided proofs of section
+10.5, and that failure kept the eviction runs from running; they passed
+afterwards in the same clone. Those proofs are now listed misses
+(section 10.5), and no clean ``make signoff`` has been run since.
 
 10.2 The grade
 --------------
@@ -479,18 +483,26 @@ by the reset, the speed grade's period and the ECO revision.
 
 On the repaired RTL the equivalence checker leaves the base's mutants 19
 and 107 undecided within its budget of 900 s: 19 at 721 s and 107 at
-812 s in the clean run of run 034, and 107 again at 2,515 s of a trial
-budget of 2,700 s. It proves the ECO's mutant 107. Both proofs still run
-in ``make mutant-proofs`` and fail it. The guard proof ``19g`` decides 19,
-and ``107g`` decides 107 on both revisions, each in seconds (testbench
-test plan, section 8). The checker's budget is a share
-of wall time, so its verdicts can change with the load of the machine.
-The open prover's shadow proof of the ECO's mutant 20 passed within a
-minute in the clean run of run 034, but ran for over 17 minutes without
-an end in a later run of ``make mutant-proofs`` in the development
-checkout, which was stopped; in the clean run of run 033 it reached its
-1,800 s limit. The write-flag proof ``20w`` decides that mutant in
-seconds.
+812 s in the clean run of run 034, 19 at 641 s and 107 at 808 s in the
+fresh-clone RTL checks of run 035, and 107 again at 2,515 s of a trial
+budget of 2,700 s. It proves the ECO's mutant 107. The open prover's
+shadow proof of the ECO's mutant 20 passed within a minute in the clean run
+of run 034, ran for over 17 minutes without an end in a later run of ``make
+mutant-proofs`` in the development checkout, which was stopped, and
+reached its 1,800 s limit in the clean run of run 033 and in the RTL
+checks of run 035. The checker's budget
+is a share of wall time, so its verdicts can change with the load and
+speed of the machine.
+
+These three proofs still run in ``make mutant-proofs``, and they are listed
+misses (testbench test plan, section 8): an undecided end of one of them is
+printed as a ``MISS`` line with the time used and its budget, and ``make
+signoff`` prints those lines under its table of steps, and does not fail
+on them. Any other undecided proof, and any difference, fails it. The
+guard proof ``19g`` decides 19, ``107g`` decides 107 on both revisions, and
+the write-flag proof ``20w`` decides the ECO's 20, each in seconds
+(testbench test plan, section 8). None of the three misses is decided by
+the tool that was asked first, so each stays open here.
 
 10.6 Antenna cells in the netlist view
 --------------------------------------

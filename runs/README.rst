@@ -82,6 +82,7 @@ is that of cells and macros over the core.
    034  ``034_lane_signoff.rst``, 3w          sign-off      +0.301  0.0     +0.088f  0         0    2,034,937
    034  ``034_lane_signoff.rst``, 3w          ECO sign-off  +0.120  0.0     +0.088f  0         0    2,034,937
         ECO
+   035  ``035_listed_misses.rst``             RTL checks    ..      ..      ..       ..        ..   ..
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -111,7 +112,9 @@ by the flow's routed report; the 150 trial routes with the incremental
 routes alone and lets their overflow through. Run 033 lays all six levels out again
 with the repair of the register-access handshake, and record 034 gives
 the whole sign-off runs of those layouts in the clean ``make signoff`` of
-``b3d2f80``, with the overflow of the global-route judge.
+``b3d2f80``, with the overflow of the global-route judge. Record 035 is
+the step of RTL checks alone, in a fresh clone, with the mutant proofs
+that end undecided reported as listed misses; it lays nothing out.
 Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both

@@ -68,8 +68,11 @@ development build of commit ``6db2e8c``. The clean ``make signoff`` of commit
 ``b3d2f80`` in a fresh clone equalled them and gave SIGNOFF PASS for all
 six levels (run 034). Release 1.7 is marked only when the release runs of
 all six levels pass on the commit that holds that run's record; those of
-``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed (run 034, section 4), and that of ``xde_3w_eco``
-had not ended.
+``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed (run 034, section 4). That of ``xde_3w_eco``
+ended with SIGNOFF PASS after run 034 was recorded, but its log was not
+kept, so it is not recorded and the release is not marked. Since then
+``make signoff`` reports the undecided mutant proofs as listed misses
+(run 035), and no clean ``make signoff`` has been run on that change.
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

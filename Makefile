@@ -715,7 +715,8 @@ SIGNOFF_STEPS := layout-xde layout-xde-eco layout-150 layout-150-eco layout-3w l
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/xde_150 $(X150_ECO_BUILD) build/xde_3w $(X3W_ECO_BUILD) build/checks \
 	    build/checks_eco build/checks_150 build/checks_150_eco build/checks_3w build/checks_3w_eco \
-	    build/trace_150_eco build/trace_3w build/trace_3w_eco build/trace_3w_eco_netlist $(STEP_DIR)
+	    build/trace_150_eco build/trace_3w build/trace_3w_eco build/trace_3w_eco_netlist $(MUTANT_PROOF_DIR) \
+	    $(STEP_DIR)
 	@for script in scripts/checks.mk $(SIGNOFF_SCRIPTS); do \
 	    test -f $$script || { echo "missing check $$script"; exit 1; }; \
 	done
@@ -724,7 +725,7 @@ signoff:
 	    rc=$$(cat $(STEP_DIR)/$$step.rc 2>/dev/null || echo none); \
 	    misses=$$(grep -c "^MISS " $(STEP_DIR)/$$step.log 2>/dev/null); \
 	    if [ "$$rc" != 0 ]; then state="FAIL (exit $$rc)"; failed=1; \
-	    elif [ "$${misses:-0}" -gt 0 ]; then state="met but for $$misses listed misses"; \
+	    elif [ "$${misses:-0}" -gt 0 ]; then state="met but for $$misses misses in signoff/pending"; \
 	    else state=pass; fi; \
 	    printf '%-16s %s\n' $$step "$$state"; \
 	done; \
@@ -732,7 +733,8 @@ signoff:
 	grep -h "^MISS " $(STEP_DIR)/*.log; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a step failed, see $(STEP_DIR)"; exit 1; fi; \
 	misses=$$(cat $(STEP_DIR)/*.log | grep -c "^MISS "); \
-	if [ $$misses -gt 0 ]; then echo "signoff: no step failed; $$misses listed misses, each above with its figure"; \
+	if [ $$misses -gt 0 ]; then echo "signoff: no step failed; $$misses misses, each above with its figure and a row in signoff/pending;" \
+	        "not signed off while a miss stands"; \
 	else echo "signoff: every step passed"; fi
 
 signoff-steps: $(SIGNOFF_STEPS)

@@ -22,67 +22,102 @@ MUTANTS_ECO  := 20 20w 27 96 107 107g 109
 # Mutant 98 there is the base's 96 in the three-way tag cache.
 MUTANTS_3W   := 98
 
-.PHONY: mutant-proofs
+# Checker and prover runs that have been seen to end undecided stand as
+# rows of signoff/pending, one to a proof under its name (base_19, eco_20),
+# each with its figure: the time used and the budget. Such a run stays in
+# and is reported as a miss, with the time that it used in this run. Any
+# other result that is not a proof fails mutant-proofs: a difference, a
+# refused or crashed run, a missing status, an undecided run of a proof
+# without a row, and a proof with a row that was not run. A row whose proof
+# is decided is to be removed.
+MUTANT_PENDING ?= signoff/pending
 
-# Checker and prover runs that have been seen to end undecided, by revision
-# and number. Such a run stays in and is reported as a miss, with the time
-# that it used. Any other result that is not a proof fails mutant-proofs:
-# a difference, a refused or crashed run, a missing status, an undecided run
-# of a proof that is not listed here, and a listed proof that was not run.
-# The checker leaves base 19 and 107 undecided within its 900 s budget, and
-# the ECO's shadow proof of 20 has run for over 17 minutes with no verdict;
-# the guard proofs 19g and 107g and the write-flag proof 20w decide these
-# mutants.
-MUTANT_MISSES := base_19 base_107 eco_20
+.PHONY: mutant-proofs mutant-proofs-run mutant-verdicts-bad
 
-.PHONY: mutant-proofs mutant-verdicts-bad
-
-# Every proof runs, so that one failure does not hide the others.
 mutant-proofs: mutant-proofs-eco-rtl
-	@for revision in base eco 3w; do \
+	@$(MAKE) --no-print-directory -f Makefile -f $(MUTANTS_MK) mutant-proofs-run
+
+# Every proof runs, so that one failure does not hide the others. Each
+# proof's folder is removed before it runs, so that no result of an earlier
+# run is read as its own, and the run list holds each proof's name and the
+# exit status of its make.
+mutant-proofs-run:
+	@rm -f $(MUTANT_PROOF_DIR)/run.list; \
+	for revision in base eco 3w; do \
 	    case $$revision in \
-	        base) numbers="$(MUTANTS_BASE)"; rtl=rtl ;; \
+	        base) numbers="$(MUTANTS_BASE)"; rtl=$(MUTANT_BASE_RTL) ;; \
 	        eco)  numbers="$(MUTANTS_ECO)"; rtl=$(MUTANT_ECO_SRC) ;; \
-	        3w)   numbers="$(MUTANTS_3W)"; rtl=rtl ;; \
+	        3w)   numbers="$(MUTANTS_3W)"; rtl=$(MUTANT_BASE_RTL) ;; \
 	    esac; \
 	    for number in $$numbers; do \
+	        rm -rf $(MUTANT_PROOF_DIR)/$${revision}_$$number; \
+	        code=0; \
 	        $(MAKE) --no-print-directory -f Makefile -f $(MUTANTS_MK) mutant-proof-one \
-	            MUTANT=$$number MUTANT_REVISION=$$revision MUTANT_RTL=$$rtl || true; \
-	        echo $${revision}_$$number >> $(MUTANT_PROOF_DIR)/run.list; \
+	            MUTANT=$$number MUTANT_REVISION=$$revision MUTANT_RTL=$$rtl || code=$$?; \
+	        echo "$${revision}_$$number $$code" >> $(MUTANT_PROOF_DIR)/run.list; \
 	    done; \
 	done; \
-	scripts/mutant_verdicts.sh $(MUTANT_PROOF_DIR) $(MUTANT_PROOF_DIR)/run.list $(MUTANT_MISSES)
+	scripts/mutant_verdicts.sh $(MUTANT_PROOF_DIR) $(MUTANT_PROOF_DIR)/run.list $(MUTANT_PENDING)
+
+# RTL folder of the base and the three-way derivative
+MUTANT_BASE_RTL ?= rtl
 
 .PHONY: mutant-proofs-eco-rtl
 mutant-proofs-eco-rtl:
 	rm -f $(MUTANT_PROOF_DIR)/*.failed $(MUTANT_PROOF_DIR)/run.list
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl ECO_BUILD=$(MUTANT_PROOF_DIR)/eco
 
-# The verdict script on made-up results: an undecided proof that is not
-# listed, a listed proof that found a difference and a missing status must
-# each fail it, and so must a listed proof that did not run; a listed
-# undecided proof beside a passed one must not. Its output goes to files, so
-# that the made-up miss is not read as one of the sign-off's.
+# The verdict script on made-up results: an undecided proof without a row, a
+# proof with a row that found a difference, a missing status, a proof with a
+# row that did not run and a row without its figure must each fail it; an
+# undecided proof with a row beside a passed one must not. Then a whole
+# mutant-proofs-run with one proof that stops before its sources, in a folder
+# that an earlier run left with status 0 and a verdict: it must fail. Output
+# goes to files, so that the made-up miss is not read as one of the
+# sign-off's.
 MUTANT_BAD_DIR := $(MUTANT_PROOF_DIR)/verdicts_bad
+MUTANT_STALE   := $(MUTANT_BAD_DIR)/stale
 mutant-verdicts-bad:
 	@rm -rf $(MUTANT_BAD_DIR); mkdir -p $(MUTANT_BAD_DIR)/base_1 $(MUTANT_BAD_DIR)/base_2 \
 	    $(MUTANT_BAD_DIR)/base_3 $(MUTANT_BAD_DIR)/base_4
 	@echo 0 > $(MUTANT_BAD_DIR)/base_1/status; echo "proved base mutant 1" > $(MUTANT_BAD_DIR)/base_1/verdict
 	@echo 2 > $(MUTANT_BAD_DIR)/base_2/status; echo "undecided at 10 s of a 10 s budget" > $(MUTANT_BAD_DIR)/base_2/figure
 	@echo 1 > $(MUTANT_BAD_DIR)/base_3/status
-	@printf 'base_1\nbase_2\n' > $(MUTANT_BAD_DIR)/good.list
-	@printf 'base_1\nbase_2\n' > $(MUTANT_BAD_DIR)/unlisted.list
-	@printf 'base_1\nbase_3\n' > $(MUTANT_BAD_DIR)/different.list
-	@printf 'base_1\nbase_4\n' > $(MUTANT_BAD_DIR)/missing.list
-	scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list base_2 > $(MUTANT_BAD_DIR)/good.out \
-	    || { cat $(MUTANT_BAD_DIR)/good.out; exit 1; }
+	@printf 'base_1 0\nbase_2 1\n' > $(MUTANT_BAD_DIR)/good.list
+	@printf 'base_1 0\nbase_3 1\n' > $(MUTANT_BAD_DIR)/different.list
+	@printf 'base_1 0\nbase_4 1\n' > $(MUTANT_BAD_DIR)/missing.list
+	@printf 'base_1 0\nbase_1 1\n' > $(MUTANT_BAD_DIR)/stopped.list
+	@printf 'base_1\nbase_2 1\n' > $(MUTANT_BAD_DIR)/unparsed.list
+	@printf '# made-up rows\nbase_2   undecided at 10 s of a 10 s budget\nxde:slack   not a proof\n' \
+	    > $(MUTANT_BAD_DIR)/good.pending
+	@printf 'base_3   a difference was never seen\n' > $(MUTANT_BAD_DIR)/different.pending
+	@printf 'base_4   no status was never seen\n' > $(MUTANT_BAD_DIR)/missing.pending
+	@printf 'base_2   undecided at 10 s of a 10 s budget\nbase_9   undecided at 10 s of a 10 s budget\n' \
+	    > $(MUTANT_BAD_DIR)/unrun.pending
+	@printf 'base_2\n' > $(MUTANT_BAD_DIR)/bare.pending
+	scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list $(MUTANT_BAD_DIR)/good.pending \
+	    > $(MUTANT_BAD_DIR)/good.out || { cat $(MUTANT_BAD_DIR)/good.out; exit 1; }
 	grep -q "^MISS base_2: undecided at 10 s" $(MUTANT_BAD_DIR)/good.out
-	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/unlisted.list > $(MUTANT_BAD_DIR)/unlisted.out
-	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/different.list base_3 \
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list /dev/null > $(MUTANT_BAD_DIR)/unlisted.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/different.list $(MUTANT_BAD_DIR)/different.pending \
 	    > $(MUTANT_BAD_DIR)/different.out
-	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/missing.list base_4 > $(MUTANT_BAD_DIR)/missing.out
-	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list base_2 base_9 \
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/missing.list $(MUTANT_BAD_DIR)/missing.pending \
+	    > $(MUTANT_BAD_DIR)/missing.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list $(MUTANT_BAD_DIR)/unrun.pending \
 	    > $(MUTANT_BAD_DIR)/unrun.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/good.list $(MUTANT_BAD_DIR)/bare.pending \
+	    > $(MUTANT_BAD_DIR)/bare.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/stopped.list /dev/null > $(MUTANT_BAD_DIR)/stopped.out
+	! scripts/mutant_verdicts.sh $(MUTANT_BAD_DIR) $(MUTANT_BAD_DIR)/unparsed.list $(MUTANT_BAD_DIR)/good.pending \
+	    > $(MUTANT_BAD_DIR)/unparsed.out
+	@mkdir -p $(MUTANT_STALE)/base_19
+	@echo 0 > $(MUTANT_STALE)/base_19/status
+	@echo "proved base mutant 19 on xde_line_path (equivalence)" > $(MUTANT_STALE)/base_19/verdict
+	! $(MAKE) --no-print-directory -f Makefile -f $(MUTANTS_MK) mutant-proofs-run MUTANT_PROOF_DIR=$(MUTANT_STALE) \
+	    MUTANTS_BASE=19 MUTANTS_ECO= MUTANTS_3W= MUTANT_BASE_RTL=$(MUTANT_STALE)/no_rtl MUTANT_PENDING=/dev/null \
+	    > $(MUTANT_STALE).out 2>&1
+	grep -q "^mutant-proofs: missing $(MUTANT_STALE)/no_rtl$$" $(MUTANT_STALE).out
+	grep -q "^FAILED base_19: no status" $(MUTANT_STALE).out
 	@echo "mutant-verdicts-bad: every bad input was caught"
 
 # --------------------------------------------------------------------------
@@ -575,6 +610,7 @@ endef
 
 # One proof: MUTANT=number MUTANT_REVISION=base|eco|3w MUTANT_RTL=folder
 mutant-proof-one: $(MUTANT_UNIT_FILES)
+	@rm -rf $(MUTANT_OUT)
 	@test -n "$(MUTANT_METHOD_$(MUTANT))" || { echo "mutant-proofs: no proof for mutant $(MUTANT)"; exit 1; }
 	@test -d $(MUTANT_RTL) || { echo "mutant-proofs: missing $(MUTANT_RTL)"; exit 1; }
 	@command -v sby > /dev/null || { echo "mutant-proofs: sby not found"; exit 1; }

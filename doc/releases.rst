@@ -70,9 +70,11 @@ six levels (run 034). Release 1.7 is marked only when the release runs of
 all six levels pass on the commit that holds that run's record; those of
 ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed (run 034, section 4). That of ``xde_3w_eco``
 ended with SIGNOFF PASS after run 034 was recorded, but its log was not
-kept, so it is not recorded and the release is not marked. Since then
-``make signoff`` reports the undecided mutant proofs as listed misses
-(run 035), and no clean ``make signoff`` has been run on that change.
+kept, so it is not recorded and the release is not marked. The
+undecided mutant proofs now stand as rows of ``signoff/pending``, and the
+clean ``make signoff`` of ``5d82113`` (run 036) failed its step of checks
+on the RTL on one of them before it had a row, so the design is not
+signed off (open items, section 10.1).
 
 Release 1.6 still builds from its own commit, ``8aadbd4``, but it is not
 signed off against the limits of release 1.7, which add the power and

@@ -83,6 +83,13 @@ is that of cells and macros over the core.
    034  ``034_lane_signoff.rst``, 3w          ECO sign-off  +0.120  0.0     +0.088f  0         0    2,034,937
         ECO
    035  ``035_listed_misses.rst``             RTL checks    ..      ..      ..       ..        ..   ..
+   036  ``036_pending_misses.rst``, xde       sign-off      +0.441  0.0     +0.062f  ..        ..   ..
+   036  ``036_pending_misses.rst``, ECO       ECO sign-off  +0.404  0.0     +0.062f  ..        ..   ..
+   036  ``036_pending_misses.rst``, 150       sign-off      +0.146  0.0     +0.067f  ..        ..   ..
+   036  ``036_pending_misses.rst``, 150       ECO sign-off  +0.144  0.0     +0.067f  ..        ..   ..
+        ECO
+   036  ``036_pending_misses.rst``            RTL checks    ..      ..      ..       ..        ..   ..
+   037  ``037_rtl_checks_rows.rst``           RTL checks    ..      ..      ..       ..        ..   ..
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========
 
 Runs 1 and 5 of record 011 give slack after the tree, since global route
@@ -115,6 +122,10 @@ the whole sign-off runs of those layouts in the clean ``make signoff`` of
 ``b3d2f80``, with the overflow of the global-route judge. Record 035 is
 the step of RTL checks alone, in a fresh clone, with the mutant proofs
 that end undecided reported as listed misses; it lays nothing out.
+Record 036 is the clean ``make signoff`` of ``5d82113``, with the
+undecided proofs as rows of ``signoff/pending``; its step of RTL checks
+failed on a fourth undecided proof, and record 037 is that step alone
+with a row for it.
 Runs 013 to 015 give routed slack on extracted
 parasitics scaled per corner by a script since removed. Runs 016, 017,
 022 to 026 give the figures of the whole sign-off run, on its own extraction, and its DRC column counts both

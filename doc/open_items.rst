@@ -441,22 +441,22 @@ pins.
 The design is not signed off: four mutant proofs end undecided, and each
 stands as a row of ``signoff/pending`` with its figure (section 10.5). The
 clean ``make signoff`` of commit ``5d82113`` in a fresh clone (run 036)
-gave SIGNOFF PASS for ``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco``
-and ``xde_3w``, with the slacks and power of run 034, and its sign-off run
-of ``xde_3w_eco`` had not ended when this was written. It failed the step
-of checks on the RTL, on the base's shadow proof of mutant 20, undecided
-without a row. Commit ``5dcfec9`` adds that row, and its step of checks on
-the RTL alone, in a fresh clone (run 037), exited 0 with two misses, base
-19 at 688 s and 107 at 810 s of 900 s. Both shadow proofs of mutant 20
-passed in run 037, and their rows stay, since the prover decides them in
-some runs and not in others. No clean ``make signoff`` has exited 0 with
-the rows as they stand. The clean run of ``b3d2f80`` (run 034) gave
-SIGNOFF PASS for all six levels, and its ``make mutant-proofs`` failed on
-the undecided proofs of base mutants 19 and 107. The release runs of
-``xde``, ``xde_eco``, ``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed
-on the files of run 034; that of ``xde_3w_eco`` ended with SIGNOFF PASS
-after run 034 was recorded, and its log was not kept with that build, so
-no record of it is in the repository and release 1.7 is not marked.
+gave SIGNOFF PASS for all six levels, with the slacks and power of run
+034, and the own checks of every level passed; its checks across levels
+had not ended when this was written. It failed the step of checks on the
+RTL, on the base's shadow proof of mutant 20, undecided without a row.
+Commit ``5dcfec9`` adds that row, and its step of checks on the RTL alone,
+in a fresh clone (run 037), exited 0 with two misses, base 19 at 688 s and
+107 at 810 s of 900 s. Both shadow proofs of mutant 20 passed in run 037,
+and their rows stay, since the prover decides them in some runs and not in
+others. No clean ``make signoff`` has exited 0 with the rows as they
+stand. The clean run of ``b3d2f80`` (run 034) gave SIGNOFF PASS for all
+six levels, and its ``make mutant-proofs`` failed on the undecided proofs
+of base mutants 19 and 107. The release runs of ``xde``, ``xde_eco``,
+``xde_150``, ``xde_150_eco`` and ``xde_3w`` passed on the files of run
+034; that of ``xde_3w_eco`` ended with SIGNOFF PASS after run 034 was
+recorded, and its log was not kept with that build, so no record of it is
+in the repository and release 1.7 is not marked.
 
 10.2 The grade
 --------------

@@ -46,12 +46,12 @@ layouts ended by 00:39, and the sign-off runs gave the following.
    SIGNOFF PASS xde_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
    SIGNOFF PASS xde_150_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
    SIGNOFF PASS xde_3w: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS xde_3w_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The slacks and power of these five levels equal those of run 034. The
-sign-off run of ``xde_3w_eco``, the checks of ``xde_3w`` and
-``xde_3w_eco`` and the checks across levels had not ended when this
-record was written. The own checks of ``xde``, ``xde_150``, ``xde_eco``
-and ``xde_150_eco`` passed.
+The slacks and power of all six levels equal those of run 034, and the
+own checks of every level passed. The checks across levels (release
+digests, clock wires, slew and reset data by level) had not ended when
+this record was written, at 05:35.
 
 The lock check is not applicable in a clone, which has no lock beside it.
 In the working checkout ``signoff run signoff/xde.toml --only lock`` passed

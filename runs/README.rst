@@ -89,6 +89,8 @@ is that of cells and macros over the core.
    036  ``036_pending_misses.rst``, 150       ECO sign-off  +0.144  0.0     +0.067f  ..        ..   ..
         ECO
    036  ``036_pending_misses.rst``, 3w        sign-off      +0.301  0.0     +0.088f  ..        ..   ..
+   036  ``036_pending_misses.rst``, 3w        ECO sign-off  +0.120  0.0     +0.088f  ..        ..   ..
+        ECO
    036  ``036_pending_misses.rst``            RTL checks    ..      ..      ..       ..        ..   ..
    037  ``037_rtl_checks_rows.rst``           RTL checks    ..      ..      ..       ..        ..   ..
    ===  ====================================  ============  ======  ======  =======  ========  ===  ==========

@@ -442,9 +442,9 @@ The design is not signed off: four mutant proofs end undecided, and each
 stands as a row of ``signoff/pending`` with its figure (section 10.5). The
 clean ``make signoff`` of commit ``5d82113`` in a fresh clone (run 036)
 gave SIGNOFF PASS for all six levels, with the slacks and power of run
-034, and the own checks of every level passed; its checks across levels
-had not ended when this was written. It failed the step of checks on the
-RTL, on the base's shadow proof of mutant 20, undecided without a row.
+034, and the own checks of every level and across levels passed. ``make
+signoff`` exited 2, since one step failed. It failed the step of checks on
+the RTL, on the base's shadow proof of mutant 20, undecided without a row.
 Commit ``5dcfec9`` adds that row, and its step of checks on the RTL alone,
 in a fresh clone (run 037), exited 0 with two misses, base 19 at 688 s and
 107 at 810 s of 900 s. Both shadow proofs of mutant 20 passed in run 037,

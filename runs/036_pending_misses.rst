@@ -48,10 +48,25 @@ layouts ended by 00:39, and the sign-off runs gave the following.
    SIGNOFF PASS xde_3w: 30 passed; not applicable: lock, rebuilt, levels, faults
    SIGNOFF PASS xde_3w_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The slacks and power of all six levels equal those of run 034, and the
-own checks of every level passed. The checks across levels (release
-digests, clock wires, slew and reset data by level) had not ended when
-this record was written, at 05:35.
+The slacks and power of all six levels equal those of run 034. The run
+ended at 05:48 with the following table and lines, and make exited 2.
+
+.. code-block:: text
+
+   layout-xde ... layout-3w-eco           pass (six steps)
+   signoff-xde ... signoff-3w-eco         pass (six steps)
+   checks-rtl       FAIL (exit 1)
+   checks-xde ... checks-3w-eco           pass (six steps)
+   checks-levels    pass
+   MISS base_19: the equivalence checker against the design RTL: undecided at 701 s of a 900 s budget (a row of signoff/pending)
+   MISS base_107: the equivalence checker against the design RTL: undecided at 818 s of a 900 s budget (a row of signoff/pending)
+   MISS eco_20: the open prover: no verdict within 1800 s (a row of signoff/pending)
+   signoff: a step failed, see build/steps
+
+The table is shortened here: each of its 20 steps has a line of its own
+in the run's output. The own checks of every level and the checks across
+levels (release digests, clock wires, slew and reset data by level)
+passed.
 
 The lock check is not applicable in a clone, which has no lock beside it.
 In the working checkout ``signoff run signoff/xde.toml --only lock`` passed

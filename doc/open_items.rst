@@ -443,12 +443,12 @@ stands as a row of ``signoff/pending`` with its figure (section 10.5). The
 clean ``make signoff`` of commit ``5d82113`` in a fresh clone (run 036)
 gave SIGNOFF PASS for all six levels, with the slacks and power of run
 034, and the own checks of every level and across levels passed. ``make
-signoff`` exited 2, since one step failed. It failed the step of checks on
-the RTL, on the base's shadow proof of mutant 20, undecided without a row.
-Commit ``5dcfec9`` adds that row, and its step of checks on the RTL alone,
-in a fresh clone (run 037), exited 0 with two misses, base 19 at 688 s and
-107 at 810 s of 900 s. Both shadow proofs of mutant 20 passed in run 037,
-and their rows stay, since the prover decides them in some runs and not in
+signoff`` exited 2 on one failed step, the checks on the RTL, on the
+base's shadow proof of mutant 20, undecided without a row. Commit
+``5dcfec9`` adds that row, and its step of checks on the RTL alone, in a
+fresh clone (run 037), exited 0 with two misses, base 19 at 688 s and 107
+at 810 s of 900 s. Both shadow proofs of mutant 20 passed in run 037, and
+their rows stay, since the prover decides them in some runs and not in
 others. No clean ``make signoff`` has exited 0 with the rows as they
 stand. The clean run of ``b3d2f80`` (run 034) gave SIGNOFF PASS for all
 six levels, and its ``make mutant-proofs`` failed on the undecided proofs
